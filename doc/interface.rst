@@ -1,0 +1,209 @@
+=========================================
+Manakin-SQM interface specification
+=========================================
+
+1 Ports
+=======
+
+The block has the ports below. Inputs on clk are sampled on its rising edge,
+AXI signals on aclk's rising edge.
+
+.. table:: Ports
+
+   ======================  ===  =====  ====  ========  ===================================================
+   Port                    Dir  Width  Side  Clock     Function
+   ======================  ===  =====  ====  ========  ===================================================
+   ``clk``                 in   1      W     -         Main clock, 117.6 MHz
+   ``rst_n``               in   1      W     async     Core reset, active low
+   ``tap_i``               in   12     W     clk       In-phase sample, two's complement
+   ``tap_q``               in   12     W     clk       Quadrature sample, two's complement
+   ``tap_chip_a``          in   1      W     clk       Chip of code component A (0 = +1, 1 = -1)
+   ``tap_chip_b``          in   1      W     clk       Chip of code component B
+   ``tap_epoch``           in   1      W     clk       High for the first sample of each code epoch
+   ``aclk``                in   1      N     -         AXI clock, 58.8 MHz, rising edges on clk's
+   ``aresetn``             in   1      N     async     AXI reset, active low
+   ``s_axi_awaddr``        in   16     N     aclk      Write address
+   ``s_axi_awprot``        in   3      N     aclk      Ignored
+   ``s_axi_awvalid``       in   1      N     aclk
+   ``s_axi_awready``       out  1      N     aclk
+   ``s_axi_wdata``         in   32     N     aclk
+   ``s_axi_wstrb``         in   4      N     aclk      Must be 4'b1111
+   ``s_axi_wvalid``        in   1      N     aclk
+   ``s_axi_wready``        out  1      N     aclk
+   ``s_axi_bresp``         out  2      N     aclk      OKAY (0) or SLVERR (2)
+   ``s_axi_bvalid``        out  1      N     aclk
+   ``s_axi_bready``        in   1      N     aclk
+   ``s_axi_araddr``        in   16     N     aclk      Read address
+   ``s_axi_arprot``        in   3      N     aclk      Ignored
+   ``s_axi_arvalid``       in   1      N     aclk
+   ``s_axi_arready``       out  1      N     aclk
+   ``s_axi_rdata``         out  32     N     aclk
+   ``s_axi_rresp``         out  2      N     aclk      OKAY (0) or SLVERR (2)
+   ``s_axi_rvalid``        out  1      N     aclk
+   ``s_axi_rready``        in   1      N     aclk
+   ``alarm``               out  1      N     clk       Registered alarm
+   ``scan_clk``            in   1      S     -         Scan clock, 25 MHz, shift mode only
+   ``scan_mode``           in   1      S     static    0 in functional mode, 1 in shift mode
+   ``scan_en``             in   1      S     static    Scan enable
+   ``scan_in``             in   8      S     scan_clk  Chain inputs
+   ``scan_out``            out  8      S     scan_clk  Chain outputs
+   ======================  ===  =====  ====  ========  ===================================================
+
+The timing budgets at the ports are shown below. They count from the mean
+clock arrival at the registers.
+
+.. table:: Port budgets
+
+   ==================  ==========  ======================================
+   Ports               Clock       Budget
+   ==================  ==========  ======================================
+   ``tap_*``           clk         Input delay 3.8 ns after clk
+   ``alarm``           clk         Output delay 4.3 ns before clk
+   ``s_axi_*``         aclk        Input delay 8.0 ns, output delay 8.5 ns
+   ``scan_in``         scan_clk    Input delay 10 ns, shift mode
+   ``scan_out``        scan_clk    Output delay 10 ns, shift mode
+   ==================  ==========  ======================================
+
+2 AXI4-Lite slave
+=================
+
+The slave handles one transfer at a time and answers in the order it accepts
+them. A write needs both its address and its data. When a complete write and a
+read are both waiting, the one that was complete first is taken, and a write
+goes first when both became complete in the same cycle. A read that follows a
+write returns the value that the write left.
+
+The slave answers SLVERR, and changes nothing, for the cases below. Read data
+is 0 with SLVERR.
+
+* an address outside the register map and the windows,
+* a write with ``s_axi_wstrb`` other than 4'b1111,
+* a write to a read-only register or window,
+* a write to ``SNAPS`` or ``EPOCHS`` while ``STATUS.BUSY`` is 1,
+* any access to a memory window while ``STATUS.BUSY`` is 1,
+* a transfer that was accepted before the core entered reset and had not
+  completed there.
+
+Address bits 1 and 0 are ignored. The protection bits are ignored.
+
+While the core is in reset (rst_n low, and until the ready flag has crossed to
+aclk after release, at most 40 clk cycles), ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` stay low and no transfer is accepted.
+A transfer presented in the first cycle after the reset ends waits, and is
+accepted and completed normally once the core is ready.
+
+While aresetn is low, every output of the slave is low. A transfer in flight
+is dropped whole or completed whole in the core, and gets no response. After
+aresetn rises the slave accepts transfers once its synchronizer has released,
+at most four aclk cycles later.
+
+3 Registers
+===========
+
+The registers are 32 bits wide. Unlisted bits read as 0 and are ignored on
+writes. Reset values apply after rst_n.
+
+.. table:: Register map
+
+   ======  ===============  ====  ==========  ===============================================================
+   Offset  Name             Type  Reset       Fields
+   ======  ===============  ====  ==========  ===============================================================
+   0x0000  ``ID``           RO    0x53514D01  Block identifier and version
+   0x0004  ``CTRL``         RW    0           [0] ENABLE, [1] HOLD, [2] CODE (0: chip A, 1: chip B)
+   0x0008  ``STATUS``       RO    0           [0] BUSY, [1] HELD, [2] SPEC_FAIL, [3] TAP_FAIL, [4] ALARM,
+                                              [5] TAP_SET, [6] TAP_VALID, [7] SPEC_VALID
+   0x000C  ``SNAPS``        RW    1           [7:0] snapshots in a spectrum interval (0 acts as 1)
+   0x0010  ``EPOCHS``       RW    1           [7:0] epochs in a tap interval (0 acts as 1)
+   0x0014  ``SPEC_COUNT``   RO    0           [15:0] spectrum intervals closed since enable (wraps)
+   0x0018  ``TAP_COUNT``    RO    0           [15:0] tap intervals closed since enable (wraps)
+   0x001C  ``SPEC_RESULT``  RO    0           [9:0] failing bins of the last spectrum job,
+                                              [24:16] lowest failing bin (0 when none)
+   0x0020  ``TAP_SCALE``    RO    0           [5:0] common shift s of the last tap job
+   0x0024  ``PEAK_MAG``     RO    0           [17:0] magnitude of the centre tap, last tap job
+   0x0028  ``PEAK_PHASE``   RO    0           [15:0] phase of the centre tap, last tap job
+   0x002C  ``TAP_FAIL_LO``  RO    0           Failing taps 0 to 31 of the last tap job, one bit a tap
+   0x0030  ``TAP_FAIL_HI``  RO    0           Failing taps 32 to 63 of the last tap job
+   0x0034  ``SNAP_CYCLES``  RO    0           [12:0] largest clk_div2 cycles of one snapshot since enable
+   0x0038  ``LATENCY``      RO    0           [15:0] largest clk_div4 cycles from a close notice to the
+                                              verdict since enable (specification, section 6)
+   0x003C  ``N_TAPS``       RO    N_TAPS      [7:0] number of complex taps
+   ======  ===============  ====  ==========  ===============================================================
+
+``STATUS`` fields are defined as follows.
+
+.. table:: STATUS fields
+
+   ==========  ======================================================================================
+   Field       Meaning
+   ==========  ======================================================================================
+   BUSY        1 while ENABLE is 1 and HELD is 0, or while an FFT, an add pass or a job still runs
+   HELD        1 once HOLD has stopped both paths and both verdicts are formed, until ENABLE is cleared
+   SPEC_FAIL   Latest spectrum verdict
+   TAP_FAIL    Latest tap verdict
+   ALARM       Value of the ``alarm`` port
+   TAP_SET     Set (0 or 1) that holds the last closed tap interval
+   TAP_VALID   1 once a tap interval has closed since enable
+   SPEC_VALID  1 once a spectrum interval has closed since enable
+   ==========  ======================================================================================
+
+Writing ``CTRL`` is always accepted. ``HOLD`` and ``CODE`` must not change
+while ``ENABLE`` is 1, other than in the write that sets ``ENABLE``; a change
+of ``HOLD`` alone while enabled takes effect at the next interval boundary.
+
+4 Memory windows
+================
+
+The memories are reached through the windows below. Every window access is
+answered with SLVERR, without touching the memory, while ``STATUS.BUSY`` is
+1. A window is therefore read or written only while monitoring is stopped or
+held, and never meets a unit's access on the same memory.
+
+.. table:: Memory windows
+
+   ===============  ====  ======  ====================================================================
+   Offsets          Type  Memory  Word
+   ===============  ====  ======  ====================================================================
+   0x1000-0x13FC    RW    u_twid  Twiddle ``t`` at 0x1000 + 4t: [31:16] real, [15:0] imaginary, Q1.15
+   0x2000-0x27FC    RW    u_mask  Mask word ``w`` at 0x2000 + 4w
+   0x4000-0x47FC    RO    u_spec  Power sum of bin ``b`` at 0x4000 + 4b, unsigned
+   0x8000-0x87FC    RO    u_avg   Word ``a`` at 0x8000 + 8a: bits [31:0] at +0, bits [63:32] at +4
+   ===============  ====  ======  ====================================================================
+
+Mask words 0 to 255 hold the spectrum masks and words 256 to 255 + N_TAPS the
+tap masks. Their fields are shown below.
+
+.. table:: Mask words
+
+   ==============  ==========  ==========  ===========  ===========
+   Words           [31:24]     [23:16]     [15:8]       [7:0]
+   ==============  ==========  ==========  ===========  ===========
+   w = 0 to 255    upper 2w+1  lower 2w+1  upper 2w     lower 2w
+   256 + k         phase       sym         upper        lower
+   ==============  ==========  ==========  ===========  ===========
+
+Average word ``a = 128 * set + 2 * tap + component`` holds a 64-bit two's
+complement sum (component 0 for I, 1 for Q). The contents of every memory are
+undefined after rst_n (specification, section 3).
+
+5 Requests that meet
+====================
+
+The outcome wherever two requests can meet on one address or resource is
+shown below.
+
+.. table:: Meeting requests
+
+   ===============================================  ==================================================================
+   Requests                                         Outcome
+   ===============================================  ==================================================================
+   AXI window access and any unit, on any memory    Cannot meet: the access gets SLVERR while BUSY is 1
+   Two AXI writes to one register                   Taken in order of acceptance; the later value stays
+   AXI write and read waiting together              The one complete first goes first, the write on a tie
+   Write to CTRL during a close                     The close completes; a cleared ENABLE stops the next step
+   Count dump and closing dump in one cycle         One dump: the closing dump, into the closing set
+   Add pass and metric read on u_avg                Add pass first; the metric read waits
+   Spectrum job and tap job on u_mask               One job at a time, spectrum job first when both wait
+   Averager and spectrum job on u_spec port A       Cannot meet: stage 9 is at least 4,608 clk_div2 cycles away
+   AXI access during rst_n                          Not accepted; an accepted one completes with SLVERR
+   AXI access during aresetn alone                  Dropped whole or completed whole in the core, no response
+   ===============================================  ==================================================================

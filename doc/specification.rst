@@ -1,0 +1,588 @@
+=====================================
+Manakin-SQM signal quality monitor
+=====================================
+
+1 Design
+========
+
+Manakin-SQM watches the payload's own transmitted baseband for distorted
+chip shapes. It correlates every sample against a delayed replica of the
+transmitted code at ``N_TAPS`` complex taps, transforms periodic 512-sample
+snapshots into an averaged power spectrum, and raises a registered alarm when
+the correlation shape or the spectrum leaves the masks that software loads.
+There is one monitor per payload chip.
+
+The block is one flat implementation level, ``manakin_sqm``, in IHP SG13G2. It
+runs at 117.6 MHz (clk, 8.500 ns), which is 11.5 times the payload's 10.23 MHz
+reference, and holds about 31,000 placed instances and eight SRAM macros. The
+port, register and memory-window definitions are in the interface
+specification (Manakin-SQM interface specification). This document is the
+plan: function, arithmetic, clocks, resets, budgets, floorplan and clocking.
+
+The units below are one SystemVerilog module each (or a small group).
+
+.. table:: Units
+
+   ===============  ======================  ==================================================================
+   Unit             Clock                   Function
+   ===============  ======================  ==================================================================
+   ``sqm_tap``      clk                     Registers the sample tap at the west edge, delays samples and chips
+   ``sqm_corr``     clk, add pass clk_div2  ``N_TAPS`` complex taps, dumps, holding banks, add passes into u_avg
+   ``sqm_capture``  clk                     Writes 512-sample snapshots into the capture banks (port A)
+   ``sqm_fft``      clk_div2                512-point radix-2 FFT over the capture and working banks
+   ``sqm_specavg``  clk_div2                Bin power of the last FFT stage, accumulated into u_spec
+   ``sqm_metric``   clk_div4, scan clk_div2 Spectrum scan, tap scaling, CORDIC, metrics, mask checks, verdicts
+   ``sqm_regs``     clk                     Register file and memory-window agent behind the AXI slave
+   ``sqm_axi``      aclk                    AXI4-Lite slave
+   ``sqm_clkrst``   all                     Dividers, scan clock muxes, reset synchronizers, phase counter
+   ===============  ======================  ==================================================================
+
+``N_TAPS`` is the sizing parameter, even, between 24 and 48. It is set at the
+first synthesis to bring the block nearest 31,000 instances (section 10). The
+centre tap is ``C = N_TAPS / 2``.
+
+2 Operation
+===========
+
+2.1 Sample tap
+--------------
+
+One sample arrives on every clk cycle, without gaps: ``tap_i`` and ``tap_q``
+(12-bit two's complement), the chips of two code components (``tap_chip_a``,
+``tap_chip_b``) and ``tap_epoch``. A chip bit of 0 stands for +1 and a chip
+bit of 1 for -1. ``tap_epoch`` is high for one cycle, with the first sample of
+a code epoch. The generator presents each sample together with the chip that
+modulated it, so a clean signal has ``I[m] = A * (1 - 2 * chip[m])`` at sample
+index ``m`` on the ports.
+
+The tap is registered in the first flops behind the west pins. Sample indices
+below always count at the ports.
+
+2.2 Monitoring start and stop
+-----------------------------
+
+Monitoring runs while ``CTRL.ENABLE`` is 1. It begins at the first
+``tap_epoch`` sample after the enabling write. That sample, index ``m0``, is
+the first sample of tap interval 0 and of snapshot 0. An epoch strobe that
+arrives between the enabling write's address phase and its write response may
+or may not start monitoring. The first strobe after the write response always
+starts it, if no earlier one did.
+
+Clearing ``ENABLE`` stops new snapshots and new dumps at once. Processing that
+has already started (an FFT, an add pass, a verdict) completes, and
+``STATUS.BUSY`` falls when it has. The open tap interval and a spectrum
+interval that has not closed are abandoned. Results of closed intervals,
+verdicts and ``alarm`` keep their values until the next enable.
+
+Setting ``ENABLE`` (0 to 1) clears the verdicts, the alarm, the interval
+counters and the figures of ``SNAP_CYCLES`` and ``LATENCY``, and starts new
+intervals with tap set 0 and a fresh spectrum.
+
+With ``CTRL.HOLD`` set, the capture takes no snapshot after the last snapshot
+of the current spectrum interval, and the correlator opens no new tap interval
+after the next tap close. Once both paths have stopped and both verdicts are
+formed, ``STATUS.HELD`` rises and every result stays unchanged until software
+clears ``ENABLE``. This gives software unlimited time to read the spectrum and
+the averages of one interval pair. To restart, software writes ``ENABLE`` = 0
+and then ``ENABLE`` = 1.
+
+2.3 Correlator
+--------------
+
+Each tap ``k`` (0 to ``N_TAPS - 1``) correlates the sample delayed by ``C``
+with the chip delayed by ``k``, using the code component that ``CTRL.CODE``
+selects (0: ``tap_chip_a``, 1: ``tap_chip_b``). In port indices, the addend of
+tap ``k`` for sample ``m`` is
+
+.. code-block:: text
+
+   s[k][m]   = 1 - 2 * chip[m + C - k]
+   add_I[k]  = s[k][m] * I[m]
+   add_Q[k]  = s[k][m] * Q[m]
+
+so a clean signal peaks at tap ``C``. Taps below ``C`` see the replica early
+and taps above ``C`` late. Note that tap ``k`` of sample ``m`` uses a chip that
+arrives ``C - k`` samples after the sample, so the bank works on a sample
+stream delayed by ``C`` cycles.
+
+Each tap holds two 24-bit accumulators, I and Q. The conditional negate is
+resolved one stage ahead, so the accumulate loop is one 24-bit add with carry
+in, in one clk cycle. A 24-bit accumulator holds 4,095 full-scale addends
+(4,096 x 2,048 is one more than its largest value).
+
+A dump copies all accumulators into a holding bank in one cycle and restarts
+them with the current addend, so no sample is lost. There are two holding
+banks. A dump falls due:
+
+* at the epoch strobe that closes a tap interval (section 2.4), always on
+  time, and
+* 3,072 samples after the last dump (a count dump).
+
+A count dump that falls due while both holding banks are busy waits one cycle
+at a time, and the accumulators keep adding. An add pass takes at most
+``8 * N_TAPS + 16`` clk cycles (400 at 48 taps), so an accumulator never holds
+more than 3,072 + 2 x 400 = 3,872 addends. The closing dump always finds a
+free bank, because a count dump is at least 3,072 samples after any other dump
+and the next close is refused until the previous interval's verdict is formed.
+
+Each holding bank is added into the averages in u_avg by a read-modify-write
+add pass on clk_div2, one 64-bit word per two clk_div2 cycles, in dump order.
+A dump belongs to the set that is open at its dump cycle, and its add pass
+finishes in that set. The first dump into a set writes its words instead of
+adding them, so no clearing pass is needed.
+
+An average is the 64-bit two's complement sum of a tap's addends over every
+sample of its interval. Dumps only partition that sum, so the averages do not
+depend on when count dumps fall.
+
+2.4 Tap intervals
+-----------------
+
+A tap interval is a whole number of code epochs, ``EPOCHS`` (1 to 255; 0 acts
+as 1). Interval ``j`` holds the samples from its opening epoch strobe up to,
+but not including, its closing strobe, and is added into set ``j mod 2``.
+Closing an interval at an epoch strobe keeps the code's correlation side lobes
+the same in every interval, so a clean signal gives the same shape metrics in
+every interval.
+
+The strobe that ends the ``EPOCHS``-th epoch closes the interval, provided the
+verdict of the previous tap interval has been formed. Otherwise the interval
+goes on and closes at the first strobe after that verdict. The verdict is
+formed within 600 clk_div4 cycles (2,400 clk cycles) of a close, so an
+interval of at least 2,400 samples always closes after exactly ``EPOCHS``
+epochs.
+
+The closing strobe forces a dump into the closing set and opens the other set.
+The tap path of the metric engine starts once every add pass into the closed
+set has finished, at most two passes after the close. The closed set is not
+written again until it is reopened two intervals later, and the metric engine
+has finished with it by then.
+
+2.5 Capture and snapshots
+-------------------------
+
+Snapshot ``n`` holds the 512 consecutive samples from index
+``m0 + 10,240 n``. It is written into capture bank ``n mod 2`` (u_cap0 or
+u_cap1) through port A on clk, sample ``i`` of the snapshot at word ``i``. The
+word holds the samples multiplied by 8, as 16-bit two's complement:
+
+.. code-block:: text
+
+   word[31:16] = 8 * I      word[15:0] = 8 * Q
+
+The FFT reads the bank through port B once the snapshot is complete. The next
+snapshot goes into the other bank, and the bank is written again 20,480 clk
+cycles after its snapshot began, long after stage 1 has read it.
+
+2.6 FFT
+-------
+
+The FFT is a 512-point radix-2 decimation-in-frequency transform with a fixed
+scaling of one half per stage. It works on 16-bit I and Q packed in 32-bit
+words (I in the upper half). Each working bank is single-port, so a butterfly
+takes two clk_div2 cycles. Stage 1 reads the capture bank and writes WORK0
+(u_work0), and the stages then alternate between WORK0 and WORK1, so that
+stage 8 writes WORK1 and stage 9 reads it. The outputs of stage 9 go to the
+spectrum averager and are not stored.
+
+Stage ``s`` (1 to 9) has a span ``h = 256 / 2^(s-1)``. Its 256 butterflies
+take the pairs ``a = 2h * g + j`` and ``b = a + h`` for ``j`` from 0 to
+``h - 1``, with twiddle index ``t = j * 2^(s-1)`` (0 to 255). With
+``W[t]`` the twiddle word, ``Wr`` its upper and ``Wi`` its lower half, and
+``>>>`` an arithmetic shift (rounding toward minus infinity):
+
+.. code-block:: text
+
+   out[a].re = (x[a].re + x[b].re) >>> 1
+   out[a].im = (x[a].im + x[b].im) >>> 1
+   dr = x[a].re - x[b].re        di = x[a].im - x[b].im        (17 bits)
+   out[b].re = (dr * Wr - di * Wi) >>> 16
+   out[b].im = (dr * Wi + di * Wr) >>> 16
+
+The twiddle table in u_twid is loaded over AXI. For the transform to be a DFT,
+word ``t`` must hold ``round(32767 * cos(2 pi t / 512))`` in its upper half and
+``round(-32767 * sin(2 pi t / 512))`` in its lower half. With samples of 12
+bits scaled by 8, no magnitude exceeds 16,384 x sqrt(2) at any stage, so every
+result fits in 16 bits without saturation.
+
+Stage 9 output index ``p`` is frequency bin ``bitreverse9(p)``.
+
+2.7 Spectrum averager
+---------------------
+
+For each output of stage 9, the averager forms the bin power
+``P = re^2 + im^2`` (32 bits, unsigned) and accumulates it into word ``bin``
+of u_spec, saturating at 2^32 - 1. It reads port A and writes port B of the
+spectrum bank in the same clk_div2 cycle, one bin a cycle. The first snapshot
+of a spectrum interval writes its bins instead of adding them.
+
+A spectrum interval is ``SNAPS`` snapshots (1 to 255; 0 acts as 1). It closes
+when the averager writes the last bin of its last snapshot. The next
+snapshot's stage 9 is at least 4,608 clk_div2 cycles away, so the closed
+spectrum stays still while the metric engine scans it. Without ``HOLD`` the
+next interval overwrites it then.
+
+2.8 Metric engine
+-----------------
+
+The metric engine runs on clk_div4. It has two jobs, the spectrum job after
+each spectrum close and the tap job after each tap close. They share the mask
+bank, so one job runs at a time, and when both are waiting the spectrum job
+goes first.
+
+**Spectrum job.** The engine reads two bins a clk_div4 cycle from u_spec (read
+at clk_div2 by its own clk_div2 reader) and one mask word for them. For each
+bin it forms an 8-bit logarithm of the power:
+
+.. code-block:: text
+
+   P = 0 or 1:  L = 0
+   otherwise:   e = floor(log2 P)             (0 to 31)
+                f = floor(P * 8 / 2^e) - 8    (the three bits after the leading one)
+                L = 8 * e + f                 (0 to 255)
+
+Mask word ``w`` (0 to 255) holds the bounds of bins ``2w`` and ``2w + 1``. A
+bin fails when ``L < lower`` or ``L > upper``. The spectrum verdict is set
+when any bin fails. ``SPEC_RESULT`` gives the number of failing bins and the
+lowest failing bin.
+
+**Tap job.** The engine reads the closed set twice from u_avg, one 64-bit word
+a clk_div4 cycle. The first pass finds the largest magnitude ``M`` of the
+``2 * N_TAPS`` averages and the common shift
+
+.. code-block:: text
+
+   s = max(0, bitlength(M) - 15)       bitlength(0) = 0
+
+where ``bitlength(M)`` is the smallest ``b`` with ``M < 2^b``. The second pass
+feeds ``x = I_avg >>> s`` and ``y = Q_avg >>> s``, both within 16-bit range,
+through a pipelined CORDIC in vectoring mode, one tap a cycle.
+
+The CORDIC follows the vectoring ("bakåtrotation") equations 2.10 and 2.11 of
+Implementering av FIR filter samt CORDIC algoritm på XSA-50, section 2.1, with
+the initial rotation by plus or minus pi/2 of its section 2.2. Angles are
+16-bit binary angles (65,536 units a turn). Widths and rounding are fixed as
+below, with ``X`` and ``Y`` 20-bit signed and ``Z`` 16-bit modulo 2^16:
+
+.. code-block:: text
+
+   x >= 0:          X = 4x,   Y = 4y,   Z = 0
+   x < 0, y >= 0:   X = 4y,   Y = -4x,  Z = 16384
+   x < 0, y < 0:    X = -4y,  Y = 4x,   Z = -16384
+   for i = 0 to 15:
+     Y < 0:   X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - A[i]
+     Y >= 0:  X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + A[i]
+   magnitude = X >>> 2      phase = Z
+   A = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1 1 0
+
+The magnitude carries the CORDIC gain of about 1.647, which cancels in the
+ratios below. The rotation-direction signal of each stage drives all 36 bits
+of its X and Y adders and its Z adder, so each stage's direction is registered
+with its operands.
+
+With ``mag[k]`` and ``ph[k]`` the results and ``P = mag[C]`` the peak, tap
+``k`` is checked against mask word ``256 + k``, whose fields are ``lower``,
+``upper``, ``sym`` (each a ratio in units of 1/128 of the peak) and ``phase``
+(units of 256 angle units):
+
+.. code-block:: text
+
+   shape fails      when 128 * mag[k] < lower * P  or  128 * mag[k] > upper * P
+   symmetry fails   for k > C and m = 2C - k >= 0, when 128 * |mag[k] - mag[m]| > sym * P
+   phase fails      when |ph[k] - ph[C]| > 256 * phase   (difference taken modulo 2^16, as signed)
+
+A tap fails when any of its checks fails. ``TAP_FAIL`` holds one bit a tap and
+the tap verdict is set when any tap fails. ``TAP_SCALE``, ``PEAK_MAG`` and
+``PEAK_PHASE`` give ``s``, ``mag[C]`` and ``ph[C]``.
+
+2.9 Alarm
+---------
+
+``alarm`` is a flop on clk, set to the OR of the latest spectrum verdict and
+the latest tap verdict. Each verdict is replaced when its job ends. The alarm
+is cleared by rst_n and when monitoring is enabled.
+
+3 Memories
+==========
+
+The eight macros are the kit's, each behind a wrapper module that ties
+``A_DLY`` and ``B_DLY`` to 1 and the BIST inputs off. Each port has exactly one
+clock.
+
+.. table:: Memories
+
+   ==============  ================================  =========================  =====================================
+   Instance        Macro                             Port clocks                Contents
+   ==============  ================================  =========================  =====================================
+   u_cap0, u_cap1  RM_IHPSG13_2P_512x32_c2_bm_bist   A write clk, B read div2   Snapshots, alternating
+   u_work0/1       RM_IHPSG13_1P_512x32_c2_bm_bist   clk_div2                   FFT working banks
+   u_twid          RM_IHPSG13_1P_256x32_c2_bm_bist   clk_div2                   Twiddles, loaded over AXI
+   u_spec          RM_IHPSG13_2P_512x32_c2_bm_bist   A read, B write clk_div2   Bin power sums
+   u_mask          RM_IHPSG13_1P_512x32_c2_bm_bist   clk_div4                   Spectrum masks (0-255), tap masks
+   u_avg           RM_IHPSG13_1P_256x64_c2_bm_bist   clk_div2                   Tap averages, two sets
+   ==============  ================================  =========================  =====================================
+
+Average ``(set, tap, component)`` is word ``128 * set + 2 * tap + component``
+of u_avg, component 0 for I and 1 for Q. The spectrum bank is two-port because
+the fused last stage reads and writes it in every clk_div2 cycle. A
+single-port bank would need a separate accumulation pass of 1,024 cycles,
+which does not fit the snapshot budget (section 6).
+
+The macros' access time at the slow corner is 5.2 ns (256x64) to 6.6 ns
+(2P 512x32), so every read data bus is registered before any logic. The u_avg
+port serves add passes first, then the metric engine, then the register
+agent. Every other shared port is arbitrated the same way, unit first and
+register agent last. The register agent is only granted a memory while the
+block is idle (interface specification, section 4), so it never waits.
+
+rst_n may cut a clock pulse or change an address at a macro's clock edge, so
+the contents of every SRAM are undefined after rst_n. Software must reload the
+twiddles and masks after every rst_n before it enables monitoring.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are named as in the first column, in the SDC as well.
+
+.. table:: Clocks
+
+   ==========  ======================  =========  ==========================================================  =========
+   Clock       Source                  Period     Contents                                                    Insertion
+   ==========  ======================  =========  ==========================================================  =========
+   clk         port ``clk``, west      8.500 ns   Tap, correlator, capture write, registers, alarm, divider  2.7 ns
+   clk_div2    divider of clk          17.000 ns  FFT, averager, add passes, five macros                      3.2 ns
+   clk_div4    divider of clk          34.000 ns  Metric engine, mask bank                                    3.2 ns
+   aclk        port ``aclk``, north    17.000 ns  AXI4-Lite slave                                             skew 0.6
+   scan_clk    port ``scan_clk``       40 ns      Every chain, shift mode only                                none
+   ==========  ======================  =========  ==========================================================  =========
+
+The divider is two flops on clk, placed beside the clk root. The clk_div2 flop
+toggles on every clk edge, and the clk_div4 flop toggles on the edges where
+the clk_div2 flop rises, so both divided clocks come straight from flops and
+clk_div4 rises only together with clk_div2. Each is followed by its scan clock
+mux. The divider flops drive only the muxes and each other. Logic on clk that
+needs the divided clocks' phase reads a two-bit phase counter on the main clk
+tree, released by the same reset, which counts in step with the divider. With
+``p`` the phase after ``n`` clk edges since release (``p = n mod 4``), the
+divider holds ``div2 = p[0]`` and ``div4 = p[0] XOR p[1]``. Both divided clocks
+therefore rise together on the first clk rising edge after release, as the
+generated clocks in the SDC assume.
+
+Every crossing among clk, clk_div2, clk_div4 and aclk is a timed synchronous
+path over the shortest edge pair (8.5 ns between clk and any other). Crossing
+logic is register to register. A handshake between a fast and a slow domain
+holds the request until the slow side acknowledges it. The AXI slave exchanges
+requests only with the register file on clk, and no path joins aclk to
+clk_div2 or clk_div4. The function therefore does not depend on which parity
+of clk edges the divided clocks take relative to aclk, after a reset of either
+kind or after shift mode. aclk only needs to be synchronous 2:1 with clk, with
+its rising edges on clk's rising edges.
+
+4.2 Resets
+----------
+
+Both resets assert asynchronously and are released through a two-stage
+synchronizer on their own clock. The synchronized rst_n releases the divider
+and the clk domain, and then the clk_div2 and clk_div4 domains through their
+own two-stage synchronizers once their clocks run.
+
+.. table:: Resets
+
+   =========  ===============  =======================================  =======================================================
+   Reset      Synchronized on  Clears                                   Effect alone
+   =========  ===============  =======================================  =======================================================
+   rst_n      clk              Divider, clk, clk_div2, clk_div4 logic,  Monitoring stops. The AXI slave stays alive, completes
+                               configuration, verdicts, alarm           accepted transfers with SLVERR and accepts none while
+                                                                        the core is in reset. SRAM contents become undefined.
+   aresetn    aclk             AXI slave only                           Configuration and monitoring continue. A transfer in
+                                                                        flight is dropped whole or completed whole in the core
+   =========  ===============  =======================================  =======================================================
+
+The flops that carry a request, its address and data, or a response across
+the aclk to clk boundary are cleared synchronously, from the reset registered
+on their own clock. They then change only at timed clock edges, so an
+asynchronous reset can never present a request with a partly cleared payload
+to the other side.
+
+The core is ready, and the AXI slave accepts transfers again, when the clk
+domain has counted 16 cycles after the release of its synchronized reset and
+the ready flag has passed a two-stage synchronizer on aclk. The minimum
+lengths below cover every clock, pipeline and handshake that each reset must
+clear.
+
+.. table:: Minimum reset lengths
+
+   =========  ===================  ==========================================================================
+   Reset      Minimum low time     Derivation
+   =========  ===================  ==========================================================================
+   rst_n      16 clk cycles        The AXI slave must see the core leave its ready state through two aclk
+                                   stages (at most 3 aclk, 6 clk) and drop its request before the core can
+                                   take requests again, which is at least 16 clk cycles after release.
+                                   Synchronous clears on clk need one edge.
+   aresetn    4 aclk cycles        The synchronizer asserts at once. The synchronously cleared request flops
+                                   need one aclk edge, and two more give margin for the synchronizer.
+   =========  ===================  ==========================================================================
+
+A reset shorter than its minimum is outside the specification.
+
+4.3 Modes
+---------
+
+There are two modes, and these names are used in the SDC files and in
+sign-off.
+
+.. table:: Modes
+
+   =====  =========  =======  ===================================================================
+   Mode   scan_mode  scan_en  Clocks
+   =====  =========  =======  ===================================================================
+   func   0          0        clk, clk_div2, clk_div4, aclk
+   shift  1          1        scan_clk on every domain, dividers held, internal resets released
+   =====  =========  =======  ===================================================================
+
+5 Scan
+======
+
+Scan uses eight chains of balanced length on scan_clk, from ``scan_in[i]`` to
+``scan_out[i]``. Flops are replaced by scan flops after the floorplan and
+stitched by placement after global placement. The scan ports stand in the RTL,
+with ``scan_out`` tied low until the chains are stitched. In shift mode the
+scan inputs have an input delay of 10 ns and the scan outputs an output delay
+of 10 ns against scan_clk.
+
+The following flops are left out of the chains:
+
+* the two divider flops, because a scan path through them would clock the
+  divided trees from data, and the divider holds in shift mode anyway, and
+* the first stage of each reset synchronizer, because it samples an
+  asynchronous input and must stay a plain synchronizer.
+
+A lockup latch (sg13g2_dllrq_1) joins two flops on different functional
+trees, and no chain ends on a synchronizer's first stage. Clock gates are
+sg13g2_slgcp_1 behind a wrapper, with the test enable on scan_en.
+
+6 Throughput and latency
+========================
+
+A snapshot is taken every 5,120 clk_div2 cycles (10,240 clk cycles) while
+monitoring is enabled. The FFT and averager budget for one snapshot is shown
+below.
+
+.. table:: Snapshot budget
+
+   ===================================================  =================
+   Step                                                 clk_div2 cycles
+   ===================================================  =================
+   9 stages x 256 butterflies x 2 cycles                4,608
+   Pipeline drain between stages, 9 x at most 16        144
+   Accumulation of stage 9 into the spectrum bank       0 (fused)
+   Total, against 5,120                                 4,752 (7% margin)
+   ===================================================  =================
+
+The alarm is asserted at most 600 clk_div4 cycles after an interval closes.
+The budget at 48 taps, in clk_div4 cycles from the close, is shown below.
+
+.. table:: Alarm latency budget
+
+   ================================================================  ===============
+   Step                                                              clk_div4 cycles
+   ================================================================  ===============
+   Spectrum job: two bins a cycle and one mask word                  256
+   Tap job waiting behind it, or its add passes (2 x 400 clk)        256
+   Tap job: two read passes (4 x N_TAPS), CORDIC and checks (30)     222
+   Verdict to the alarm register on clk                              8
+   Total, against 600                                                486 (19% margin)
+   ================================================================  ===============
+
+The add passes run while the spectrum job runs, so the wait is the longer of
+the two. ``SNAP_CYCLES`` records the largest number of clk_div2 cycles from a
+snapshot's first capture-bank read to its last spectrum write. ``LATENCY``
+records the largest number of clk_div4 cycles from a close notice reaching the
+metric engine to the verdict leaving it. The notice arrives at most 2 cycles
+after the close, and the alarm register takes the verdict at most 1 cycle
+after it leaves, so the alarm follows a close by at most ``LATENCY + 3``
+cycles. The testbench prints ``FIGURE snapshot_cycles N`` and
+``FIGURE alarm_latency_cycles N`` from these registers and from its own
+measurements at the ports.
+
+7 Floorplan
+===========
+
+The outline is a landscape rectangle of 1.5:1, sized for 52% starting
+utilization over the core. Starting utilization counts the synthesized cells
+with the flops already replaced by scan flops (14.5 um2 more a flop) and the
+macros, before the clock tree and repair. At the plan's estimate (cells
+0.64 mm2 after scan replacement, macros 0.83 mm2) the core is about
+2,060 x 1,375 um. The first synthesis fixes the real figure, and the
+floorplan script derives the outline from it.
+
+Data flows from the west edge to the east. Every macro stays unrotated (R0 or
+MX), so its Metal4 supply bars run vertical under the horizontal Metal5
+straps, and its pin edge faces the logic that uses it. The arrangement is
+shown below, with x from the west edge.
+
+.. table:: Macro rows
+
+   ===========================  ==========================================================  ========
+   Row                          Macros, west to east                                        Pin edge
+   ===========================  ==========================================================  ========
+   North edge                   u_cap1, u_avg, then the AXI pin window                       South
+   Middle, y about 560-750 um   u_work0, u_work1                                             South
+   Middle                       u_mask                                                      North
+   South edge                   u_cap0, u_spec, u_twid                                      North
+   ===========================  ==========================================================  ========
+
+The logic regions follow from the rows.
+
+.. table:: Logic regions
+
+   =================================  ====================================================================
+   Region                             Contents
+   =================================  ====================================================================
+   West band, between u_cap1, u_cap0  Tap registers at the pins, correlator array, capture write logic
+   South band, middle row to u_spec   FFT datapath and spectrum averager
+   North band, u_avg to middle row    Metric engine and CORDIC, add passes, AXI slave and registers, alarm
+   =================================  ====================================================================
+
+Every macro has a halo of at least 20 um. The SRAMs block Metal1 to Metal4,
+so the 60 um channels between the middle-row macros and the west band carry
+the traffic between the south and north bands. The power grid is Metal1
+followpins, vertical TopMetal1 straps and horizontal Metal5 straps, with
+Metal5 crossing each SRAM's Metal4 supply bars. The block's supply pins are
+its TopMetal1 straps, and nothing is drawn on TopMetal2. Signals route on
+Metal2 to Metal5. The sample tap is on the west edge, the AXI4-Lite port and
+``alarm`` on the north edge, and scan on the south edge.
+
+8 Clock tree
+============
+
+Insertion delay and skew are judged at the slow corner with the 5% OCV
+derates applied, late on one side and early on the other. All four functional
+trees aim at one window of 2.20 to 2.55 ns before derating, which gives at
+most 2.68 ns late-derated against the 2.7 ns limit of clk, and at most
+0.59 ns of skew on any crossing against 0.6 ns. The clk root sits at mid
+height near the west edge. The divider takes an early branch from that root,
+so the divided clocks leave their muxes about 0.8 ns into the window (port
+buffer, clock-to-output and mux) and their own trees get about 1.5 ns. The
+aclk tree is small and gets a delay chain at its root to reach the window.
+Within a domain the target skew is 0.35 ns.
+
+9 Reference model
+=================
+
+The model in ``model/`` is bit-accurate to sections 2.3 to 2.9 at port level:
+given the samples, chips and strobes at the ports, the configuration, masks
+and twiddles, it gives the averages of every closed tap interval, the
+spectrum of every closed spectrum interval, every register of the results and
+the verdicts. It generates the testbench's stimulus and expected values into
+``tests/cases/``.
+
+10 Size
+=======
+
+The size is set by ``N_TAPS`` at the first synthesis and reported against
+31,000 instances. The limit of 62,000 cells is a ceiling only, because
+synthesis settings alone move the count by half.
