@@ -23,19 +23,19 @@ The units below are one SystemVerilog module each (or a small group).
 
 .. table:: Units
 
-   ===============  ======================  ==================================================================
-   Unit             Clock                   Function
-   ===============  ======================  ==================================================================
-   ``sqm_tap``      clk                     Registers the sample tap at the west edge, delays samples and chips
-   ``sqm_corr``     clk, add pass clk_div2  ``N_TAPS`` complex taps, dumps, holding banks, add passes into u_avg
-   ``sqm_capture``  clk                     Writes 512-sample snapshots into the capture banks (port A)
-   ``sqm_fft``      clk_div2                512-point radix-2 FFT over the capture and working banks
-   ``sqm_specavg``  clk_div2                Bin power of the last FFT stage, accumulated into u_spec
-   ``sqm_metric``   clk_div4, scan clk_div2 Spectrum scan, tap scaling, CORDIC, metrics, mask checks, verdicts
-   ``sqm_regs``     clk                     Register file and memory-window agent behind the AXI slave
-   ``sqm_axi``      aclk                    AXI4-Lite slave
-   ``sqm_clkrst``   all                     Dividers, scan clock muxes, reset synchronizers, phase counter
-   ===============  ======================  ==================================================================
+   ===============  ========================  ==================================================================
+   Unit             Clock                     Function
+   ===============  ========================  ==================================================================
+   ``sqm_tap``      clk                       Registers the sample tap at the west edge, delays samples and chips
+   ``sqm_corr``     clk, add pass clk_div2    ``N_TAPS`` complex taps, dumps, holding banks, add passes into u_avg
+   ``sqm_capture``  clk                       Writes 512-sample snapshots into the capture banks (port A)
+   ``sqm_fft``      clk_div2                  512-point radix-2 FFT over the capture and working banks
+   ``sqm_specavg``  clk_div2                  Bin power of the last FFT stage, accumulated into u_spec
+   ``sqm_metric``   clk_div4, reads clk_div2  Spectrum scan, tap scaling, CORDIC, metrics, mask checks, verdicts
+   ``sqm_regs``     clk                       Register file and memory-window agent behind the AXI slave
+   ``sqm_axi``      aclk                      AXI4-Lite slave
+   ``sqm_clkrst``   all                       Dividers, scan clock muxes, reset synchronizers, phase counter
+   ===============  ========================  ==================================================================
 
 ``N_TAPS`` is the sizing parameter, even, between 24 and 48. It is set at the
 first synthesis to bring the block nearest 31,000 instances (section 10). The
@@ -352,7 +352,7 @@ The clocks are named as in the first column, in the SDC as well.
    ==========  ======================  =========  ==========================================================  =========
    Clock       Source                  Period     Contents                                                    Insertion
    ==========  ======================  =========  ==========================================================  =========
-   clk         port ``clk``, west      8.500 ns   Tap, correlator, capture write, registers, alarm, divider  2.7 ns
+   clk         port ``clk``, west      8.500 ns   Tap, correlator, capture, registers, alarm, divider         2.7 ns
    clk_div2    divider of clk          17.000 ns  FFT, averager, add passes, five macros                      3.2 ns
    clk_div4    divider of clk          34.000 ns  Metric engine, mask bank                                    3.2 ns
    aclk        port ``aclk``, north    17.000 ns  AXI4-Lite slave                                             skew 0.6
@@ -573,12 +573,18 @@ Within a domain the target skew is 0.35 ns.
 9 Reference model
 =================
 
-The model in ``model/`` is bit-accurate to sections 2.3 to 2.9 at port level:
-given the samples, chips and strobes at the ports, the configuration, masks
-and twiddles, it gives the averages of every closed tap interval, the
-spectrum of every closed spectrum interval, every register of the results and
-the verdicts. It generates the testbench's stimulus and expected values into
-``tests/cases/``.
+The model in ``model/`` is bit-accurate to the arithmetic of sections 2.3 to
+2.8 at port level. Given the samples, chips and strobes at the ports, the
+configuration, masks and twiddles, it gives the averages of every closed tap
+interval, the spectrum of every closed spectrum interval, and the results and
+verdict of every job. It does not time refused closes, HOLD, the counters or
+the figures, so the testbench keeps every tap interval at 2,400 samples or
+more and checks those itself. The generator in ``tests/`` uses the model to
+write the testbench's stimulus and expected values into ``tests/cases/``.
+
+The model takes the largest magnitude ``M`` of the tap job as the largest
+absolute value of the ``2 * N_TAPS`` signed averages, so an average of -32,768
+alone gives a shift of 1. A phase difference of -32,768 counts as 32,768.
 
 10 Size
 =======
