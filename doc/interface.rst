@@ -64,6 +64,10 @@ clock arrival at the registers.
    ``scan_out``        scan_clk    Output delay 10 ns, shift mode
    ==================  ==========  ======================================
 
+In shift mode the other ports are also timed against scan_clk, with 10 ns of
+input and output delay. ``scan_clk`` and ``scan_in`` must be held low in
+functional mode, and ``clk`` and ``aclk`` low in shift mode.
+
 2 AXI4-Lite slave
 =================
 

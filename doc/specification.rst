@@ -443,6 +443,10 @@ sign-off.
    shift  1          1        scan_clk on every domain, dividers held, internal resets released
    =====  =========  =======  ===================================================================
 
+The top holds ``scan_clk`` and ``scan_in`` low in functional mode, and stops
+``clk`` and ``aclk`` low in shift mode. In shift mode every port is timed
+against scan_clk, with 10 ns of input and output delay.
+
 5 Scan
 ======
 
@@ -550,8 +554,11 @@ The logic regions follow from the rows.
 Every macro has a halo of at least 20 um. The SRAMs block Metal1 to Metal4,
 so the 60 um channels between the middle-row macros and the west band carry
 the traffic between the south and north bands. The power grid is Metal1
-followpins, vertical TopMetal1 straps and horizontal Metal5 straps, with
-Metal5 crossing each SRAM's Metal4 supply bars. The block's supply pins are
+followpins and vertical TopMetal1 straps, joined by via stacks, with
+horizontal Metal5 straps over each SRAM crossing its Metal4 supply bars.
+Metal5 straps over the standard-cell rows would leave rows between two
+macros without a via stack, so Metal5 carries supply only over the SRAMs. The
+block's supply pins are
 its TopMetal1 straps, and nothing is drawn on TopMetal2. Signals route on
 Metal2 to Metal5. The sample tap is on the west edge, the AXI4-Lite port and
 ``alarm`` on the north edge, and scan on the south edge.

@@ -57,6 +57,45 @@ from   = ["u_clkrst.core_ready*"]
 reason = "the core-ready flag clears asynchronously with rst_n and crosses into aclk"
 
 # =============================================================================
+# Port budgets beyond the specification's locked ones
+# =============================================================================
+
+# Clock and reset ports get the same driver as the data ports
+[[timing.port]]
+name   = ["clk", "aclk", "rst_n", "aresetn"]
+modes  = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = ["scan_clk", "rst_n", "aresetn"]
+modes  = ["shift"]
+driver = "sg13g2_buf_4"
+
+# Shift mode times every port against scan_clk at 10 ns
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name     = ["tap_*"]
+modes    = ["shift"]
+input_ns = [0.0, 10.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = ["s_axi_*", "alarm"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# =============================================================================
 # Scan
 # =============================================================================
 

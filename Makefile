@@ -1,0 +1,167 @@
+# -----------------------------------------------------------------------------
+# Makefile  Synthesis and layout of manakin_sqm
+# -----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL  := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PYTHON ?= python3
+TOP     = manakin_sqm
+
+BUILD     = build
+STAMPS    = $(BUILD)/stamps
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR  = $(BUILD)/flow
+RESULTS   = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
+REPORTS   = $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/base
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC   = constraints/func.sdc
+SDC_SHIFT  = constraints/shift.sdc
+NETLIST    = $(SYNTH_DIR)/$(TOP).v
+
+FLOW_FILES = flow/config.mk $(wildcard flow/*.tcl) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+    SYNTH_NETLIST=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
+    -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all synth floorplan place ci-flow ci-layout early-signoff equivalence check-floorplan \
+    check-floorplan-fails check-constraints-fails clean FORCE
+.DEFAULT_GOAL := all
+all: place
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stamp changes only when the content of its inputs does, so a stage is
+# redone for an edit and not for a new date.
+define content_stamp
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) design.json $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk))
+$(eval $(call content_stamp,flow,$(NETLIST) $(FLOW_FILES)))
+$(STAMPS)/flow.sha256: $(NETLIST)
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call synth_run,$(SYNTH_DIR),$(SDC_FUNC),$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	test -s $@
+
+# =============================================================================
+# Layout through placement
+# =============================================================================
+
+# The flow starts from the project's netlist, so its own synthesis is skipped.
+$(FLOW_DIR)/seeded: $(STAMPS)/flow.sha256 $(NETLIST)
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+	touch $@
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/seeded
+	$(FLOW) floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+	$(FLOW) $(CURDIR)/$@
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(FLOW) place
+
+# A DEF of each placed database, for sign-off's early run and the checks
+$(FLOW_DIR)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
+	ODB_FILE=$< DEF_FILE=$@ $(call pnr_run,flow/write_def.tcl)
+
+place: $(FLOW_DIR)/3_place.def $(REPORTS)/place_timing.txt
+
+$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl
+	ODB_FILE=$< REPORT_FILE=$@ $(call pnr_run,flow/report_timing.tcl)
+	cat $@
+
+# Picture of the placed layout, for the documents
+doc/figures/placed.png: $(FLOW_DIR)/3_place.def scripts/placed_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/placed_image.tcl
+
+# =============================================================================
+# Continuous integration: synthesis through global placement
+# =============================================================================
+
+# The global placement is legalized without repair for the keep-out checks.
+$(FLOW_DIR)/3_3_place_gp.def: $(RESULTS)/3_3_place_gp.odb flow/write_def.tcl
+	ODB_FILE=$< DEF_FILE=$@ LEGALIZE=1 $(call pnr_run,flow/write_def.tcl)
+
+ci-flow: $(FLOW_DIR)/3_3_place_gp.def
+	for mode in func shift; do \
+	    MODE=$$mode ODB_FILE=$(RESULTS)/3_3_place_gp.odb REPORT_DIR=$(REPORTS) \
+	        $(call pnr_run,scripts/check_constraints.tcl) || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan DEF=$(FLOW_DIR)/3_3_place_gp.def
+
+# Constraints and taps of the CI layout against the locked limits
+early-signoff: $(FLOW_DIR)/3_3_place_gp.def
+	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/early
+
+# Layout part of continuous integration, with the checks seen to fail
+ci-layout: ci-flow equivalence check-constraints-fails check-floorplan-fails early-signoff
+
+check-floorplan:
+	DEF_FILE=$(DEF) FLOW_CONFIG=flow/config.mk \
+	    openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
+	    2>&1 | tee $(basename $(DEF))_check.txt
+
+# The constraint check must reject a mode file that names a missing pin and
+# leaves the alarm output without a budget.
+check-constraints-fails: $(RESULTS)/3_3_place_gp.odb
+	! MODE=func SDC=tests/cases/constraints_bad.sdc ODB_FILE=$< REPORT_DIR=$(FLOW_DIR) \
+	    $(call pnr_run,scripts/check_constraints.tcl) | tee $(FLOW_DIR)/constraints_bad_check.txt
+	grep -q "matches nothing" $(FLOW_DIR)/constraints_bad_check.txt
+	grep -q "alarm" $(FLOW_DIR)/constraints_bad_check.txt
+
+# The check must reject a layout that breaks the floorplan rules. The bad
+# layout is derived from the CI layout by a script in tests/cases.
+$(FLOW_DIR)/floorplan_bad.def: $(FLOW_DIR)/3_3_place_gp.def tests/cases/floorplan_bad.tcl
+	DEF_IN=$< DEF_OUT=$@ openroad -exit -no_init tests/cases/floorplan_bad.tcl
+
+check-floorplan-fails: $(FLOW_DIR)/floorplan_bad.def
+	! $(MAKE) --no-print-directory check-floorplan DEF=$<
+	for item in orientation/u_twid pin_strip/u_work1 macro_spacing/u_mask \
+	            sram_supply/u_mask port/tap_epoch aclk_crossings; do \
+	    grep -q "^FAIL $$item" $(FLOW_DIR)/floorplan_bad_check.txt || exit 1; \
+	done
+
+# =============================================================================
+# Equivalence of the CI netlist to the RTL
+# =============================================================================
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level down. The scan
+# outputs are taken off both sides and the scan enable is held off.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+
+equivalence: $(RESULTS)/3_3_place_gp.odb $(NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	ODB_FILE=$(RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(EQUIV_DIR)/in/net.v \
+	    REMOVE_PORTS='scan_out*' $(call pnr_run,flow/write_netlist.tcl)
+	$(call equiv_ref,$(EQUIV_DIR)/in/ref.v,$(RTL_FILES))
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call equiv_job,$(EQUIV_DIR)/job.yaml)
+	$(call equiv_run,$(EQUIV_DIR))
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS)

@@ -1,0 +1,84 @@
+# -----------------------------------------------------------------------------
+# config.mk  Layout flow settings for manakin_sqm
+# -----------------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+export DESIGN_NAME     = manakin_sqm
+export DESIGN_NICKNAME = manakin_sqm
+export PLATFORM        = ihp-sg13g2
+
+# =============================================================================
+# Inputs
+# =============================================================================
+
+# The netlist comes from the project's own synthesis step.
+export VERILOG_FILES = $(SYNTH_NETLIST)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_1P_256x32_c2_bm_bist \
+           RM_IHPSG13_1P_256x64_c2_bm_bist \
+           RM_IHPSG13_1P_512x32_c2_bm_bist \
+           RM_IHPSG13_2P_512x32_c2_bm_bist
+STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES      = $(TYP_LIB_FILES)
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+export CORE_MARGIN        = 10
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO   = 20 20
+export TAPCELL_TCL        = $(FLOW_SCRIPTS)/rows.tcl
+export POST_TAPCELL_TCL   = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PDN_TCL            = $(FLOW_SCRIPTS)/pdn.tcl
+
+# The floorplan only strips synthesis buffers, so that the starting
+# utilization stays that of the synthesized cells. Repair comes later.
+export REMOVE_ABC_BUFFERS = 1
+
+export MAKE_TRACKS        = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal2
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY          = 0.62
+
+# Global placement leaves the netlist as it is, so that the CI check still sees
+# the starting utilization. Timing is repaired after placement.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Hold into the SRAMs needs a margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1

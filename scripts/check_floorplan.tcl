@@ -1,0 +1,367 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.tcl  Placed design held to the floorplan targets
+# -----------------------------------------------------------------------------
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams {
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+
+# Targets. The strip kept clear in front of each pin edge is as deep as the
+# channels between the middle-row macros.
+set target_utilization 52.0
+set halo               20.0
+set strip_depth        60.0
+set signal_layers      {Metal2 Metal3 Metal4 Metal5}
+set supply_pin_layer   TopMetal1
+set orientations       {R0 MX}
+set port_sides {
+    west  {clk rst_n tap_*}
+    north {aclk aresetn s_axi_* alarm}
+    south {scan_*}
+}
+
+# Utilization counts the scan-replaced cells, the port buffers and the macros
+# over the core, before the clock tree and repair. Rounding the core to whole
+# rows (3.78 um) and sites (0.48 um) is worth at most 0.1 point. The tie
+# cells and port buffers that the flow adds, and the synthesis buffers that it
+# removes, move it by up to 0.4 point, so 0.5 point either way is allowed.
+set utilization_tolerance 0.5
+
+set failures 0
+proc verdict {ok item text} {
+    if {$ok} {
+        puts "PASS $item: $text"
+    } else {
+        puts "FAIL $item: $text"
+        incr ::failures
+    }
+}
+
+# =============================================================================
+# Design
+# =============================================================================
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach sram $srams {
+    read_lef $kit/sg13g2_sram/lef/$sram.lef
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach sram $srams {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
+read_def $::env(DEF_FILE)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc box_um {box} {
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+proc grow {box margin} {
+    lassign $box llx lly urx ury
+    list [expr {$llx - $margin}] [expr {$lly - $margin}] [expr {$urx + $margin}] [expr {$ury + $margin}]
+}
+
+# A master's shape in the die, for the orientations without rotation
+proc place_shape {inst shape} {
+    lassign [box_um [$inst getBBox]] llx lly urx ury
+    lassign $shape x1 y1 x2 y2
+    switch [$inst getOrient] {
+        R0   { list [expr {$llx + $x1}] [expr {$lly + $y1}] [expr {$llx + $x2}] [expr {$lly + $y2}] }
+        MX   { list [expr {$llx + $x1}] [expr {$ury - $y2}] [expr {$llx + $x2}] [expr {$ury - $y1}] }
+        MY   { list [expr {$urx - $x2}] [expr {$lly + $y1}] [expr {$urx - $x1}] [expr {$lly + $y2}] }
+        R180 { list [expr {$urx - $x2}] [expr {$ury - $y2}] [expr {$urx - $x1}] [expr {$ury - $y1}] }
+        default { list 0 0 0 0 }
+    }
+}
+
+proc overlap {a b} {
+    lassign $a allx ally aurx aury
+    lassign $b bllx blly burx bury
+    expr {$allx <= $burx && $bllx <= $aurx && $ally <= $bury && $blly <= $aury}
+}
+
+lassign [box_um [$block getDieArea]] die_llx die_lly die_urx die_ury
+set core [box_um [$block getCoreArea]]
+lassign $core core_llx core_lly core_urx core_ury
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+
+# =============================================================================
+# Utilization
+# =============================================================================
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $placed_area / (($core_urx - $core_llx) * ($core_ury - $core_lly))}]
+verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
+    [format "%.2f%% of the core, target %.1f +- %.1f" $utilization $target_utilization $utilization_tolerance]
+
+# Only the divider flops and the first stages of the reset synchronizers stay
+# plain flops.
+set scan_flops 0
+set stray_flops {}
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match sg13g2_sdf* $master]} { incr scan_flops }
+    if {[string match sg13g2_df* $master] &&
+        ![string match {u_clkrst.div[24]_q*} $name] &&
+        ![string match {u_clkrst.u_*_sync.stage1*} $name]} {
+        lappend stray_flops $name
+    }
+}
+verdict [expr {$scan_flops > 0 && ![llength $stray_flops]}] scan_flops \
+    "$scan_flops scan flops, other plain flops: [lrange $stray_flops 0 9]"
+
+# =============================================================================
+# Macros: count, orientation, bounds, spacing and halos
+# =============================================================================
+
+verdict [expr {[llength $macros] == 8}] macro_count "[llength $macros] SRAMs"
+
+foreach macro $macros {
+    set name   [$macro getName]
+    set box    [box_um [$macro getBBox]]
+    set orient [$macro getOrient]
+    lassign $box llx lly urx ury
+
+    verdict [expr {$orient in $orientations}] orientation/$name "$orient"
+    verdict [expr {[$macro getPlacementStatus] in {FIRM LOCKED COVER}}] fixed/$name \
+        "[$macro getPlacementStatus]"
+    verdict [expr {$llx >= $core_llx - 1e-3 && $lly >= $core_lly - 1e-3 &&
+                   $urx <= $core_urx + 1e-3 && $ury <= $core_ury + 1e-3}] inside_core/$name \
+        [format "%.2f %.2f %.2f %.2f" {*}$box]
+    set on_grid [expr {[$macro getBBox] ne "" &&
+                       [[$macro getBBox] xMin] % 5 == 0 && [[$macro getBBox] yMin] % 5 == 0}]
+    verdict $on_grid grid/$name "origin on the 5 nm manufacturing grid"
+
+    set intruders {}
+    foreach other $macros {
+        if {$other eq $macro} continue
+        if {[overlap [grow $box [expr {2 * $halo - 1e-3}]] [box_um [$other getBBox]]]} {
+            lappend intruders [$other getName]
+        }
+    }
+    verdict [expr {![llength $intruders]}] macro_spacing/$name \
+        "no other SRAM within [expr {2 * $halo}] um: $intruders"
+
+    # Rows keep out of the halo, so no legal cell can enter it. Before
+    # legalization only the cell centres are held to it.
+    set halo_box [grow $box [expr {$halo - 1e-3}]]
+    set rows_in_halo 0
+    foreach row [$block getRows] {
+        if {[overlap $halo_box [box_um [$row getBBox]]]} { incr rows_in_halo }
+    }
+    set cells_in_halo 0
+    foreach cell $cells {
+        lassign [box_um [$cell getBBox]] cllx clly curx cury
+        set x [expr {($cllx + $curx) / 2}]
+        set y [expr {($clly + $cury) / 2}]
+        if {[overlap $halo_box [list $x $y $x $y]]} { incr cells_in_halo }
+    }
+    verdict [expr {$rows_in_halo == 0 && $cells_in_halo == 0}] halo/$name \
+        "$rows_in_halo rows and $cells_in_halo cell centres within $halo um"
+
+    # The pin edge is south in R0 and north in MX.
+    if {$orient eq "R0"} {
+        set strip [list $llx [expr {$lly - $strip_depth}] $urx $lly]
+    } else {
+        set strip [list $llx $ury $urx [expr {$ury + $strip_depth}]]
+    }
+    set blocking {}
+    foreach other $macros {
+        if {$other ne $macro && [overlap $strip [box_um [$other getBBox]]]} {
+            lappend blocking [$other getName]
+        }
+    }
+    verdict [expr {![llength $blocking]}] pin_strip/$name \
+        "$strip_depth um in front of the pin edge free of SRAMs: $blocking"
+}
+
+# =============================================================================
+# Ports: sides and layers
+# =============================================================================
+
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} continue
+
+    set side ""
+    dict for {edge patterns} $port_sides {
+        foreach pattern $patterns {
+            if {[string match $pattern $port]} { set side $edge }
+        }
+    }
+    set pins [$bterm getBPins]
+    if {$side eq "" || ![llength $pins]} {
+        verdict 0 port/$port "no side or no pin"
+        continue
+    }
+    foreach pin $pins {
+        foreach shape [$pin getBoxes] {
+            lassign [box_um $shape] llx lly urx ury
+            set layer [[$shape getTechLayer] getName]
+            switch $side {
+                west  { set ok [expr {abs($llx - $die_llx) < 1e-3}] }
+                north { set ok [expr {abs($ury - $die_ury) < 1e-3}] }
+                south { set ok [expr {abs($lly - $die_lly) < 1e-3}] }
+            }
+            if {!$ok || $layer ni $signal_layers} {
+                verdict 0 port/$port "on $layer at [format {%.2f %.2f} $llx $lly], expected $side"
+            }
+        }
+    }
+}
+verdict 1 ports "every signal port checked against its side and layers"
+
+# =============================================================================
+# Routing layers of the flow
+# =============================================================================
+
+set channel [open $::env(FLOW_CONFIG)]
+set config [read $channel]
+close $channel
+regexp -line {MIN_ROUTING_LAYER\s*=\s*(\S+)} $config -> min_layer
+regexp -line {MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> max_layer
+verdict [expr {$min_layer eq [lindex $signal_layers 0] && $max_layer eq [lindex $signal_layers end]}] \
+    routing_layers "signals on $min_layer to $max_layer"
+
+# =============================================================================
+# Supply: grid layers, block pins and a via on every SRAM supply bar
+# =============================================================================
+
+set supply_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { lappend supply_nets $net }
+}
+verdict [expr {[llength $supply_nets] == 2}] supply_nets \
+    "[lmap net $supply_nets {$net getName}]"
+
+set via_boxes {}
+foreach net $supply_nets {
+    set layers {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+                if {[[$via getBottomLayer] getName] eq "Metal4"} {
+                    lappend via_boxes [list [$net getName] [box_um $sbox]]
+                }
+            } else {
+                dict set layers [[$sbox getTechLayer] getName] 1
+            }
+        }
+    }
+    verdict [expr {![dict exists $layers TopMetal2]}] no_topmetal2/[$net getName] \
+        "grid layers [dict keys $layers]"
+    set pin_layers {}
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                dict set pin_layers [[$shape getTechLayer] getName] 1
+            }
+        }
+    }
+    verdict [expr {[dict keys $pin_layers] eq [list $supply_pin_layer]}] supply_pins/[$net getName] \
+        "block pins on [dict keys $pin_layers]"
+}
+
+foreach macro $macros {
+    set bare {}
+    set bars 0
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            lappend bare "[[$iterm getMTerm] getName] unconnected"
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne "Metal4"} continue
+                set bar [place_shape $macro [list [um [$geometry xMin]] [um [$geometry yMin]] \
+                                                 [um [$geometry xMax]] [um [$geometry yMax]]]]
+                incr bars
+                set found 0
+                foreach entry $via_boxes {
+                    lassign $entry via_net via_box
+                    if {$via_net eq [$net getName] && [overlap $bar $via_box]} {
+                        set found 1
+                        break
+                    }
+                }
+                if {!$found} {
+                    lappend bare "[[$iterm getMTerm] getName] bar at [format {%.1f} [lindex $bar 0]]"
+                }
+            }
+        }
+    }
+    verdict [expr {$bars > 0 && ![llength $bare]}] sram_supply/[$macro getName] \
+        "$bars Metal4 supply bars, without a via: [lrange $bare 0 5]"
+}
+
+foreach net $supply_nets {
+    set ok [expr {![catch {check_power_grid -net [$net getName]} message]}]
+    verdict $ok power_grid/[$net getName] "check_power_grid [expr {$ok ? {clean} : $message}]"
+}
+
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+verdict [expr {$unconnected == 0}] supply_connections "$unconnected supply pins without a net"
+
+# =============================================================================
+# No timing path between aclk and the divided clocks
+# =============================================================================
+
+read_sdc constraints/func.sdc
+set joined 0
+foreach {from to} {aclk clk_div2 aclk clk_div4 clk_div2 aclk clk_div4 aclk} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                   -path_delay min_max -group_path_count 10]
+    if {[llength $paths]} {
+        incr joined [llength $paths]
+        report_checks -from [get_clocks $from] -to [get_clocks $to] -format end
+    }
+}
+verdict [expr {$joined == 0}] aclk_crossings "$joined paths join aclk to clk_div2 or clk_div4"
+
+# =============================================================================
+# Result
+# =============================================================================
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: all checks pass"
