@@ -32,6 +32,15 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 
 SIM_EXE ?= poppy
 
+# Four-state simulation of the own tests, with the kit's cell and SRAM models
+SIM_RUN   = $(SIM_EXE) sim
+SIM_FLAGS = --threads 2 --build-threads 2 --seed 1 -nospecify
+
+KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# $(call sim_unit,TOP,LIBRARY_FILES,FILES,PLUSARGS)
+sim_unit = $(SIM_RUN) --timescale 1ns/1ps $(foreach lib,$(2),-v $(lib)) $(3) --top $(1) $(4)
+
 # =============================================================================
 # Equivalence
 # =============================================================================
