@@ -165,3 +165,54 @@ equivalence: $(RESULTS)/3_3_place_gp.odb $(NETLIST)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS)
+
+# =============================================================================
+# Model and own simulations
+# =============================================================================
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+DIVIDER_FILES = rtl/sqm_clkrst.sv rtl/sqm_sync.sv rtl/sqm_clkmux.sv tests/divider_phase_tb.sv
+DIVIDER_LIBS  = $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(KIT_CELL_MODELS)/sg13g2_udp.v
+
+# The divider must leave reset in the phase that the generated clocks assume.
+divider-phase:
+	mkdir -p $(BUILD)/divider
+	$(call sim_unit,divider_phase_tb,$(DIVIDER_LIBS),$(DIVIDER_FILES),) \
+	    2>&1 | tee $(BUILD)/divider/phase.log
+	test "$$(grep -E '^(PASS|FAIL)$$' $(BUILD)/divider/phase.log | tail -1)" = PASS
+
+divider-phase-fails:
+	mkdir -p $(BUILD)/divider
+	! $(call sim_unit,divider_phase_tb,$(DIVIDER_LIBS),$(DIVIDER_FILES),+bad_edge) \
+	    > $(BUILD)/divider/bad.log 2>&1 || ! grep -qx PASS $(BUILD)/divider/bad.log
+	grep -q "MISMATCH" $(BUILD)/divider/bad.log
+
+XCHECK = SIM_EXE="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" tests/reset_xcheck.sh
+
+# No control output is unknown after reset, on the RTL and the netlist.
+reset-xcheck: $(NETLIST)
+	XCHECK_DIR=$(BUILD)/xcheck $(XCHECK) rtl
+	XCHECK_DIR=$(BUILD)/xcheck $(XCHECK) netlist $(NETLIST)
+
+reset-xcheck-fails: $(NETLIST)
+	! XCHECK_DIR=$(BUILD)/xcheck/bad $(XCHECK) netlist $(NETLIST) +late_reset=4
+	grep -q "control output unknown: awready x" $(BUILD)/xcheck/bad/netlist/sim.log
+	! XCHECK_DIR=$(BUILD)/xcheck/bad $(XCHECK) netlist $(NETLIST) +x_input=s_axi_bready
+	grep -q "bvalid x" $(BUILD)/xcheck/bad/netlist/sim.log
+
+# =============================================================================
+# Sign-off checks of function
+# =============================================================================
+
+function-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+ci: model-test divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout
+
+.PHONY: model-test divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci
