@@ -216,3 +216,33 @@ function-signoff:
 ci: model-test divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout
 
 .PHONY: model-test divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci
+
+# =============================================================================
+# Scan shift through every chain
+# =============================================================================
+
+SCAN_DIR    = $(BUILD)/scan
+SCAN_CHAINS = $(RESULTS)/scan_chains.txt
+SCAN_SHIFT  = SIM_EXE="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" tests/scan_shift.sh
+
+$(SCAN_DIR)/placed.v: $(RESULTS)/3_place.odb flow/write_netlist.tcl
+	mkdir -p $(SCAN_DIR)
+	ODB_FILE=$< NETLIST_FILE=$(abspath $@) REMOVE_PORTS= $(call pnr_run,flow/write_netlist.tcl)
+
+scan-shift: $(SCAN_DIR)/placed.v
+	SCAN_DIR=$(SCAN_DIR) $(SCAN_SHIFT) $< $(SCAN_CHAINS)
+
+scan-shift-fails: $(SCAN_DIR)/placed.v
+	! SCAN_DIR=$(SCAN_DIR)/bad $(SCAN_SHIFT) $< $(SCAN_CHAINS) +longer_chain=3
+	grep -qE "^chain 3: .*, [1-9][0-9]* errors$$" $(SCAN_DIR)/bad/sim.log
+
+# A database that is already stitched cannot be stitched again, so the bad
+# case starts from the database before global placement.
+scan-stitch-fails: $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(SCAN_DIR)
+	! ODB_FILE=$(RESULTS)/3_2_place_iop.odb SCAN_CHAINS_FILE=$(abspath $(SCAN_DIR))/bad_chains.txt \
+	    $(call pnr_run,tests/cases/scan_stitch_bad.tcl) > $(SCAN_DIR)/stitch_bad.txt 2>&1
+	grep -q "SCE not on scan_en" $(SCAN_DIR)/stitch_bad.txt
+	test ! -e $(SCAN_DIR)/bad_chains.txt
+
+.PHONY: scan-shift scan-shift-fails scan-stitch-fails

@@ -453,7 +453,10 @@ against scan_clk, with 10 ns of input and output delay.
 Scan uses eight chains of balanced length on scan_clk, from ``scan_in[i]`` to
 ``scan_out[i]``. Flops are replaced by scan flops after the floorplan and
 stitched by placement after global placement. The scan ports stand in the RTL,
-with ``scan_out`` tied low until the chains are stitched. In shift mode the
+with ``scan_out`` tied low until the chains are stitched. The layout drives
+each ``scan_out`` from the last flop of its chain through an AND gate with
+``scan_mode``, so the scan outputs stay low in functional mode as they do in
+the RTL. In shift mode the
 scan inputs have an input delay of 10 ns and the scan outputs an output delay
 of 10 ns against scan_clk.
 

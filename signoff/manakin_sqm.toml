@@ -104,3 +104,8 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_chain*_lockup*"]
+reason = "lockup latches join scan chain segments on different functional clock trees"
