@@ -7,6 +7,7 @@ include tools/tools.mk
 SHELL  := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 TOP     = manakin_sqm
 
 BUILD     = build
@@ -246,3 +247,22 @@ scan-stitch-fails: $(RESULTS)/3_3_place_gp.odb
 	test ! -e $(SCAN_DIR)/bad_chains.txt
 
 .PHONY: scan-shift scan-shift-fails scan-stitch-fails
+
+# =============================================================================
+# TopMetal2 stays free, and wide TopMetal2 lines keep their spacing
+# =============================================================================
+
+FINAL_GDS = $(BUILD)/final/$(TOP).gds
+
+check-topmetal2: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/check_topmetal2.py $< | tee $(BUILD)/final/topmetal2.txt
+
+check-topmetal2-fails:
+	mkdir -p $(BUILD)/lead
+	$(PYTHON_EXE) tests/cases/topmetal2_bad.py $(BUILD)/lead/topmetal2_bad.gds
+	! $(PYTHON_EXE) scripts/check_topmetal2.py $(BUILD)/lead/topmetal2_bad.gds --allow-shapes \
+	    > $(BUILD)/lead/topmetal2_bad.txt
+	grep -q "^FAIL spacing at (6.00, 0.00)" $(BUILD)/lead/topmetal2_bad.txt
+	test "$$(grep -c '^FAIL spacing' $(BUILD)/lead/topmetal2_bad.txt)" = 1
+
+.PHONY: check-topmetal2 check-topmetal2-fails
