@@ -22,13 +22,21 @@ SDC_FUNC   = constraints/func.sdc
 SDC_SHIFT  = constraints/shift.sdc
 NETLIST    = $(SYNTH_DIR)/$(TOP).v
 
-FLOW_FILES = flow/config.mk $(wildcard flow/*.tcl) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
+# Hooks of the stages after placement have their own stamps, so that an edit
+# there restarts the flow from that stage.
+CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl
+ROUTE_FILES = $(wildcard flow/global_route.tcl)
+FINAL_FILES = flow/eco.tcl
+TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
+    flow/report_timing.tcl flow/layout_image.tcl
+FLOW_FILES  = flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
+    $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
     SYNTH_NETLIST=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
     -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place ci-flow ci-layout early-signoff equivalence check-floorplan \
+.PHONY: all synth floorplan place cts grt route final ci-flow ci-layout early-signoff equivalence check-floorplan \
     check-floorplan-fails check-constraints-fails clean FORCE
 .DEFAULT_GOAL := all
 all: place
@@ -42,13 +50,16 @@ all: place
 define content_stamp
 $(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@sha256sum $(2) /dev/null > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) design.json $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk))
 $(eval $(call content_stamp,flow,$(NETLIST) $(FLOW_FILES)))
 $(STAMPS)/flow.sha256: $(NETLIST)
+$(eval $(call content_stamp,cts,$(CTS_FILES)))
+$(eval $(call content_stamp,route,$(ROUTE_FILES)))
+$(eval $(call content_stamp,final,$(FINAL_FILES)))
 
 # =============================================================================
 # Synthesis
@@ -98,6 +109,76 @@ $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl
 doc/figures/placed.png: $(FLOW_DIR)/3_place.def scripts/placed_image.tcl
 	DEF_FILE=$< IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/placed_image.tcl
+
+# =============================================================================
+# Clock tree, routing and final views
+# =============================================================================
+
+# Each stage starts from the saved database of the one before, and is redone
+# when that database or its own hooks change.
+cts: $(RESULTS)/4_cts.odb $(REPORTS)/cts_timing.txt
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
+	$(FLOW) do-cts
+
+grt: $(RESULTS)/5_1_grt.odb $(REPORTS)/grt_timing.txt
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
+	$(FLOW) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb $(REPORTS)/route_timing.txt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(FLOW) do-finish
+
+# Timing of each stage with propagated clocks
+$(REPORTS)/cts_timing.txt: $(RESULTS)/4_cts.odb flow/report_timing.tcl
+	ODB_FILE=$< REPORT_FILE=$@ PARASITICS=placement $(call pnr_run,flow/report_timing.tcl)
+	cat $@
+
+$(REPORTS)/grt_timing.txt: $(RESULTS)/5_1_grt.odb flow/report_timing.tcl
+	ODB_FILE=$< REPORT_FILE=$@ PARASITICS=global_routing $(call pnr_run,flow/report_timing.tcl)
+	cat $@
+
+$(REPORTS)/route_timing.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl
+	ODB_FILE=$< REPORT_FILE=$@ PARASITICS=extracted $(call pnr_run,flow/report_timing.tcl)
+	cat $@
+
+# The ECO stage runs on the routed database and writes the views that sign-off
+# and the chip take: DEF, GDS and the final netlist.
+FINAL_DIR = $(BUILD)/final
+FINAL_ODB = $(FINAL_DIR)/$(TOP).odb
+
+final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v
+
+$(FINAL_ODB): $(RESULTS)/6_final.odb $(STAMPS)/final.sha256
+	mkdir -p $(FINAL_DIR)
+	ODB_IN=$< ODB_OUT=$@ REPORT_DIR=$(FINAL_DIR) $(call pnr_run,flow/eco.tcl) \
+	    2>&1 | tee $(FINAL_DIR)/eco.log
+
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_ODB) flow/write_final.tcl
+	ODB_FILE=$< DEF_FILE=$(FINAL_DIR)/$(TOP).def NETLIST_FILE=$(FINAL_DIR)/$(TOP).v \
+	    $(call pnr_run,flow/write_final.tcl)
+
+# The GDS is streamed from the final DEF in the flow's own results folder,
+# because the layer file finds its LEFs relative to the DEF. The kit draws pin
+# shapes on the drawing datatype as well, so they need no copy for the DRC.
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
+	cp $< $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+# Picture of the routed layout, full size and for the README
+doc/figures/routed.png: $(FINAL_DIR)/$(TOP).def flow/layout_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/layout_image.tcl
+
+doc/figures/routed_small.png: $(FINAL_DIR)/$(TOP).def flow/layout_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/layout_image.tcl
 
 # =============================================================================
 # Continuous integration: synthesis through global placement
@@ -214,7 +295,7 @@ function-signoff:
 # Continuous integration
 # =============================================================================
 
-ci: model-test divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout
+ci: model-test cases-check divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout
 
 .PHONY: model-test divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci
 
@@ -266,3 +347,18 @@ check-topmetal2-fails:
 	test "$$(grep -c '^FAIL spacing' $(BUILD)/lead/topmetal2_bad.txt)" = 1
 
 .PHONY: check-topmetal2 check-topmetal2-fails
+
+# =============================================================================
+# Testbench cases, generated by the model
+# =============================================================================
+
+cases:
+	$(PYTHON) tests/make_cases.py --n-taps 24 --output tests/cases/bench
+
+# The committed cases must be what the generator writes today.
+cases-check:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	$(PYTHON) tests/make_cases.py --n-taps 24 --output $(BUILD)/cases
+	diff -r $(BUILD)/cases tests/cases/bench
+
+.PHONY: cases cases-check

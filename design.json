@@ -55,19 +55,28 @@
     }
   ],
   "bench": {
-    "top": "manakin_sqm_tb",
+    "top": "sqm_tb",
     "files": [
-      "tb/manakin_sqm_tb.sv"
+      "tb/sqm_tb.sv"
     ],
     "inc": [
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases/bench"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=alarm_tap",
+      "+test=alarm_spec",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=divider_phase",
+      "+test=meeting",
+      "+test=dumps",
+      "+test=review_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -80,7 +80,10 @@ intervals with tap set 0 and a fresh spectrum.
 
 With ``CTRL.HOLD`` set, the capture takes no snapshot after the last snapshot
 of the current spectrum interval, and the correlator opens no new tap interval
-after the next tap close. Once both paths have stopped and both verdicts are
+after the next tap close. The capture samples ``HOLD`` when it writes the last
+sample of an interval's last snapshot, and the correlator samples it at the
+closing strobe. A ``HOLD`` written after that sample, while the last snapshot
+is still being transformed, holds the next interval instead. Once both paths have stopped and both verdicts are
 formed, ``STATUS.HELD`` rises and every result stays unchanged until software
 clears ``ENABLE``. This gives software unlimited time to read the spectrum and
 the averages of one interval pair. To restart, software writes ``ENABLE`` = 0

@@ -236,10 +236,11 @@ module sqm_axi (
     // =========================================================================
 
     // Payload stable while the request is up
-    assert property (@(posedge aclk) disable iff (!srst_aclk_n)
+    assert property (@(posedge aclk) disable iff (!rst_aclk_n || !srst_aclk_n)
         axi_req && $past(axi_req) |-> $stable(axi_addr) && $stable(axi_wdata) && $stable(axi_write));
 
     // Never both responses at once
-    assert property (@(posedge aclk) !(s_axi_bvalid && s_axi_rvalid));
+    assert property (@(posedge aclk) disable iff (!rst_aclk_n)
+        !(s_axi_bvalid && s_axi_rvalid));
 
 endmodule

@@ -1,0 +1,252 @@
+=====================================
+Manakin-SQM top-level verification
+=====================================
+
+1 Testbench
+===========
+
+The top-level testbench ``sqm_tb`` (``tb/sqm_tb.sv``) drives ``manakin_sqm``
+only through its ports and checks every answer against values that the
+reference model computed beforehand. It was written from the specification
+and the interface specification, without reference to the RTL.
+
+Each run is a script of operations in ``tests/cases/bench/NAME.hex``, chosen
+by ``+test=NAME``. The bench interprets the script in order: it plays the
+sample tap, issues AXI4-Lite transfers and compares their responses, drives
+the resets and shift mode, and watches the ``alarm`` port. The sample tap
+plays segments of stored tables (``tests/cases/bench/tables.hex``), so that
+long stimulus costs little storage. ``tests/make_cases.py`` writes every
+file in ``tests/cases/bench/`` from the model in ``model/``, and its output
+is committed with it. To regenerate the cases:
+
+.. code-block:: text
+
+   python3 tests/make_cases.py --n-taps 24
+
+The cases are generated for one tap count, and every run reads ``N_TAPS``
+and fails on another value.
+
+1.1 Clocks and timing
+---------------------
+
+clk has the period given by ``+period_ns`` (8.500 ns by default). aclk
+toggles in the same process on every clk rising edge, so both clocks share
+their rising edges as they do behind the chip's divider. scan_clk runs at
+40 ns only while a run is in shift mode, and clk and aclk are then stopped
+low.
+
+The sample tap changes on clk falling edges. AXI inputs, resets and mode
+pins change 0.5 ns after a falling edge, and AXI outputs are sampled
+0.25 ns later, before the next aclk rising edge. No input therefore changes
+at an active edge, and the bench runs the same way on RTL and on netlists
+without delays. ``bready`` and ``rready`` are held high.
+
+1.2 Checks
+----------
+
+Every check prints a line starting with ``ERROR`` with the time, the
+operation's index in the script and the value seen against the value
+expected. A run ends with ``BENCH PASS`` or ``BENCH FAIL``, and stops after
+20 errors. A watchdog in every script ends a run that hangs, and every
+handshake and poll has its own limit.
+
+The checks below run in every run, besides those that the script lists.
+
+.. table:: Checks made in every cycle
+
+   ===============================================  ======================================================
+   Check                                            Rule
+   ===============================================  ======================================================
+   Slave outputs while ``aresetn`` is low           Every output of the slave is low
+   Readies while ``rst_n`` is low                   Low from the fourth aclk rising edge after rst_n falls
+   Responses                                        ``bvalid`` and ``rvalid`` only for an open transfer
+   Enabling write                                   Response before the strobe that starts monitoring
+   Results and figures                              Equal to the model, ``SNAP_CYCLES`` at most 5,120,
+                                                    alarm latency at most 600 clk_div4 cycles
+   ===============================================  ======================================================
+
+The readies may still be high in the first three aclk cycles after rst_n
+falls, because the specification's derivation of the minimum rst_n length
+allows the slave three aclk cycles to see the core leave its ready state. A
+transfer accepted in those cycles must end with SLVERR.
+
+1.3 Figures
+-----------
+
+The runs that monitor print ``FIGURE snapshot_cycles N`` from
+``SNAP_CYCLES`` and ``FIGURE alarm_latency_cycles N``. The latency figure is
+the larger of ``LATENCY + 3`` and the latencies measured at the ports. A
+port latency counts the clk cycles from the edge that registers a closing
+strobe to the change of ``alarm``, rounded up to clk_div4 cycles.
+
+2 Stimulus and expected values
+==============================
+
+The tables carry two 255-chip maximal-length codes at 11.5 samples a chip,
+code A on I (amplitude 900) and code B on Q (amplitude 500), with an epoch
+strobe on the first sample of each code epoch. One table period is two code
+epochs (5,865 samples).
+
+.. table:: Stimulus tables
+
+   =======================  =========  ==============================================================
+   Table                    Samples    Contents
+   =======================  =========  ==============================================================
+   Clean code               5,865      The codes as above
+   Distorted code           5,865      I stays at +1 for 3 samples after each chip that turns to -1
+   Spur                     5,865      Clean code plus a complex tone of amplitude 400 at bin 61
+   Short period             100        A 100-chip code at one sample a chip, a strobe every 100
+   Negative full scale      1          I and Q at -2,048, both chips 1, no strobe
+   =======================  =========  ==============================================================
+
+The clean masks are fitted by the generator around the clean code at every
+snapshot phase and interval length that the runs use, with 6 units of
+margin on the spectrum levels and 4 units on the tap ratios. The dumps run
+uses tap masks within one unit of the model's results, so that a change of
+any tap's shape sets its bit in ``TAP_FAIL``. Runs that test one path load
+open masks on the other, so that each alarm change has one cause.
+
+The model does not time the hardware, so the generator places every read of
+a result where its value is settled. The assumptions below are checked by
+the bench where a port shows them, and otherwise follow from the
+specification's budgets.
+
+.. table:: Schedule assumptions, in clk cycles
+
+   ====================================================  ==================
+   Event                                                 Window
+   ====================================================  ==================
+   Spectrum close after the last snapshot starts         9,528 or later
+   Spectrum verdict after the last snapshot starts       12,716 or earlier
+   Tap verdict after the closing strobe                  2,500 or earlier
+   Enabling or HOLD write from a strobe or boundary      300 or more
+   One AXI operation                                     12 or fewer
+   ====================================================  ==================
+
+A wait that the script reaches late fails the run rather than moving the
+schedule. The HOLD write that ends a run is placed 60 to 400 samples into
+the capture of an interval's last snapshot, and inside a tap interval, so
+that the current spectrum interval and the next tap close are unambiguous.
+
+3 Runs
+======
+
+The runs are shown below with the review items and cases that they cover.
+The ``DR`` and ``R2`` identifiers are those of the design review.
+
+.. table:: Runs
+
+   ==================  ===================================================================  ==================
+   Run                 What it shows                                                        Covers
+   ==================  ===================================================================  ==================
+   ``workload``        Sustained monitoring of the clean code, SNAPS 1 and EPOCHS 2. The    Throughput,
+                       results of every interval are read while running, then HOLD keeps    activity for power
+                       the last pair, and every bin, both average sets and every result
+                       register are compared. Prints both figures.
+   ``alarm_tap``       Clean, distorted, clean and distorted tap intervals. The alarm       Alarm latency
+                       rises and falls after each close, measured at the ports, and the
+                       results, STATUS and TAP_FAIL are compared in every interval.
+   ``alarm_spec``      A spur in the second snapshot trips the spectrum mask and the        Alarm latency,
+                       third clears it. SPEC_RESULT and STATUS are compared, and the tap    CTRL.CODE
+                       path correlates code B.
+   ``reset_core``      rst_n alone while monitoring: a read and a write accepted as it      Reset alone, R2-4
+                       falls end with SLVERR, a read presented during it waits and ends
+                       normally, accesses in the first cycle after it, reset values, then
+                       twiddles and masks reloaded and a held interval compared.
+   ``reset_axi``       aresetn alone while monitoring: transfers in flight get no           Reset alone
+                       response, accesses in the first cycle after it, and the
+                       configuration and the held results equal the model.
+   ``reset_min``       Both resets at 16 clk and 4 aclk cycles from a random start,         Minimum resets,
+                       alone and together. Each reset swept over every clk cycle of a       R2-2
+                       write and a read, then a held interval compared.
+   ``divider_phase``   rst_n released on the even and the odd clk edge against aclk, and    DR-1, DR-6
+                       after shift mode, each with an access in the first cycle after
+                       release and a held interval compared.
+   ``meeting``         Window accesses and SNAPS or EPOCHS writes while BUSY, wrong         Interface
+                       strobes, unmapped and read-only addresses, a write and a read in     specification,
+                       one cycle, a read complete first, two writes back to back.           section 5
+   ``dumps``           Closes 1 to 400 clk after a count dump across its add pass, a        DR-2, DR-3, DR-4
+                       strobe every 100 samples with EPOCHS 31, and -2,048 with negating
+                       chips for three count periods, every average exact.
+   ``review_cases``    The clean code peaks at tap C and the early taps are measured,       R2-1, R2-3, R2-5
+                       equal shape results in every interval, HOLD keeps the spectrum and
+                       averages for two snapshot periods, and a restart clears the counts.
+   ==================  ===================================================================  ==================
+
+3.1 Reset sweeps
+----------------
+
+A sweep first measures the undisturbed transfer, then repeats it with the
+reset asserted in each clk cycle from the cycle that raises the valids to
+two cycles after the response, at the reset's minimum length. Each outcome
+must be one of those below, and the register must then hold the old or the
+new value, never a mix. The sweeps over aresetn use a twiddle word, with old
+and new values that differ in every bit.
+
+.. table:: Allowed outcomes of a sweep
+
+   ==========  ======================================  ===================================================
+   Reset       Transfer                                Allowed outcome
+   ==========  ======================================  ===================================================
+   rst_n       Completed before the reset              OKAY, old value read, register at its reset value
+   rst_n       Accepted before or in the first three   SLVERR with data 0, register at its reset value
+               aclk cycles of the reset
+   rst_n       Presented during the reset              Accepted after release, OKAY, new value
+   aresetn     Completed before the reset              OKAY, new value
+   aresetn     Cut by the reset                        No response, register old or new
+   ==========  ======================================  ===================================================
+
+3.2 Random start state
+----------------------
+
+The ``reset_min`` run is given ``+verilator+rand+reset+2`` with a fixed
+seed, so that Verilator starts every flop, memory word and unset bench
+variable from a random value. Every variable of the bench is initialized,
+so that only the design starts at random, as it also does in the gate-level
+runs of sign-off. Both resets fall 1 ns after time 0, so that asynchronous
+clears see an edge, and both are released at their minimum lengths. Every run
+starts with ``scan_mode`` high until 1 ns after the resets fall, so that the
+scan clock muxes hold the internal clocks still. Divider flops that start
+high would otherwise give the divided clocks an edge at time 0, and the RTL
+assertions of those domains would judge a random state before any reset.
+
+4 Results
+=========
+
+All ten runs pass on the RTL in Verilator, as sign-off builds them, and in
+the four-state simulator with the same output. The ``reset_min`` run also
+passed from the random start seeds 1, 4, 5, 6, 14 and 21 besides its own
+seed 7. The ten runs take about 6 s of simulation together (0.02 to 1.7 s
+each).
+
+.. table:: Figures
+
+   ============================  =========  ======================================
+   Figure                        Value      Limit
+   ============================  =========  ======================================
+   ``snapshot_cycles``           4,657      5,120 clk_div2 cycles
+   ``alarm_latency_cycles``      272        600 clk_div4 cycles
+   Alarm at the ports            173        (692 clk cycles from the strobe)
+   ============================  =========  ======================================
+
+From random start states, RTL assertions in the metric engine and the AXI
+slave first failed at time 0 or in the first cycle, while both resets were
+low, for about one seed in four. Two assertions of the AXI slave had no
+reset condition or only the synchronous one, and now are disabled by the
+asynchronous reset of their domain. The metric engine's assertions failed on
+an edge of clk_div4 at time 0, from a divider flop that started high, which
+the scan clock muxes now hold off until the resets have fallen.
+
+5 Not covered
+=============
+
+The following are not checked by these runs:
+
+* refused tap closes, which the model does not time, because every tap
+  interval holds at least 2,400 samples,
+* HOLD written after the capture of an interval's last snapshot and before
+  its close, which the specification defines as holding the next interval,
+* a strobe between the enabling write's address phase and its response,
+* the contents of the SRAMs after rst_n, which only the gate-level runs
+  start at random, and
+* the scan chains, which the shift simulation covers.
