@@ -686,6 +686,17 @@ def run_alarm_tap(tables, n_taps, masks):
     script.cursor = monitor.close(3) + TAP_LATE
     monitor.held(spectrum, tap, bins=False)
     script.op(OP_FIGURES, flags=1)
+
+    # Stopping keeps the alarm, and enabling clears it
+    script.write(CTRL, 0, note="stop keeps the alarm")
+    script.delay(200)
+    script.alarm(1)
+    script.read(STATUS, ALARM, ALARM)
+    script.write(CTRL, ENABLE, note="enable clears the alarm")
+    script.delay(100)
+    script.alarm(0)
+    script.read(STATUS, 0, ALARM | TAP_FAIL | SPEC_FAIL)
+    script.write(CTRL, 0)
     script.end()
     return script
 
@@ -891,6 +902,14 @@ def run_meeting(tables, n_taps, masks):
     script.poll(STATUS, 0, BUSY, 30000)
     script.read(twiddle, 0x12345678, note="memories untouched by the refused accesses")
     script.read(mask, 0x0BADF00D)
+
+    # Every data bit of both memory agents, both ways
+    patterns = (0xFFFFFFFF, 0x55555555, 0xAAAAAAAA, 0x00000000)
+    for base in (twiddle, mask):
+        for index, value in enumerate(patterns):
+            script.write(base + 4 * (index + 1), value, note="data patterns" if index == 0 else "")
+        for index, value in enumerate(patterns):
+            script.read(base + 4 * (index + 1), value)
 
     # Error responses change nothing
     script.write(SNAPS, 0x21, strobe=0x1, resp=SLVERR, note="partial strobes")
