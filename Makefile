@@ -362,3 +362,23 @@ cases-check:
 	diff -r $(BUILD)/cases tests/cases/bench
 
 .PHONY: cases cases-check
+
+# =============================================================================
+# Clock insertion delay and skew
+# =============================================================================
+
+clock-table: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/clock_table.tcl
+	mkdir -p $(BUILD)/clocktable
+	ODB_FILE=$< SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef \
+	    REPORT_DIR=$(BUILD)/clocktable/table \
+	    $(call pnr_run,scripts/clock_table.tcl) | tee $(BUILD)/clocktable/table.txt
+
+# The table must reject aclk delivered 3 ns after clk.
+clock-table-fails: $(RESULTS)/4_cts.odb scripts/clock_table.tcl tests/cases/clock_table_bad.sdc
+	mkdir -p $(BUILD)/clocktable
+	! ODB_FILE=$< SDC=tests/cases/clock_table_bad.sdc REPORT_DIR=$(BUILD)/clocktable/bad \
+	    $(call pnr_run,scripts/clock_table.tcl) | tee $(BUILD)/clocktable/bad.txt
+	grep -q "^FAIL crossing clk to aclk slow" $(BUILD)/clocktable/bad.txt
+	grep -q "^FAIL crossing aclk to clk slow" $(BUILD)/clocktable/bad.txt
+
+.PHONY: clock-table clock-table-fails
