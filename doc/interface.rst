@@ -93,8 +93,9 @@ Address bits 1 and 0 are ignored. The protection bits are ignored.
 While the core is in reset (rst_n low, and until the ready flag has crossed to
 aclk after release, at most 40 clk cycles), ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` stay low and no transfer is accepted.
-The ready flag takes up to three aclk cycles to reach the slave after rst_n
-falls. A transfer accepted in that window completes with SLVERR.
+The readies fall as soon as rst_n falls, because the slave's ready flag is
+cleared straight from the rst_n pin. A transfer accepted before rst_n fell
+completes with SLVERR unless it had completed in the core.
 A transfer presented in the first cycle after the reset ends waits, and is
 accepted and completed normally once the core is ready.
 

@@ -70,9 +70,12 @@ starts it, if no earlier one did.
 
 Clearing ``ENABLE`` stops new snapshots and new dumps at once. Processing that
 has already started (an FFT, an add pass, a verdict) completes, and
-``STATUS.BUSY`` falls when it has. The open tap interval and a spectrum
-interval that has not closed are abandoned. Results of closed intervals,
-verdicts and ``alarm`` keep their values until the next enable.
+``STATUS.BUSY`` falls when it has. A spectrum interval whose last snapshot was
+captured before ``ENABLE`` was cleared therefore still closes and gets its
+verdict, which can change ``alarm`` after monitoring has stopped. The open tap
+interval, and a spectrum interval whose last snapshot was not captured, are
+abandoned. Results of closed intervals, verdicts and ``alarm`` then keep their
+values until the next enable.
 
 Setting ``ENABLE`` (0 to 1) clears the verdicts, the alarm, the interval
 counters and the figures of ``SNAP_CYCLES`` and ``LATENCY``, and starts new
@@ -412,7 +415,9 @@ to the other side.
 
 The core is ready, and the AXI slave accepts transfers again, when the clk
 domain has counted 16 cycles after the release of its synchronized reset and
-the ready flag has passed a two-stage synchronizer on aclk. The minimum
+the ready flag has passed a two-stage synchronizer on aclk. The rst_n pin
+also clears that synchronizer directly, so the slave stops accepting
+transfers as soon as rst_n falls. The minimum
 lengths below cover every clock, pipeline and handshake that each reset must
 clear.
 
@@ -421,10 +426,11 @@ clear.
    =========  ===================  ==========================================================================
    Reset      Minimum low time     Derivation
    =========  ===================  ==========================================================================
-   rst_n      16 clk cycles        The AXI slave must see the core leave its ready state through two aclk
-                                   stages (at most 3 aclk, 6 clk) and drop its request before the core can
-                                   take requests again, which is at least 16 clk cycles after release.
-                                   Synchronous clears on clk need one edge.
+   rst_n      16 clk cycles        The fully synchronous reset that clears the crossing flops on clk takes
+                                   two clk edges to assert and must hold for one more. The slave drops an
+                                   open request at the next aclk edge (2 clk), well before the core takes
+                                   requests again 16 clk cycles after release. Margin covers the divided
+                                   domains' synchronizers, which need two edges of their own clocks.
    aresetn    4 aclk cycles        The synchronizer asserts at once. The synchronously cleared request flops
                                    need one aclk edge, and two more give margin for the synchronizer.
    =========  ===================  ==========================================================================

@@ -58,17 +58,15 @@ The checks below run in every run, besides those that the script lists.
    Check                                            Rule
    ===============================================  ======================================================
    Slave outputs while ``aresetn`` is low           Every output of the slave is low
-   Readies while ``rst_n`` is low                   Low from the fourth aclk rising edge after rst_n falls
+   Readies while ``rst_n`` is low                   Low before every aclk rising edge while rst_n is low
    Responses                                        ``bvalid`` and ``rvalid`` only for an open transfer
    Enabling write                                   Response before the strobe that starts monitoring
    Results and figures                              Equal to the model, ``SNAP_CYCLES`` at most 5,120,
                                                     alarm latency at most 600 clk_div4 cycles
    ===============================================  ======================================================
 
-The readies may still be high in the first three aclk cycles after rst_n
-falls, because the specification's derivation of the minimum rst_n length
-allows the slave three aclk cycles to see the core leave its ready state. A
-transfer accepted in those cycles must end with SLVERR.
+A transfer accepted before rst_n falls must end with SLVERR, unless it had
+completed in the core.
 
 1.3 Figures
 -----------
@@ -189,8 +187,8 @@ and new values that differ in every bit.
    Reset       Transfer                                Allowed outcome
    ==========  ======================================  ===================================================
    rst_n       Completed before the reset              OKAY, old value read, register at its reset value
-   rst_n       Accepted before or in the first three   SLVERR with data 0, register at its reset value
-               aclk cycles of the reset
+   rst_n       Accepted before the reset, not          SLVERR with data 0, register at its reset value
+               completed
    rst_n       Presented during the reset              Accepted after release, OKAY, new value
    aresetn     Completed before the reset              OKAY, new value
    aresetn     Cut by the reset                        No response, register old or new

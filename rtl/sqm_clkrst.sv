@@ -178,9 +178,15 @@ module sqm_clkrst (
         end
     end
 
+    // The ready flag also clears straight from the rst_n pin, so the slave's
+    // readies fall with the core reset and no transfer is accepted during it.
+    logic ready_clear_n;
+
+    assign ready_clear_n = rst_aclk_n & (rst_n | scan_mode);
+
     sqm_sync u_ready_sync (
         .clk   (aclk_root),
-        .rst_n (rst_aclk_n),
+        .rst_n (ready_clear_n),
         .d     (core_ready),
         .q     (core_ready_aclk)
     );
