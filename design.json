@@ -76,7 +76,8 @@
       "+test=divider_phase",
       "+test=meeting",
       "+test=dumps",
-      "+test=review_cases"
+      "+test=review_cases",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

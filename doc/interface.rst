@@ -119,8 +119,8 @@ writes. Reset values apply after rst_n.
    0x0004  ``CTRL``         RW    0           [0] ENABLE, [1] HOLD, [2] CODE (0: chip A, 1: chip B)
    0x0008  ``STATUS``       RO    0           [0] BUSY, [1] HELD, [2] SPEC_FAIL, [3] TAP_FAIL, [4] ALARM,
                                               [5] TAP_SET, [6] TAP_VALID, [7] SPEC_VALID
-   0x000C  ``SNAPS``        RW    1           [7:0] snapshots in a spectrum interval (0 acts as 1)
-   0x0010  ``EPOCHS``       RW    1           [7:0] epochs in a tap interval (0 acts as 1)
+   0x000C  ``SNAPS``        RW    1           [7:0] snapshots in an interval (0 reads back, acts as 1)
+   0x0010  ``EPOCHS``       RW    1           [7:0] epochs in a tap interval (0 reads back, acts as 1)
    0x0014  ``SPEC_COUNT``   RO    0           [15:0] spectrum intervals closed since enable (wraps)
    0x0018  ``TAP_COUNT``    RO    0           [15:0] tap intervals closed since enable (wraps)
    0x001C  ``SPEC_RESULT``  RO    0           [9:0] failing bins of the last spectrum job,

@@ -169,6 +169,9 @@ The ``DR`` and ``R2`` identifiers are those of the design review.
    ``review_cases``    The clean code peaks at tap C and the early taps are measured,       R2-1, R2-3, R2-5
                        equal shape results in every interval, HOLD keeps the spectrum and
                        averages for two snapshot periods, and a restart clears the counts.
+   ``saturation``      Eighteen snapshots of a full-scale tone in one held interval, so     Spectrum
+                       that bins saturate at 2^32 - 1. SNAPS and EPOCHS written as 0 read   saturation,
+                       back 0, and the workload and alarm_spec runs use 0 to mean 1.        register rules
    ==================  ===================================================================  ==================
 
 3.1 Reset sweeps
@@ -211,10 +214,10 @@ assertions of those domains would judge a random state before any reset.
 4 Results
 =========
 
-All ten runs pass on the RTL in Verilator, as sign-off builds them, and in
+All eleven runs pass on the RTL in Verilator, as sign-off builds them, and in
 the four-state simulator with the same output. The ``reset_min`` run also
 passed from the random start seeds 1, 4, 5, 6, 14 and 21 besides its own
-seed 7. The ten runs take about 6 s of simulation together (0.02 to 1.7 s
+seed 7. The eleven runs take about 14 s under sign-off together (0.02 to 4 s
 each).
 
 .. table:: Figures

@@ -188,6 +188,20 @@ def code_table(lag=0, spur=None):
     return words
 
 
+def tone_table(cycles):
+    """Full-scale complex tone with code A and B chips and the usual strobes."""
+    words = []
+    for m in range(TABLE_PERIOD):
+        angle = 2 * math.pi * cycles * m / TABLE_PERIOD
+        i = saturate(round(2047 * math.cos(angle)))
+        q = saturate(round(2047 * math.sin(angle)))
+        chip_a = SEQUENCE_A[(2 * m // 23) % CHIPS]
+        chip_b = SEQUENCE_B[(2 * m // 23) % CHIPS]
+        epoch = int(m in (0, SECOND_EPOCH))
+        words.append(pack(i, q, chip_a, chip_b, epoch))
+    return words
+
+
 def short_table():
     """100-sample code period with an epoch strobe on its first sample."""
     words = []
@@ -209,6 +223,7 @@ class Tables:
         self.spur = self.add("clean code with a tone at bin 61", code_table(spur=(700, 400)))
         self.short = self.add("100-sample code period", short_table())
         self.negative = self.add("-2048 with negating chips", [pack(-2048, -2048, 1, 1, 0)])
+        self.tone = self.add("full-scale tone near bin 64", tone_table(733))
 
     def add(self, name, words):
         entry = (len(self.words), len(words))
@@ -635,8 +650,8 @@ def run_workload(tables, n_taps, masks):
     script.identify()
     script.load_twiddles()
     script.load_masks(masks)
-    m0 = start_monitoring(script, masks, 1, 2, tables.clean, ENABLE)
-    monitor = Monitor(script, m0, 1, 2, masks, spectra=4, taps=8)
+    m0 = start_monitoring(script, masks, 0, 2, tables.clean, ENABLE)
+    monitor = Monitor(script, m0, 0, 2, masks, spectra=4, taps=8)
     expect(not any(r["fail"] for r in monitor.spectrum_results + monitor.tap_results),
            "workload: the clean code fails its masks")
     spectrum, tap, hold = monitor.hold_point(monitor.snapshot(3))
@@ -708,11 +723,11 @@ def run_alarm_spec(tables, n_taps, masks):
     script.load_twiddles()
     local = masks[:256] + open_masks(n_taps)[256:]
     script.load_masks(local)
-    m0 = start_monitoring(script, local, 1, 1, tables.clean, ENABLE | CODE_B)
+    m0 = start_monitoring(script, local, 1, 0, tables.clean, ENABLE | CODE_B)
     period = model.SNAPSHOT_PERIOD
     script.play(m0 + period - 1000, tables.spur)
     script.play(m0 + 2 * period - 1000, tables.clean)
-    monitor = Monitor(script, m0, 1, 1, local, spectra=4, taps=16, code_b=True)
+    monitor = Monitor(script, m0, 1, 0, local, spectra=4, taps=16, code_b=True)
     verdicts = [r["fail"] for r in monitor.spectrum_results]
     expect(verdicts == [False, True, False, False], f"alarm_spec: spectrum verdicts {verdicts}")
     expect(not any(r["fail"] for r in monitor.tap_results), "alarm_spec: tap fails")
@@ -1080,8 +1095,33 @@ def run_review(tables, n_taps, masks):
     return script
 
 
+SATURATION_SNAPS = 18
+
+
+def run_saturation(tables, n_taps, masks):
+    script = Script("saturation", tables, n_taps, 300000)
+    script.power_on()
+    script.identify()
+    script.load_twiddles()
+    local = open_masks(n_taps)
+    script.load_masks(local)
+    script.write(SNAPS, 0, note="SNAPS and EPOCHS read back 0")
+    script.read(SNAPS, 0)
+    script.write(EPOCHS, 0)
+    script.read(EPOCHS, 0)
+
+    # One long interval of a full-scale tone, held from the start
+    m0 = start_monitoring(script, local, SATURATION_SNAPS, 2, tables.tone, ENABLE | HOLD)
+    monitor = Monitor(script, m0, SATURATION_SNAPS, 2, local, spectra=1, taps=1)
+    expect(max(monitor.spectra[0]) == 0xFFFFFFFF, "saturation: no bin saturates")
+    script.wait(monitor.last_snapshot(0) + SPECTRUM_EARLY)
+    monitor.held(0, 0)
+    script.end()
+    return script
+
+
 RUNS = [run_workload, run_alarm_tap, run_alarm_spec, run_reset_core, run_reset_axi, run_reset_min,
-        run_divider_phase, run_meeting, run_dumps, run_review]
+        run_divider_phase, run_meeting, run_dumps, run_review, run_saturation]
 
 
 def main():
