@@ -154,10 +154,16 @@ FINAL_ODB = $(FINAL_DIR)/$(TOP).odb
 
 final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v
 
-$(FINAL_ODB): $(RESULTS)/6_final.odb $(STAMPS)/final.sha256
+# One round in each mode, functional first
+$(FINAL_DIR)/eco_func.odb: $(RESULTS)/6_final.odb $(STAMPS)/final.sha256
 	mkdir -p $(FINAL_DIR)
-	ODB_IN=$< ODB_OUT=$@ REPORT_DIR=$(FINAL_DIR) $(call pnr_run,flow/eco.tcl) \
-	    2>&1 | tee $(FINAL_DIR)/eco.log
+	MODE=func ODB_IN=$< ODB_OUT=$@ REPORT_DIR=$(FINAL_DIR) $(call pnr_run,flow/eco.tcl) \
+	    2>&1 | tee $(FINAL_DIR)/eco_func.log
+
+$(FINAL_ODB): $(FINAL_DIR)/eco_func.odb
+	MODE=shift ODB_IN=$< ODB_OUT=$@ REPORT_DIR=$(FINAL_DIR) $(call pnr_run,flow/eco.tcl) \
+	    2>&1 | tee $(FINAL_DIR)/eco_shift.log
+	cat $(FINAL_DIR)/eco_func.txt $(FINAL_DIR)/eco_shift.txt
 
 $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_ODB) flow/write_final.tcl
 	ODB_FILE=$< DEF_FILE=$(FINAL_DIR)/$(TOP).def NETLIST_FILE=$(FINAL_DIR)/$(TOP).v \
@@ -295,7 +301,7 @@ function-signoff:
 # Continuous integration
 # =============================================================================
 
-ci: model-test cases-check divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout
+ci: model-test cases-check bench-sim divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout
 
 .PHONY: model-test divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci
 
@@ -382,3 +388,29 @@ clock-table-fails: $(RESULTS)/4_cts.odb scripts/clock_table.tcl tests/cases/cloc
 	grep -q "^FAIL crossing aclk to clk slow" $(BUILD)/clocktable/bad.txt
 
 .PHONY: clock-table clock-table-fails
+
+# =============================================================================
+# Every testbench run in the four-state simulator
+# =============================================================================
+
+KIT_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.split()[0][6:] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+$(BUILD)/bench/files.f: design.json
+	mkdir -p $(@D)
+	{ echo +define+FUNCTIONAL; \
+	  for model in sg13g2_stdcell.v sg13g2_udp.v; do echo $(KIT_CELL_MODELS)/$$model; done; \
+	  for model in RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	               RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	               RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v; do \
+	      echo $(KIT_SRAM_MODELS)/$$model; done; \
+	  echo $(RTL_FILES) tb/sqm_tb.sv | tr ' ' '\n'; } > $@
+
+bench-sim: $(BUILD)/bench/files.f
+	for run in $(BENCH_RUNS); do \
+	    $(call sim_list,sqm_tb,$<,+test=$$run) > $(BUILD)/bench/$$run.log 2>&1; \
+	    test "$$(tail -1 $(BUILD)/bench/$$run.log)" = "BENCH PASS" || { echo "FAIL $$run"; exit 1; }; \
+	    echo "PASS $$run"; \
+	done
+
+.PHONY: bench-sim
