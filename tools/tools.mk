@@ -41,6 +41,9 @@ KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 # $(call sim_unit,TOP,LIBRARY_FILES,FILES,PLUSARGS)
 sim_unit = $(SIM_RUN) --timescale 1ns/1ps $(foreach lib,$(2),-v $(lib)) $(3) --top $(1) $(4)
 
+# $(call sim_list,TOP,FILE_LIST,PLUSARGS): a file list of sources and defines
+sim_list = $(SIM_RUN) --timescale 1ns/1ps -f $(2) --top $(1) $(3)
+
 # =============================================================================
 # Equivalence
 # =============================================================================
