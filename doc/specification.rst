@@ -306,7 +306,8 @@ the tap verdict is set when any tap fails. ``TAP_SCALE``, ``PEAK_MAG`` and
 
 ``alarm`` is a flop on clk, set to the OR of the latest spectrum verdict and
 the latest tap verdict. Each verdict is replaced when its job ends. The alarm
-is cleared by rst_n and when monitoring is enabled.
+is cleared by rst_n, and by the write that sets ``ENABLE`` before that write's
+response.
 
 3 Memories
 ==========
