@@ -25,7 +25,7 @@ NETLIST    = $(SYNTH_DIR)/$(TOP).v
 # Hooks of the stages after placement have their own stamps, so that an edit
 # there restarts the flow from that stage.
 CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl
-ROUTE_FILES = $(wildcard flow/global_route.tcl)
+ROUTE_FILES = flow/global_route.tcl
 FINAL_FILES = flow/eco.tcl
 TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
     flow/report_timing.tcl flow/layout_image.tcl
@@ -50,7 +50,7 @@ all: place
 define content_stamp
 $(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) /dev/null > $$@.new
+	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -152,7 +152,8 @@ $(REPORTS)/route_timing.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl
 FINAL_DIR = $(BUILD)/final
 FINAL_ODB = $(FINAL_DIR)/$(TOP).odb
 
-final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v
+final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v \
+    $(REPORTS)/cts_timing.txt $(REPORTS)/grt_timing.txt $(REPORTS)/route_timing.txt
 
 # One round in each mode, functional first
 $(FINAL_DIR)/eco_func.odb: $(RESULTS)/6_final.odb $(STAMPS)/final.sha256
@@ -295,7 +296,7 @@ reset-xcheck-fails: $(NETLIST)
 # =============================================================================
 
 function-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # =============================================================================
 # Continuous integration

@@ -76,9 +76,40 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/post_global_place.tcl
+
 # =============================================================================
 # Repair
 # =============================================================================
 
 # Hold into the SRAMs needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+
+# The hooks read the mode constraints again once the trees are built.
+export MODE_SDC  = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The roots are placed and held before the tree is built. The tree is built
+# with leaves of at most 8 sinks, for the library's fanout limit, and up to
+# 500 um between buffers. With the least distance that the builder takes
+# (151.2 um) the trunks across the core were 20 to 33 cells deep. Timing repair
+# runs in the hook, after the trees have been brought into one insertion
+# window.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_roots.tcl
+export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 500 \
+                                -max_skew 0.25 -no_gate_clones
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_balance.tcl
+
+# =============================================================================
+# Routing and finishing
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+
+# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

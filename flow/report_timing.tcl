@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# report_timing.tcl  Placed timing by clock at the slow corner
+# report_timing.tcl  Timing of a stage by clock at both corners
 # -----------------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -23,9 +23,21 @@ foreach sram $srams {
     read_liberty -corner fast $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
 }
 read_db $::env(ODB_FILE)
+
+# Behind the clock tree the clocks are propagated and the wires come from the
+# stage: placement, global routes or extraction of the detailed routes.
+set parasitics placement
+if {[info exists ::env(PARASITICS)]} {
+    set parasitics $::env(PARASITICS)
+    set ::clock_tree_built 1
+}
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$parasitics eq "extracted"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+    estimate_parasitics -$parasitics
+}
 
 # =============================================================================
 # Slack by clock

@@ -114,11 +114,16 @@ set followers [dict values $partner]
 # Domains follow each other, largest first, so that a chain changes tree at
 # most at the seams. Each domain runs a snake over bands of rows, upward and
 # downward in turn, so that one domain ends near where the next begins.
+# aclk goes first and hands over to clk, because a seam between aclk and a
+# divided clock would be the only timed path between those trees.
 set domain_size [dict create]
 dict for {name flop} $flops {
     dict incr domain_size [dict get $flop domain]
 }
 set domains [lsort -stride 2 -index 1 -integer -decreasing $domain_size]
+if {[dict exists $domain_size aclk]} {
+    set domains [concat [list aclk [dict get $domain_size aclk]] [dict remove $domains aclk]]
+}
 set domain_rank [dict create]
 set rank 0
 foreach {domain size} $domains {

@@ -109,3 +109,11 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 what   = "latch"
 names  = ["scan_chain*_lockup*"]
 reason = "lockup latches join scan chain segments on different functional clock trees"
+
+# =============================================================================
+# Decks
+# =============================================================================
+
+# The extra rules run on one core and are left for the release run
+[decks]
+extra_rules = false
