@@ -285,6 +285,9 @@ reset-xcheck: $(NETLIST)
 	XCHECK_DIR=$(BUILD)/xcheck $(XCHECK) rtl
 	XCHECK_DIR=$(BUILD)/xcheck $(XCHECK) netlist $(NETLIST)
 
+reset-xcheck-final: $(FINAL_DIR)/$(TOP).v
+	XCHECK_DIR=$(BUILD)/xcheck/final $(XCHECK) netlist $<
+
 reset-xcheck-fails: $(NETLIST)
 	! XCHECK_DIR=$(BUILD)/xcheck/bad $(XCHECK) netlist $(NETLIST) +late_reset=4
 	grep -q "control output unknown: awready x" $(BUILD)/xcheck/bad/netlist/sim.log
@@ -304,7 +307,7 @@ function-signoff:
 
 ci: model-test cases-check bench-sim divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout
 
-.PHONY: model-test divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci
+.PHONY: model-test divider-phase divider-phase-fails reset-xcheck reset-xcheck-final reset-xcheck-fails function-signoff ci
 
 # =============================================================================
 # Scan shift through every chain
@@ -314,14 +317,11 @@ SCAN_DIR    = $(BUILD)/scan
 SCAN_CHAINS = $(RESULTS)/scan_chains.txt
 SCAN_SHIFT  = SIM_EXE="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" tests/scan_shift.sh
 
-$(SCAN_DIR)/placed.v: $(RESULTS)/3_place.odb flow/write_netlist.tcl
-	mkdir -p $(SCAN_DIR)
-	ODB_FILE=$< NETLIST_FILE=$(abspath $@) REMOVE_PORTS= $(call pnr_run,flow/write_netlist.tcl)
-
-scan-shift: $(SCAN_DIR)/placed.v
+# The shift runs on the final netlist, with the ECO's buffers in the chains.
+scan-shift: $(FINAL_DIR)/$(TOP).v
 	SCAN_DIR=$(SCAN_DIR) $(SCAN_SHIFT) $< $(SCAN_CHAINS)
 
-scan-shift-fails: $(SCAN_DIR)/placed.v
+scan-shift-fails: $(FINAL_DIR)/$(TOP).v
 	! SCAN_DIR=$(SCAN_DIR)/bad $(SCAN_SHIFT) $< $(SCAN_CHAINS) +longer_chain=3
 	grep -qE "^chain 3: .*, [1-9][0-9]* errors$$" $(SCAN_DIR)/bad/sim.log
 
@@ -374,9 +374,14 @@ cases-check:
 # Clock insertion delay and skew
 # =============================================================================
 
-clock-table: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/clock_table.tcl
+# The table reads the sign-off's own extraction at each corner, so it runs
+# after a whole sign-off run of the final layout.
+SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+
+clock-table: $(FINAL_DIR)/$(TOP).def scripts/clock_table.tcl
 	mkdir -p $(BUILD)/clocktable
-	ODB_FILE=$< SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef \
+	DEF_FILE=$< SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	    REPORT_DIR=$(BUILD)/clocktable/table \
 	    $(call pnr_run,scripts/clock_table.tcl) | tee $(BUILD)/clocktable/table.txt
 
@@ -415,3 +420,20 @@ bench-sim: $(BUILD)/bench/files.f
 	done
 
 .PHONY: bench-sim
+
+# =============================================================================
+# Whole sign-off from a clean checkout
+# =============================================================================
+
+# The command judges the final layout; the project's own scripts then cover
+# what it does not measure. Every step runs, and the target fails if any did.
+signoff: final
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in clock-table clock-table-fails scan-shift scan-shift-fails reset-xcheck \
+	             reset-xcheck-final divider-phase check-topmetal2 check-topmetal2-fails bench-sim; do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff
