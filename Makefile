@@ -28,7 +28,7 @@ CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl
 ROUTE_FILES = flow/global_route.tcl
 FINAL_FILES = flow/eco.tcl
 TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
-    flow/report_timing.tcl flow/layout_image.tcl
+    flow/report_timing.tcl flow/layout_image.tcl flow/handoff_lef.tcl flow/handoff_lib.tcl
 FLOW_FILES  = flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
     $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -431,9 +431,71 @@ signoff: final
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
 	for check in clock-table clock-table-fails scan-shift scan-shift-fails reset-xcheck \
-	             reset-xcheck-final divider-phase check-topmetal2 check-topmetal2-fails bench-sim; do \
+	             reset-xcheck-final divider-phase check-topmetal2 check-topmetal2-fails bench-sim \
+	             handoff handoff-fails; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
 
 .PHONY: signoff
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+HANDOFF_DIR     = $(BUILD)/handoff
+HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _func.sdc _shift.sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_CHECK   = $(PYTHON) scripts/check_handoff.py --top $(TOP) --rtl rtl/$(TOP).sv \
+    --corners $(HANDOFF_CORNERS)
+
+handoff: $(HANDOFF_VIEWS)
+	$(HANDOFF_CHECK) --dir $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/check.txt
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).v
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FINAL_ODB) flow/handoff_lef.tcl
+	mkdir -p $(@D)
+	ODB_FILE=$< LEF_FILE=$@ $(call pnr_run,flow/handoff_lef.tcl) 2>&1 | tee $(HANDOFF_DIR)/lef.log
+
+# The timing views take the functional mode without its input drivers.
+$(HANDOFF_DIR)/func_model.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# Each corner is written in a session of its own. Sign-off's extraction is
+# taken only when sign-off ran on this same layout, and otherwise the script
+# extracts the layout itself.
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_ODB) $(FINAL_DIR)/$(TOP).def $(HANDOFF_DIR)/func_model.sdc \
+    flow/handoff_lib.tcl
+	rm -f $(HANDOFF_DIR)/$(TOP)_$*.spef
+	if cmp -s $(SIGNOFF_OUT)/layout/final.def $(FINAL_DIR)/$(TOP).def && \
+	   test -s $(SIGNOFF_OUT)/parasitics/$*.spef; then \
+	    cp $(SIGNOFF_OUT)/parasitics/$*.spef $(HANDOFF_DIR)/$(TOP)_$*.spef; \
+	fi
+	CORNER=$(firstword $(subst _, ,$*)) ODB_FILE=$(FINAL_ODB) SDC_FILE=$(HANDOFF_DIR)/func_model.sdc \
+	    SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef LIB_FILE=$@ \
+	    $(call pnr_run,flow/handoff_lib.tcl) 2>&1 | tee $(HANDOFF_DIR)/$*.log
+
+# The check must reject views that lack a corner's clock latency, a port and
+# the ground pin. The bad views are derived by a script in tests/cases.
+handoff-fails: handoff tests/cases/handoff_bad.py
+	rm -rf $(HANDOFF_DIR)/bad
+	$(PYTHON) tests/cases/handoff_bad.py $(HANDOFF_DIR) $(HANDOFF_DIR)/bad $(TOP)
+	! $(HANDOFF_CHECK) --dir $(HANDOFF_DIR)/bad > $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL liberty/fast_1p32V_m40C/latency_clk: no max_clock_tree_path cell_rise" \
+	    $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL liberty/fast_1p32V_m40C/ports: port alarm missing" $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL lef/supply_ground: no GROUND pin on TopMetal1" $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL spef/typ_1p20V_25C: .* is empty" $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^HANDOFF FAIL" $(HANDOFF_DIR)/bad_check.txt
+
+.PHONY: handoff handoff-fails

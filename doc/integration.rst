@@ -106,3 +106,44 @@ writes ``SNAPS``, ``EPOCHS`` and ``CTRL.CODE``, and then sets ``CTRL.ENABLE``.
 Monitoring starts at the next epoch strobe. To read one interval's spectrum
 and averages, software sets ``CTRL.HOLD``, waits for ``STATUS.HELD``, reads
 the windows, and restarts by clearing and setting ``ENABLE``.
+
+8 Hand-off views
+================
+
+``make handoff`` writes the views of the final routed layout to
+``build/handoff`` and checks that each is present and complete. The Liberty
+views are timing models of the functional mode, one per corner. Each is
+written with only that corner's libraries loaded and with sign-off's
+extraction of that corner, so that no view takes another corner's delays. The
+input drivers are taken out of the constraints for the models, because the
+top applies its own and a driver would otherwise be counted into every arc.
+The views hold the files below.
+
+.. table:: Hand-off views
+
+   ===================================  =====================================================
+   File                                 Content
+   ===================================  =====================================================
+   ``manakin_sqm.gds``                  Layout of the block, SRAMs merged
+   ``manakin_sqm.lef``                  Abstract with the outline, every port as a pin, VDD
+                                        and VSS as TopMetal1 pins, and Metal1 to TopMetal1
+                                        blocked over the whole block
+   ``manakin_sqm.v``                    Final netlist, without fill cells
+   ``manakin_sqm_slow_1p08V_125C.lib``  Timing model at 1.08 V and 125 C
+   ``manakin_sqm_fast_1p32V_m40C.lib``  Timing model at 1.32 V and -40 C
+   ``manakin_sqm_typ_1p20V_25C.lib``    Timing model at 1.20 V and 25 C
+   ``manakin_sqm_CORNER.spef``          Parasitics of the block at each of these corners
+   ``manakin_sqm_func.sdc``             Functional mode constraints
+   ``manakin_sqm_shift.sdc``            Scan shift mode constraints
+   ===================================  =====================================================
+
+The clk and aclk pins of each Liberty view carry their clock tree path as
+``min_clock_tree_path`` and ``max_clock_tree_path``, which give the delay from
+the pin to the block's registers and SRAM clock pins without derating, as a
+function of the input slew. The top balances its clock tree against the
+maximum. Note that the minimum of clk is set by the two divider flops next to
+the clk pin (0.25 ns at the slow corner), while the other registers and the
+SRAMs are reached from about 2.2 ns.
+
+The scan ports appear in the views without arcs, because the models are of the
+functional mode. Shift mode timing is covered by the block's own sign-off.
