@@ -3,3 +3,8 @@ first_synthesis_32taps,uncommitted,synthesis,,,,,,1566911,first_synthesis.rst
 first_synthesis_24taps,a65afda,synthesis,,,,,,1461725,first_synthesis.rst
 grid_metal5_over_logic,uncommitted,floorplan,,,,,,,grid_channels.rst
 ci_placement,d1df23a,detailed placement,0.560,0.000,-0.275,0.099 (placement),,,ci_placement.rst
+clock_tree,f33d01b,clock tree,1.896,0.000,0.100,,,1649671,clock_tree.rst
+global_route,f33d01b,global route,1.927,0.000,0.101,0,,1659420,first_route.rst
+detailed_route,f33d01b,detailed route,1.942,0.000,0.031,0,0,1659425,first_route.rst
+final_eco,f33d01b,final after ECO,1.947,0.000,0.131,0,0,1680131,first_route.rst
+first_signoff,eb723e5,sign-off,1.524,0.000,0.129,0,0,1670393,first_signoff.rst

@@ -51,11 +51,6 @@ from   = ["rst_n", "aresetn"]
 modes  = ["func"]
 reason = "asynchronous resets, released through two-stage synchronizers"
 
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_clkrst.core_ready*"]
-reason = "the core-ready flag clears asynchronously with rst_n and crosses into aclk"
-
 # =============================================================================
 # Port budgets beyond the specification's locked ones
 # =============================================================================
@@ -117,3 +112,12 @@ reason = "lockup latches join scan chain segments on different functional clock 
 # The extra rules run on one core and are left for the release run
 [decks]
 extra_rules = false
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "the interface ignores address bits 1 and 0 and the protection bits"
+
+[[retimed]]
+registers = ["u_metric.*"]
+reason    = "synthesis rebuilds the next state of the metric engine's pipeline control from invariants of its reachable states, which a register-by-register comparison cannot follow; the equivalence check of the project proves the netlist equal to the RTL"
