@@ -121,3 +121,22 @@ reason = "the interface ignores address bits 1 and 0 and the protection bits"
 [[retimed]]
 registers = ["u_metric.*"]
 reason    = "synthesis rebuilds the next state of the metric engine's pipeline control from invariants of its reachable states, which a register-by-register comparison cannot follow; the equivalence check of the project proves the netlist equal to the RTL"
+
+# =============================================================================
+# Coverage exclusions
+# =============================================================================
+
+[[coverage.exclude]]
+module = "sqm_axi"
+text   = ["default: begin"]
+reason = "the state register holds only the encodings of its named states, so the default arm is reached by no input"
+
+[[coverage.exclude]]
+module = "sqm_regs"
+text   = ["default: begin"]
+reason = "the state register holds only the encodings of its named states, so the default arm is reached by no input"
+
+[[coverage.exclude]]
+module = "sqm_fft"
+text   = ["end else if (!snap_req) begin"]
+reason = "a snapshot request comes only while the FFT is idle (a snapshot takes 10,240 clk cycles, its transform at most 9,504), and the capture drops it one clk cycle after the acknowledge, before the next clk_div2 edge, so no input holds the request high while the FFT is busy or has acknowledged"
