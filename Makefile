@@ -346,12 +346,12 @@ check-topmetal2: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_topmetal2.py $< | tee $(BUILD)/final/topmetal2.txt
 
 check-topmetal2-fails:
-	mkdir -p $(BUILD)/lead
-	$(PYTHON_EXE) tests/cases/topmetal2_bad.py $(BUILD)/lead/topmetal2_bad.gds
-	! $(PYTHON_EXE) scripts/check_topmetal2.py $(BUILD)/lead/topmetal2_bad.gds --allow-shapes \
-	    > $(BUILD)/lead/topmetal2_bad.txt
-	grep -q "^FAIL spacing at (6.00, 0.00)" $(BUILD)/lead/topmetal2_bad.txt
-	test "$$(grep -c '^FAIL spacing' $(BUILD)/lead/topmetal2_bad.txt)" = 1
+	mkdir -p $(BUILD)/topmetal2
+	$(PYTHON_EXE) tests/cases/topmetal2_bad.py $(BUILD)/topmetal2/topmetal2_bad.gds
+	! $(PYTHON_EXE) scripts/check_topmetal2.py $(BUILD)/topmetal2/topmetal2_bad.gds --allow-shapes \
+	    > $(BUILD)/topmetal2/topmetal2_bad.txt
+	grep -q "^FAIL spacing at (6.00, 0.00)" $(BUILD)/topmetal2/topmetal2_bad.txt
+	test "$$(grep -c '^FAIL spacing' $(BUILD)/topmetal2/topmetal2_bad.txt)" = 1
 
 .PHONY: check-topmetal2 check-topmetal2-fails
 

@@ -78,7 +78,7 @@ are what their generator writes, runs every testbench run in the four-state
 simulator, the divider phase test, the reset X check (each also on a bad
 input), `signoff run --only lock,design,bench,coverage,mutants`, and the
 layout through global placement with its constraint, floorplan, equivalence
-and early sign-off checks. It takes about 6 minutes on 15 cores.
+and early sign-off checks. It took 5 minutes on a clean checkout here (15 cores).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, ECO rounds
 included, runs the whole sign-off and then the project's own checks. `make
