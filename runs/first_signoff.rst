@@ -93,5 +93,12 @@ and the widest crossing skew 0.396 ns (clk_div4 to clk), both against
 4. Not checked
 ==============
 
-The IR drop is fed from every TopMetal1 strap of the block, so it is the
-block's own share only. The kit's extra DRC rules and density were not run.
+A separate run of the drc check alone with the kit's extra rules, on the same
+GDS, passed in 26.7 minutes::
+
+    PASS  drc          3 of 3 items passed, 1598 s
+          note: density was not checked
+
+The configuration runs the extra rules from then on. The IR drop is fed from
+every TopMetal1 strap of the block, so it is the block's own share only.
+Density was not checked.

@@ -105,14 +105,6 @@ what   = "latch"
 names  = ["scan_chain*_lockup*"]
 reason = "lockup latches join scan chain segments on different functional clock trees"
 
-# =============================================================================
-# Decks
-# =============================================================================
-
-# The extra rules run on one core and are left for the release run
-[decks]
-extra_rules = false
-
 [[allow]]
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]

@@ -40,7 +40,7 @@ column.
 | Snapshot throughput | 5,120 clk_div2 cycles | 4,657 | testbench, goal `bench_max_snapshot_cycles` |
 | Alarm latency | 600 clk_div4 cycles | 272 | testbench, goal `bench_max_alarm_latency_cycles` |
 | Size | about 31,000 instances (ceiling 62,000 cells) | 33,566 synthesized, 43,877 placed | sign-off size and placement |
-| DRC and LVS | no marker | 0 markers, LVS clean | sign-off drc (main rules), lvs |
+| DRC and LVS | no marker | 0 markers, LVS clean | sign-off drc (main and extra rules), lvs |
 | Divider phase after reset | as the generated clocks assume | passes | `make divider-phase` |
 | Scan shift through every chain | 8 chains | 8 chains of 958 or 959 flops pass | `make scan-shift` |
 | No control output unknown after reset | - | passes on RTL, synthesized and final netlists | `make reset-xcheck reset-xcheck-final` |
@@ -55,8 +55,12 @@ open items stand in `signoff/pending`:
   change nothing a port can show, and the listing in `signoff/pending` gives
   each cause.
 
-DRC ran the kit's main rules only (`[decks] extra_rules = false`); the extra
-rules are left for the release run. The IR drop is fed from every TopMetal1
+The block is one implementation level, so its sign-off timing is flat by
+construction and no separate flat timing run is needed.
+
+The whole sign-off run judged DRC with the kit's main rules, and a separate
+run of the drc check with the extra rules passed as well (27 minutes); the
+configuration now runs both. Density was not checked. The IR drop is fed from every TopMetal1
 strap of the block, so it is the block's own share only.
 
 RTL freeze is declared at commit eb723e5, the last change to `rtl/`, after
