@@ -534,7 +534,9 @@ with the flops already replaced by scan flops (14.5 um2 more a flop) and the
 macros, before the clock tree and repair. At the plan's estimate (cells
 0.64 mm2 after scan replacement, macros 0.83 mm2) the core is about
 2,060 x 1,375 um. The first synthesis fixes the real figure, and the
-floorplan script derives the outline from it.
+floorplan script derives the outline from it. At ``N_TAPS = 24`` the
+synthesized cells take 0.628 mm2, scan replacement adds 0.111 mm2 on 7,671
+flops and the macros take 0.834 mm2, so the core is 2,128 x 1,418 um.
 
 Data flows from the west edge to the east. Every macro stays unrotated (R0 or
 MX), so its Metal4 supply bars run vertical under the horizontal Metal5
