@@ -99,6 +99,12 @@ GDS, passed in 26.7 minutes::
     PASS  drc          3 of 3 items passed, 1598 s
           note: density was not checked
 
-The configuration runs the extra rules from then on. The IR drop is fed from
+The configuration runs the extra rules from then on. A third whole run with
+that configuration, on the same layout, took 28.6 minutes and ended the same
+way, with the figures within 2% of ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 1709 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN manakin_sqm (not signed off): 29 passed; open: mutants The IR drop is fed from
 every TopMetal1 strap of the block, so it is the block's own share only.
 Density was not checked.

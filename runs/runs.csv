@@ -8,3 +8,4 @@ global_route,f33d01b,global route,1.927,0.000,0.101,0,,1659420,first_route.rst
 detailed_route,f33d01b,detailed route,1.942,0.000,0.031,0,0,1659425,first_route.rst
 final_eco,f33d01b,final after ECO,1.947,0.000,0.131,0,0,1680131,first_route.rst
 first_signoff,eb723e5,sign-off,1.524,0.000,0.129,0,0,1670393,first_signoff.rst
+full_signoff_extra_rules,ef4c9e3,sign-off,1.524,0.000,0.129,0,0,1670393,first_signoff.rst
