@@ -147,3 +147,9 @@ SRAMs are reached from about 2.2 ns.
 
 The scan ports appear in the views without arcs, because the models are of the
 functional mode. Shift mode timing is covered by the block's own sign-off.
+
+The SDC files of the views source the sign-off command's helper for the mean
+clock arrival at the port registers, so the top reads them only where that
+helper is installed. The LEF gives large partial antenna ratios on some
+inputs of the sample tap (``tap_epoch`` and some ``tap_i`` bits), which the
+top's antenna check must take into account.

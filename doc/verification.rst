@@ -251,3 +251,23 @@ The following are not checked by these runs:
 * the contents of the SRAMs after rst_n, which only the gate-level runs
   start at random, and
 * the scan chains, which the shift simulation covers.
+
+6 Known weaknesses
+==================
+
+The weaknesses below were found during the work and are not resolved.
+
+* In zero-delay simulation the divided clocks come from flops, so clk_div2
+  and clk_div4 registers take the new value of a clk register at a shared
+  edge, where silicon takes the old one. The handshakes between the domains
+  tolerate either order, and the gate-level runs of sign-off pass, but a test
+  that counts cycles across such a crossing can disagree with silicon.
+* A second testbench, written apart from this one and not kept, once read
+  ``STATUS.BUSY`` as 0 about 30 clk cycles before ``SPEC_VALID`` rose, in a
+  run that released rst_n while an FFT had been running. The case could not
+  be repeated, and no run here shows it.
+* Five mutants survive in the draw of sign-off (``signoff/pending``). None
+  changes what the ports show under the specification, so no test at the
+  ports can catch them.
+* The testbench cannot reach the SRAMs, so it cannot scramble their contents
+  at rst_n. Only the gate-level runs of sign-off start the memories at random.
