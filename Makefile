@@ -278,6 +278,24 @@ divider-phase-fails:
 	    > $(BUILD)/divider/bad.log 2>&1 || ! grep -qx PASS $(BUILD)/divider/bad.log
 	grep -q "MISMATCH" $(BUILD)/divider/bad.log
 
+# At a shared edge, registers on the divided clocks must take the value that
+# clk registers held before it. The unit of commit eb723e5, whose divider
+# updated in step with the clk registers, must fail.
+ORDER_FILES = rtl/sqm_sync.sv rtl/sqm_clkmux.sv tests/crossing_order_tb.sv
+
+crossing-order:
+	mkdir -p $(BUILD)/order
+	$(call sim_unit,crossing_order_tb,$(DIVIDER_LIBS),rtl/sqm_clkrst.sv $(ORDER_FILES),) \
+	    2>&1 | tee $(BUILD)/order/order.log
+	test "$$(grep -E '^(PASS|FAIL)$$' $(BUILD)/order/order.log | tail -1)" = PASS
+
+crossing-order-fails:
+	mkdir -p $(BUILD)/order
+	! $(call sim_unit,crossing_order_tb,$(DIVIDER_LIBS),tests/cases/sqm_clkrst_eb723e5.sv $(ORDER_FILES),) \
+	    > $(BUILD)/order/bad.log 2>&1 || ! grep -qx PASS $(BUILD)/order/bad.log
+	grep -q "^ORDER clk_div2 register took" $(BUILD)/order/bad.log
+	grep -q "^ORDER clk_div4 register took" $(BUILD)/order/bad.log
+
 XCHECK = SIM_EXE="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" tests/reset_xcheck.sh
 
 # No control output is unknown after reset, on the RTL and the netlist.
@@ -305,9 +323,9 @@ function-signoff:
 # Continuous integration
 # =============================================================================
 
-ci: model-test cases-check bench-sim divider-phase divider-phase-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout
+ci: model-test cases-check bench-sim divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout
 
-.PHONY: model-test divider-phase divider-phase-fails reset-xcheck reset-xcheck-final reset-xcheck-fails function-signoff ci
+.PHONY: model-test divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-final reset-xcheck-fails function-signoff ci
 
 # =============================================================================
 # Scan shift through every chain
@@ -394,6 +412,14 @@ clock-table-fails: $(RESULTS)/4_cts.odb scripts/clock_table.tcl tests/cases/cloc
 	grep -q "^FAIL crossing aclk to clk slow" $(BUILD)/clocktable/bad.txt
 
 .PHONY: clock-table clock-table-fails
+
+# Excerpts of the worst paths of the last whole sign-off run, for runs/reports
+RUN_NAME ?= signoff
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/timing $(RUN_NAME) \
+	    $$(git rev-parse --short HEAD) runs/reports/worst_paths.rst
+
+.PHONY: worst-paths
 
 # =============================================================================
 # Every testbench run in the four-state simulator

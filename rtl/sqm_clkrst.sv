@@ -136,15 +136,21 @@ module sqm_clkrst (
     // The divider flops feed only the clock muxes and each other, because their
     // clock arrives far ahead of the clk tree leaves. Logic that needs the
     // phase reads the phase counter below instead.
+    //
+    // The two flops are updated with blocking assignments, so that in
+    // simulation the divided clocks rise before any clk register takes its new
+    // value. Registers on clk_div2 and clk_div4 then sample the value from
+    // before a shared edge, as they do in silicon with balanced trees. The
+    // clk_div4 flop is updated first because it reads the old clk_div2 value.
     always_ff @(posedge clk_root or negedge rst_clk_n) begin
         if (!rst_clk_n) begin
-            div2_q <= 1'b0;
-            div4_q <= 1'b0;
+            div4_q = 1'b0;
+            div2_q = 1'b0;
         end else if (!scan_mode) begin
-            div2_q <= ~div2_q;
             if (!div2_q) begin
-                div4_q <= ~div4_q;
+                div4_q = ~div4_q;
             end
+            div2_q = ~div2_q;
         end
     end
 
