@@ -421,6 +421,12 @@ worst-paths:
 
 .PHONY: worst-paths
 
+# Placed instances of the final layout by the step that added them
+cell-breakdown: $(FINAL_DIR)/$(TOP).def
+	$(PYTHON) scripts/cell_breakdown.py $< | tee $(FINAL_DIR)/cells.txt
+
+.PHONY: cell-breakdown
+
 # =============================================================================
 # Every testbench run in the four-state simulator
 # =============================================================================
