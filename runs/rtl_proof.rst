@@ -1,0 +1,152 @@
+..
+   ----------------------------------------------------------------------------
+   rtl_proof.rst  Register pairing of the rtl check on the CORDIC
+   ----------------------------------------------------------------------------
+
+=====================================
+Run record: rtl check of the netlist
+=====================================
+
+1. Run
+======
+
+The netlist of ``make synth`` at commit eb6f0ed was judged by the rtl check
+alone (``signoff run --only rtl -j 3``), with a copy of the sign-off
+configuration that leaves out the ``[[retimed]]`` entry of the metric engine.
+The check reads its netlist from a DEF, so the synthesized netlist was read
+into an empty floorplan by OpenROAD and written as an unplaced DEF. The
+check took about 3 minutes a run. Without the entry it fails as in the first
+whole sign-off::
+
+    FAIL  rtl          5 of 6 items passed, 86 s
+          fail registers: 111 of 7738 registers' next states differ from the RTL:
+          u_metric.check_count[0], u_metric.check_count[1], ... and 106 more
+
+2. Cause
+========
+
+The 111 registers are the 17 valid flags of the CORDIC
+(``u_metric.u_cordic.valid_stage``), the 85 registers that load from
+``cordic_valid`` (``check_count``, ``fail_work``, ``previous_mag``,
+``peak_work_mag``, ``peak_work_phase``, ``tap_done``) and the 9 that load
+from ``cordic_ahead`` (``issue_count``, ``mask_en``). Synthesis kept each
+of them under its own name and moved none, and the logic traced in the
+netlist is that of the RTL. For example, ``tap_done`` loads
+``valid_stage[16] & (check_count == 23)`` and ``valid_stage[0]`` loads
+``word_new & second_pass & word_index[0]``.
+
+The flags are a one-bit unpacked array with an ascending range,
+``valid_stage [STAGES + 1]``, which is ``[0:16]``. Synthesis names each bit
+by its element, so ``valid_stage[0]`` holds the CORDIC input. The check reads
+the RTL with Yosys and its slang front end, which flattens the array into one
+vector with element 0 in bit 16, and pairs registers by that bit number. The
+netlist's ``valid_stage[k]`` was therefore compared with element 16 - k of
+the RTL, and every reader of the flags differed with it. The wider arrays of
+the same module (``x_stage``, ``y_stage``, ``z_stage``) carry a second index
+and paired correctly. No other one-bit unpacked array is in the RTL.
+
+The cause was confirmed twice. A copy of the netlist with the 17 names
+reversed passed the check with no entry. The RTL with the array declared
+``[STAGES:0]``, in a scratch copy of the repository, gave the same netlist
+byte for byte, and that netlist passed with no entry. The earlier reading,
+that synthesis rebuilt the engine's control from invariants of its reachable
+states, was wrong.
+
+3. Fix
+======
+
+Synthesis needs no new setting. The entry is narrowed to the 17 flags, with
+the cause as its reason, and can be removed once the array is declared with a
+descending range in the RTL. Two synthesis settings were tried and not taken
+(their names are in Manakin-SQM tools, section 4):
+
+- Naming the bits of every unpacked array as the check's reader does also
+  passes with no entry, but it renames registers that drive a module output
+  (the second stages of the synchronizers among them) and changes 249 cells.
+  It also warned of an unknown value at ``s_axi_bvalid`` in runs from
+  power-up.
+- Leaving out the rewrites that are hardest to prove cost 435 cells and left
+  the 81 unproved registers unchanged.
+
+The equivalence checker proved the synthesized netlist equal to the RTL, with
+the scan outputs removed from both and ``scan_en`` held at 0, as the
+Makefile's ``equivalence`` target does on the placed netlist (exit 0, 12 s).
+It proved the same netlist equal to the RTL with the array declared
+``[STAGES:0]`` (exit 0), and it rejected a copy in which the gate before
+``tap_done`` was inverted (exit 1).
+
+4. Results
+==========
+
+The table below gives the rtl check on each netlist and configuration. The
+cells and area are those of the synthesis report, and the slack is that of
+the synthesis estimate of the layout on clk (8.50 ns). Every passing run
+left 81 registers to 64 random runs of 20,000 cycles, with no difference
+found, and proved the others (7,657 of 7,738, or 7,598 of 7,679 with the
+array bits named as the check reads them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Entry
+     - Cells
+     - Area (um2)
+     - Slack (ns)
+     - rtl check
+   * - Committed RTL and settings
+     - none
+     - 33,574
+     - 1,461,790
+     - +0.030
+     - FAIL, 111 registers differ
+   * - Committed RTL and settings (before)
+     - ``u_metric.*``
+     - 33,574
+     - 1,461,790
+     - +0.030
+     - PASS, 81 on random runs
+   * - Committed RTL and settings (after)
+     - ``u_metric.u_cordic.valid_stage``
+     - 33,574
+     - 1,461,790
+     - +0.030
+     - PASS, 81 on random runs
+   * - The 17 flag names reversed
+     - none
+     - 33,574
+     - 1,461,790
+     - +0.030
+     - PASS, 81 on random runs
+   * - Array declared ``[STAGES:0]``
+     - none
+     - 33,574
+     - 1,461,790
+     - +0.030
+     - PASS, 81 on random runs
+   * - Array bits named as the check reads them
+     - none
+     - 33,325
+     - 1,459,276
+     - +0.039
+     - PASS, 81 on random runs
+   * - Hard rewrites left out, array ``[STAGES:0]``
+     - none
+     - 34,009
+     - 1,465,700
+     - +0.041
+     - PASS, 81 on random runs
+
+The 81 registers load from products: ``u_fft.product_re``
+(16), ``u_fft.write_data`` (16), ``u_metric.fail_work`` (24, through the
+mask ratios) and ``u_specavg.power_read`` (25). The check's solver leaves
+them undecided within its budget, and no entry or setting above changed
+them.
+
+5. Not checked
+==============
+
+The check ran on the synthesized netlist, not on the final layout, and no
+whole sign-off was run. The 81 registers above rest on random runs only. The
+RTL change was tried in a scratch copy and is not part of this run's commit,
+so the entry stays until it is made.
