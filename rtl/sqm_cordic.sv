@@ -25,7 +25,7 @@ module sqm_cordic (
     logic signed [19:0] x_stage [STAGES + 1];
     logic signed [19:0] y_stage [STAGES + 1];
     logic        [15:0] z_stage [STAGES + 1];
-    logic               valid_stage [STAGES + 1];
+    logic               valid_stage [STAGES:0];
 
     // =========================================================================
     // Initial rotation into the right half plane

@@ -55,9 +55,9 @@ states, was wrong.
 3. Fix
 ======
 
-Synthesis needs no new setting. The entry is narrowed to the 17 flags, with
-the cause as its reason, and can be removed once the array is declared with a
-descending range in the RTL. Two synthesis settings were tried and not taken
+Synthesis needs no new setting. The array is now declared ``[STAGES:0]`` in
+the RTL, which gives the same netlist byte for byte, and the ``[[retimed]]``
+entry is removed from the sign-off configuration. Two synthesis settings were tried and not taken
 (their names are in Manakin-SQM tools, section 4):
 
 - Naming the bits of every unpacked array as the check's reader does also
@@ -146,7 +146,6 @@ them.
 5. Not checked
 ==============
 
-The check ran on the synthesized netlist, not on the final layout, and no
-whole sign-off was run. The 81 registers above rest on random runs only. The
-RTL change was tried in a scratch copy and is not part of this run's commit,
-so the entry stays until it is made.
+The runs above judged the synthesized netlist. The 81 registers above rest
+on random runs only. The first whole sign-off's record gives the earlier
+reading of the cause, which this record corrects.

@@ -110,10 +110,6 @@ what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
 reason = "the interface ignores address bits 1 and 0 and the protection bits"
 
-[[retimed]]
-registers = ["u_metric.u_cordic.valid_stage"]
-reason    = "no register moved and no logic changed. Synthesis names the bits of the one-bit array valid_stage [0:16] by element, and the rtl check reads the RTL as one vector with element 0 in bit 16, so names pair element k with element 16 - k. Declared [16:0], the array gives the same netlist and needs no entry"
-
 # =============================================================================
 # Coverage exclusions
 # =============================================================================
