@@ -77,7 +77,8 @@
       "+test=meeting",
       "+test=dumps",
       "+test=review_cases",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=busy_reset"
     ]
   },
   "spec": "doc/specification.rst",

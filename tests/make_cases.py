@@ -80,12 +80,17 @@ OP_WRITE      = 0x10
 OP_READ       = 0x11
 OP_POLL       = 0x12
 OP_PAIR       = 0x13
+OP_WINDOW     = 0x14
+OP_RESTART    = 0x15
 OP_ALARM      = 0x20
 OP_WAIT_ALARM = 0x21
 OP_FIGURES    = 0x22
+OP_TRACE      = 0x23
+OP_ALARM_STAY = 0x24
 OP_RESET      = 0x30
 OP_FLIGHT     = 0x31
 OP_SWEEP      = 0x32
+OP_PHASED     = 0x33
 OP_SHIFT      = 0x40
 
 # Flags of OP_WRITE and OP_READ above the response code
@@ -103,6 +108,14 @@ RESET_PARITY = 0x04
 RESET_ODD    = 0x08
 ACCESS_READ  = 0x10
 ACCESS_WRITE = 0x20
+
+# Flags of OP_PHASED: clk half of the assertion and of the release, aclk parity
+PHASED_ASSERT_HIGH  = 0x01
+PHASED_RELEASE_HIGH = 0x02
+PHASED_ODD          = 0x04
+
+# Flag of OP_TRACE: ENABLE and HOLD stay set, else ENABLE was cleared
+TRACE_HELD = 0x01
 
 # Kinds of OP_PAIR
 PAIR_SAME_CYCLE   = 0
@@ -610,6 +623,27 @@ def clean_masks(tables, n_taps):
     return fitted_spectrum_masks(spectra) + fitted_tap_masks(results, n_taps)
 
 
+def short_code_masks(tables, n_taps, longest=80):
+    """Open spectrum masks, tap masks around the 100-sample code at 1 to longest epochs.
+
+    The code repeats every epoch, so an interval of k epochs has k times the
+    averages of one, and its shape passes whichever strobe closes it.
+    """
+    section = Section(tables)
+    offset, size = tables.short
+    section.segments.append((0, offset, size, 0, 1))
+    samples, chips_a, _, strobes = section.render(3000)
+    base = model.tap_intervals(samples, chips_a, strobes, 100, 24, n_taps, 1)[0]
+    expect(all(v % 24 == 0 for v in base["avg_i"] + base["avg_q"]), "short code: averages are not periodic")
+    averages = [([k * (v // 24) for v in base["avg_i"]], [k * (v // 24) for v in base["avg_q"]])
+                for k in range(1, longest + 1)]
+    results = [model.tap_check(avg_i, avg_q, open_masks(n_taps), n_taps) for avg_i, avg_q in averages]
+    masks = open_masks(n_taps)[:256] + fitted_tap_masks(results, n_taps)
+    expect(not any(model.tap_check(avg_i, avg_q, masks, n_taps)["fail"] for avg_i, avg_q in averages),
+           "short code: a length fails its own masks")
+    return masks
+
+
 def exact_tap_masks(results, n_taps):
     """Tap masks one unit around the given results, so that any change of shape trips a bit."""
     return fitted_tap_masks(results, n_taps, margin=1)
@@ -890,7 +924,7 @@ def run_divider_phase(tables, n_taps, masks):
 
 
 def run_meeting(tables, n_taps, masks):
-    script = Script("meeting", tables, n_taps, 60000)
+    script = Script("meeting", tables, n_taps, 150000)
     script.power_on()
     twiddle = TWIDDLE_WINDOW + 4 * 5
     mask = MASK_WINDOW + 4 * 300
@@ -962,6 +996,27 @@ def run_meeting(tables, n_taps, masks):
     script.read(SNAPS, 0x33)
     script.op(OP_PAIR, flags=PAIR_BACK_TO_BACK, addr=twiddle, data=0xCAFE0001, arg=0xCAFE0002)
     script.read(twiddle, 0xCAFE0002)
+
+    # Restarts while BUSY, each soon after a tap interval closes into set 1, so
+    # that the first close of the new enable can fall into the tap job of that
+    # set. Every shape passes the masks, so the alarm stays low whenever the
+    # closes fall and whatever becomes of the earlier work.
+    local = short_code_masks(tables, n_taps)
+    script.load_twiddles()
+    script.load_masks(local)
+    script.write(SNAPS, 1)
+    script.write(EPOCHS, 1)
+    script.new_section(note="100-sample epochs, restarts while BUSY")
+    script.play(0, tables.short)
+    script.write(CTRL, ENABLE)
+    for delay in (0, 60, 120, 180, 240, 320, 400, 520):
+        script.op(OP_RESTART, data=ENABLE, mask=20000, arg=delay,
+                  note=f"restart {delay} clk after a close into set 1")
+        script.op(OP_ALARM_STAY, data=0, arg=1500, note="every verdict passes")
+    script.write(CTRL, 0)
+    script.poll(STATUS, 0, BUSY, 40000, note="the earlier work ends")
+    script.read(STATUS, 0, BUSY | HELD | SPEC_FAIL | TAP_FAIL | ALARM)
+    script.alarm(0)
     script.end()
     return script
 
@@ -1119,8 +1174,88 @@ def run_saturation(tables, n_taps, masks):
     return script
 
 
+# Phase, assertion in clk high, release in clk high, odd aclk edge, held
+BUSY_RESET_CASES = [(0, 0, 0, 0, 0), (1, 1, 0, 1, 1), (2, 0, 1, 1, 0), (3, 1, 1, 0, 1),
+                    (1, 1, 0, 0, 0), (0, 0, 0, 1, 1), (3, 1, 1, 1, 0), (2, 0, 1, 0, 1)]
+
+# Table, bin read at the first OKAY and start of the reads in clk cycles
+BUSY_WINDOW_CASES = [("distorted", 511, 0), ("spur", 511, 2), ("distorted", 511, 4), ("spur", 255, 0),
+                     ("distorted", 255, 2), ("spur", 255, 4)]
+
+
+def run_busy_reset(tables, n_taps, masks):
+    script = Script("busy_reset", tables, n_taps, 600000)
+    script.power_on()
+    script.identify()
+    script.load_twiddles()
+    script.load_masks(masks)
+    spectrum = None
+    for index, (phase, assert_high, release_high, odd, held) in enumerate(BUSY_RESET_CASES):
+        flags = ((PHASED_ASSERT_HIGH if assert_high else 0) | (PHASED_RELEASE_HIGH if release_high else 0)
+                 | (PHASED_ODD if odd else 0))
+
+        # rst_n while the FFT of the first snapshot runs, and before a held
+        # case also while the tap job of the first interval runs
+        m0 = start_monitoring(script, masks, 1, 1, tables.clean, ENABLE)
+        if held:
+            script.wait(m0 + SECOND_EPOCH + 150 + 100 * index)
+        else:
+            script.wait(m0 + model.SNAPSHOT_LENGTH + 1000 + 1000 * index)
+        script.op(OP_PHASED, flags=flags, addr=phase, arg=16 + index,
+                  note=f"rst_n during an FFT, case {index}")
+        script.reset_values()
+        script.load_twiddles()
+        script.load_masks(masks)
+
+        # Restart, and STATUS read back to back until the work ends. The start
+        # moves by one clk cycle from case to case, so that the reads, three
+        # aclk cycles apart, meet every clk phase of the end of the work.
+        if held:
+            m0 = start_monitoring(script, masks, 1, 1, tables.clean, ENABLE | HOLD, earliest=100 + index)
+            monitor = Monitor(script, m0, 1, 1, masks, spectra=1, taps=1)
+            script.op(OP_TRACE, flags=TRACE_HELD, arg=20000, note="STATUS until HELD")
+            script.cursor = monitor.last_snapshot(0) + SPECTRUM_LATE
+            monitor.held(0, 0, sets=1)
+            script.write(CTRL, 0)
+            script.poll(STATUS, 0, BUSY, 3000)
+        else:
+            m0 = start_monitoring(script, masks, 1, 1, tables.clean, ENABLE)
+            monitor = Monitor(script, m0, 1, 1, masks, spectra=1, taps=0)
+            script.wait(m0 + model.SNAPSHOT_LENGTH + 60 + index)
+            script.write(CTRL, 0, note="stop once the snapshot is captured")
+            script.op(OP_TRACE, arg=20000, note="STATUS until BUSY falls")
+            script.cursor = monitor.last_snapshot(0) + SPECTRUM_LATE
+            script.read(STATUS, SPEC_VALID)
+            script.read(SPEC_COUNT, 1)
+            script.read(TAP_COUNT, 0)
+            script.read(SPEC_RESULT, monitor.spectrum_word(0))
+            monitor.compare_spectrum(0)
+        spectrum = monitor.spectra[0]
+
+    # The first answer of a window after an FFT that closes no interval
+    script.write(SNAPS, 2)
+    for number, (name, word, start) in enumerate(BUSY_WINDOW_CASES):
+        script.new_section()
+        script.play(0, getattr(tables, name))
+        m0 = script.enable(ENABLE, 100, 20000)
+        monitor = Monitor(script, m0, 1, 1, masks, spectra=1, taps=0)
+        expect(monitor.spectra[0][word] != spectrum[word], f"busy_reset: bin {word} keeps its value")
+        script.wait(m0 + model.SNAPSHOT_LENGTH + 60)
+        script.write(CTRL, 0, note="stop after the first of two snapshots")
+        script.delay(start)
+        script.op(OP_WINDOW, addr=SPECTRUM_WINDOW + 4 * word, data=monitor.spectra[0][word], mask=0xFFFFFFFF,
+                  arg=20000, note=f"bin {word} at the first OKAY")
+        script.read(STATUS, 0)
+        script.read(SPEC_COUNT, 0)
+        if number in (0, len(BUSY_WINDOW_CASES) - 1):
+            monitor.compare_spectrum(0)
+        spectrum = monitor.spectra[0]
+    script.end()
+    return script
+
+
 RUNS = [run_workload, run_alarm_tap, run_alarm_spec, run_reset_core, run_reset_axi, run_reset_min,
-        run_divider_phase, run_meeting, run_dumps, run_review, run_saturation]
+        run_divider_phase, run_meeting, run_dumps, run_review, run_saturation, run_busy_reset]
 
 
 def main():
