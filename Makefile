@@ -412,12 +412,20 @@ $(BUILD)/bench/files.f: design.json
 	      echo $(KIT_SRAM_MODELS)/$$model; done; \
 	  echo $(RTL_FILES) tb/sqm_tb.sv | tr ' ' '\n'; } > $@
 
+# A run fails on a non-zero exit as well, because the simulator reports a
+# failed assertion and carries on to the bench's own verdict.
 bench-sim: $(BUILD)/bench/files.f
+	failed=""; \
 	for run in $(BENCH_RUNS); do \
-	    $(call sim_list,sqm_tb,$<,+test=$$run) > $(BUILD)/bench/$$run.log 2>&1; \
-	    test "$$(tail -1 $(BUILD)/bench/$$run.log)" = "BENCH PASS" || { echo "FAIL $$run"; exit 1; }; \
-	    echo "PASS $$run"; \
-	done
+	    if $(call sim_list,sqm_tb,$<,+test=$$run) > $(BUILD)/bench/$$run.log 2>&1 \
+	        && test "$$(tail -1 $(BUILD)/bench/$$run.log)" = "BENCH PASS"; then \
+	        echo "PASS $$run"; \
+	    else \
+	        echo "FAIL $$run"; \
+	        failed="$$failed $$run"; \
+	    fi; \
+	done; \
+	test -z "$$failed"
 
 .PHONY: bench-sim
 
