@@ -77,6 +77,32 @@ the larger of ``LATENCY + 3`` and the latencies measured at the ports. A
 port latency counts the clk cycles from the edge that registers a closing
 strobe to the change of ``alarm``, rounded up to clk_div4 cycles.
 
+1.4 STATUS traces and window polls
+----------------------------------
+
+A trace keeps the read address of ``STATUS`` valid without a break, so that
+the slave takes a new read in the first cycle it can. The slave answers one
+read every three aclk cycles. Each answer is kept with its clk rising edge
+counted from the last release of rst_n, and the trace is printed as runs of
+equal BUSY, HELD, TAP_VALID and SPEC_VALID. The rules below follow from the
+``STATUS`` fields of the interface specification.
+
+.. table:: Trace rules
+
+   ==================================  ===================================================  ======================
+   Case                                Rule in every read                                   Trace ends
+   ==================================  ===================================================  ======================
+   Held, ENABLE and HOLD set           BUSY is the inverse of HELD. HELD only with          16 reads after HELD
+                                       TAP_VALID and SPEC_VALID. No flag falls.
+   Stopped, ENABLE cleared after the   BUSY is 0 only with SPEC_VALID at 1, and stays 0     16 reads after BUSY
+   interval's last snapshot            once it has fallen. SPEC_VALID never falls.          falls
+   ==================================  ===================================================  ======================
+
+A window poll repeats one window read until the slave answers OKAY. The
+first OKAY must carry the final value, because the slave refuses every
+window access while a unit may still work on the memory. An alarm watch
+checks ``alarm`` in every clk cycle for a given time.
+
 2 Stimulus and expected values
 ==============================
 
@@ -162,7 +188,9 @@ The ``DR`` and ``R2`` identifiers are those of the design review.
                        release and a held interval compared.
    ``meeting``         Window accesses and SNAPS or EPOCHS writes while BUSY, wrong         Interface
                        strobes, unmapped and read-only addresses, a write and a read in     specification,
-                       one cycle, a read complete first, two writes back to back.           section 5
+                       one cycle, a read complete first, two writes back to back. Then      section 5
+                       eight restarts while BUSY, each 0 to 520 clk after a tap close
+                       into set 1, with the alarm watched in every cycle.
    ``dumps``           Closes 1 to 400 clk after a count dump across its add pass, a        DR-2, DR-3, DR-4
                        strobe every 100 samples with EPOCHS 31, and -2,048 with negating
                        chips for three count periods, every average exact.
@@ -172,6 +200,10 @@ The ``DR`` and ``R2`` identifiers are those of the design review.
    ``saturation``      Eighteen snapshots of a full-scale tone in one held interval, so     Spectrum
                        that bins saturate at 2^32 - 1. SNAPS and EPOCHS written as 0 read   saturation,
                        back 0, and the workload and alarm_spec runs use 0 to mean 1.        register rules
+   ``busy_reset``      rst_n during an FFT in eight cases (section 3.3), then a restart     STATUS, reset
+                       whose STATUS is traced until the work ends, and every result         alone
+                       compared. Then window reads repeated until the first OKAY after
+                       an FFT that closes no interval, six times.
    ==================  ===================================================================  ==================
 
 3.1 Reset sweeps
@@ -211,14 +243,55 @@ scan clock muxes hold the internal clocks still. Divider flops that start
 high would otherwise give the divided clocks an edge at time 0, and the RTL
 assertions of those domains would judge a random state before any reset.
 
+3.3 Resets during an FFT
+------------------------
+
+Each case of the ``busy_reset`` run enables monitoring, asserts rst_n while
+the FFT of the first snapshot runs and releases it at the minimum length or
+a few cycles more. The phase is the number of clk rising edges since the
+last release, modulo 4, so it names one state of the divided clocks
+whatever delay the reset synchronizer adds. In the clk high half rst_n
+changes 0.5 ns after the rising edge, in the low half 0.5 ns after the
+falling edge, as the other inputs do. The bench then reloads the
+twiddles and masks, enables again and traces ``STATUS`` (section 1.4). A
+stopped case clears ENABLE 60 samples after its snapshot, and a held case
+sets HOLD in the enabling write. Before a held case rst_n also falls while
+the tap job of the first interval runs. The trace starts one clk cycle later
+in each case, so that the eight traces together meet every clk phase of the
+three-cycle read period. The cases are shown below.
+
+.. table:: Reset cases of busy_reset
+
+   ====  =====  ==============  ==============  ===========  =======
+   Case  Phase  Asserted, clk   Released, clk   aclk edge    Trace
+   ====  =====  ==============  ==============  ===========  =======
+   0     0      low             low             even         stopped
+   1     1      high            low             odd          held
+   2     2      low             high            odd          stopped
+   3     3      high            high            even         held
+   4     1      high            low             even         stopped
+   5     0      low             low             odd          held
+   6     3      high            high            odd          stopped
+   7     2      low             high            even         held
+   ====  =====  ==============  ==============  ===========  =======
+
+The runs added here compare only the order of ``STATUS`` flags and final
+values, never a cycle count across a crossing, so they hold for either
+order of sampling at a shared edge of clk and a divided clock.
+
 4 Results
 =========
 
-All eleven runs pass on the RTL in Verilator, as sign-off builds them, and in
-the four-state simulator with the same output. The ``reset_min`` run also
-passed from the random start seeds 1, 4, 5, 6, 14 and 21 besides its own
-seed 7. The eleven runs take about 14 s under sign-off together (0.02 to 4 s
-each).
+Eleven of the twelve runs pass on the RTL in Verilator, as sign-off builds
+them (its bench check of this revision passes 16 of 17 items), and in the
+four-state simulator with the same output. The ``meeting`` run fails at its
+restarts while BUSY on an assertion of the capture (section 6). The
+four-state simulator reports a failed assertion and goes on to the bench's
+own verdict, so ``make bench-sim`` fails a run on the simulator's exit status
+as well as on its last line. The ``reset_min`` run also passed from the
+random start seeds 1, 4, 5, 6, 14 and 21 besides its own seed 7. In that
+bench check the runs took 11 s of simulation together, of which 4 s were
+``busy_reset`` and 0.3 to 1.6 s each of the others.
 
 .. table:: Figures
 
@@ -230,6 +303,24 @@ each).
    Alarm at the ports            173        (692 clk cycles from the strobe)
    ============================  =========  ======================================
 
+The traces of two ``busy_reset`` cases are shown below, in clk rising edges
+after the release of rst_n. The eight cases agree within five edges, and no
+read broke a rule of section 1.4. Every window poll returned the model's
+value at its first OKAY, after 1,157 or 1,158 refused reads.
+
+.. table:: STATUS traces of busy_reset
+
+   ==========================  ===============  ============
+   Event                       Case 0, stopped  Case 1, held
+   ==========================  ===============  ============
+   First read of the trace     13,422           10,043
+   First read of TAP_VALID 1   -                15,785
+   First read of SPEC_VALID 1  22,680           22,685
+   First read of BUSY 0        23,748           23,747
+   Reads                       1,740            2,303
+   Largest gap between reads   6                6
+   ==========================  ===============  ============
+
 From random start states, RTL assertions in the metric engine and the AXI
 slave first failed at time 0 or in the first cycle, while both resets were
 low, for about one seed in four. Two assertions of the AXI slave had no
@@ -237,6 +328,57 @@ reset condition or only the synchronous one, and now are disabled by the
 asynchronous reset of their domain. The metric engine's assertions failed on
 an edge of clk_div4 at time 0, from a divider flop that started high, which
 the scan clock muxes now hold off until the resets have fallen.
+
+4.1 Mutant survivors
+--------------------
+
+The mutant check of sign-off catches 25 of the 30 mutants drawn over all
+modules (bar 85%), in its runs of this revision both before and after the
+tests below were added for the five survivors. Every test is still in the
+bench.
+
+.. list-table:: Tests tried on the survivors
+   :header-rows: 1
+   :widths: 24 56 10
+
+   * - Survivor
+     - Test
+     - Result
+   * - Busy term of the spectrum averager, stuck at 0
+     - Window polls of bins 511 and 255 after an FFT that closes no interval (``busy_reset``)
+     - Survived
+   * - Busy term of the spectrum averager, stuck at 0
+     - STATUS traces started one clk cycle apart in the eight cases, so that they meet every phase of the read period (``busy_reset``)
+     - Survived
+   * - Busy term of the spectrum averager, stuck at 0
+     - Window polls started 0, 2 and 4 clk cycles after the stop (``busy_reset``)
+     - Survived
+   * - Retry path of the u_avg reader
+     - Restarts 0 to 520 clk cycles after a tap close into set 1, so that the first close of the new enable can meet the tap job of that set (``meeting``)
+     - Survived
+   * - peak_work_mag without reset
+     - rst_n while a tap job runs, then the next tap job compared in full (``busy_reset``, held cases)
+     - Survived
+   * - Scan clock into the clk_div4 mux
+     - None, because the specification defines no function in shift mode
+     - Survived
+   * - Holding-bank clock gate with its clock inverted
+     - None, because no port can change the bank's inputs between two rising clk edges
+     - Survived
+
+Every window poll carried the final bin at its first OKAY, so the
+averager's busy term lies inside the FFT's own. Within one enable the metric
+engine never reads u_avg during an add pass, because a count dump comes
+3,072 samples after the last dump, a verdict within 2,400 samples of its
+close, and the next close only after that verdict, and the restarts did not
+reach the retry path either. Every tap job loads peak_work_mag before it
+uses it. The holding registers take the accumulators, which change only on
+rising clk edges, so a gate clocked on the falling edge captures the same
+value half a cycle early. Only rst_n changes them in between, and the first
+dump after its release writes the bank again before any add pass reads it.
+In shift mode the RTL has no chains and the specification says only which
+clock each domain takes, so a test of the logic there would follow the RTL
+rather than the specification.
 
 5 Not covered
 =============
@@ -250,7 +392,8 @@ The following are not checked by these runs:
 * a strobe between the enabling write's address phase and its response,
 * the contents of the SRAMs after rst_n, which only the gate-level runs
   start at random, and
-* the scan chains, which the shift simulation covers.
+* the scan chains, which the shift simulation covers, and the function of
+  the logic in shift mode, which the specification leaves open.
 
 6 Known weaknesses
 ==================
@@ -264,10 +407,24 @@ The weaknesses below were found during the work and are not resolved.
   that counts cycles across such a crossing can disagree with silicon.
 * A second testbench, written apart from this one and not kept, once read
   ``STATUS.BUSY`` as 0 about 30 clk cycles before ``SPEC_VALID`` rose, in a
-  run that released rst_n while an FFT had been running. The case could not
-  be repeated, and no run here shows it.
-* Five mutants survive in the draw of sign-off (``signoff/pending``). None
-  changes what the ports show under the specification, so no test at the
-  ports can catch them.
+  run that released rst_n while an FFT had been running. The ``busy_reset``
+  run repeats that situation in eight cases and has not shown it. Its reads
+  come every three aclk cycles, so a gap in BUSY shorter than six clk cycles
+  could pass unseen in one case, although the eight cases start one clk
+  cycle apart.
+* Restarts while BUSY in the ``meeting`` run fail the capture's assertion
+  ("A snapshot completes only after the previous request is fully
+  retired") in five of the eight restarts. It fails when the first snapshot
+  of a new enable completes while the snapshot of an earlier enable still
+  waits for the FFT. The specification accepts the writes, but it does not
+  say what becomes of such a snapshot, whether the new enable may write a
+  capture bank that a running FFT still reads, or whether an interval of the
+  earlier enable that closes after the new enable counts in ``SPEC_COUNT``
+  and ``SPEC_VALID``. In the four-state simulator, which goes on after the
+  assertion, the alarm stays low and BUSY falls afterwards.
+* Five mutants survive in the draw of sign-off (section 4.1 and
+  ``signoff/pending``). None was caught by the tests tried, and the two
+  left without a test need either the function in shift mode to be
+  specified or a simulation with delays.
 * The testbench cannot reach the SRAMs, so it cannot scramble their contents
   at rst_n. Only the gate-level runs of sign-off start the memories at random.
