@@ -84,6 +84,8 @@ is 0 with SLVERR.
 * a write with ``s_axi_wstrb`` other than 4'b1111,
 * a write to a read-only register or window,
 * a write to ``SNAPS`` or ``EPOCHS`` while ``STATUS.BUSY`` is 1,
+* a write to ``CTRL`` that sets ``ENABLE`` while ``ENABLE`` is 0 and
+  ``STATUS.BUSY`` is 1,
 * any access to a memory window while ``STATUS.BUSY`` is 1,
 * a transfer that was accepted before the core entered reset and had not
   completed there.
@@ -153,7 +155,10 @@ writes. Reset values apply after rst_n.
    SPEC_VALID  1 once a spectrum interval has closed since enable
    ==========  ======================================================================================
 
-Writing ``CTRL`` is always accepted. ``HOLD`` and ``CODE`` must not change
+Writing ``CTRL`` is accepted, apart from a write that sets ``ENABLE`` while
+the work of the last enable still runs (``ENABLE`` 0 and ``BUSY`` 1). Such a
+write gets SLVERR and changes no field, so software restarts by clearing
+``ENABLE``, waiting for ``BUSY`` to read 0, and setting it. ``HOLD`` and ``CODE`` must not change
 while ``ENABLE`` is 1, other than in the write that sets ``ENABLE``; a change
 of ``HOLD`` alone while enabled takes effect at the next interval boundary.
 
@@ -207,6 +212,7 @@ shown below.
    Two AXI writes to one register                   Taken in order of acceptance; the later value stays
    AXI write and read waiting together              The one complete first goes first, the write on a tie
    Write to CTRL during a close                     The close completes; a cleared ENABLE stops the next step
+   Write setting ENABLE while the last work runs    Cannot meet: the write gets SLVERR while ENABLE is 0 and BUSY is 1
    Count dump and closing dump in one cycle         One dump: the closing dump, into the closing set
    Add pass and metric read on u_avg                Add pass first; the metric read waits
    Spectrum job and tap job on u_mask               One job at a time, spectrum job first when both wait

@@ -89,8 +89,12 @@ closing strobe. A ``HOLD`` written after that sample, while the last snapshot
 is still being transformed, holds the next interval instead. Once both paths have stopped and both verdicts are
 formed, ``STATUS.HELD`` rises and every result stays unchanged until software
 clears ``ENABLE``. This gives software unlimited time to read the spectrum and
-the averages of one interval pair. To restart, software writes ``ENABLE`` = 0
-and then ``ENABLE`` = 1.
+the averages of one interval pair. To restart, software writes ``ENABLE`` = 0,
+waits for ``STATUS.BUSY`` to read 0, and writes ``ENABLE`` = 1. A write that
+sets ``ENABLE`` while the work of the last enable still runs gets SLVERR and
+changes nothing, because its first snapshot could otherwise overtake a snapshot
+that the FFT has not yet taken and overwrite a capture bank that it still
+reads.
 
 2.3 Correlator
 --------------

@@ -216,7 +216,13 @@ module sqm_regs #(
     // agents have finished their own handshake.
     assign start = (state == IDLE) & axi_req & ~regs_ack & core_ready & ~settling & ~div2_ack & ~div4_ack;
 
-    assign write_ctrl   = in_regs & (reg_index == 4'h1);
+    // ENABLE is not set again while the work of the last enable still runs,
+    // because a new snapshot could then overtake a request that the FFT has
+    // not taken yet and overwrite a capture bank that it still reads.
+    logic enable_refused;
+
+    assign enable_refused = axi_wdata[0] & ~cfg_enable & busy;
+    assign write_ctrl     = in_regs & (reg_index == 4'h1) & ~enable_refused;
     assign write_snaps  = in_regs & (reg_index == 4'h3) & ~busy;
     assign write_epochs = in_regs & (reg_index == 4'h4) & ~busy;
     assign reg_write_ok = axi_strobe_ok & (write_ctrl | write_snaps | write_epochs);
