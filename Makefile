@@ -28,7 +28,8 @@ CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl
 ROUTE_FILES = flow/global_route.tcl
 FINAL_FILES = flow/eco.tcl
 TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
-    flow/report_timing.tcl flow/layout_image.tcl flow/handoff_lef.tcl flow/handoff_lib.tcl
+    flow/report_timing.tcl flow/layout_image.tcl flow/handoff_lef.tcl flow/handoff_lib.tcl \
+    flow/handoff_sdc.tcl flow/handoff_spef.tcl
 FLOW_FILES  = flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
     $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -371,31 +372,6 @@ cases-check:
 .PHONY: cases cases-check
 
 # =============================================================================
-# Clock insertion delay and skew
-# =============================================================================
-
-# The table reads the sign-off's own extraction at each corner, so it runs
-# after a whole sign-off run of the final layout.
-SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
-
-clock-table: $(FINAL_DIR)/$(TOP).def scripts/clock_table.tcl
-	mkdir -p $(BUILD)/clocktable
-	DEF_FILE=$< SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	    SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
-	    REPORT_DIR=$(BUILD)/clocktable/table \
-	    $(call pnr_run,scripts/clock_table.tcl) | tee $(BUILD)/clocktable/table.txt
-
-# The table must reject aclk delivered 3 ns after clk.
-clock-table-fails: $(RESULTS)/4_cts.odb scripts/clock_table.tcl tests/cases/clock_table_bad.sdc
-	mkdir -p $(BUILD)/clocktable
-	! ODB_FILE=$< SDC=tests/cases/clock_table_bad.sdc REPORT_DIR=$(BUILD)/clocktable/bad \
-	    $(call pnr_run,scripts/clock_table.tcl) | tee $(BUILD)/clocktable/bad.txt
-	grep -q "^FAIL crossing clk to aclk slow" $(BUILD)/clocktable/bad.txt
-	grep -q "^FAIL crossing aclk to clk slow" $(BUILD)/clocktable/bad.txt
-
-.PHONY: clock-table clock-table-fails
-
-# =============================================================================
 # Every testbench run in the four-state simulator
 # =============================================================================
 
@@ -427,12 +403,17 @@ bench-sim: $(BUILD)/bench/files.f
 
 # The command judges the final layout; the project's own scripts then cover
 # what it does not measure. Every step runs, and the target fails if any did.
+# The hand-off views are built ahead of the run, which compares the committed
+# views with them.
+SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff"; status=1; }; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
 	for check in clock-table clock-table-fails scan-shift scan-shift-fails reset-xcheck \
 	             reset-xcheck-final divider-phase check-topmetal2 check-topmetal2-fails bench-sim \
-	             handoff handoff-fails; do \
+	             handoff-fails; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -444,58 +425,166 @@ signoff: final
 # =============================================================================
 
 HANDOFF_DIR     = $(BUILD)/handoff
-HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
-HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _func.sdc _shift.sdc) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
-HANDOFF_CHECK   = $(PYTHON) scripts/check_handoff.py --top $(TOP) --rtl rtl/$(TOP).sv \
-    --corners $(HANDOFF_CORNERS)
+HANDOFF_WORK    = $(HANDOFF_DIR)/work
+HANDOFF_MODES   = func shift
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_CASES   = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+HANDOFF_SPEF    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_TEXT    = $(HANDOFF_DIR)/$(TOP).lef \
+    $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(TOP)_$(case).sdc $(HANDOFF_DIR)/$(TOP)_$(case).lib)
+HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_TEXT)
+HANDOFF_READS   = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/$(case).read)
+HANDOFF_CHECK   = $(PYTHON_EXE) scripts/check_handoff.py --top $(TOP) --rtl rtl/$(TOP).sv \
+    --config signoff/$(TOP).toml --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+VIEWS_DIR       = views
 
-handoff: $(HANDOFF_VIEWS)
+# Name and corner of a case such as func_slow_1p08V_125C
+case_mode   = $(firstword $(subst _, ,$(1)))
+case_corner = $(patsubst $(call case_mode,$(1))_%,%,$(1))
+
+# The views are remade when the final layout or their own scripts change in
+# content, and the files name the layout by the digest of its DEF.
+HANDOFF_INPUTS = $(FINAL_ODB) $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds \
+    $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_spef.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl \
+    flow/handoff_lef.tcl scripts/check_handoff_sdc.tcl
+$(eval $(call content_stamp,handoff,$(HANDOFF_INPUTS)))
+$(STAMPS)/handoff.sha256: $(HANDOFF_INPUTS)
+LAYOUT_DIGEST = $(shell sha256sum $(FINAL_DIR)/$(TOP).def | cut -c1-12)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_READS)
 	$(HANDOFF_CHECK) --dir $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/check.txt
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
-	mkdir -p $(@D) && cp $< $@
+# Copies of the text views for the repository; make rebuilt compares them
+views: handoff
+	mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_TEXT) $(VIEWS_DIR)/
 
-$(HANDOFF_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).v
-	mkdir -p $(@D) && cp $< $@
+$(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff.sha256
+	mkdir -p $(@D) && cp $(FINAL_DIR)/$(TOP).gds $@
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc
-	mkdir -p $(@D) && cp $< $@
+$(HANDOFF_DIR)/$(TOP).v: $(STAMPS)/handoff.sha256
+	mkdir -p $(@D) && cp $(FINAL_DIR)/$(TOP).v $@
 
-$(HANDOFF_DIR)/$(TOP).lef: $(FINAL_ODB) flow/handoff_lef.tcl
-	mkdir -p $(@D)
-	ODB_FILE=$< LEF_FILE=$@ $(call pnr_run,flow/handoff_lef.tcl) 2>&1 | tee $(HANDOFF_DIR)/lef.log
+$(HANDOFF_DIR)/$(TOP).lef: $(STAMPS)/handoff.sha256
+	mkdir -p $(HANDOFF_WORK)
+	ODB_FILE=$(FINAL_ODB) LEF_FILE=$@ LAYOUT_DIGEST=$(LAYOUT_DIGEST) \
+	    $(call pnr_run,flow/handoff_lef.tcl) 2>&1 | tee $(HANDOFF_WORK)/lef.log
 
-# The timing views take the functional mode without its input drivers.
-$(HANDOFF_DIR)/func_model.sdc: $(SDC_FUNC)
-	mkdir -p $(@D)
+# Parasitics of every corner, extracted once from the routed database
+$(HANDOFF_SPEF) &: $(STAMPS)/handoff.sha256
+	mkdir -p $(HANDOFF_WORK)
+	ODB_FILE=$(FINAL_ODB) SPEF_DIR=$(HANDOFF_DIR) TOP=$(TOP) \
+	    $(call pnr_run,flow/handoff_spef.tcl) 2>&1 | tee $(HANDOFF_WORK)/spef.log
+
+# Constraints of each mode at each corner, from the block's own mode file as
+# sign-off reads it, with the port paths that they give for the comparison.
+# The timer of sign-off measures them, because the layout tool counts the
+# SRAMs among the registers that set the mean clock arrival.
+$(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_WORK)/%.record &: $(STAMPS)/handoff.sha256 $(HANDOFF_SPEF)
+	mkdir -p $(HANDOFF_WORK)
+	MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) TOP=$(TOP) \
+	    DEF_FILE=$(FINAL_DIR)/$(TOP).def SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(call case_corner,$*).spef \
+	    SDC_IN=constraints/$(call case_mode,$*).sdc SDC_OUT=$(HANDOFF_DIR)/$(TOP)_$*.sdc \
+	    RECORD_FILE=$(HANDOFF_WORK)/$*.record LAYOUT_DIGEST=$(LAYOUT_DIGEST) \
+	    openroad -exit -no_init -threads $(THREADS) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$*.sdc.log 2>&1
+	test -s $(HANDOFF_WORK)/$*.record
+
+# Each timing view is written in a session of its own, from its hand-off
+# constraints without their input drivers. A shift view takes the divider
+# flops from the functional view of its corner.
+$(HANDOFF_WORK)/%_model.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-# Each corner is written in a session of its own. Sign-off's extraction is
-# taken only when sign-off ran on this same layout, and otherwise the script
-# extracts the layout itself.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_ODB) $(FINAL_DIR)/$(TOP).def $(HANDOFF_DIR)/func_model.sdc \
-    flow/handoff_lib.tcl
-	rm -f $(HANDOFF_DIR)/$(TOP)_$*.spef
-	if cmp -s $(SIGNOFF_OUT)/layout/final.def $(FINAL_DIR)/$(TOP).def && \
-	   test -s $(SIGNOFF_OUT)/parasitics/$*.spef; then \
-	    cp $(SIGNOFF_OUT)/parasitics/$*.spef $(HANDOFF_DIR)/$(TOP)_$*.spef; \
-	fi
-	CORNER=$(firstword $(subst _, ,$*)) ODB_FILE=$(FINAL_ODB) SDC_FILE=$(HANDOFF_DIR)/func_model.sdc \
-	    SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef LIB_FILE=$@ \
-	    $(call pnr_run,flow/handoff_lib.tcl) 2>&1 | tee $(HANDOFF_DIR)/$*.log
+.SECONDARY: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/$(case)_model.sdc)
 
-# The check must reject views that lack a corner's clock latency, a port and
-# the ground pin. The bad views are derived by a script in tests/cases.
-handoff-fails: handoff tests/cases/handoff_bad.py
-	rm -rf $(HANDOFF_DIR)/bad
-	$(PYTHON) tests/cases/handoff_bad.py $(HANDOFF_DIR) $(HANDOFF_DIR)/bad $(TOP)
-	! $(HANDOFF_CHECK) --dir $(HANDOFF_DIR)/bad > $(HANDOFF_DIR)/bad_check.txt
-	grep -q "^FAIL liberty/fast_1p32V_m40C/latency_clk: no max_clock_tree_path cell_rise" \
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_WORK)/%.sinks &: $(HANDOFF_WORK)/%_model.sdc $(HANDOFF_SPEF)
+	MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) TOP=$(TOP) ODB_FILE=$(FINAL_ODB) \
+	    SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(call case_corner,$*).spef SDC_FILE=$< \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_$*.sdc LIB_FILE=$(HANDOFF_DIR)/$(TOP)_$*.lib \
+	    SINKS_FILE=$(HANDOFF_WORK)/$*.sinks LAYOUT_DIGEST=$(LAYOUT_DIGEST) \
+	    $(if $(filter shift,$(call case_mode,$*)),DIVIDER_FILE=$(HANDOFF_WORK)/func_$(call case_corner,$*).sinks) \
+	    $(call pnr_run,flow/handoff_lib.tcl) > $(HANDOFF_WORK)/$*.lib.log 2>&1
+	test -s $(HANDOFF_WORK)/$*.sinks
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+    $(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib: $(HANDOFF_WORK)/func_$(corner).sinks))
+
+# Each hand-off SDC is read with the views and the kit's libraries alone. The
+# log is judged by the check, so a session that stops still leaves one.
+# $(call sdc_read,CASE,DIR) reads DIR/TOP_CASE.sdc into DIR/work.
+sdc_read = CORNER=$(call case_corner,$(1)) TOP=$(TOP) NETLIST_FILE=$(HANDOFF_DIR)/$(TOP).v \
+    SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(call case_corner,$(1)).spef SDC_FILE=$(2)/$(TOP)_$(1).sdc \
+    SLACK_FILE=$(2)/work/$(1).slack \
+    openroad -exit -no_init -threads $(THREADS) scripts/check_handoff_sdc.tcl \
+    > $(2)/work/$(1).read 2>&1 || echo "HANDOFF SDC EXIT $$?" >> $(2)/work/$(1).read
+
+$(HANDOFF_WORK)/%.read $(HANDOFF_WORK)/%.slack &: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF)
+	$(call sdc_read,$*,$(HANDOFF_DIR))
+	touch $(HANDOFF_WORK)/$*.slack
+
+# The check must reject views that lack a corner's clock latency, a port, the
+# ground pin, a scan arc or a generator header, a clock tree path set by the
+# divider flops, an SDC that needs the sign-off helper or names a missing
+# port, and one whose reference figure is 0.1 ns late. The bad views are
+# derived by a script in tests/cases.
+HANDOFF_BAD = $(HANDOFF_DIR)/bad
+BAD_SDC     = shift_typ_1p20V_25C
+BAD_FIGURE  = func_fast_1p32V_m40C
+
+handoff-fails: handoff tests/cases/handoff_bad.py tests/cases/handoff_bad.sdc
+	rm -rf $(HANDOFF_BAD)
+	$(PYTHON) tests/cases/handoff_bad.py $(HANDOFF_DIR) $(HANDOFF_BAD) $(TOP) $(BAD_SDC) $(BAD_FIGURE)
+	cp tests/cases/handoff_bad.sdc $(HANDOFF_BAD)/$(TOP)_$(BAD_SDC).sdc
+	$(call sdc_read,$(BAD_SDC),$(HANDOFF_BAD))
+	$(call sdc_read,$(BAD_FIGURE),$(HANDOFF_BAD))
+	! $(HANDOFF_CHECK) --dir $(HANDOFF_BAD) > $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL liberty/func_fast_1p32V_m40C/latency_clk: no max_clock_tree_path cell_rise" \
 	    $(HANDOFF_DIR)/bad_check.txt
-	grep -q "^FAIL liberty/fast_1p32V_m40C/ports: port alarm missing" $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL liberty/func_fast_1p32V_m40C/ports: port alarm missing" $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL liberty/func_slow_1p08V_125C/latency_clk: min clock tree path is set by the divider flop" \
+	    $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL liberty/shift_slow_1p08V_125C/scan_arcs: scan_in\[3\] has no setup_rising arc on scan_clk" \
+	    $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL liberty/func_typ_1p20V_25C/header: no generator line" $(HANDOFF_DIR)/bad_check.txt
 	grep -q "^FAIL lef/supply_ground: no GROUND pin on TopMetal1" $(HANDOFF_DIR)/bad_check.txt
 	grep -q "^FAIL spef/typ_1p20V_25C: .* is empty" $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL sdc/$(BAD_SDC)/text: sources /opt/signoff/sdc.tcl" $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL sdc/$(BAD_SDC)/read: .*invalid command name \"at_mean_arrival\"" $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL sdc/$(BAD_SDC)/read: .*port 'alarm_out' not found" $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL sdc/$(BAD_FIGURE)/slacks: from setup .*: slack .* ns with the block's constraints" \
+	    $(HANDOFF_DIR)/bad_check.txt
+	! grep -q "^FAIL sdc/$(BAD_FIGURE)/\(text\|read\)" $(HANDOFF_DIR)/bad_check.txt
 	grep -q "^HANDOFF FAIL" $(HANDOFF_DIR)/bad_check.txt
 
-.PHONY: handoff handoff-fails
+.PHONY: handoff handoff-fails views
+
+# =============================================================================
+# Clock insertion delay and skew
+# =============================================================================
+
+# The table reads the routed database of the final layout with the hand-off
+# extraction of each corner, and its report is kept in runs/reports with the
+# layout's digest, the run (RUN=name) and the commit.
+CLOCK_TABLE_DIR = $(BUILD)/clocktable
+
+clock-table: $(FINAL_ODB) $(HANDOFF_SPEF) scripts/clock_table.tcl
+	mkdir -p $(CLOCK_TABLE_DIR) runs/reports
+	status=0; \
+	ODB_FILE=$(FINAL_ODB) SPEF_SLOW=$(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C.spef \
+	    SPEF_FAST=$(HANDOFF_DIR)/$(TOP)_fast_1p32V_m40C.spef REPORT_DIR=$(CLOCK_TABLE_DIR)/table \
+	    LAYOUT_DIGEST=$(LAYOUT_DIGEST) RUN_NAME=$(RUN) COMMIT=$$(git describe --always --dirty) \
+	    $(call pnr_run,scripts/clock_table.tcl) > $(CLOCK_TABLE_DIR)/table.txt 2>&1 || status=1; \
+	cat $(CLOCK_TABLE_DIR)/table.txt; \
+	grep -q "^clock_table: " $(CLOCK_TABLE_DIR)/table.txt || status=1; \
+	test -s $(CLOCK_TABLE_DIR)/table/clock_table.rst && cp $(CLOCK_TABLE_DIR)/table/clock_table.rst runs/reports/; \
+	exit $$status
+
+# The table must reject aclk delivered 3 ns after clk.
+clock-table-fails: $(RESULTS)/4_cts.odb scripts/clock_table.tcl tests/cases/clock_table_bad.sdc
+	mkdir -p $(BUILD)/clocktable
+	! ODB_FILE=$< SDC=tests/cases/clock_table_bad.sdc REPORT_DIR=$(BUILD)/clocktable/bad \
+	    $(call pnr_run,scripts/clock_table.tcl) | tee $(BUILD)/clocktable/bad.txt
+	grep -q "^FAIL crossing clk to aclk slow" $(BUILD)/clocktable/bad.txt
+	grep -q "^FAIL crossing aclk to clk slow" $(BUILD)/clocktable/bad.txt
+
+.PHONY: clock-table clock-table-fails

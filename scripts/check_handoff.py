@@ -4,12 +4,36 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
+import tomllib
 
-SUPPLY_LAYER = "TopMetal1"
-GDS_HEADER   = b"\x00\x06\x00\x02"
+SUPPLY_LAYER    = "TopMetal1"
+CHIP_LAYER      = "TopMetal2"
+BLOCKED_LAYERS  = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+GDS_HEADER      = b"\x00\x06\x00\x02"
+SLACK_TOLERANCE = 0.001
+
+# Sides of the ports (interface specification, section 1)
+PORT_SIDES = {
+    "west":  ["clk", "rst_n", "tap_*"],
+    "north": ["aclk", "aresetn", "s_axi_*", "alarm"],
+    "south": ["scan_*"],
+}
+
+# Clock of each timed data port in each mode, and the ports' clock pins
+PORT_CLOCKS = {
+    "func":  [("tap_*", "clk"), ("alarm", "clk"), ("s_axi_*", "aclk")],
+    "shift": [("scan_in*", "scan_clk"), ("scan_out*", "scan_clk")],
+}
+MODE_CLOCKS = {"func": ["clk", "aclk"], "shift": ["scan_clk"]}
+
+# Capacitance scale of each corner's SPEF against the typical extraction
+SPEF_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+
+GENERATOR = re.compile(r"Written by (\S+) \(make handoff\)")
 
 
 class Checker:
@@ -25,6 +49,12 @@ class Checker:
                 print(f"FAIL {name}: {len(problems) - 20} more")
         else:
             print(f"PASS {name}")
+
+
+def matches(name, patterns):
+    """A pattern names a bit exactly, or its bus by a glob without brackets."""
+    base = name.split("[")[0]
+    return any(name == pattern or fnmatch.fnmatchcase(base, pattern) for pattern in patterns)
 
 
 # =============================================================================
@@ -91,7 +121,6 @@ def read_liberty(path):
     """Returns pins as {name: {"direction": str, "timing": [{...}]}}."""
     pins = {}
     stack = []
-    values_owner = None
     with open(path) as source:
         text = re.sub(r"/\*.*?\*/", " ", source.read(), flags=re.S)
     for number, raw in enumerate(text.splitlines(), 1):
@@ -122,10 +151,9 @@ def read_liberty(path):
             continue
         if CONTINUED.match(line) or COMPLEX.match(line):
             if line.startswith("values") and stack:
-                values_owner = stack[-1]
                 first = re.search(r'"\s*([-0-9.eE+]+)', line)
-                if first and "first_value" not in values_owner:
-                    values_owner["first_value"] = float(first.group(1))
+                if first and "first_value" not in stack[-1]:
+                    stack[-1]["first_value"] = float(first.group(1))
             continue
         raise ValueError(f"line {number}: unparsed '{line[:60]}'")
     if stack:
@@ -146,41 +174,89 @@ def clock_latency(pin):
     return latency
 
 
+def arcs(pin):
+    return {(timing.get("related_pin"), timing.get("timing_type")) for timing in pin["timing"]}
+
+
 # =============================================================================
 # LEF
 # =============================================================================
 
 def read_lef(path, top):
-    """Returns the macro's pins as {name: {"direction", "use", "layers"}}."""
+    """Returns the macro's size, its pins and its obstruction layers."""
+    size = None
     pins = {}
+    obstructions = {}
+    layers = set()
     current = None
+    layer = None
     in_macro = False
+    in_obs = False
     with open(path) as source:
         for raw in source:
             words = raw.replace(";", " ").split()
-            if not words:
+            if not words or words[0].startswith("#"):
                 continue
             if words[0] == "MACRO":
                 in_macro = words[1] == top
             elif not in_macro:
                 continue
+            elif words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
-                current = pins.setdefault(words[1], {"direction": None, "use": "SIGNAL", "layers": set()})
+                current = pins.setdefault(words[1], {"direction": None, "use": "SIGNAL", "layers": set(),
+                                                     "rects": [], "antenna": {}})
+            elif words[0] == "OBS":
+                in_obs = True
+                current = None
+            elif words[0] == "LAYER":
+                layer = words[1]
+                layers.add(layer)
+                if current is not None:
+                    current["layers"].add(layer)
+            elif words[0] == "RECT":
+                rect = tuple(float(word) for word in words[1:5])
+                if in_obs:
+                    obstructions.setdefault(layer, []).append(rect)
+                elif current is not None:
+                    current["rects"].append((layer, rect))
             elif current is None:
+                if words[0] == "END" and in_obs and len(words) == 1:
+                    in_obs = False
                 continue
             elif words[0] == "DIRECTION":
                 current["direction"] = words[1].lower()
             elif words[0] == "USE":
                 current["use"] = words[1]
-            elif words[0] == "LAYER":
-                current["layers"].add(words[1])
+            elif words[0].startswith("ANTENNA"):
+                if len(words) > 1 and re.match(r"^[0-9.eE+-]+$", words[1]):
+                    value = float(words[1])
+                    current["antenna"][words[0]] = max(value, current["antenna"].get(words[0], value))
+                else:
+                    current["antenna"].setdefault(words[0], None)
             elif words[0] == "END" and len(words) > 1 and words[1] in pins:
                 current = None
-    return pins
+    return size, pins, obstructions, layers
+
+
+def pin_side(rects, size):
+    """The die edges that the pin's shapes touch."""
+    width, height = size
+    sides = set()
+    for _, (llx, lly, urx, ury) in rects:
+        if abs(llx) < 1e-3:
+            sides.add("west")
+        if abs(urx - width) < 1e-3:
+            sides.add("east")
+        if abs(lly) < 1e-3:
+            sides.add("south")
+        if abs(ury - height) < 1e-3:
+            sides.add("north")
+    return sides
 
 
 # =============================================================================
-# Checks
+# Files
 # =============================================================================
 
 def check_file(checker, name, path, test=None):
@@ -203,100 +279,353 @@ def head(path, size=4096):
         return source.read(size)
 
 
+def header_problem(path, script):
+    found = GENERATOR.search(head(path, 2048).decode(errors="replace"))
+    if not found:
+        return "no generator line"
+    if found.group(1) != script:
+        return f"names {found.group(1)}, not {script}"
+    return None
+
+
+def read_slacks(path):
+    """Returns {(direction, check, endpoint): slack} of a record or slack file."""
+    slacks = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 4:
+                raise ValueError(f"line {number}: unparsed '{line.strip()[:60]}'")
+            slacks[tuple(words[:3])] = float(words[3])
+    return slacks
+
+
+def read_sinks(path):
+    dividers = []
+    latencies = {}
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["divider"]:
+                dividers.append(words[1])
+            elif words[:1] == ["latency"]:
+                latencies[(words[1], words[2])] = [float(word) for word in words[3:7]]
+    return dividers, latencies
+
+
+def gds_problems(path, masters):
+    try:
+        import klayout.db as db
+    except ImportError:
+        return ["the klayout module is not installed"]
+    layout = db.Layout()
+    layout.read(path)
+    problems = []
+    for master in sorted(masters):
+        cell = layout.cell(master)
+        if cell is None:
+            problems.append(f"no cell {master}")
+        elif cell.is_empty() or cell.bbox().empty() or cell.is_ghost_cell():
+            problems.append(f"cell {master} has no layout")
+    return problems
+
+
+# =============================================================================
+# Checks
+# =============================================================================
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--top", default="manakin_sqm")
     parser.add_argument("--rtl", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--clocks", nargs="+", default=["clk", "aclk"])
     args = parser.parse_args()
 
     checker = Checker()
     base = os.path.join(args.dir, args.top)
+    work = os.path.join(args.dir, "work")
 
     try:
         ports = rtl_ports(args.rtl, args.top)
-    except (OSError, ValueError) as error:
-        print(f"FAIL rtl: {error}")
+        with open(args.config, "rb") as source:
+            config = tomllib.load(source)
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f"FAIL inputs: {error}")
         return 1
     if not ports:
         print(f"FAIL rtl: no ports of {args.top}")
         return 1
+    unread = [name for entry in config.get("allow", []) if entry.get("what") == "unread_input"
+              for name in entry.get("names", [])]
 
-    # Layout, netlist and constraints
-    check_file(checker, "gds", base + ".gds",
-               lambda path: None if head(path, 4) == GDS_HEADER else "no GDS header record")
-    check_file(checker, "netlist", base + ".v",
-               lambda path: None if re.search(rb"\bmodule\s+" + args.top.encode() + rb"\b", head(path, 1 << 20))
-               else f"no module {args.top}")
-    for mode in ("func", "shift"):
-        check_file(checker, f"sdc/{mode}", f"{base}_{mode}.sdc",
-                   lambda path: None if b"create_clock" in open(path, "rb").read() else "no create_clock")
+    # Netlist and layout
+    masters = set()
+    if check_file(checker, "netlist", base + ".v",
+                  lambda path: None if re.search(rb"\bmodule\s+" + args.top.encode() + rb"\b", head(path, 1 << 20))
+                  else f"no module {args.top}"):
+        with open(base + ".v") as source:
+            masters = set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", source.read(), flags=re.M))
+        checker.result("netlist/srams", [] if masters else ["no SRAM instance"])
+    if check_file(checker, "gds", base + ".gds",
+                  lambda path: None if head(path, 4) == GDS_HEADER else "no GDS header record"):
+        checker.result("gds/srams", gds_problems(base + ".gds", masters))
 
     # LEF abstract
+    size, lef_pins = None, {}
     if check_file(checker, "lef/file", base + ".lef"):
-        pins = read_lef(base + ".lef", args.top)
+        checker.result("lef/header", [problem for problem in [header_problem(base + ".lef", "flow/handoff_lef.tcl")]
+                                      if problem])
+        size, lef_pins, obstructions, layers = read_lef(base + ".lef", args.top)
         problems = []
-        if not pins:
+        if size is None:
+            problems.append(f"no SIZE of macro {args.top}")
+        if not lef_pins:
             problems.append(f"no pins of macro {args.top}")
+        checker.result("lef/macro", problems)
+
+        problems = []
         for port, direction in sorted(ports.items()):
-            if port not in pins:
+            if port not in lef_pins:
                 problems.append(f"port {port} missing")
-            elif pins[port]["direction"] != direction:
-                problems.append(f"port {port} is {pins[port]['direction']}, RTL has {direction}")
+            elif lef_pins[port]["direction"] != direction:
+                problems.append(f"port {port} is {lef_pins[port]['direction']}, RTL has {direction}")
         checker.result("lef/ports", problems)
+
+        problems = []
+        for port in sorted(ports):
+            sides = [side for side, patterns in PORT_SIDES.items() if matches(port, patterns)]
+            if port not in lef_pins or size is None:
+                continue
+            if len(sides) != 1:
+                problems.append(f"port {port} has no single side")
+            elif sides[0] not in pin_side(lef_pins[port]["rects"], size):
+                problems.append(f"port {port} is not on the {sides[0]} edge")
+        checker.result("lef/sides", problems)
+
         for use in ("POWER", "GROUND"):
-            supplies = [name for name, pin in pins.items()
-                        if pin["use"] == use and SUPPLY_LAYER in pin["layers"]]
+            supplies = [name for name, pin in lef_pins.items()
+                        if pin["use"] == use and pin["layers"] == {SUPPLY_LAYER}]
             checker.result(f"lef/supply_{use.lower()}",
                            [] if supplies else [f"no {use} pin on {SUPPLY_LAYER}"])
 
-    # Liberty and SPEF of each corner
-    latencies = {}
-    for corner in args.corners:
-        check_file(checker, f"spef/{corner}", f"{base}_{corner}.spef",
-                   lambda path: None if re.search(rb'\*DESIGN\s+"' + args.top.encode() + rb'"', head(path))
-                   else f"no *DESIGN \"{args.top}\" in the header")
-        path = f"{base}_{corner}.lib"
-        if not check_file(checker, f"liberty/{corner}/file", path):
-            continue
-        try:
-            pins = read_liberty(path)
-        except ValueError as error:
-            checker.result(f"liberty/{corner}/parse", [str(error)])
-            continue
+        problems = []
+        for layer in BLOCKED_LAYERS:
+            if size is None or (0.0, 0.0, size[0], size[1]) not in obstructions.get(layer, []):
+                problems.append(f"{layer} is not blocked over the die")
+        if CHIP_LAYER in layers:
+            problems.append(f"the abstract uses {CHIP_LAYER}")
+        checker.result("lef/obstructions", problems)
+
         problems = []
         for port, direction in sorted(ports.items()):
-            if port not in pins:
-                problems.append(f"port {port} missing")
-            elif pins[port].get("direction") != direction:
-                problems.append(f"port {port} is {pins[port].get('direction')}, RTL has {direction}")
-        checker.result(f"liberty/{corner}/ports", problems)
-        for clock in args.clocks:
-            latency = clock_latency(pins[clock]) if clock in pins else {}
-            problems = []
-            for kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                for edge in ("cell_rise", "cell_fall"):
-                    value = latency.get((kind, edge))
-                    if value is None:
-                        problems.append(f"no {kind} {edge}")
-                    elif value <= 0.0:
-                        problems.append(f"{kind} {edge} is {value}")
-            if not problems and latency[("min_clock_tree_path", "cell_rise")] > \
-                    latency[("max_clock_tree_path", "cell_rise")]:
-                problems.append("min clock tree path exceeds max")
-            checker.result(f"liberty/{corner}/latency_{clock}", problems)
-            latencies[(corner, clock)] = latency
+            if port not in lef_pins or matches(port, unread):
+                continue
+            needed = "ANTENNAGATEAREA" if direction == "input" else "ANTENNADIFFAREA"
+            if needed not in lef_pins[port]["antenna"]:
+                problems.append(f"port {port} has no {needed}")
+        checker.result("lef/antenna", problems)
 
-    # Latency table
+    # SPEF of each corner
+    for corner in args.corners:
+        scale = SPEF_SCALE[corner.split("_")[0]]
+
+        def spef_problem(path):
+            text = head(path).decode(errors="replace")
+            if not re.search(rf'\*DESIGN\s+"{args.top}"', text):
+                return f'no *DESIGN "{args.top}" in the header'
+            unit = re.search(r"^\*C_UNIT\s+(\S+)\s+PF$", text, flags=re.M)
+            if not unit or abs(float(unit.group(1)) - scale) > 1e-9:
+                return f"capacitance unit is not {scale} PF"
+            return None
+
+        check_file(checker, f"spef/{corner}", f"{base}_{corner}.spef", spef_problem)
+
+    # Figures of the abstract for the integration notes
+    lef_rows = []
+    strap_rows = []
+    if size is not None:
+        groups = {}
+        for port in sorted(ports):
+            if port in lef_pins:
+                groups.setdefault(port.split("[")[0], []).append(lef_pins[port]["antenna"])
+        for group, figures in groups.items():
+            row = [group, len(figures)]
+            for key in ("ANTENNAGATEAREA", "ANTENNADIFFAREA", "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR",
+                        "ANTENNAMAXCUTCAR"):
+                values = [figure[key] for figure in figures if figure.get(key) is not None]
+                row.append((min(values), max(values)) if values else None)
+            lef_rows.append(row)
+        for name, pin in sorted(lef_pins.items()):
+            if pin["use"] not in ("POWER", "GROUND"):
+                continue
+            full = sorted(rect for layer, rect in pin["rects"]
+                          if abs(rect[1]) < 1e-3 and abs(rect[3] - size[1]) < 1e-3)
+            starts = [rect[0] for rect in full]
+            pitches = sorted({round(second - first, 3) for first, second in zip(starts, starts[1:])})
+            widths = sorted({round(rect[2] - rect[0], 3) for rect in full})
+            strap_rows.append((name, len(full), widths, pitches, starts[:1] + starts[-1:], len(pin["rects"])))
+
+    # Constraints and timing views of each mode and corner
+    latency_rows = []
+    reference_rows = []
+    divider_rows = []
+    for mode in args.modes:
+        for corner in args.corners:
+            case = f"{mode}_{corner}"
+            sdc = f"{base}_{case}.sdc"
+            if check_file(checker, f"sdc/{case}/file", sdc):
+                with open(sdc) as source:
+                    text = source.read()
+                problems = []
+                problem = header_problem(sdc, "flow/handoff_sdc.tcl")
+                if problem:
+                    problems.append(problem)
+                for found in re.finditer(r"^\s*source\s+(\S+)", text, flags=re.M):
+                    problems.append(f"sources {found.group(1)}")
+                for command in ("at_mean_arrival", "mean_clock_arrival", "-reference_pin"):
+                    if command in text:
+                        problems.append(f"uses {command}")
+                if "create_clock" not in text:
+                    problems.append("no create_clock")
+                checker.result(f"sdc/{case}/text", problems)
+                for variable, value in re.findall(r"^set (\w+_reference_(?:early|late))\s+(\S+)$", text, flags=re.M):
+                    reference_rows.append((mode, corner, variable, float(value)))
+
+            # Reading with the views alone
+            log = os.path.join(work, f"{case}.read")
+            problems = []
+            if not os.path.isfile(log):
+                problems.append(f"{log} is missing")
+            else:
+                with open(log, errors="replace") as source:
+                    lines = source.read().splitlines()
+                begin = [index for index, line in enumerate(lines) if line.startswith("HANDOFF SDC BEGIN")]
+                end = [index for index, line in enumerate(lines) if line == "HANDOFF SDC END"]
+                if not begin or not end or end[0] < begin[0]:
+                    problems.append("the session did not read the constraints")
+                else:
+                    for line in lines[begin[0] + 1:end[0]]:
+                        if re.search(r"WARNING|ERROR|Error", line):
+                            problems.append(line.strip())
+                if "HANDOFF SDC DONE" not in lines:
+                    problems.extend(line for line in lines if line.startswith("HANDOFF SDC EXIT"))
+                    problems.append("the session did not finish")
+            checker.result(f"sdc/{case}/read", problems)
+
+            # Port paths against the block's own constraints
+            problems = []
+            try:
+                expected = read_slacks(os.path.join(work, f"{case}.record"))
+                found = read_slacks(os.path.join(work, f"{case}.slack"))
+            except (OSError, ValueError) as error:
+                problems.append(str(error))
+            else:
+                if not expected:
+                    problems.append("the record of the block's constraints is empty")
+                for key in sorted(expected):
+                    if key not in found:
+                        problems.append(f"{' '.join(key)}: no path with the hand-off file")
+                    elif abs(found[key] - expected[key]) > SLACK_TOLERANCE:
+                        problems.append(f"{' '.join(key)}: slack {found[key]:.4f} ns, "
+                                        f"{expected[key]:.4f} ns with the block's constraints")
+                for key in sorted(set(found) - set(expected)):
+                    problems.append(f"{' '.join(key)}: timed only with the hand-off file")
+            checker.result(f"sdc/{case}/slacks", problems)
+
+            # Timing view
+            lib = f"{base}_{case}.lib"
+            if not check_file(checker, f"liberty/{case}/file", lib):
+                continue
+            problem = header_problem(lib, "flow/handoff_lib.tcl")
+            checker.result(f"liberty/{case}/header", [problem] if problem else [])
+            try:
+                pins = read_liberty(lib)
+            except ValueError as error:
+                checker.result(f"liberty/{case}/parse", [str(error)])
+                continue
+            problems = []
+            for port, direction in sorted(ports.items()):
+                if port not in pins:
+                    problems.append(f"port {port} missing")
+                elif pins[port].get("direction") != direction:
+                    problems.append(f"port {port} is {pins[port].get('direction')}, RTL has {direction}")
+            checker.result(f"liberty/{case}/ports", problems)
+
+            problems = []
+            for port, direction in sorted(ports.items()):
+                clocks = [clock for pattern, clock in PORT_CLOCKS[mode] if matches(port, [pattern])]
+                if not clocks or port not in pins or matches(port, unread):
+                    continue
+                needed = ["setup_rising", "hold_rising"] if direction == "input" else ["rising_edge"]
+                for kind in needed:
+                    if (clocks[0], kind) not in arcs(pins[port]):
+                        problems.append(f"{port} has no {kind} arc on {clocks[0]}")
+            checker.result(f"liberty/{case}/{'scan_arcs' if mode == 'shift' else 'port_arcs'}", problems)
+
+            try:
+                dividers, divider_latency = read_sinks(os.path.join(work, f"{case}.sinks"))
+            except OSError as error:
+                checker.result(f"liberty/{case}/dividers", [str(error)])
+                dividers, divider_latency = [], {}
+            for clock in MODE_CLOCKS[mode]:
+                latency = clock_latency(pins[clock]) if clock in pins else {}
+                problems = []
+                for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                    for edge in ("cell_rise", "cell_fall"):
+                        value = latency.get((kind, edge))
+                        if value is None:
+                            problems.append(f"no {kind} {edge}")
+                        elif value <= 0.0:
+                            problems.append(f"{kind} {edge} is {value}")
+                if not problems:
+                    for edge in ("cell_rise", "cell_fall"):
+                        if latency[("min_clock_tree_path", edge)] > latency[("max_clock_tree_path", edge)]:
+                            problems.append(f"min clock tree path {edge} exceeds max")
+                    # The divider flops must not set the minimum.
+                    for (port, pin), times in divider_latency.items():
+                        if port == clock and latency[("min_clock_tree_path", "cell_rise")] <= times[1]:
+                            problems.append(f"min clock tree path is set by the divider flop {pin}")
+                checker.result(f"liberty/{case}/latency_{clock}", problems)
+                latency_rows.append((mode, corner, clock, latency))
+            for (port, pin), times in sorted(divider_latency.items()):
+                divider_rows.append((mode, corner, port, pin, times))
+
+    # Figures for the integration notes
     print()
-    print(f"{'corner':<18} {'clock':<6} {'min_rise':>9} {'max_rise':>9} {'min_fall':>9} {'max_fall':>9}")
-    for (corner, clock), latency in latencies.items():
+    print("Clock tree paths at the block pins, at zero input slew (ns, from the Liberty views)")
+    print(f"{'mode':<6} {'corner':<16} {'clock':<9} {'min_rise':>9} {'max_rise':>9} {'min_fall':>9} {'max_fall':>9}")
+    for mode, corner, clock, latency in latency_rows:
         figures = [latency.get((kind, edge)) for edge in ("cell_rise", "cell_fall")
                    for kind in ("min_clock_tree_path", "max_clock_tree_path")]
         text = " ".join(f"{value:9.3f}" if value is not None else f"{'-':>9}" for value in figures)
-        print(f"{corner:<18} {clock:<6} {text}")
+        print(f"{mode:<6} {corner:<16} {clock:<9} {text}")
+    print()
+    print("Divider flops, left out of the clock tree paths (ns, zero input slew)")
+    print(f"{'mode':<6} {'corner':<16} {'clock':<9} {'rise':>13} {'fall':>13}  flop")
+    for mode, corner, port, pin, times in divider_rows:
+        print(f"{mode:<6} {corner:<16} {port:<9} {times[0]:6.3f}-{times[1]:<6.3f} {times[2]:6.3f}-{times[3]:<6.3f} {pin}")
+    print()
+    print("Reference arrivals of the port budgets (ns, with the 5% derates, from the SDC files)")
+    for mode, corner, variable, value in reference_rows:
+        print(f"{mode:<6} {corner:<16} {variable:<24} {value:7.3f}")
+    print()
+
+    print("Supply pins of the abstract (um)")
+    for name, count, widths, pitches, ends, total in strap_rows:
+        print(f"{name:<4} {count} straps over the full height, width {widths}, pitch {pitches}, "
+              f"first and last at x = {ends}, {total} shapes in all")
+    print()
+    print("Antenna figures of the abstract by port (least and most over the bits)")
+    print(f"{'port':<14} {'bits':>4} {'gate_um2':>13} {'diff_um2':>13} {'max_car':>17} {'max_side_car':>17} "
+          f"{'max_cut_car':>13}")
+    for row in lef_rows:
+        cells = [f"{value[0]:.3f}-{value[1]:.3f}" if value else "-" for value in row[2:]]
+        print(f"{row[0]:<14} {row[1]:>4} {cells[0]:>13} {cells[1]:>13} {cells[2]:>17} {cells[3]:>17} {cells[4]:>13}")
     print()
 
     print("HANDOFF FAIL" if checker.failed else "HANDOFF PASS")

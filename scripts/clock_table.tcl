@@ -64,18 +64,24 @@ set_timing_derate -late  -net_delay  $late_derate
 # Parasitics
 # =============================================================================
 
-# A corner without its own SPEF (SPEF_SLOW, SPEF_FAST) keeps the placement
+# Every corner takes its own SPEF (SPEF_SLOW, SPEF_FAST). Only a layout
+# without any, such as the bad case's placed database, keeps the placement
 # estimate.
 source $platform/setRC.tcl
 set parasitics {}
 foreach corner $corners {
     set variable SPEF_[string toupper $corner]
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        if {![file exists $::env($variable)]} {
+            error "$variable names $::env($variable), which does not exist"
+        }
         dict set parasitics $corner $::env($variable)
     }
 }
-if {[dict size $parasitics] < [llength $corners]} {
+if {![dict size $parasitics]} {
     estimate_parasitics -placement
+} elseif {[dict size $parasitics] < [llength $corners]} {
+    error "parasitics for [dict keys $parasitics] only, not for every corner of $corners"
 }
 dict for {corner spef} $parasitics {
     read_spef -corner $corner $spef
@@ -375,7 +381,17 @@ foreach corner $corners {
     }
 }
 set channel [open $rst_file w]
-puts $channel ".. Written by scripts/clock_table.tcl. Do not edit.\n"
+set origin "the layout"
+if {[info exists ::env(LAYOUT_DIGEST)] && $::env(LAYOUT_DIGEST) ne ""} {
+    set origin "the final layout (DEF sha256 $::env(LAYOUT_DIGEST))"
+}
+if {[info exists ::env(RUN_NAME)] && $::env(RUN_NAME) ne ""} {
+    append origin " of run $::env(RUN_NAME)"
+}
+if {[info exists ::env(COMMIT)] && $::env(COMMIT) ne ""} {
+    append origin " at commit $::env(COMMIT)"
+}
+puts $channel ".. Written by scripts/clock_table.tcl (make clock-table) from $origin. Do not edit.\n"
 puts $channel "Clock insertion delay and skew"
 puts $channel "==============================\n"
 puts $channel "The layout is read from ``[file tail $database]`` with the constraints of\

@@ -132,3 +132,20 @@ reason = "the state register holds only the encodings of its named states, so th
 module = "sqm_fft"
 text   = ["end else if (!snap_req) begin"]
 reason = "a snapshot request comes only while the FFT is idle (a snapshot takes 10,240 clk cycles, its transform at most 9,504), and the capture drops it one clk cycle after the acknowledge, before the next clk_div2 edge, so no input holds the request high while the FFT is busy or has acknowledged"
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# make views copies the text views of make handoff into views/
+[[rebuilt]]
+committed = "views/manakin_sqm.lef"
+built     = "build/handoff/manakin_sqm.lef"
+
+[[rebuilt]]
+committed = "views/manakin_sqm_*.lib"
+built     = "build/handoff/manakin_sqm_*.lib"
+
+[[rebuilt]]
+committed = "views/manakin_sqm_*.sdc"
+built     = "build/handoff/manakin_sqm_*.sdc"
