@@ -556,7 +556,23 @@ handoff-fails: handoff tests/cases/handoff_bad.py tests/cases/handoff_bad.sdc
 	! grep -q "^FAIL sdc/$(BAD_FIGURE)/\(text\|read\)" $(HANDOFF_DIR)/bad_check.txt
 	grep -q "^HANDOFF FAIL" $(HANDOFF_DIR)/bad_check.txt
 
-.PHONY: handoff handoff-fails views
+# Metal density of the block, which has no fill, by the kit's density deck.
+# The figures go into the integration notes; the deck judges the chip.
+KIT_DRC_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+DENSITY_DIR = $(abspath $(HANDOFF_DIR))/density
+
+handoff-density: $(HANDOFF_DIR)/$(TOP).gds
+	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	cd $(KIT_DRC_DIR) && $(PYTHON_EXE) run_drc.py --path=$(abspath $<) --topcell=$(TOP) --density_only \
+	    --density_thr=$(THREADS) --run_dir=$(DENSITY_DIR) > $(DENSITY_DIR)/run.log 2>&1
+	grep -h -E "(Area|Density %) +=" $(DENSITY_DIR)/*_density.log | sed 's/^.*) : //' \
+	    > $(HANDOFF_DIR)/density.txt
+	grep -o "<category>[^<]*</category>" $(DENSITY_DIR)/*_density.lyrdb | sed "s/<[^>]*>//g; s/'//g" \
+	    | sort | uniq -c | sed 's/^ */markers /' >> $(HANDOFF_DIR)/density.txt
+	cat $(HANDOFF_DIR)/density.txt
+	test "$$(grep -c 'Density %' $(HANDOFF_DIR)/density.txt)" -ge 7
+
+.PHONY: handoff handoff-fails handoff-density views
 
 # =============================================================================
 # Clock insertion delay and skew
