@@ -557,14 +557,16 @@ handoff-fails: handoff tests/cases/handoff_bad.py tests/cases/handoff_bad.sdc
 	grep -q "^HANDOFF FAIL" $(HANDOFF_DIR)/bad_check.txt
 
 # Metal density of the block, which has no fill, by the kit's density deck.
-# The figures go into the integration notes; the deck judges the chip.
+# The figures go into the integration notes; the deck judges the chip, so its
+# report of violations is expected here, and any other failure stops.
 KIT_DRC_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 DENSITY_DIR = $(abspath $(HANDOFF_DIR))/density
 
 handoff-density: $(HANDOFF_DIR)/$(TOP).gds
 	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
 	cd $(KIT_DRC_DIR) && $(PYTHON_EXE) run_drc.py --path=$(abspath $<) --topcell=$(TOP) --density_only \
-	    --density_thr=$(THREADS) --run_dir=$(DENSITY_DIR) > $(DENSITY_DIR)/run.log 2>&1
+	    --density_thr=$(THREADS) --run_dir=$(DENSITY_DIR) > $(DENSITY_DIR)/run.log 2>&1 \
+	    || grep -q "Violations were detected" $(DENSITY_DIR)/run.log
 	grep -h -E "(Area|Density %) +=" $(DENSITY_DIR)/*_density.log | sed 's/^.*) : //' \
 	    > $(HANDOFF_DIR)/density.txt
 	grep -o "<category>[^<]*</category>" $(DENSITY_DIR)/*_density.lyrdb | sed "s/<[^>]*>//g; s/'//g" \

@@ -493,8 +493,11 @@ def main():
                 if "create_clock" not in text:
                     problems.append("no create_clock")
                 checker.result(f"sdc/{case}/text", problems)
+                registers = re.findall(r"^# Rising arrival of (\w+) .*\n# (\S+)$", text, flags=re.M)
+                for clock, register in registers:
+                    reference_rows.append((mode, corner, f"{clock} register", register))
                 for variable, value in re.findall(r"^set (\w+_reference_(?:early|late))\s+(\S+)$", text, flags=re.M):
-                    reference_rows.append((mode, corner, variable, float(value)))
+                    reference_rows.append((mode, corner, variable, f"{float(value):7.3f}"))
 
             # Reading with the views alone
             log = os.path.join(work, f"{case}.read")
@@ -612,7 +615,7 @@ def main():
     print()
     print("Reference arrivals of the port budgets (ns, with the 5% derates, from the SDC files)")
     for mode, corner, variable, value in reference_rows:
-        print(f"{mode:<6} {corner:<16} {variable:<24} {value:7.3f}")
+        print(f"{mode:<6} {corner:<16} {variable:<24} {value}")
     print()
 
     print("Supply pins of the abstract (um)")
