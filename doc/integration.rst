@@ -5,151 +5,447 @@ Manakin-SQM integration notes
 1 Block
 =======
 
-Manakin-SQM is delivered as one hardened block, ``manakin_sqm``, for the
-payload chip's top level in IHP SG13G2. The top receives the GDS, the final
-netlist, the constraints of both modes, a LEF abstract and Liberty views at the
-slow and fast corners that carry the clock latencies. The port list, register
-map and memory windows are given in the interface specification (Manakin-SQM
-interface specification). Until the first full pass is signed off, the
-hand-off views are preliminary.
+Manakin-SQM is the signal quality monitor of the payload chip, delivered as
+one hardened block, ``manakin_sqm``, in IHP SG13G2. It runs on clk at
+117.6 MHz (8.500 ns), takes one sample of the transmitted baseband in every
+clk cycle at its west edge, is configured and read over AXI4-Lite on aclk, and
+drives a registered ``alarm``. The block is 2,148.8 x 1,441.28 um, holds eight
+SRAM macros, and uses Metal1 to TopMetal1. TopMetal2 is left to the chip.
 
-2 Clocks
+The block is not signed off. The figures below that come from the layout were
+taken from the final layout judged by the sign-off runs first_signoff and
+full_signoff_extra_rules (run table of the repository), whose DEF has the
+sha256 digest 1e0765ee2614. They are marked "(layout 1e0765ee2614)" and must
+be taken again from the views of the signed-off layout. Every view names the
+digest of the layout it was built from in its header.
+
+2 Ports
+=======
+
+The ports, their sides and their budgets are shown below (Manakin-SQM
+interface specification, section 1). Inputs and outputs on a clock are
+sampled and launched on its rising edge. Each budget counts from the mean
+clock arrival at the block's registers of that clock, and the hand-off SDC
+files give that arrival as figures of each corner (section 3.2).
+
+.. table:: Ports
+
+   =======================================  ===  =====  ====  ========  ==========================================
+   Ports                                    Dir  Bits   Side  Clock     Budget (functional mode)
+   =======================================  ===  =====  ====  ========  ==========================================
+   ``clk``                                  in   1      W     -         Clock, 8.500 ns
+   ``rst_n``                                in   1      W     async     Core reset, active low (section 5)
+   ``tap_i``, ``tap_q``                     in   12+12  W     clk       Input arrives 3.8 ns after clk
+   ``tap_chip_a``, ``tap_chip_b``,          in   3      W     clk       Input arrives 3.8 ns after clk
+   ``tap_epoch``
+   ``aclk``                                 in   1      N     -         Clock, 17.000 ns
+   ``aresetn``                              in   1      N     async     AXI reset, active low (section 5)
+   ``s_axi_*`` inputs                       in   79     N     aclk      Input arrives 8.0 ns after aclk
+   ``s_axi_*`` outputs                      out  41     N     aclk      Output required 8.5 ns before aclk
+   ``alarm``                                out  1      N     clk       Output required 4.3 ns before clk
+   ``scan_clk``                             in   1      S     -         Clock, 40 ns, shift mode only
+   ``scan_mode``, ``scan_en``               in   2      S     static    Mode select (section 4)
+   ``scan_in``                              in   8      S     scan_clk  Shift mode, input 10 ns after scan_clk
+   ``scan_out``                             out  8      S     scan_clk  Shift mode, output 10 ns before scan_clk
+   =======================================  ===  =====  ====  ========  ==========================================
+
+The hold budget of every input and output is 0 ns. The interface ignores
+``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and both ``prot`` buses, which
+therefore reach no gate, and ``s_axi_wstrb`` must be 4'b1111. The block's
+runs drive every input with sg13g2_buf_4, and load the tap inputs with 10 fF
+and every other port with 20 fF. In shift mode every data port is timed against scan_clk with
+10 ns of input and output delay.
+
+3 Clocks
 ========
 
-The top must provide the clocks below. All functional clocks come from one
-source, so every crossing inside the block is a timed synchronous path.
+3.1 Sources
+-----------
 
-.. table:: Clocks at the block pins
+The block takes three clocks and makes two more from clk, as shown below
+(Manakin-SQM signal quality monitor, section 4.1).
 
-   ==========  ==========  ===================================================================
-   Pin         Period      Requirement at the top
-   ==========  ==========  ===================================================================
-   clk         8.500 ns    From the chip clock tree, balanced by the top at 2.7 ns with the
-                           generator and the DAC interface
-   aclk        17.000 ns   The top's divider of the same source, rising edges on clk's rising
-                           edges, phase-aligned by the chip's divider reset
-   scan_clk    40 ns       Test pin, shift mode only, held low in functional mode
-   ==========  ==========  ===================================================================
+.. table:: Clocks
 
-clk and aclk must be stopped low in shift mode. The block's own dividers make
-clk_div2 and clk_div4. The block's function does not depend on the parity of
-aclk against the divided clocks, so the top need not align its divider reset
-with rst_n.
+   ==========  ======================  =========  ============================================================
+   Clock       Source                  Period     Requirement at the top
+   ==========  ======================  =========  ============================================================
+   clk         chip clock tree         8.500 ns   Balanced by the top at 2.7 ns with the generator and the DAC
+                                                  interface
+   aclk        top's divider of the    17.000 ns  Rising edges on clk's rising edges, phase-aligned by the
+               same source                        chip's divider reset (section 3.4)
+   scan_clk    test pin                40 ns      Shift mode only, held low in functional mode
+   clk_div2    block's divider of clk  17.000 ns  None, made inside the block
+   clk_div4    block's divider of clk  34.000 ns  None, made inside the block
+   ==========  ======================  =========  ============================================================
 
-The insertion delay from the block pin is at most 2.7 ns for clk at every
-flop and macro, and at most 3.2 ns for the divided clocks. The block's
-clock tree aims at 2.20 to 2.55 ns before derating on all four trees, and the
-Liberty views give the latencies that the top balances against.
+The insertion delay from the block pin is at most 2.7 ns for clk at every flop
+and macro and at most 3.2 ns for the divided clocks, and the skew is at most
+0.6 ns within each domain and on every crossing among clk, clk_div2, clk_div4
+and aclk. Every such crossing is a timed synchronous path.
 
-3 Resets
+3.2 Latency at the block pins
+-----------------------------
+
+Each Liberty view carries the clock tree path of its clock pins as
+``min_clock_tree_path`` and ``max_clock_tree_path``, without derates and as a
+function of the input slew. The figures at zero input slew are shown below
+(layout 1e0765ee2614, ``make handoff``). They cover every register and SRAM
+clock pin of the clock, except the two divider flops (section 3.3).
+
+.. table:: Clock tree paths of the views at zero input slew (ns)
+
+   ========  =========  ==========  ==========  ==========  ==========
+   Clock     Corner     Min rise    Max rise    Min fall    Max fall
+   ========  =========  ==========  ==========  ==========  ==========
+   clk       slow       2.153       2.463       2.251       2.551
+   clk       typical    1.333       1.530       1.406       1.595
+   clk       fast       0.876       1.007       0.919       1.052
+   aclk      slow       2.277       2.361       2.468       2.544
+   aclk      typical    1.427       1.483       1.548       1.598
+   aclk      fast       0.966       1.006       1.030       1.067
+   scan_clk  slow       2.426       3.342       2.378       3.311
+   scan_clk  typical    1.509       2.076       1.510       2.077
+   scan_clk  fast       1.012       1.372       1.022       1.392
+   ========  =========  ==========  ==========  ==========  ==========
+
+The port budgets count from the rising arrival at the register that is
+nearest the mean arrival of its clock's registers, chosen at each corner
+apart. Each hand-off SDC file gives that arrival as two figures, early and
+late, with the 5% derates applied. They are shown below (layout 1e0765ee2614). Note that they come from
+the timer that sign-off runs, while the Liberty views come from the layout
+tool's timer, and the two read the same clock path about 1% apart.
+
+.. table:: Reference arrivals of the port budgets (ns, derated)
+
+   ========  =========  ==============================================  =====  =====
+   Clock     Corner     Reference register                              Early  Late
+   ========  =========  ==============================================  =====  =====
+   clk       slow       ``u_corr.g_tap[8].u_tap.hold1_q[10]``           2.225  2.558
+   clk       typical    ``u_corr.g_tap[4].u_tap.hold0_i[21]``           1.376  1.594
+   clk       fast       ``u_corr.g_tap[14].u_tap.dump_bank1_q``         0.909  1.042
+   aclk      slow       ``u_axi.w_data[10]``                            2.226  2.530
+   aclk      typical    ``u_clkrst.u_ready_sync.stage1``                1.393  1.591
+   aclk      fast       ``u_axi.request_addr[4]``                       0.941  1.073
+   scan_clk  slow       ``scan_chain0_lockup0`` (gate)                  2.942  3.318
+   scan_clk  typical    ``scan_chain0_lockup0`` (gate)                  1.813  2.050
+   scan_clk  fast       ``scan_chain0_lockup0`` (gate)                  1.216  1.375
+   ========  =========  ==============================================  =====  =====
+
+The clock table of the routed database (``make clock-table``, layout
+1e0765ee2614, with the hand-off extraction and 5% derates) gives the
+insertion delay at the slow corner as 2.106 to 2.582 ns for clk, 2.053 to
+2.473 ns for clk_div2, 2.025 to 2.399 ns for clk_div4 and 2.236 to 2.494 ns
+for aclk. The worst crossing skew is 0.400 ns (clk_div4 to clk), and 0.301 ns
+between clk and aclk.
+
+3.3 Balancing at the top
+------------------------
+
+The top balances clk and aclk at the block pins only. The divided clocks are
+made and balanced inside the block from the clk pin, have no port paths, and
+need nothing from the top.
+
+* clk: the top treats the clk pin as a clock sink whose insertion delay is the
+  view's clock tree path, so that its clock reaches the block's registers
+  together with the generator and the DAC interface. The port budgets of the
+  sample tap and of ``alarm`` count from the clk reference arrival above.
+* aclk: the top delivers aclk to its pin with its rising edges together with
+  those of clk at the clk pin, because the block times every crossing
+  between the two as if both pins switched at the same instant. An offset
+  between the pins adds directly to the skew of every clk to aclk crossing,
+  which is 0.301 ns inside the block against the 0.6 ns target, and to the
+  timing of those paths.
+* scan_clk: in shift mode every chain is clocked from scan_clk through the
+  block's own trees, and the top needs only the budgets of section 2.
+
+The two divider flops ``u_clkrst.div2_q`` and ``u_clkrst.div4_q`` stand
+beside the clk pin and drive only the clock muxes of clk_div2 and clk_div4.
+Their clock pins are reached long before every other sink, so the views leave
+them out of the clock tree paths and the top must not balance to them. Their
+latency from the clk pin is shown below (layout 1e0765ee2614, zero input
+slew, no derates).
+
+.. table:: Latency of the divider flops from the clk pin (ns)
+
+   =========  =============  =============
+   Corner     Rise           Fall
+   =========  =============  =============
+   slow       0.245-0.248    0.298-0.301
+   typical    0.153-0.156    0.191-0.193
+   fast       0.103-0.105    0.126-0.128
+   =========  =============  =============
+
+In shift mode the same two flops are reached from scan_clk after 1.106 to
+1.112 ns at the slow corner. They hold their value there and are in no chain.
+
+3.4 Phase of aclk
+-----------------
+
+aclk must be synchronous 2:1 with clk, with every rising edge of aclk on a
+rising edge of clk. The chip's divider reset gives this when aclk and clk are
+divided from one faster source. Which of the two clk edges aclk takes does not
+matter, because the AXI slave exchanges requests only with the register file
+on clk and no path joins aclk to clk_div2 or clk_div4 (Manakin-SQM signal
+quality monitor, section 4.1). The top therefore need not align its divider
+reset with rst_n.
+
+Without that reset, aclk can rise on a falling edge of clk. The request,
+address, data and response flops between the AXI slave and the register file
+cross on timed paths without synchronizers, which would then have half the
+time that they were timed for, or none for hold. Transfers could be lost or
+corrupted, and nothing in the block detects it.
+
+4 Modes
+=======
+
+The block has two modes, named as in the SDC files and in sign-off, which the
+top sets as shown below (Manakin-SQM signal quality monitor, section 4.3).
+
+.. table:: Modes
+
+   =====  =========  =======  ==============================================================
+   Mode   scan_mode  scan_en  Clocks and other ports
+   =====  =========  =======  ==============================================================
+   func   0          0        clk, aclk running; ``scan_clk`` and ``scan_in`` held low
+   shift  1          1        scan_clk at 25 MHz at most; clk and aclk stopped low
+   =====  =========  =======  ==============================================================
+
+To enter shift mode, the top stops clk and aclk low, sets ``scan_mode`` and
+``scan_en`` to 1, and then runs scan_clk. The clock muxes must switch while
+every clock is low, so that no clock takes a short pulse. In shift mode the
+muxes put scan_clk on every domain, every clock gate opens, the dividers hold,
+and the internal resets are held released. To return, the top stops scan_clk
+low, sets both to 0, restarts clk and aclk, and applies rst_n for its minimum
+time, because the chains leave every flop at the value shifted in. The SRAM
+contents must then be taken as undefined, as after every rst_n.
+``scan_out`` is low in functional mode.
+
+5 Resets
 ========
 
-Both resets are asynchronous, active low, and released inside the block
-through two-stage synchronizers. The top must keep each low for at least its
-minimum length.
+Both resets assert asynchronously, are active low, and are released inside
+the block through two-stage synchronizers on their own clocks, as shown below
+(Manakin-SQM signal quality monitor, section 4.2).
 
-.. table:: Reset requirements
+.. table:: Resets
 
-   =========  ================  =============================================================
-   Reset      Minimum low time  Note
-   =========  ================  =============================================================
-   rst_n      16 clk cycles     The SRAM contents are undefined afterwards. Software must
-                                reload twiddles and masks before it enables monitoring.
-   aresetn    4 aclk cycles     Configuration and monitoring continue through it.
-   =========  ================  =============================================================
+   =========  ================  =========================================  ======================================
+   Reset      Minimum low time  Clears                                     Effect alone
+   =========  ================  =========================================  ======================================
+   rst_n      16 clk cycles     Divider, clk, clk_div2 and clk_div4        Monitoring stops. The AXI slave stays
+                                logic, configuration, verdicts, alarm      alive and accepts no transfer. The
+                                                                           SRAM contents become undefined.
+   aresetn    4 aclk cycles     AXI slave only                             Configuration and monitoring continue
+   =========  ================  =========================================  ======================================
 
-4 Port timing
-=============
-
-The budgets below count from the mean clock arrival at the block's registers.
-
-.. table:: Port budgets
-
-   ==================  ==========  ============================================
-   Ports               Clock       Budget
-   ==================  ==========  ============================================
-   ``tap_*``           clk         Input arrives 3.8 ns after clk
-   ``alarm``           clk         Output required 4.3 ns before clk
-   ``s_axi_*``         aclk        Input 8.0 ns after aclk, output 8.5 ns before
-   ``scan_in``         scan_clk    Input 10 ns after scan_clk, shift mode
-   ``scan_out``        scan_clk    Output 10 ns before scan_clk, shift mode
-   ==================  ==========  ============================================
-
-The sample tap is on the west edge, next to the signal generator. The AXI4-Lite
-port, aclk, aresetn and ``alarm`` are on the north edge. The scan ports are on
-the south edge.
-
-5 Power and layers
-==================
-
-The block uses Metal1 to TopMetal1. Its supply pins are the vertical
-TopMetal1 straps of VDD and VSS, and TopMetal2 is left to the chip. The top
-must keep 5 um between TopMetal2 lines where one is wider than 5 um and they
-run side by side for more than 50 um (the kit's TM2.bR rule), also in its
-straps and rings over the block. The static IR-drop limit of 3% per rail is
-shared between the levels, since their drops add. The block is signed off
-with its own share measured from its TopMetal1 pins.
+The release order inside the block is fixed. The synchronized rst_n releases
+the divider and the clk domain, and the clk_div2 and clk_div4 domains then
+leave reset on two edges of their own clocks. The core is ready 16 clk cycles
+after its release, and the AXI slave accepts transfers once that flag has
+crossed to aclk, at most 40 clk cycles after rst_n rises. The readies fall as
+soon as rst_n falls. The top may assert and release the two resets in any
+order and at any time. The minimum low times count cycles of running clocks,
+so clk must run while rst_n is low and aclk while aresetn is low.
 
 6 Scan
 ======
 
-The block has eight scan chains of balanced length from ``scan_in[i]`` to
-``scan_out[i]`` on scan_clk. In shift mode the top sets ``scan_mode`` and
-``scan_en`` to 1 and stops clk and aclk. In functional mode both are 0,
-``scan_clk`` and ``scan_in`` are held low, and ``scan_out`` is low.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on scan_clk, with the
+lengths and lockup latches shown below (layout 1e0765ee2614, from the chain
+list of the stitching step). Each ``scan_out`` is driven by the last flop of
+its chain through an AND gate with ``scan_mode``.
 
-7 Software sequence
-===================
+.. table:: Scan chains
+
+   =====  =====  ============================  =====================================================
+   Chain  Flops  Functional domains in order   Lockup latch (sg13g2_dllrq_1)
+   =====  =====  ============================  =====================================================
+   0      959    aclk, clk                     ``scan_chain0_lockup0``, before flop 159 (aclk to clk)
+   1      959    clk                           none
+   2      959    clk                           none
+   3      959    clk                           none
+   4      959    clk                           none
+   5      959    clk_div4, clk                 ``scan_chain5_lockup0``, before flop 789
+   6      959    clk_div4, clk_div2            ``scan_chain6_lockup0``, before flop 796
+   7      958    clk_div2                      none
+   =====  =====  ============================  =====================================================
+
+A full load therefore takes 959 scan_clk cycles. The two divider flops and
+the first stage of each reset synchronizer are in no chain. The chains are
+ordered by placement, so their order changes with the layout.
+
+7 Power and layers
+==================
+
+The block's supply pins are its vertical TopMetal1 straps of VDD and VSS,
+which the LEF gives as pins on TopMetal1, as shown below (layout
+1e0765ee2614).
+
+.. table:: Supply straps of the LEF
+
+   ====  =========================  =====  =======  =================================
+   Net   Full-height straps         Width  Pitch    First and last strap (x, um)
+   ====  =========================  =====  =======  =================================
+   VDD   28                         3.2    75.6     65.18 and 2,106.38
+   VSS   28                         3.2    75.6     27.38 and 2,068.58
+   ====  =========================  =====  =======  =================================
+
+VDD and VSS straps therefore alternate every 37.8 um across the block. Inside,
+the grid is Metal1 followpins joined to the TopMetal1 straps by via stacks,
+with Metal5 straps over each SRAM crossing its Metal4 supply bars
+(Manakin-SQM signal quality monitor, section 7). The top connects its
+TopMetal2 grid to the block with TopVia2 wherever its straps cross the
+block's TopMetal1 straps, anywhere along their height. The top must keep
+5 um between TopMetal2 lines where one is wider than 5 um and they run side
+by side for more than 50 um (the kit's TM2.bR rule), in its straps and rings
+over the block too.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add. The block's own drop, fed from every TopMetal1 strap, was
+0.07% (0.87 mV) at 32.8 mW on the sign-off workload (sign-off run
+full_signoff_extra_rules, layout 1e0765ee2614).
+
+The LEF blocks Metal1 to TopMetal1 over the whole block, so the top routes
+over it on TopMetal2 alone and reaches only the pins, which lie on Metal2
+(north and south) and Metal3 (west) at the die edge.
+
+8 Antenna figures
+=================
+
+The LEF gives each pin the antenna figures of its net inside the block: the
+partial metal and cut areas on each layer, the gate and diffusion areas that
+the net reaches, and its cumulative ratios, which take no diode credit. The
+ranges over the bits of each port are shown below (layout 1e0765ee2614).
+
+.. table:: Antenna figures of the LEF
+
+   ==================  ==============  ==============  ==============  ==============
+   Ports               Gate area um2   Diff area um2   Max area ratio  Max side ratio
+   ==================  ==============  ==============  ==============  ==============
+   ``tap_epoch``       0.109           2.015           1,389.8         6,259.2
+   ``tap_i``           0.109-0.181     -               150.9           676.0
+   ``tap_q``           0.109-0.181     -               66.1            296.9
+   ``tap_chip_a/b``    0.181           -               66.5            301.3
+   ``s_axi_*`` inputs  0.109-0.181     -               77.0            342.0
+   ``scan_*`` inputs   0.109-0.315     -               69.9            312.8
+   clocks and resets   0.213-1.451     -               17.3            79.5
+   outputs             -               0.632-1.414     -               -
+   ==================  ==============  ==============  ==============  ==============
+
+``tap_epoch`` runs up to Metal5 inside the block and carries a diode, whose
+diffusion area the LEF gives, so its ratio without diode credit is far above
+the others. The block's own antenna check passes on its routed wires. The
+top's antenna check must read these figures from the LEF, with the diode area
+of ``tap_epoch``, and add its own wire to each pin.
+
+9 Metal density
+===============
+
+The block carries no metal fill. The kit's density deck (``make
+handoff-density``) gives the densities below over the block's area (layout
+1e0765ee2614), against the kit's global limits.
+
+.. table:: Density of the block
+
+   =========  =======  =============
+   Layer      Density  Kit's limits
+   =========  =======  =============
+   Activ      32.4%    35% to 55%
+   GatPoly    22.7%    15% at least
+   Metal1     25.8%    35% to 60%
+   Metal2     14.8%    35% to 60%
+   Metal3     16.3%    35% to 60%
+   Metal4     16.9%    35% to 60%
+   Metal5     6.7%     35% to 60%
+   TopMetal1  8.4%     25% to 70%
+   TopMetal2  0%       25% to 70%
+   =========  =======  =============
+
+The deck also finds windows of 800 x 800 um below the local minimum of 25% on
+Metal1 (2 windows) and on each of Metal2 to Metal5 (15 windows each). The top
+must therefore fill Activ, GatPoly, Metal1 to TopMetal2 over the block's area
+in the chip's GDS, with the kit's fill rules and clear of the block's shapes,
+and run the density deck on the chip. The block's LEF obstructions do not
+forbid that fill, because it is added to the merged GDS after routing.
+
+10 Software sequence
+====================
 
 After rst_n, software loads the 256 twiddles and the 256 + N_TAPS mask words,
-writes ``SNAPS``, ``EPOCHS`` and ``CTRL.CODE``, and then sets ``CTRL.ENABLE``.
+writes ``SNAPS``, ``EPOCHS`` and ``CTRL.CODE``, and then sets
+``CTRL.ENABLE`` (Manakin-SQM interface specification, sections 3 and 4).
 Monitoring starts at the next epoch strobe. To read one interval's spectrum
 and averages, software sets ``CTRL.HOLD``, waits for ``STATUS.HELD``, reads
-the windows, and restarts by clearing and setting ``ENABLE``.
+the windows, and restarts by clearing and setting ``ENABLE``. The memory
+windows answer SLVERR while ``STATUS.BUSY`` is 1, and the SRAM contents are
+undefined after every rst_n, so twiddles and masks must be loaded again after
+each one. N_TAPS reads 24 from the ``N_TAPS`` register.
 
-8 Hand-off views
-================
+11 Hand-off views
+=================
 
-``make handoff`` writes the views of the final routed layout to
-``build/handoff`` and checks that each is present and complete. The Liberty
-views are timing models of the functional mode, one per corner. Each is
-written with only that corner's libraries loaded and with sign-off's
-extraction of that corner, so that no view takes another corner's delays. The
-input drivers are taken out of the constraints for the models, because the
-top applies its own and a driver would otherwise be counted into every arc.
-The views hold the files below.
+``make handoff`` builds the views from the final layout in ``build/final``
+into ``build/handoff`` and checks them, and ``make views`` copies the text
+views into ``views/`` of the repository, where sign-off compares them with a
+fresh build. The views are shown below.
 
 .. table:: Hand-off views
 
-   ===================================  =====================================================
-   File                                 Content
-   ===================================  =====================================================
-   ``manakin_sqm.gds``                  Layout of the block, SRAMs merged
-   ``manakin_sqm.lef``                  Abstract with the outline, every port as a pin, VDD
-                                        and VSS as TopMetal1 pins, and Metal1 to TopMetal1
-                                        blocked over the whole block
-   ``manakin_sqm.v``                    Final netlist, without fill cells
-   ``manakin_sqm_slow_1p08V_125C.lib``  Timing model at 1.08 V and 125 C
-   ``manakin_sqm_fast_1p32V_m40C.lib``  Timing model at 1.32 V and -40 C
-   ``manakin_sqm_typ_1p20V_25C.lib``    Timing model at 1.20 V and 25 C
-   ``manakin_sqm_CORNER.spef``          Parasitics of the block at each of these corners
-   ``manakin_sqm_func.sdc``             Functional mode constraints
-   ``manakin_sqm_shift.sdc``            Scan shift mode constraints
-   ===================================  =====================================================
+   ========================================  ===================================================  ==========
+   File                                      Content                                              Committed
+   ========================================  ===================================================  ==========
+   ``manakin_sqm.gds``                       Layout of the block, SRAMs merged                    no
+   ``manakin_sqm.v``                         Final netlist, without fill cells                    no
+   ``manakin_sqm_CORNER.spef``               Parasitics at each corner                            no
+   ``manakin_sqm.lef``                       Outline, pins on their edges with antenna figures,   yes
+                                             VDD and VSS on TopMetal1, obstructions
+   ``manakin_sqm_MODE_CORNER.sdc``           Constraints of each mode at each corner              yes
+   ``manakin_sqm_MODE_CORNER.lib``           Timing view of each mode at each corner              yes
+   ========================================  ===================================================  ==========
 
-The clk and aclk pins of each Liberty view carry their clock tree path as
-``min_clock_tree_path`` and ``max_clock_tree_path``, which give the delay from
-the pin to the block's registers and SRAM clock pins without derating, as a
-function of the input slew. The top balances its clock tree against the
-maximum. Note that the minimum of clk is set by the two divider flops next to
-the clk pin (0.25 ns at the slow corner), while the other registers and the
-SRAMs are reached from about 2.2 ns.
+MODE is ``func`` or ``shift`` and CORNER is ``slow_1p08V_125C``,
+``typ_1p20V_25C`` or ``fast_1p32V_m40C``. The SPEF files take one extraction
+of the routed database with the flow's rules, with every capacitance scaled
+by 1.12 at the slow corner and by 0.88 at the fast one, as sign-off forms its
+maximum and minimum RC corners. At the slow corner this extraction gives a clk
+insertion 22 ps below that of sign-off's own extraction.
 
-The scan ports appear in the views without arcs, because the models are of the
-functional mode. Shift mode timing is covered by the block's own sign-off.
+The SDC files are the block's own mode files with every clock reference
+written out as figures of the corner, so they read in a timing session that
+has only the views and the kit's libraries. ``make handoff`` reads each one
+so, fails on any error or warning, and requires the same slack at every port
+path as the block's own files give on the same layout, within 1 ps. The SDC
+files name the inner pins of the divided clocks, so they are read with the
+netlist. They keep the block's input drivers and loads.
 
-The SDC files of the views source the sign-off command's helper for the mean
-clock arrival at the port registers, so the top reads them only where that
-helper is installed. The LEF gives large partial antenna ratios on some
-inputs of the sample tap (``tap_epoch`` and some ``tap_i`` bits), which the
-top's antenna check must take into account.
+Each Liberty view is written with only its corner's libraries loaded, from
+its SDC file without the ``set_driving_cell`` lines, so that no driver is
+counted into the arcs. The functional views time the sample tap and ``alarm``
+against clk and the AXI ports against aclk. The shift views time
+``scan_in`` and ``scan_out``, and every other data port, against scan_clk and
+carry scan_clk's clock tree path. The SRAMs have no fast view at -40 C, so
+the fast views take their -55 C one.
+
+12 Limits and open items
+========================
+
+The following limits and open items stand at this layout.
+
+* The block is not signed off. Sign-off ends in SIGNOFF OPEN with the mutant
+  score open (25 of 30 caught, against 26), and the views are preliminary.
+* The layout is not final. Every figure marked with the layout digest must
+  be taken again from ``make handoff``, ``make handoff-density`` and ``make
+  clock-table`` on the signed-off layout.
+* Only the functional and shift modes are timed. A capture cycle of a scan
+  test, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not constrained.
+* The hand-off SPEF comes from the layout tool's extraction, not from
+  sign-off's, and the Liberty views from the layout tool's timer. The clock
+  figures of the views and of the SDC files are therefore about 1% apart.
+* The SDC files carry no common path credit between a launching register and
+  the reference register. The block's own timing gives none on port paths
+  either.
+* The block has no metal fill and is under the kit's density minimums on every
+  metal layer (section 9).
+* The antenna ratio of ``tap_epoch`` without diode credit is 1,389.8
+  (section 8).

@@ -9,3 +9,4 @@ detailed_route,f33d01b,detailed route,1.942,0.000,0.031,0,0,1659425,first_route.
 final_eco,f33d01b,final after ECO,1.947,0.000,0.131,0,0,1680131,first_route.rst
 first_signoff,eb723e5,sign-off,1.524,0.000,0.129,0,0,1670393,first_signoff.rst
 full_signoff_extra_rules,ef4c9e3,sign-off,1.524,0.000,0.129,0,0,1670393,first_signoff.rst
+handoff_views,8044904,hand-off views,,,,,,,handoff_views.rst

@@ -25,9 +25,9 @@ column.
 |---|---|---|---|
 | Clock period, clk | 8.500 ns | 8.500 ns, setup slack +1.52 ns | sign-off slack, slow corner, 5% OCV |
 | Hold, every mode and corner | 0 ns, 50 ps uncertainty | +0.129 ns (fast corner) | sign-off slack |
-| Insertion delay clk, at every flop and macro | 2.7 ns | 2.60 ns | `make clock-table`, slow, derated |
-| Insertion delay clk_div2, clk_div4 | 3.2 ns | 2.53 ns, 2.45 ns | `make clock-table` |
-| Skew within a domain | 0.6 ns | 0.47 ns | `make clock-table` |
+| Insertion delay clk, at every flop and macro | 2.7 ns | 2.58 ns | `make clock-table`, slow, derated |
+| Insertion delay clk_div2, clk_div4 | 3.2 ns | 2.47 ns, 2.40 ns | `make clock-table` |
+| Skew within a domain | 0.6 ns | 0.48 ns | `make clock-table` |
 | Skew on every crossing | 0.6 ns | 0.40 ns | `make clock-table` |
 | Sample tap input delay | 3.8 ns after clk | met | sign-off slack and sdc |
 | Alarm output delay | 4.3 ns before clk | met | sign-off slack and sdc |
@@ -59,7 +59,9 @@ The block is one implementation level, so its sign-off timing is flat by
 construction and no separate flat timing run is needed.
 
 DRC runs the kit's main and extra rules; the last whole run took 29 minutes
-on 12 cores. Density was not checked. The IR drop is fed from every TopMetal1
+on 12 cores. Density is not part of that run. `make handoff-density` measures
+it for the integration notes: the block has no metal fill and is below the
+kit's minimums on every metal layer, so the chip fills it. The IR drop is fed from every TopMetal1
 strap of the block, so it is the block's own share only.
 
 RTL freeze is declared at commit eb723e5, the last change to `rtl/`, after
@@ -85,7 +87,12 @@ and early sign-off checks. It took 5 minutes on a clean checkout here (15 cores)
 
 `make signoff` rebuilds the block from a clean checkout to GDS, ECO rounds
 included, runs the whole sign-off and then the project's own checks. `make
-handoff` writes the views for chip integration.
+handoff` writes and checks the views for chip integration in `build/handoff`,
+and `make views` copies the LEF, Liberty and SDC views into `views/`, which
+sign-off compares with a fresh build. `doc/integration.rst` describes them.
+The clock table (`make clock-table`) reads the routed database with the
+hand-off extraction of each corner, which gives a clk insertion 22 ps below
+sign-off's own extraction at the slow corner.
 
 The project needs the `signoff` command (version 1.6d was used), which is
 the project's sign-off: only SIGNOFF PASS is signed off. The tools that
@@ -107,3 +114,4 @@ OpenROAD-flow-scripts with the project's own hooks in `flow/`.
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `runs/` | Table of runs and the record of each run that decided something |
 | `tools/` | Tool include, synthesis script and tool notes |
+| `views/` | Hand-off LEF, Liberty and SDC views, written by `make handoff` |
