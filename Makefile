@@ -524,7 +524,7 @@ $(HANDOFF_WORK)/%.read $(HANDOFF_WORK)/%.slack &: $(HANDOFF_DIR)/$(TOP)_%.sdc $(
 
 # The check must reject views that lack a corner's clock latency, a port, the
 # ground pin, a scan arc or a generator header, a clock tree path set by the
-# divider flops, an SDC that needs the sign-off helper or names a missing
+# divider flops, an SDC that needs sign-off's sdc.tcl or names a missing
 # port, and one whose reference figure is 0.1 ns late. The bad views are
 # derived by a script in tests/cases.
 HANDOFF_BAD = $(HANDOFF_DIR)/bad

@@ -99,7 +99,7 @@ foreach line [split [string trimright $text] \n] {
         set skip_banner 0
     }
 
-    # The helper of the block's own runs is not needed by the figures.
+    # The figures need none of the sign-off's SDC procedures.
     if {[regexp {^source\s+\S*/sdc\.tcl$} $line]} continue
 
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {

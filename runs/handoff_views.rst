@@ -20,25 +20,26 @@ on the same layout.
 =====================
 
 The views of the first full pass had three faults. Their SDC files were the
-block's own mode files, which source the sign-off helper for the mean clock
-arrival, so a top without that helper could not read them. There were no
-shift views, so the scan ports had no arcs. The minimum clock tree path of clk
-was that of the two divider flops beside the clk pin::
+block's own mode files, which source sign-off's ``sdc.tcl`` for the mean clock
+arrival, so a top without the sign-off command could not read them. There were
+no shift views, so the scan ports had no arcs. The minimum clock tree path of
+clk was that of the two divider flops beside the clk pin::
 
     slow_1p08V_125C    clk        0.245     2.485     0.298     2.575
 
 The hand-off SDC files are now written for each mode and corner, with each
-clock reference as the early and late arrival at the register that the helper
-chooses. A first version measured those arrivals in the layout tool, which
-counts the SRAMs among the registers, and chose an SRAM clock pin as the
-scan_clk reference (late arrival 3.264 ns) where sign-off chooses a lockup
-latch (3.318 ns). They are now measured in the timer that sign-off runs. That
-timer takes the late reference arrival for a ``-max`` output delay and the
-early one for ``-min``, the same as for inputs; the first version had them the
-other way round for outputs, and its reading with the views alone gave every
-output 0.332 ns less setup and hold slack at the slow corner than the block's
-own files. With the fix the largest difference over every port path of the six
-cases is 0.05 ps.
+clock reference as the early and late arrival at the register that
+``at_mean_arrival`` chooses. A first version measured those arrivals in the
+layout tool, which counts the SRAMs among the registers, and chose an SRAM
+clock pin as the scan_clk reference (late arrival 3.264 ns) where sign-off
+chooses a lockup latch (3.318 ns). They are now measured in the timer that
+sign-off runs. That timer takes the late reference arrival for a ``-max``
+output delay and the early one for ``-min``, as for inputs. The first version
+had them the other way round for outputs, and its reading with the views alone
+gave every output 0.332 ns less setup and hold slack at the slow corner than
+the block's own files. With the fix, the largest difference over the 286 port
+paths of each functional case and the 317 of each shift case is 0.052 ps
+(shift, slow corner).
 
 The Liberty views are written from the hand-off files, one session a corner,
 and the clock tree path tables of each clock pin are replaced by the same
@@ -56,7 +57,7 @@ The following table compares the views before and after, at the slow corner.
    ==================================  ============================  ============================
    Item                                Before                        After
    ==================================  ============================  ============================
-   SDC files                           2, needing the helper         6, read with the views alone
+   SDC files                           2, needing ``sdc.tcl``        6, read with the views alone
    Liberty views                       3, functional                 6, functional and shift
    Scan arcs                           none                          8 inputs, 8 outputs
    clk min clock tree path             0.245 ns (divider flops)      2.153 ns

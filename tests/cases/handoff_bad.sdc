@@ -1,10 +1,10 @@
 # -----------------------------------------------------------------------------
-# handoff_bad.sdc  Hand-off constraints that need the sign-off helper
+# handoff_bad.sdc  Hand-off constraints that need sign-off's sdc.tcl
 # -----------------------------------------------------------------------------
 
 # A shift mode file that keeps the mean arrival of the block's own file in
 # place of figures. It also names an output that the block does not have, and
-# sources the helper too late to define the mean arrival.
+# sources sign-off's sdc.tcl too late to define the mean arrival.
 
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
