@@ -36,8 +36,7 @@ files give that arrival as figures of each corner (section 3.2).
    ``clk``                                  in   1      W     -         Clock, 8.500 ns
    ``rst_n``                                in   1      W     async     Core reset, active low (section 5)
    ``tap_i``, ``tap_q``                     in   12+12  W     clk       Input arrives 3.8 ns after clk
-   ``tap_chip_a``, ``tap_chip_b``,          in   3      W     clk       Input arrives 3.8 ns after clk
-   ``tap_epoch``
+   ``tap_chip_a/b``, ``tap_epoch``          in   3      W     clk       Input arrives 3.8 ns after clk
    ``aclk``                                 in   1      N     -         Clock, 17.000 ns
    ``aresetn``                              in   1      N     async     AXI reset, active low (section 5)
    ``s_axi_*`` inputs                       in   79     N     aclk      Input arrives 8.0 ns after aclk
@@ -53,8 +52,8 @@ The hold budget of every input and output is 0 ns. The interface ignores
 ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and both ``prot`` buses, which
 therefore reach no gate, and ``s_axi_wstrb`` must be 4'b1111. The block's
 runs drive every input with sg13g2_buf_4, and load the tap inputs with 10 fF
-and every other port with 20 fF. In shift mode every data port is timed against scan_clk with
-10 ns of input and output delay.
+and every other port with 20 fF. In shift mode every data port is timed
+against scan_clk with 10 ns of input and output delay.
 
 3 Clocks
 ========
@@ -112,9 +111,10 @@ clock pin of the clock, except the two divider flops (section 3.3).
 The port budgets count from the rising arrival at the register that is
 nearest the mean arrival of its clock's registers, chosen at each corner
 apart. Each hand-off SDC file gives that arrival as two figures, early and
-late, with the 5% derates applied. They are shown below (layout 1e0765ee2614). Note that they come from
-the timer that sign-off runs, while the Liberty views come from the layout
-tool's timer, and the two read the same clock path about 1% apart.
+late, with the 5% derates applied. They are shown below (layout
+1e0765ee2614). Note that they come from the timer that sign-off runs, while
+the Liberty views come from the layout tool's timer, and the two read the same
+clock path about 1% apart.
 
 .. table:: Reference arrivals of the port budgets (ns, derated)
 
@@ -132,12 +132,24 @@ tool's timer, and the two read the same clock path about 1% apart.
    scan_clk  fast       ``scan_chain0_lockup0`` (gate)                  1.216  1.375
    ========  =========  ==============================================  =====  =====
 
-The clock table of the routed database (``make clock-table``, layout
-1e0765ee2614, with the hand-off extraction and 5% derates) gives the
-insertion delay at the slow corner as 2.106 to 2.582 ns for clk, 2.053 to
-2.473 ns for clk_div2, 2.025 to 2.399 ns for clk_div4 and 2.236 to 2.494 ns
-for aclk. The worst crossing skew is 0.400 ns (clk_div4 to clk), and 0.301 ns
-between clk and aclk.
+The clock table of the routed database gives the insertion delay and skew at
+every sink, with the 5% derates, as shown below for the slow corner (``make
+clock-table``, layout 1e0765ee2614, hand-off extraction). The divided clocks
+count from the clk pin.
+
+.. table:: Insertion delay at the slow corner, derated (ns)
+
+   ========  ========  ======  =====  ================
+   Clock     Earliest  Latest  Skew   Limit of latest
+   ========  ========  ======  =====  ================
+   clk       2.106     2.582   0.476  2.7
+   clk_div2  2.053     2.473   0.421  3.2
+   clk_div4  2.025     2.399   0.374  3.2
+   aclk      2.236     2.494   0.258  none
+   ========  ========  ======  =====  ================
+
+The worst crossing skew is 0.400 ns (clk_div4 to clk), and 0.301 ns between
+clk and aclk (aclk to clk), against 0.6 ns.
 
 3.3 Balancing at the top
 ------------------------
@@ -183,18 +195,19 @@ In shift mode the same two flops are reached from scan_clk after 1.106 to
 -----------------
 
 aclk must be synchronous 2:1 with clk, with every rising edge of aclk on a
-rising edge of clk. The chip's divider reset gives this when aclk and clk are
-divided from one faster source. Which of the two clk edges aclk takes does not
-matter, because the AXI slave exchanges requests only with the register file
-on clk and no path joins aclk to clk_div2 or clk_div4 (Manakin-SQM signal
-quality monitor, section 4.1). The top therefore need not align its divider
-reset with rst_n.
+rising edge of clk, and the chip's divider reset aligns the top's divider to
+that phase. Which of the two clk edges aclk takes does not matter, because the
+AXI slave exchanges requests only with the register file on clk and no path
+joins aclk to clk_div2 or clk_div4 (Manakin-SQM signal quality monitor,
+section 4.1). The top therefore need not align its divider reset with rst_n.
 
-Without that reset, aclk can rise on a falling edge of clk. The request,
-address, data and response flops between the AXI slave and the register file
+If aclk rose anywhere else, for example on a falling edge of clk because its
+divider was not aligned, the request, address, data and response flops
+between the AXI slave and the register file would lose their timing. They
 cross on timed paths without synchronizers, which would then have half the
 time that they were timed for, or none for hold. Transfers could be lost or
-corrupted, and nothing in the block detects it.
+corrupted without an error response, because nothing in the block detects
+it.
 
 4 Modes
 =======
@@ -234,7 +247,8 @@ the block through two-stage synchronizers on their own clocks, as shown below
    Reset      Minimum low time  Clears                                     Effect alone
    =========  ================  =========================================  ======================================
    rst_n      16 clk cycles     Divider, clk, clk_div2 and clk_div4        Monitoring stops. The AXI slave stays
-                                logic, configuration, verdicts, alarm      alive and accepts no transfer. The
+                                logic, configuration, verdicts, alarm      alive, completes accepted transfers
+                                                                           with SLVERR and accepts none. The
                                                                            SRAM contents become undefined.
    aresetn    4 aclk cycles     AXI slave only                             Configuration and monitoring continue
    =========  ================  =========================================  ======================================
@@ -258,18 +272,21 @@ its chain through an AND gate with ``scan_mode``.
 
 .. table:: Scan chains
 
-   =====  =====  ============================  =====================================================
-   Chain  Flops  Functional domains in order   Lockup latch (sg13g2_dllrq_1)
-   =====  =====  ============================  =====================================================
-   0      959    aclk, clk                     ``scan_chain0_lockup0``, before flop 159 (aclk to clk)
-   1      959    clk                           none
-   2      959    clk                           none
-   3      959    clk                           none
-   4      959    clk                           none
-   5      959    clk_div4, clk                 ``scan_chain5_lockup0``, before flop 789
-   6      959    clk_div4, clk_div2            ``scan_chain6_lockup0``, before flop 796
-   7      958    clk_div2                      none
-   =====  =====  ============================  =====================================================
+   =====  =====  ===========================  ========================  ===============
+   Chain  Flops  Functional domains in order  Lockup latch              Position
+   =====  =====  ===========================  ========================  ===============
+   0      959    aclk, clk                    ``scan_chain0_lockup0``   before flop 159
+   1      959    clk                          none
+   2      959    clk                          none
+   3      959    clk                          none
+   4      959    clk                          none
+   5      959    clk_div4, clk                ``scan_chain5_lockup0``   before flop 789
+   6      959    clk_div4, clk_div2           ``scan_chain6_lockup0``   before flop 796
+   7      958    clk_div2                     none
+   =====  =====  ===========================  ========================  ===============
+
+Each lockup latch is an sg13g2_dllrq_1 and stands where the chain passes from
+one functional tree to the next, so flop 0 is the first behind ``scan_in``.
 
 A full load therefore takes 959 scan_clk cycles. The two divider flops and
 the first stage of each reset synchronizer are in no chain. The chains are
@@ -335,7 +352,8 @@ ranges over the bits of each port are shown below (layout 1e0765ee2614).
 
 ``tap_epoch`` runs up to Metal5 inside the block and carries a diode, whose
 diffusion area the LEF gives, so its ratio without diode credit is far above
-the others. The block's own antenna check passes on its routed wires. The
+the others. The block's own antenna check passes on its routed wires
+(sign-off run full_signoff_extra_rules). The
 top's antenna check must read these figures from the LEF, with the diode area
 of ``tap_epoch``, and add its own wire to each pin.
 
@@ -364,10 +382,10 @@ handoff-density``) gives the densities below over the block's area (layout
 
 The deck also finds windows of 800 x 800 um below the local minimum of 25% on
 Metal1 (2 windows) and on each of Metal2 to Metal5 (15 windows each). The top
-must therefore fill Activ, GatPoly, Metal1 to TopMetal2 over the block's area
-in the chip's GDS, with the kit's fill rules and clear of the block's shapes,
-and run the density deck on the chip. The block's LEF obstructions do not
-forbid that fill, because it is added to the merged GDS after routing.
+must therefore fill Activ and Metal1 to TopMetal2 over the block's area in the
+chip's GDS, with the kit's fill rules and clear of the block's shapes, and run
+the density deck on the chip. The fill goes into the merged GDS after
+routing, so the obstructions of the LEF do not stand in its way.
 
 10 Software sequence
 ====================
@@ -413,9 +431,10 @@ insertion 22 ps below that of sign-off's own extraction.
 
 The SDC files are the block's own mode files with every clock reference
 written out as figures of the corner, so they read in a timing session that
-has only the views and the kit's libraries. ``make handoff`` reads each one
-so, fails on any error or warning, and requires the same slack at every port
-path as the block's own files give on the same layout, within 1 ps. The SDC
+has only the views and the kit's libraries. ``make handoff`` reads each one in
+such a session, fails on any error or warning there, and requires the same
+slack at every port path as the block's own files give on the same layout,
+within 1 ps. The SDC
 files name the inner pins of the divided clocks, so they are read with the
 netlist. They keep the block's input drivers and loads.
 
