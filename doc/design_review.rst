@@ -10,8 +10,8 @@ requirements and the plan, and a second time later from the same material.
 Each finding below was worked as a concrete case, and the plan was corrected
 before the RTL was written. The tables give the failing case, its severity,
 the fix and the test or run that covers it. The phase column says whether that
-coverage belongs to the trial netlist (T) or to the first full pass with
-routing and sign-off (F).
+coverage belongs to the trial netlist (T), to the first full pass with
+routing and sign-off (F), or to the closure of the routed block (C).
 
 The findings of the first review are listed below.
 
@@ -128,3 +128,55 @@ The cases of the second review are listed below.
      - CTRL.HOLD stops both paths at their next close and keeps every result until software restarts.
      - Bench run ``review_cases`` (spectrum and averages read twice, far apart, under HOLD).
      - T
+
+The routed block was reviewed a third time, from its run records, layout
+picture, constraints, flow and checks, after the first whole sign-off. Its
+cases are listed below. The RTL change of R-1 takes its reason from this
+review, after the RTL freeze at commit eb723e5.
+
+.. list-table:: Review of the routed block
+   :header-rows: 1
+   :widths: 6 8 30 28 28 5
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Phase
+   * - R-1
+     - high
+     - In RTL simulation the divider flops toggled in the non-blocking update of a clk edge, so registers on clk_div2 and clk_div4 took the value that clk registers took at that same edge. In silicon, with balanced trees and hold met, they take the value from before the edge.
+     - The divider flops are updated with blocking assignments, so the divided clocks rise before any clk register updates. The netlist is unchanged.
+     - ``make crossing-order`` (99 clk_div2 and 50 clk_div4 edges take the pre-edge value, and the clock unit of eb723e5 fails). Every bench run passes in the new order in both simulators and in the gate-level runs. Bench run for STATUS.BUSY around a reset during an FFT.
+     - C
+   * - R-2
+     - medium
+     - Two of the five surviving mutants looked reachable through the ports: the scan clock input of the clk_div4 mux, and the holding-bank clock gate.
+     - Better tests at the ports, up to three attempts for each survivor. The design is unchanged.
+     - Sign-off mutants check, with the attempts listed in the verification document.
+     - C
+   * - R-3
+     - medium
+     - The metric engine was listed as retimed, so the register-by-register check proved none of its registers and 81 compare points rested on random cycles.
+     - No register moved. The check paired the CORDIC's one-bit valid flags, an ascending unpacked array, in reverse order to the synthesized names, and 111 registers that read them differed. The array is declared with a descending range, which gives the same netlist, and the retimed entry is removed.
+     - Sign-off rtl check with no retimed entry (run record rtl_proof). The 81 registers that load from products still rest on random cycles, since the check's solver leaves them undecided.
+     - C
+   * - R-4
+     - medium
+     - The sample tap's input registers and the alarm register were left to placement, so long wires ran from the west and north pins into the core, with large antenna ratios.
+     - The registers are placed beside their pins and fixed there.
+     - The floorplan check measures each pin-to-register wire against its bound and fails on a layout that breaks it. The hand-off LEF's antenna figures.
+     - C
+   * - R-5
+     - low
+     - The worst paths were not in the run records.
+     - Excerpts of the worst setup path of each clock group and of the worst hold path of each mode.
+     - ``make worst-paths`` on the whole sign-off run.
+     - C
+   * - R-6
+     - low
+     - The fill list left out the decap cells, so the block had no decoupling beyond the cells' own.
+     - Decap cells inserted before detailed routing.
+     - Sign-off drc on the final layout.
+     - C

@@ -395,7 +395,9 @@ writes ``SNAPS``, ``EPOCHS`` and ``CTRL.CODE``, and then sets
 ``CTRL.ENABLE`` (Manakin-SQM interface specification, sections 3 and 4).
 Monitoring starts at the next epoch strobe. To read one interval's spectrum
 and averages, software sets ``CTRL.HOLD``, waits for ``STATUS.HELD``, reads
-the windows, and restarts by clearing and setting ``ENABLE``. The memory
+the windows, and restarts by clearing ``ENABLE``, waiting for ``STATUS.BUSY``
+to read 0 and setting ``ENABLE`` again. A write that sets ``ENABLE`` while
+``BUSY`` is still 1 gets SLVERR and changes nothing. The memory
 windows answer SLVERR while ``STATUS.BUSY`` is 1, and the SRAM contents are
 undefined after every rst_n, so twiddles and masks must be loaded again after
 each one. N_TAPS reads 24 from the ``N_TAPS`` register.
