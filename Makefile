@@ -451,13 +451,16 @@ bench-sim: $(BUILD)/bench/files.f
 # views with them.
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff"; status=1; }; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in clock-table clock-table-fails scan-shift scan-shift-fails reset-xcheck \
-	             reset-xcheck-final divider-phase check-topmetal2 check-topmetal2-fails bench-sim \
-	             handoff-fails; do \
+	             reset-xcheck-final divider-phase crossing-order crossing-order-fails check-topmetal2 \
+	             check-topmetal2-fails bench-sim handoff-fails cell-breakdown worst-paths; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
