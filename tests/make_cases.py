@@ -81,12 +81,13 @@ OP_READ       = 0x11
 OP_POLL       = 0x12
 OP_PAIR       = 0x13
 OP_WINDOW     = 0x14
-OP_RESTART    = 0x15
+OP_CLOSE_SET1 = 0x15
 OP_ALARM      = 0x20
 OP_WAIT_ALARM = 0x21
 OP_FIGURES    = 0x22
 OP_TRACE      = 0x23
 OP_ALARM_STAY = 0x24
+OP_WATCH      = 0x25
 OP_RESET      = 0x30
 OP_FLIGHT     = 0x31
 OP_SWEEP      = 0x32
@@ -997,26 +998,43 @@ def run_meeting(tables, n_taps, masks):
     script.op(OP_PAIR, flags=PAIR_BACK_TO_BACK, addr=twiddle, data=0xCAFE0001, arg=0xCAFE0002)
     script.read(twiddle, 0xCAFE0002)
 
-    # Restarts while BUSY, each soon after a tap interval closes into set 1, so
-    # that the first close of the new enable can fall into the tap job of that
-    # set. Every shape passes the masks, so the alarm stays low whenever the
-    # closes fall and whatever becomes of the earlier work.
+    # Restarts soon after a tap interval closes into set 1, while the tap job
+    # of that set runs. Every shape passes the masks, so the alarm stays low
+    # whenever the closes fall and whatever becomes of the earlier work.
     local = short_code_masks(tables, n_taps)
     script.load_twiddles()
     script.load_masks(local)
     script.write(SNAPS, 1)
     script.write(EPOCHS, 1)
-    script.new_section(note="100-sample epochs, restarts while BUSY")
+    script.new_section(note="100-sample epochs, restarts after a close into set 1")
     script.play(0, tables.short)
     script.write(CTRL, ENABLE)
+    script.op(OP_WATCH, flags=1, data=0, note="alarm low in every cycle of the restarts")
     for delay in (0, 60, 120, 180, 240, 320, 400, 520):
-        script.op(OP_RESTART, data=ENABLE, mask=20000, arg=delay,
-                  note=f"restart {delay} clk after a close into set 1")
+        script.op(OP_CLOSE_SET1, mask=20000, arg=delay, note=f"restart {delay} clk after a close into set 1")
+        script.write(CTRL, 0, note="stop")
+        script.write(CTRL, ENABLE | HOLD | CODE_B, resp=SLVERR, note="enabling write refused while busy")
+        script.read(STATUS, BUSY, BUSY | HELD | SPEC_FAIL | TAP_FAIL | ALARM)
+        script.read(CTRL, 0, note="no field changed by the refused write")
+
+        # The tap job takes at least 24 * N_TAPS clk cycles from its close
+        # (one add pass and two read passes), so a second refusal about 50
+        # clk cycles later is still inside it up to 400 clk, not at 520.
+        if delay <= 400:
+            script.write(CTRL, HOLD | CODE_B, note="HOLD and CODE while stopped")
+            script.write(CTRL, ENABLE, resp=SLVERR)
+            script.read(CTRL, HOLD | CODE_B)
+            script.read(STATUS, BUSY, BUSY | HELD | SPEC_FAIL | TAP_FAIL | ALARM)
+
+        script.poll(STATUS, 0, BUSY, 15000, note="the earlier work ends")
+        script.write(CTRL, ENABLE, note="restart once BUSY reads 0")
+        script.read(CTRL, ENABLE)
         script.op(OP_ALARM_STAY, data=0, arg=1500, note="every verdict passes")
     script.write(CTRL, 0)
     script.poll(STATUS, 0, BUSY, 40000, note="the earlier work ends")
     script.read(STATUS, 0, BUSY | HELD | SPEC_FAIL | TAP_FAIL | ALARM)
     script.alarm(0)
+    script.op(OP_WATCH, flags=0)
     script.end()
     return script
 
