@@ -925,7 +925,7 @@ def run_divider_phase(tables, n_taps, masks):
 
 
 def run_meeting(tables, n_taps, masks):
-    script = Script("meeting", tables, n_taps, 150000)
+    script = Script("meeting", tables, n_taps, 200000)
     script.power_on()
     twiddle = TWIDDLE_WINDOW + 4 * 5
     mask = MASK_WINDOW + 4 * 300
@@ -1033,6 +1033,34 @@ def run_meeting(tables, n_taps, masks):
     script.write(CTRL, 0)
     script.poll(STATUS, 0, BUSY, 40000, note="the earlier work ends")
     script.read(STATUS, 0, BUSY | HELD | SPEC_FAIL | TAP_FAIL | ALARM)
+    script.alarm(0)
+
+    # Refusals while only the tap job runs. Tap interval 3 of 2,500 samples
+    # closes into set 1 at m0 + 10,000, after the FFT of snapshot 0, and the
+    # stop comes before snapshot 1, the second of its spectrum interval, is
+    # captured, so no FFT or spectrum job follows.
+    script.write(SNAPS, 2)
+    script.write(EPOCHS, 25)
+    for delay in (0, 240, 480):
+        script.new_section(note=f"stop {delay} clk after a close into set 1 that ends no snapshot")
+        script.play(0, tables.short)
+        m0 = script.enable(ENABLE, 100, 20000, margin=60)
+        monitor = Monitor(script, m0, 2, 25, local, spectra=0, taps=4)
+        close = monitor.close(3)
+        expect(close == m0 + 10000 and not any(r["fail"] for r in monitor.tap_results),
+               "meeting: tap interval 3 does not close at m0 + 10,000 with a passing shape")
+        script.wait(monitor.close(2) + TAP_LATE)
+        script.op(OP_CLOSE_SET1, mask=5000, arg=delay, note=f"{delay} clk after the close of tap interval 3")
+        script.write(CTRL, 0, note="stop while the tap job of set 1 runs")
+        script.write(CTRL, ENABLE | HOLD | CODE_B, resp=SLVERR)
+        script.read(STATUS, BUSY, BUSY | HELD | SPEC_FAIL | TAP_FAIL | ALARM)
+        script.read(CTRL, 0)
+        script.poll(STATUS, 0, BUSY, TAP_LATE - delay - 4 * OP_CYCLES, note="BUSY falls with the tap verdict")
+        script.read(STATUS, TAP_VALID | TAP_SET)
+        script.read(SPEC_COUNT, 0)
+        script.read(TAP_COUNT, 4)
+        for addr, value in monitor.tap_registers(3):
+            script.read(addr, value)
     script.alarm(0)
     script.op(OP_WATCH, flags=0)
     script.end()
