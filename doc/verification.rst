@@ -101,7 +101,8 @@ equal BUSY, HELD, TAP_VALID and SPEC_VALID. The rules below follow from the
 A window poll repeats one window read until the slave answers OKAY. The
 first OKAY must carry the final value, because the slave refuses every
 window access while a unit may still work on the memory. An alarm watch
-checks ``alarm`` in every clk cycle for a given time.
+checks ``alarm`` in every clk cycle, either for a given time or beside the
+script until the script stops it.
 
 2 Stimulus and expected values
 ==============================
@@ -188,9 +189,11 @@ The ``DR`` and ``R2`` identifiers are those of the design review.
                        release and a held interval compared.
    ``meeting``         Window accesses and SNAPS or EPOCHS writes while BUSY, wrong         Interface
                        strobes, unmapped and read-only addresses, a write and a read in     specification,
-                       one cycle, a read complete first, two writes back to back. Then      section 5
-                       eight restarts while BUSY, each 0 to 520 clk after a tap close
-                       into set 1, with the alarm watched in every cycle.
+                       one cycle, a read complete first, two writes back to back. Then      sections 2 and 5
+                       eleven stops 0 to 520 clk after a tap close into set 1, in which
+                       an enabling write gets SLVERR while BUSY is 1 and changes no
+                       field, and restarts once BUSY reads 0 (section 3.4). The alarm
+                       is watched in every cycle.
    ``dumps``           Closes 1 to 400 clk after a count dump across its add pass, a        DR-2, DR-3, DR-4
                        strobe every 100 samples with EPOCHS 31, and -2,048 with negating
                        chips for three count periods, every average exact.
@@ -279,19 +282,78 @@ The runs added here compare only the order of ``STATUS`` flags and final
 values, never a cycle count across a crossing, so they hold for either
 order of sampling at a shared edge of clk and a divided clock.
 
+3.4 Restarts while BUSY
+-----------------------
+
+The ``meeting`` run ends with stops soon after a tap interval closes into
+set 1, while the tap job of that set runs. Software must then wait for BUSY
+to read 0 before it sets ENABLE again, and each stop checks that an earlier
+enabling write is refused. The delay counts from the first ``STATUS`` read
+that shows the close. The steps of one stop are shown below.
+
+.. table:: Steps of a stop and restart
+
+   ====  ===========================  =================================================
+   Step  Access                       Expected
+   ====  ===========================  =================================================
+   1     Write CTRL = 0               OKAY
+   2     Write ENABLE, HOLD and CODE  SLVERR
+   3     Read STATUS                  BUSY 1, HELD 0, no verdict failed, alarm low
+   4     Read CTRL                    0
+   5     Write HOLD and CODE          OKAY
+   6     Write ENABLE alone           SLVERR
+   7     Read CTRL                    HOLD and CODE
+   8     Read STATUS                  BUSY 1, HELD 0, no verdict failed, alarm low
+   9     Read STATUS until BUSY is 0  Within the limit of the stop
+   10    Write CTRL = ENABLE          OKAY
+   ====  ===========================  =================================================
+
+Steps 5 to 8 are taken only up to 400 clk. The tap job lasts at least
+24 x N_TAPS clk cycles from its close (one add pass and two read passes at
+the rates of the specification), which is 576 at 24 taps, so BUSY is known
+to be 1 at step 8 only for the shorter delays.
+
+The stops are of two kinds, shown below. In the first kind the FFT of the
+first snapshot of the enable also runs and holds BUSY at 1. The second kind
+places the close after the FFT of snapshot 0 and stops before snapshot 1,
+the second of its spectrum interval, is captured. That interval is
+abandoned, so the tap job alone holds BUSY at 1, and BUSY must fall within
+the bound of the tap verdict. In a copy of the run with extra prints, not
+kept, BUSY fell 8,678 to 10,100 clk after the close was seen in the first
+kind and 660 to 680 clk after it in the second.
+
+.. table:: Stops of the meeting run
+
+   ======================  ================  ==============  ===============  ============================================
+   Setting                 Delays, clk       Steps           Limit of step 9  Checks after step 9
+   ======================  ================  ==============  ===============  ============================================
+   EPOCHS 1, SNAPS 1       0, 60, 120, 180,  1 to 10         15,000 clk       CTRL reads ENABLE after step 10, then
+                           240, 320, 400,                                     1,500 clk of alarm low
+                           520
+   EPOCHS 25, SNAPS 2,     0, 240, 480       1 to 4, 9, 10   2,500 clk from   STATUS, SPEC_COUNT 0, TAP_COUNT 4 and the
+   tap interval 3 closes                                     the close        tap results equal the model, before step 10
+   at m0 + 10,000
+   ======================  ================  ==============  ===============  ============================================
+
+Both kinds play the 100-sample code with the tap masks fitted to it, so every
+verdict passes and the alarm must stay low whatever the timing of the
+refused closes. The watch runs from the first enable of the section to its
+end, including the time in which the earlier work ends. The last stop of the
+second kind ends the run without a restart.
+
 4 Results
 =========
 
-Eleven of the twelve runs pass on the RTL in Verilator, as sign-off builds
-them (its bench check of this revision passes 16 of 17 items), and in the
-four-state simulator with the same output. The ``meeting`` run fails at its
-restarts while BUSY on an assertion of the capture (section 6). The
-four-state simulator reports a failed assertion and goes on to the bench's
-own verdict, so ``make bench-sim`` fails a run on the simulator's exit status
-as well as on its last line. The ``reset_min`` run also passed from the
-random start seeds 1, 4, 5, 6, 14 and 21 besides its own seed 7. In that
-bench check the runs took 11 s of simulation together, of which 4 s were
-``busy_reset`` and 0.3 to 1.6 s each of the others.
+All twelve runs pass on the RTL in Verilator, as sign-off builds them, and
+in the four-state simulator (``make bench-sim``) with the same output. The
+figures below come from the bench check of sign-off at commit 66d81d0,
+which passes 17 of 17 items. The four-state simulator reports a failed
+assertion and goes on to the bench's own verdict, so ``make bench-sim``
+fails a run on the simulator's exit status as well as on its last line. The
+``reset_min`` run also passed from the random start seeds 1, 4, 5, 6, 14 and
+21 besides its own seed 7, with the binary of that bench check. In that
+check the runs took 8.9 s of simulation together, of which 2.6 s were
+``busy_reset`` and 0.2 to 1.1 s each of the others.
 
 .. table:: Figures
 
@@ -299,12 +361,16 @@ bench check the runs took 11 s of simulation together, of which 4 s were
    Figure                        Value      Limit
    ============================  =========  ======================================
    ``snapshot_cycles``           4,657      5,120 clk_div2 cycles
-   ``alarm_latency_cycles``      272        600 clk_div4 cycles
-   Alarm at the ports            173        (692 clk cycles from the strobe)
+   ``alarm_latency_cycles``      268        600 clk_div4 cycles
+   Alarm at the ports            174        (693 clk cycles from the strobe)
    ============================  =========  ======================================
 
+The latency figure is that of the ``workload`` run, which sign-off records.
+The ``alarm_spec`` run prints 271, the largest of the runs.
+
 The traces of two ``busy_reset`` cases are shown below, in clk rising edges
-after the release of rst_n. The eight cases agree within five edges, and no
+after the release of rst_n. Counted from the first read of its trace, every
+case saw each change within six edges of the other cases of its kind, and no
 read broke a rule of section 1.4. Every window poll returned the model's
 value at its first OKAY, after 1,157 or 1,158 refused reads.
 
@@ -313,13 +379,17 @@ value at its first OKAY, after 1,157 or 1,158 refused reads.
    ==========================  ===============  ============
    Event                       Case 0, stopped  Case 1, held
    ==========================  ===============  ============
-   First read of the trace     13,422           10,043
-   First read of TAP_VALID 1   -                15,785
-   First read of SPEC_VALID 1  22,680           22,685
-   First read of BUSY 0        23,748           23,747
+   First read of the trace     13,422           11,675
+   First read of TAP_VALID 1   -                17,417
+   First read of SPEC_VALID 1  22,680           24,317
+   First read of BUSY 0        23,748           25,379
    Reads                       1,740            2,303
    Largest gap between reads   6                6
    ==========================  ===============  ============
+
+The eleven stops of the ``meeting`` run all saw SLVERR for the enabling
+write while BUSY read 1, CTRL unchanged, and OKAY once BUSY had fallen. The
+alarm stayed low through the 132,014 clk cycles of the watch.
 
 From random start states, RTL assertions in the metric engine and the AXI
 slave first failed at time 0 or in the first cycle, while both resets were
@@ -332,9 +402,11 @@ the scan clock muxes now hold off until the resets have fallen.
 4.1 Mutant survivors
 --------------------
 
-The mutant check of sign-off catches 25 of the 30 mutants drawn over all
-modules (bar 85%), in its runs of this revision both before and after the
-tests below were added for the five survivors. Every test is still in the
+The mutant check of sign-off, run at commit 66d81d0, catches 25 of the 30
+mutants drawn over all modules (bar 85%) and 18 of the 20 drawn in control
+logic (bar 70%), with one more of the latter replaced as proved equivalent.
+The five survivors of the first draw are those of its earlier runs, before
+and after the tests below were added for them. Every test is still in the
 bench.
 
 .. list-table:: Tests tried on the survivors
@@ -354,7 +426,10 @@ bench.
      - Window polls started 0, 2 and 4 clk cycles after the stop (``busy_reset``)
      - Survived
    * - Retry path of the u_avg reader
-     - Restarts 0 to 520 clk cycles after a tap close into set 1, so that the first close of the new enable can meet the tap job of that set (``meeting``)
+     - Restarts 0 to 520 clk cycles after a tap close into set 1, so that the first close of the new enable can meet the tap job of that set (``meeting``, before the corrected restart rule)
+     - Survived
+   * - Retry path of the u_avg reader
+     - Eleven stops 0 to 520 clk cycles after a tap close into set 1, with the restart once BUSY reads 0 (``meeting``, section 3.4)
      - Survived
    * - peak_work_mag without reset
      - rst_n while a tap job runs, then the next tap job compared in full (``busy_reset``, held cases)
@@ -365,13 +440,20 @@ bench.
    * - Holding-bank clock gate with its clock inverted
      - None, because no port can change the bank's inputs between two rising clk edges
      - Survived
+   * - Twiddle issue of the FFT, ``!read_count[0]`` stuck at 1 (control draw)
+     - None yet
+     - Survived
+   * - Read data of the AXI slave, case match of ``if (start)`` stuck at 0 (control draw)
+     - None yet
+     - Survived
 
 Every window poll carried the final bin at its first OKAY, so the
 averager's busy term lies inside the FFT's own. Within one enable the metric
 engine never reads u_avg during an add pass, because a count dump comes
 3,072 samples after the last dump, a verdict within 2,400 samples of its
-close, and the next close only after that verdict, and the restarts did not
-reach the retry path either. Every tap job loads peak_work_mag before it
+close, and the next close only after that verdict. A restart waits for BUSY
+to read 0, so the tap job of the earlier enable has ended before the first
+close of the new one, and no run reaches the retry path. Every tap job loads peak_work_mag before it
 uses it. The holding registers take the accumulators, which change only on
 rising clk edges, so a gate clocked on the falling edge captures the same
 value half a cycle early. Only rst_n changes them in between, and the first
@@ -412,19 +494,26 @@ The weaknesses below were found during the work and are not resolved.
   come every three aclk cycles, so a gap in BUSY shorter than six clk cycles
   could pass unseen in one case, although the eight cases start one clk
   cycle apart.
-* Restarts while BUSY in the ``meeting`` run fail the capture's assertion
-  ("A snapshot completes only after the previous request is fully
-  retired") in five of the eight restarts. It fails when the first snapshot
-  of a new enable completes while the snapshot of an earlier enable still
-  waits for the FFT. The specification accepts the writes, but it does not
-  say what becomes of such a snapshot, whether the new enable may write a
-  capture bank that a running FFT still reads, or whether an interval of the
-  earlier enable that closes after the new enable counts in ``SPEC_COUNT``
-  and ``SPEC_VALID``. In the four-state simulator, which goes on after the
-  assertion, the alarm stays low and BUSY falls afterwards.
-* Five mutants survive in the draw of sign-off (section 4.1 and
-  ``signoff/pending``). None was caught by the tests tried, and the two
-  left without a test need either the function in shift mode to be
-  specified or a simulation with delays.
+* Restarts while BUSY in the ``meeting`` run once failed the capture's
+  assertion ("A snapshot completes only after the previous request is fully
+  retired"), when the first snapshot of a new enable completed while a
+  snapshot of the earlier enable still waited for the FFT. The interface
+  specification now refuses an enabling write while ENABLE is 0 and BUSY is
+  1, and the run shows that refusal at all eleven stops, with CTRL
+  unchanged, and restarts once BUSY reads 0 with the alarm low throughout.
+  As a result no run makes the first close of a new enable meet the tap job
+  of an earlier one, which was the purpose of the restarts, and the retry
+  path of the u_avg reader stays unreached.
+* The stops of the second kind (section 3.4) rely on the FFT of snapshot 0
+  having ended when tap interval 3 closes at m0 + 10,000. By its
+  ``SNAP_CYCLES`` of 4,657 clk_div2 cycles this design ends it about 9,830
+  clk after m0, but the snapshot budget of the specification allows about
+  10,016, so on a slower design the stops would still pass while the FFT
+  also holds BUSY at 1.
+* Five mutants survive in the draw over all modules and two in the draw in
+  control logic (section 4.1 and ``signoff/pending``). None of the first
+  five was caught by the tests tried, and the two of them left without a
+  test need either the function in shift mode to be specified or a
+  simulation with delays. The two in control logic have no test yet.
 * The testbench cannot reach the SRAMs, so it cannot scramble their contents
   at rst_n. Only the gate-level runs of sign-off start the memories at random.

@@ -51,13 +51,9 @@ The first full pass has a routed database, a GDS and a whole sign-off report
 in both modes (`func`, `shift`) at the slow, typical and fast corners. The
 open items stand in `signoff/pending`:
 
-* mutants: 25 of 30 caught over all modules, against 26. The tests tried on
-  the five survivors caught none, and the listing in `signoff/pending` gives
-  each cause.
-* bench: the `meeting` run's restarts while BUSY fail an assertion of the
-  capture, because a new enable's first snapshot can complete while an
-  earlier one still waits for the FFT. The specification does not define
-  that case.
+* mutants: 25 of 30 caught over all modules, against 26 (18 of 20 in
+  control logic, against 14). The tests tried on the five survivors caught
+  none, and the listing in `signoff/pending` gives each cause.
 
 The block is one implementation level, so its sign-off timing is flat by
 construction and no separate flat timing run is needed.
