@@ -30,7 +30,19 @@ set port_sides {
 # rows (3.78 um) and sites (0.48 um) is worth at most 0.1 point. The tie
 # cells and port buffers that the flow adds, and the synthesis buffers that it
 # removes, move it by up to 0.4 point, so 0.5 point either way is allowed.
+# A routed layout has its utilization reported but not judged.
 set utilization_tolerance 0.5
+set aspect_ratio          1.5
+set aspect_tolerance      0.01
+
+set stage placed
+if {[info exists ::env(LAYOUT_STAGE)]} {
+    set stage $::env(LAYOUT_STAGE)
+}
+if {$stage ni {placed routed}} {
+    puts "FAIL stage: LAYOUT_STAGE is '$stage', not placed or routed"
+    exit 1
+}
 
 set failures 0
 proc verdict {ok item text} {
@@ -107,17 +119,31 @@ foreach inst [$block getInsts] {
 }
 
 # =============================================================================
-# Utilization
+# Outline and utilization
 # =============================================================================
 
+set core_width  [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+verdict [expr {abs($core_width / $core_height - $aspect_ratio) <= $aspect_tolerance}] outline \
+    [format "core %.2f x %.2f um (%.3f:1), die %.2f x %.2f um (%.0f um2)" \
+         $core_width $core_height [expr {$core_width / $core_height}] \
+         [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}] \
+         [expr {($die_urx - $die_llx) * ($die_ury - $die_lly)}]]
+
+# Fill and decap cells take no part in the utilization.
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set utilization [expr {100.0 * $placed_area / (($core_urx - $core_llx) * ($core_ury - $core_lly))}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-    [format "%.2f%% of the core, target %.1f +- %.1f" $utilization $target_utilization $utilization_tolerance]
+set utilization [expr {100.0 * $placed_area / ($core_width * $core_height)}]
+set text [format "%.2f%% of the core, target %.1f +- %.1f" $utilization $target_utilization $utilization_tolerance]
+if {$stage eq "placed"} {
+    verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization $text
+} else {
+    puts "NOTE utilization: [format %.2f%% $utilization] of the core, judged only at the start"
+}
 
 # Only the divider flops and the first stages of the reset synchronizers stay
 # plain flops.
