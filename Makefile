@@ -37,7 +37,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan place cts grt route final ci-flow ci-layout early-signoff equivalence check-floorplan \
-    check-floorplan-fails check-constraints-fails clean FORCE
+    check-floorplan-final check-floorplan-fails check-constraints-fails clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -209,10 +209,17 @@ early-signoff: $(FLOW_DIR)/3_3_place_gp.def
 # Layout part of continuous integration, with the checks seen to fail
 ci-layout: ci-flow equivalence check-constraints-fails check-floorplan-fails early-signoff
 
+LAYOUT_STAGE ?= placed
+
 check-floorplan:
-	DEF_FILE=$(DEF) FLOW_CONFIG=flow/config.mk \
+	DEF_FILE=$(DEF) FLOW_CONFIG=flow/config.mk LAYOUT_STAGE=$(LAYOUT_STAGE) \
 	    openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
 	    2>&1 | tee $(basename $(DEF))_check.txt
+
+# The final layout is held to the same rules, the starting utilization aside,
+# so that no step after placement has moved a port register away.
+check-floorplan-final: $(FINAL_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory check-floorplan DEF=$< LAYOUT_STAGE=routed
 
 # The constraint check must reject a mode file that names a missing pin and
 # leaves the alarm output without a budget.
@@ -230,7 +237,7 @@ $(FLOW_DIR)/floorplan_bad.def: $(FLOW_DIR)/3_3_place_gp.def tests/cases/floorpla
 check-floorplan-fails: $(FLOW_DIR)/floorplan_bad.def
 	! $(MAKE) --no-print-directory check-floorplan DEF=$<
 	for item in orientation/u_twid pin_strip/u_work1 macro_spacing/u_mask \
-	            sram_supply/u_mask port/tap_epoch aclk_crossings; do \
+	            sram_supply/u_mask port/tap_epoch 'port_wire/tap_i\[3\]' aclk_crossings; do \
 	    grep -q "^FAIL $$item" $(FLOW_DIR)/floorplan_bad_check.txt || exit 1; \
 	done
 
@@ -431,7 +438,7 @@ signoff: final
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
 	for check in clock-table clock-table-fails scan-shift scan-shift-fails reset-xcheck \
-	             reset-xcheck-final divider-phase check-topmetal2 check-topmetal2-fails bench-sim \
+	             reset-xcheck-final divider-phase check-floorplan-final check-topmetal2 check-topmetal2-fails bench-sim \
 	             handoff handoff-fails; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \

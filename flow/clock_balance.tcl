@@ -209,6 +209,8 @@ foreach {clock root} [list clk $clk_mux clk_div2 $div2_mux clk_div4 $div4_mux ac
 source $::env(MODE_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] port_chains.tcl]
+close_port_chains [ord::get_db_block]
 detailed_placement
 estimate_parasitics -placement
 

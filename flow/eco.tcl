@@ -21,6 +21,8 @@ set setup_margin 0.02
 set hold_margin  0.10
 set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+source [file join [file dirname [info script]] port_chains.tcl]
+
 # =============================================================================
 # Design, corners and parasitics
 # =============================================================================
@@ -74,6 +76,7 @@ if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
         repair_timing -setup -setup_margin $setup_margin
     }
     repair_timing -hold -hold_margin $hold_margin
+    close_port_chains $block
     detailed_placement
 
     # Every net of a new, resized or moved cell is routed again.

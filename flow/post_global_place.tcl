@@ -1,8 +1,12 @@
 # -----------------------------------------------------------------------------
-# post_global_place.tcl  Scan stitching and the remaining port buffers
+# post_global_place.tcl  Port registers, scan stitching and port buffers
 # -----------------------------------------------------------------------------
 
 set port_buffer_cell sg13g2_buf_4
+
+# The tap and alarm registers are held at their pins before the chains are
+# stitched, so that the stitch sees them where they stay.
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # Scan chains are stitched by placement once the flops have their places.
 set scan_stitch [file join [file dirname [info script]] scan_stitch.tcl]

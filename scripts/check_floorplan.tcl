@@ -265,6 +265,135 @@ foreach bterm [$block getBTerms] {
 verdict 1 ports "every signal port checked against its side and layers"
 
 # =============================================================================
+# Sample tap and alarm registers at their pins
+# =============================================================================
+
+# Wire from each pin through its port buffer and any hold delay cells to its
+# register, um. Each hop counts its routed length where the net runs from one
+# pin to one other, and the Manhattan distance between the pins otherwise.
+set port_wire_limit 60.0
+set register_ports {tap_* alarm}
+
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [sta::sta_to_db_inst $cell] 1
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    list [um $x] [um $y]
+}
+
+proc manhattan {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Antenna diodes load a net but pass nothing on.
+proc passes_on {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return 1 }
+    }
+    return 0
+}
+
+# Length of a net's routed segments. A path or short starts afresh, and a
+# junction continues from its own point.
+proc routed_length {wire} {
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last ""
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT \
+                            $::odb::dbWireDecoder_VWIRE]} {
+            set last ""
+        } elseif {$opcode == $::odb::dbWireDecoder_JUNCTION} {
+            set last [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne ""} {
+                incr length [expr {abs([lindex $point 0] - [lindex $last 0]) +
+                                   abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    um $length
+}
+
+proc hop_length {net from to} {
+    set ends [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[passes_on [$iterm getInst]]} { incr ends }
+    }
+    set wire [$net getWire]
+    if {$ends == 2 && $wire ne "NULL"} {
+        return [list [routed_length $wire] routed]
+    }
+    list [manhattan $from $to] manhattan
+}
+
+# Walks from the port to the first cell that is not a buffer, and gives that
+# cell, the wire, the buffers passed and how the hops were measured.
+proc port_path {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set here [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set net [$bterm getNet]
+    set length 0.0
+    set buffers 0
+    set kinds {}
+    while 1 {
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {$input && [$iterm isInputSignal] && [passes_on [$iterm getInst]]} { lappend next $iterm }
+            if {!$input && [$iterm isOutputSignal]} { lappend next $iterm }
+        }
+        if {[llength $next] != 1} {
+            return [list "" $length $buffers "[llength $next] cells on net [$net getName]"]
+        }
+        set iterm [lindex $next 0]
+        lassign [hop_length $net $here [iterm_xy $iterm]] hop kind
+        set length [expr {$length + $hop}]
+        dict incr kinds $kind
+        set inst [$iterm getInst]
+        set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} {
+            return [list $inst $length $buffers $kinds]
+        }
+        incr buffers
+        foreach other [$inst getITerms] {
+            if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+                set here [iterm_xy $other]
+                set net [$other getNet]
+            }
+        }
+    }
+}
+
+set port_count 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set listed 0
+    foreach pattern $register_ports {
+        if {[string match $pattern $port]} { set listed 1 }
+    }
+    if {!$listed} continue
+    incr port_count
+    lassign [port_path $bterm] register length buffers kinds
+    if {$register eq "" || ![dict exists $registers $register]} {
+        set reached [expr {$register eq "" ? $kinds : "[$register getName], not a register"}]
+        verdict 0 port_wire/$port "no register found: $reached"
+        continue
+    }
+    verdict [expr {$length <= $port_wire_limit}] port_wire/$port \
+        [format "%.1f um to [$register getName] through %d buffers (%s), at most %.0f" \
+             $length $buffers [join [dict keys $kinds] ", "] $port_wire_limit]
+}
+verdict [expr {$port_count == 28}] port_wire_count "$port_count tap and alarm ports measured, expected 28"
+
+# =============================================================================
 # Routing layers of the flow
 # =============================================================================
 

@@ -38,6 +38,18 @@ set east   [[$block getDieArea] xMax]
 odb::dbBox_destroy $shape
 odb::dbBox_create $pin $layer [expr {$east - $length}] $low $east $high
 
+# Register of tap_i[3] moved 300 um east of its pin, behind its port buffer
+proc only_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getInst] }
+    }
+}
+set port_buffer [only_load [[$block findBTerm {tap_i[3]}] getNet]]
+set tap_register [only_load [[$port_buffer findITerm X] getNet]]
+set location [$tap_register getLocation]
+$tap_register setPlacementStatus PLACED
+$tap_register setLocation [expr {[lindex $location 0] + 300 * $dbu}] [lindex $location 1]
+
 # An FFT flop on clk_div2 made to load the output of an AXI flop on aclk
 proc first_flop {pattern} {
     foreach inst [[ord::get_db_block] getInsts] {
