@@ -26,11 +26,12 @@ NETLIST    = $(SYNTH_DIR)/$(TOP).v
 # there restarts the flow from that stage.
 CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl
 ROUTE_FILES = flow/global_route.tcl
+DETAIL_FILES = flow/decap.tcl
 FINAL_FILES = flow/eco.tcl
 TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
     flow/report_timing.tcl flow/layout_image.tcl flow/handoff_lef.tcl flow/handoff_lib.tcl
 FLOW_FILES  = flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
-    $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl))
+    $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(DETAIL_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
     SYNTH_NETLIST=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
@@ -59,6 +60,7 @@ $(eval $(call content_stamp,flow,$(NETLIST) $(FLOW_FILES)))
 $(STAMPS)/flow.sha256: $(NETLIST)
 $(eval $(call content_stamp,cts,$(CTS_FILES)))
 $(eval $(call content_stamp,route,$(ROUTE_FILES)))
+$(eval $(call content_stamp,detail,$(DETAIL_FILES)))
 $(eval $(call content_stamp,final,$(FINAL_FILES)))
 
 # =============================================================================
@@ -128,7 +130,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
 
 route: $(RESULTS)/5_route.odb $(REPORTS)/route_timing.txt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/detail.sha256
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

@@ -110,6 +110,8 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_balance.tcl
 # =============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 
-# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+# The decap cells go in before detailed routing, so the fill after it is
+# plain fill.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -67,7 +67,18 @@ if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
-    remove_fillers
+    # Only the plain fill comes out. The decap cells stay where the router
+    # first saw them, held while the new cells are legalized around them.
+    set decaps {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $fill_cells} {
+            odb::dbInst_destroy $inst
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            $inst setPlacementStatus FIRM
+            lappend decaps $inst
+        }
+    }
     global_route -start_incremental
     if {$limits > 0} {
         repair_design
@@ -78,6 +89,9 @@ if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
     repair_timing -hold -hold_margin $hold_margin
     close_port_chains $block
     detailed_placement
+    foreach inst $decaps {
+        $inst setPlacementStatus PLACED
+    }
 
     # Every net of a new, resized or moved cell is routed again.
     set touched {}
