@@ -150,6 +150,22 @@ functional mode. Shift mode timing is covered by the block's own sign-off.
 
 The SDC files of the views source the sign-off command's helper for the mean
 clock arrival at the port registers, so the top reads them only where that
-helper is installed. The LEF gives large partial antenna ratios on some
-inputs of the sample tap (``tap_epoch`` and some ``tap_i`` bits), which the
-top's antenna check must take into account.
+helper is installed.
+
+Each input of the sample tap meets its port buffer at the pin, and ``alarm``
+leaves a port buffer under its pin, so the block's part of each of these
+nets is a short stub on Metal2 or Metal3. The LEF gives the partial antenna
+figures of the stubs, which the top's antenna check must add to its own
+wire. The largest over the tap and alarm pins are given below, from the
+final layout of the run record "Pins and decoupling", beside those of the
+first routed layout, whose registers stood where placement had pulled them.
+
+.. table:: Partial antenna figures of the tap and alarm pins
+
+   ==============================  ==================  ===========================================
+   LEF figure                      Largest             First routed layout
+   ==============================  ==================  ===========================================
+   ``ANTENNAPARTIALMETALAREA``     2.21 um2 (alarm)    167.86 um2 (``tap_epoch``, Metal3 to Metal5)
+   ``ANTENNAMAXAREACAR``           18.4 (Metal3)       1,389.8 (``tap_epoch``, Metal5)
+   ``ANTENNAMAXSIDEAREACAR``       84.5 (Metal3)       6,259.2 (``tap_epoch``, Metal5)
+   ==============================  ==================  ===========================================

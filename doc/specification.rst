@@ -528,15 +528,38 @@ measurements at the ports.
 7 Floorplan
 ===========
 
+7.1 Outline
+-----------
+
 The outline is a landscape rectangle of 1.5:1, sized for 52% starting
 utilization over the core. Starting utilization counts the synthesized cells
 with the flops already replaced by scan flops (14.5 um2 more a flop) and the
 macros, before the clock tree and repair. At the plan's estimate (cells
 0.64 mm2 after scan replacement, macros 0.83 mm2) the core is about
-2,060 x 1,375 um. The first synthesis fixes the real figure, and the
-floorplan script derives the outline from it. At ``N_TAPS = 24`` the
-synthesized cells take 0.628 mm2, scan replacement adds 0.111 mm2 on 7,671
-flops and the macros take 0.834 mm2, so the core is 2,128 x 1,418 um.
+2,060 x 1,375 um. At ``N_TAPS = 24`` the synthesized cells take 0.628 mm2,
+scan replacement adds 0.111 mm2 on 7,671 flops and the macros take
+0.834 mm2, 1.573 mm2 in all.
+
+The outline was fixed at RTL freeze and is no longer derived from the cell
+area. The floorplan places rows only on the site and row grid, so the core
+starts on the first site and row past the 10 um margin, and the die ends
+10 um past the core. The die area must not exceed 3,100,000 um2. The figures
+are given in the table below.
+
+.. table:: Outline
+
+   ====================  =================================================================
+   Item                  Value
+   ====================  =================================================================
+   Core                  4,434 sites of 0.48 um by 375 rows of 3.78 um,
+                         2,128.32 x 1,417.50 um (1.501:1)
+   Core lower left       10.08, 11.34 um
+   Die                   2,148.40 x 1,438.84 um, 3,091,204 um2
+   Starting utilization  52.12%, allowed 52.0 +- 0.5 (run record "Pins and decoupling")
+   ====================  =================================================================
+
+7.2 Macros and logic regions
+----------------------------
 
 Data flows from the west edge to the east. Every macro stays unrotated (R0 or
 MX), so its Metal4 supply bars run vertical under the horizontal Metal5
@@ -568,15 +591,67 @@ The logic regions follow from the rows.
 
 Every macro has a halo of at least 20 um. The SRAMs block Metal1 to Metal4,
 so the 60 um channels between the middle-row macros and the west band carry
-the traffic between the south and north bands. The power grid is Metal1
-followpins and vertical TopMetal1 straps, joined by via stacks, with
-horizontal Metal5 straps over each SRAM crossing its Metal4 supply bars.
-Metal5 straps over the standard-cell rows would leave rows between two
-macros without a via stack, so Metal5 carries supply only over the SRAMs. The
-block's supply pins are
-its TopMetal1 straps, and nothing is drawn on TopMetal2. Signals route on
-Metal2 to Metal5. The sample tap is on the west edge, the AXI4-Lite port and
-``alarm`` on the north edge, and scan on the south edge.
+the traffic between the south and north bands. Signals route on Metal2 to
+Metal5.
+
+7.3 Pins and port registers
+---------------------------
+
+The sample tap and clk are on the west edge, the AXI4-Lite port, aclk,
+aresetn and ``alarm`` on the north edge, and scan on the south edge.
+
+Each input of the sample tap is captured by the first flop behind its pin
+(``u_tap.port_*``), and ``alarm`` leaves its register (``u_regs.alarm``)
+through a port buffer under its pin. Right after global placement the flow
+stands the port buffer and the register side by side in a row next to the
+pin, within three rows of it, and fixes them there. After each timing repair
+that adds hold delay cells in front of a register, the chain is stood in
+line again, delay cells between the buffer and the register. The wire from
+each of these pins through its port buffer and any delay cells to its
+register pin must not exceed 60 um, on the placed and on the final layout.
+It is measured along the routed segments where a net joins exactly two pins,
+and as the Manhattan distance between the pins otherwise.
+
+The generator sits next to the west edge and the 3.8 ns input budget is
+spent outside the block, so the block's own share of the tap path must be a
+port buffer and a register at the edge. The pin's net is then a short stub,
+which keeps the antenna figures that the LEF gives the top small. The pin
+stands 10 um outside the core, and a chain standing in line adds about 1 um
+of wire for each cell, so a chain in a row up to three rows (11.3 um) from
+its pin needs about 25 um. A chain that shares its row with another starts
+behind it, about 19 um further in, and routing adds its detours, which gives
+the limit of 60 um. In the first
+routed layout, where placement chose the registers' places, 22 of the 28
+wires were longer, up to 1,270 um (``tap_epoch``).
+
+7.4 Power grid and decoupling
+-----------------------------
+
+The power grid is Metal1 followpins and vertical TopMetal1 straps, joined by
+via stacks, with horizontal Metal5 straps over each SRAM crossing its Metal4
+supply bars. Metal5 straps over the standard-cell rows would leave rows
+between two macros without a via stack, so Metal5 carries supply only over
+the SRAMs. The block's supply pins are its TopMetal1 straps, and nothing is
+drawn on TopMetal2.
+
+Decoupling cells are inserted after global routing and before detailed
+routing, where the static drop of VDD is largest, to a total of 1 nF. At the
+32.8 mW of the workload in the first whole sign-off the block draws 232 pC
+from VDD in each clk cycle, and 1 nF supplies half of that charge with the
+rail 0.12 V (10%) down. The cell capacitances below come from an AC run of
+the kit's netlist of each cell at 1.2 V and 25 C. The cells keep 20 um clear
+of the port registers, so that the hold delay cells of the ECO find free
+sites there, and about 20 pF of the target is lost to that. The rows left
+free after detailed routing take plain fill cells.
+
+.. table:: Decoupling cells
+
+   ==================  ===========  ===========
+   Cell                Size (um)    Capacitance
+   ==================  ===========  ===========
+   ``sg13g2_decap_8``  3.36 x 3.78  35.5 fF
+   ``sg13g2_decap_4``  1.92 x 3.78  17.9 fF
+   ==================  ===========  ===========
 
 8 Clock tree
 ============
