@@ -9,3 +9,13 @@ detailed_route,f33d01b,detailed route,1.942,0.000,0.031,0,0,1659425,first_route.
 final_eco,f33d01b,final after ECO,1.947,0.000,0.131,0,0,1680131,first_route.rst
 first_signoff,eb723e5,sign-off,1.524,0.000,0.129,0,0,1670393,first_signoff.rst
 full_signoff_extra_rules,ef4c9e3,sign-off,1.524,0.000,0.129,0,0,1670393,first_signoff.rst
+decap_fill_after_route,uncommitted,fill after routing (trial),,,,,0,,pins_and_decap.rst
+decap_abutment_array,uncommitted,cell array (trial),,,,,0,,pins_and_decap.rst
+port_registers_a,uncommitted,final after ECO,1.837,0.000,0.101,,,,pins_and_decap.rst
+port_registers_b,uncommitted,final after ECO,1.924,0.000,0.102,,,,pins_and_decap.rst
+port_registers_c,uncommitted,final after ECO,1.929,0.000,0.102,,,,pins_and_decap.rst
+port_registers_d_clock_tree,7e2b0a0,clock tree,1.979,0.000,0.100,,,,pins_and_decap.rst
+port_registers_d_global_route,7e2b0a0,global route,1.886,0.000,0.100,0,,,pins_and_decap.rst
+port_registers_d_detailed_route,7e2b0a0,detailed route,1.935,0.000,0.043,0,0,,pins_and_decap.rst
+port_registers_d_final,7e2b0a0,final after ECO,1.933,0.000,0.100,0,0,,pins_and_decap.rst
+port_registers_d_signoff,7e2b0a0,sign-off (slack electrical layout drc),1.834,0.000,0.112,0,0,1674349,pins_and_decap.rst
