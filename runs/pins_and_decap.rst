@@ -12,9 +12,10 @@ Run record: pins and decoupling
 
 The block was taken from the committed netlist through the floorplan to the
 final layout (``make final``, 6 threads, about 1.5 minutes a run) four times
-while the port registers were fixed at their pins, and the last layout was
-judged by two sign-off runs, one of slack and electrical, and one of
-placement, routing, antenna, macros, grid, clocks and drc. The last flow run
+while the port registers were fixed at their pins. The last layout was
+judged by three sign-off runs: slack and electrical; placement, routing,
+antenna, macros, grid, clocks and drc; and structure, equiv and lvs. The
+last flow run
 was made with the scripts of commit 7e2b0a0. The "before" figures are those
 of the first routed layout (RTL at eb723e5), which the record of the first
 whole sign-off describes, and its slack was taken again here with the same
@@ -143,6 +144,11 @@ The sign-off drc of the final layout ran the kit's main and extra rules::
     PASS  drc          3 of 3 items passed, 1617 s
           note: density was not checked
 
+The final netlist carries the decap cells, so a third sign-off run took the
+structure, equiv and lvs checks, which pass (13 of 13 lvs items, 481 s). By
+Liberty the decap cells add about 0.02 mW of leakage at the typical corner
+(791 pW for each ``sg13g2_decap_8``).
+
 5. Results
 ==========
 
@@ -182,8 +188,9 @@ new layout.
 6. Not checked
 ==============
 
-No whole sign-off was run, so LVS, power, IR drop and the function, logic
-and project groups were not run on this layout, and the figures of
+No whole sign-off was run, so power, IR drop, the function and project
+groups and the rtl, size, crossings and frozen checks were not run on this
+layout, and the figures of
 ``runs/signoff.csv`` are those of the first routed layout. Density was not
 checked. The decap cells are placed by the static drop of the default
 activity, not the workload's, and no dynamic drop was analysed. In shift
