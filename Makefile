@@ -26,19 +26,20 @@ NETLIST    = $(SYNTH_DIR)/$(TOP).v
 # there restarts the flow from that stage.
 CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl
 ROUTE_FILES = flow/global_route.tcl
+DETAIL_FILES = flow/decap.tcl
 FINAL_FILES = flow/eco.tcl
 TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
     flow/report_timing.tcl flow/layout_image.tcl flow/handoff_lef.tcl flow/handoff_lib.tcl \
     flow/handoff_sdc.tcl flow/handoff_spef.tcl
 FLOW_FILES  = flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
-    $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl))
+    $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(DETAIL_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
     SYNTH_NETLIST=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
     -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan place cts grt route final ci-flow ci-layout early-signoff equivalence check-floorplan \
-    check-floorplan-fails check-constraints-fails clean FORCE
+    check-floorplan-final check-floorplan-fails check-constraints-fails clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -60,6 +61,7 @@ $(eval $(call content_stamp,flow,$(NETLIST) $(FLOW_FILES)))
 $(STAMPS)/flow.sha256: $(NETLIST)
 $(eval $(call content_stamp,cts,$(CTS_FILES)))
 $(eval $(call content_stamp,route,$(ROUTE_FILES)))
+$(eval $(call content_stamp,detail,$(DETAIL_FILES)))
 $(eval $(call content_stamp,final,$(FINAL_FILES)))
 
 # =============================================================================
@@ -129,7 +131,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
 
 route: $(RESULTS)/5_route.odb $(REPORTS)/route_timing.txt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/detail.sha256
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
@@ -210,10 +212,17 @@ early-signoff: $(FLOW_DIR)/3_3_place_gp.def
 # Layout part of continuous integration, with the checks seen to fail
 ci-layout: ci-flow equivalence check-constraints-fails check-floorplan-fails early-signoff
 
+LAYOUT_STAGE ?= placed
+
 check-floorplan:
-	DEF_FILE=$(DEF) FLOW_CONFIG=flow/config.mk \
+	DEF_FILE=$(DEF) FLOW_CONFIG=flow/config.mk LAYOUT_STAGE=$(LAYOUT_STAGE) \
 	    openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
 	    2>&1 | tee $(basename $(DEF))_check.txt
+
+# The final layout is held to the same rules, the starting utilization aside,
+# so that no step after placement has moved a port register away.
+check-floorplan-final: $(FINAL_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory check-floorplan DEF=$< LAYOUT_STAGE=routed
 
 # The constraint check must reject a mode file that names a missing pin and
 # leaves the alarm output without a budget.
@@ -231,7 +240,7 @@ $(FLOW_DIR)/floorplan_bad.def: $(FLOW_DIR)/3_3_place_gp.def tests/cases/floorpla
 check-floorplan-fails: $(FLOW_DIR)/floorplan_bad.def
 	! $(MAKE) --no-print-directory check-floorplan DEF=$<
 	for item in orientation/u_twid pin_strip/u_work1 macro_spacing/u_mask \
-	            sram_supply/u_mask port/tap_epoch aclk_crossings; do \
+	            sram_supply/u_mask port/tap_epoch 'port_wire/tap_i\[3\]' aclk_crossings; do \
 	    grep -q "^FAIL $$item" $(FLOW_DIR)/floorplan_bad_check.txt || exit 1; \
 	done
 
@@ -459,8 +468,8 @@ signoff: final
 	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff"; status=1; }; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in clock-table clock-table-fails scan-shift scan-shift-fails reset-xcheck \
-	             reset-xcheck-final divider-phase crossing-order crossing-order-fails check-topmetal2 \
-	             check-topmetal2-fails bench-sim handoff-fails cell-breakdown worst-paths; do \
+	             reset-xcheck-final divider-phase crossing-order crossing-order-fails check-floorplan-final \
+	             check-topmetal2 check-topmetal2-fails bench-sim handoff-fails cell-breakdown worst-paths; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status

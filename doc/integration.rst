@@ -350,12 +350,26 @@ ranges over the bits of each port are shown below (layout 1e0765ee2614).
    outputs             -               0.632-1.414     -               -
    ==================  ==============  ==============  ==============  ==============
 
-``tap_epoch`` runs up to Metal5 inside the block and carries a diode, whose
-diffusion area the LEF gives, so its ratio without diode credit is far above
-the others. The block's own antenna check passes on its routed wires
-(sign-off run full_signoff_extra_rules). The
-top's antenna check must read these figures from the LEF, with the diode area
-of ``tap_epoch``, and add its own wire to each pin.
+Each input of the sample tap meets its port buffer at the pin, and ``alarm``
+leaves a port buffer under its pin, so the block's part of each of these
+nets is a short stub on Metal2 or Metal3. The LEF gives the partial antenna
+figures of the stubs, which the top's antenna check must add to its own
+wire. The largest over the tap and alarm pins are given below, from the
+final layout of the run record "Pins and decoupling", beside those of the
+first routed layout, whose registers stood where placement had pulled them.
+
+.. table:: Partial antenna figures of the tap and alarm pins
+
+   ==============================  ==================  ===========================================
+   LEF figure                      Largest             First routed layout
+   ==============================  ==================  ===========================================
+   ``ANTENNAPARTIALMETALAREA``     2.21 um2 (alarm)    167.86 um2 (``tap_epoch``, Metal3 to Metal5)
+   ``ANTENNAMAXAREACAR``           18.4 (Metal3)       1,389.8 (``tap_epoch``, Metal5)
+   ``ANTENNAMAXSIDEAREACAR``       84.5 (Metal3)       6,259.2 (``tap_epoch``, Metal5)
+   ==============================  ==================  ===========================================
+
+The block's own antenna check passes on its routed wires. The top's antenna
+check must read these figures from the LEF and add its own wire to each pin.
 
 9 Metal density
 ===============
@@ -468,5 +482,3 @@ The following limits and open items stand at this layout.
   either.
 * The block has no metal fill and is under the kit's density minimums on every
   metal layer (section 9).
-* The antenna ratio of ``tap_epoch`` without diode credit is 1,389.8
-  (section 8).

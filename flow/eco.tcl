@@ -21,6 +21,8 @@ set setup_margin 0.02
 set hold_margin  0.10
 set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+source [file join [file dirname [info script]] port_chains.tcl]
+
 # =============================================================================
 # Design, corners and parasitics
 # =============================================================================
@@ -65,7 +67,18 @@ if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
-    remove_fillers
+    # Only the plain fill comes out. The decap cells stay where the router
+    # first saw them, held while the new cells are legalized around them.
+    set decaps {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $fill_cells} {
+            odb::dbInst_destroy $inst
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            $inst setPlacementStatus FIRM
+            lappend decaps $inst
+        }
+    }
     global_route -start_incremental
     if {$limits > 0} {
         repair_design
@@ -74,7 +87,11 @@ if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
         repair_timing -setup -setup_margin $setup_margin
     }
     repair_timing -hold -hold_margin $hold_margin
+    close_port_chains $block
     detailed_placement
+    foreach inst $decaps {
+        $inst setPlacementStatus PLACED
+    }
 
     # Every net of a new, resized or moved cell is routed again.
     set touched {}
