@@ -341,6 +341,23 @@ refused closes. The watch runs from the first enable of the section to its
 end, including the time in which the earlier work ends. The last stop of the
 second kind ends the run without a restart.
 
+3.5 Sampling order at shared edges
+----------------------------------
+
+In silicon the clk, clk_div2 and clk_div4 trees are balanced and hold is met,
+so a register on a divided clock takes the value that a clk register held
+before a shared edge. In the RTL the two divider flops are updated with
+blocking assignments, so the divided clocks rise before any clk register
+takes its new value and the simulation keeps that order. The unit test
+``tests/crossing_order_tb.sv`` (``make crossing-order``) clocks a counter on
+clk and a register on each divided clock from the design's clock unit, and
+checks at 99 clk_div2 and 50 clk_div4 edges that the divided-clock registers
+took the counter's value from before the edge, in both simulators. It fails
+on the clock unit of commit eb723e5, whose divider flops changed in the same
+update as the clk registers (``make crossing-order-fails``, 149 errors).
+Every bench run passes in the new order. The order moved the alarm latency
+of the workload run from 272 to 268 clk_div4 cycles.
+
 4 Results
 =========
 
@@ -482,11 +499,10 @@ The following are not checked by these runs:
 
 The weaknesses below were found during the work and are not resolved.
 
-* In zero-delay simulation the divided clocks come from flops, so clk_div2
-  and clk_div4 registers take the new value of a clk register at a shared
-  edge, where silicon takes the old one. The handshakes between the domains
-  tolerate either order, and the gate-level runs of sign-off pass, but a test
-  that counts cycles across such a crossing can disagree with silicon.
+* The gate-level runs of sign-off simulate the cells without delay, so at a
+  shared edge their divided clocks follow the order of the cell models and
+  not that of silicon. Only the RTL runs show silicon's order (section 3.5).
+  Both pass, so no run depends on the order.
 * A second testbench, written apart from this one and not kept, once read
   ``STATUS.BUSY`` as 0 about 30 clk cycles before ``SPEC_VALID`` rose, in a
   run that released rst_n while an FFT had been running. The ``busy_reset``
