@@ -402,10 +402,11 @@ cases-check:
 # Reports of the final layout
 # =============================================================================
 
-# Excerpts of the worst paths of the last whole sign-off run, for runs/reports
-RUN_NAME ?= signoff
+# Excerpts of the worst paths of the last whole sign-off run, for runs/reports.
+# RUN names the run in the reports that go to runs/reports.
+RUN ?= local
 worst-paths:
-	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/timing $(RUN_NAME) \
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/timing $(RUN) \
 	    $$(git rev-parse --short HEAD) runs/reports/worst_paths.rst
 
 .PHONY: worst-paths
