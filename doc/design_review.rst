@@ -153,8 +153,8 @@ review, after the RTL freeze at commit eb723e5.
    * - R-2
      - medium
      - Two of the five surviving mutants looked reachable through the ports: the scan clock input of the clk_div4 mux, and the holding-bank clock gate.
-     - Better tests at the ports, up to three attempts for each survivor. The design is unchanged.
-     - Sign-off mutants check, with the attempts listed in the verification document.
+     - Better tests at the ports, up to three attempts for each survivor (``busy_reset`` and the restarts of ``meeting``). The design and the draw are unchanged. None of the five was caught, so the score stays open in the pending list with the tests tried.
+     - Sign-off mutants check (25 of 30), with the attempts listed in the verification document. For the scan clock input of the clk_div4 mux the specification defines no function in shift mode, so no test was written.
      - C
    * - R-3
      - medium
@@ -165,8 +165,8 @@ review, after the RTL freeze at commit eb723e5.
    * - R-4
      - medium
      - The sample tap's input registers and the alarm register were left to placement, so long wires ran from the west and north pins into the core, with large antenna ratios.
-     - The registers are placed beside their pins and fixed there.
-     - The floorplan check measures each pin-to-register wire against its bound and fails on a layout that breaks it. The hand-off LEF's antenna figures.
+     - Each port buffer and register is stood in a row at its pin after global placement and fixed, and the chains are packed again after each hold repair.
+     - The floorplan check measures each of the 28 pin-to-register wires against 60 um after placement, the tree, routing and the ECO, and fails on a layout with one register moved 300 um. The hand-off LEF's largest partial antenna ratio on these pins fell from 1,389.8 to 18.4 (run record pins_and_decap).
      - C
    * - R-5
      - low
@@ -177,6 +177,6 @@ review, after the RTL freeze at commit eb723e5.
    * - R-6
      - low
      - The fill list left out the decap cells, so the block had no decoupling beyond the cells' own.
-     - Decap cells inserted before detailed routing.
-     - Sign-off drc on the final layout.
+     - No arrangement of the kit's decap cells beside any library cell gave the marker, and the earlier statement had no run behind it. Decap cells (about 977 pF) are inserted before detailed routing.
+     - Sign-off drc with the main and extra rules on the final layout, and a trial of every library cell beside both decap cells in every flip (run record pins_and_decap).
      - C
