@@ -21,3 +21,5 @@ port_registers_d_global_route,7e2b0a0,global route,1.886,0.000,0.100,0,,,pins_an
 port_registers_d_detailed_route,7e2b0a0,detailed route,1.935,0.000,0.043,0,0,,pins_and_decap.rst
 port_registers_d_final,7e2b0a0,final after ECO,1.933,0.000,0.100,0,0,,pins_and_decap.rst
 port_registers_d_signoff,7e2b0a0,sign-off (slack electrical layout drc),1.834,0.000,0.112,0,0,1674349,pins_and_decap.rst
+closure_signoff,ea63aa9,sign-off,1.885,0.000,0.121,0,0,1670655,release_1_0.rst
+release_1_0,e805021,sign-off (clean checkout),1.885,0.000,0.121,0,0,1670655,release_1_0.rst

@@ -1,0 +1,156 @@
+=====================================
+Manakin-SQM release 1.0 notes
+=====================================
+
+1 Block
+=======
+
+Manakin-SQM is the signal quality monitor of a navigation-satellite payload
+ASIC. It correlates the payload's transmitted baseband against a delayed
+replica of the code at 24 complex taps, transforms 512-sample snapshots into
+an averaged power spectrum, and raises a registered alarm when the chip shape
+or the spectrum leaves the masks that software loads over AXI4-Lite. Release
+1.0 is one flat hardened block, ``manakin_sqm``, in IHP SG13G2 at 117.6 MHz
+(8.500 ns), with eight SRAM macros, four synchronous clocks (clk, clk_div2,
+clk_div4, aclk) and a scan shift mode on scan_clk.
+
+All figures below come from the release run, ``make signoff`` and ``make
+handoff`` on a clean checkout of commit e805021 with an empty build folder
+(run record "Release 1.0"). The block is not signed off: the sign-off ends in
+SIGNOFF OPEN, with the mutant score as its only open item (section 5).
+
+2 Deliverables
+==============
+
+The hand-off views are listed below. The text views are committed in
+``views/``, and the sign-off compares them with a fresh build. The others are
+built by ``make handoff`` in ``build/handoff``. The integration notes
+(Manakin-SQM integration notes) describe them.
+
+.. table:: Hand-off views
+
+   ========================================  ===========================================  =========
+   View                                      Content                                      Committed
+   ========================================  ===========================================  =========
+   ``manakin_sqm.gds``                       Layout, SRAMs merged                         no
+   ``manakin_sqm.v``                         Final netlist                                no
+   ``manakin_sqm_CORNER.spef``               Parasitics at each corner                    no
+   ``manakin_sqm.lef``                       Abstract with pins, supplies, antenna data   yes
+   ``manakin_sqm_MODE_CORNER.sdc``           Constraints of func and shift, per corner    yes
+   ``manakin_sqm_MODE_CORNER.lib``           Timing views of func and shift, per corner   yes
+   ========================================  ===========================================  =========
+
+Two further deliverables are the table of insertion delay and skew of every
+clock and crossing at both corners, from the routed database (``make
+clock-table``, committed as ``runs/reports/clock_table.rst``), and the RTL
+simulation of the dividers leaving reset in the phase that the constraints
+assume (``make divider-phase``).
+
+3 Measured targets
+==================
+
+The table gives each target of the specification against the release run.
+
+.. list-table:: Targets of the release run
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - Clock period, clk
+     - 8.500 ns
+     - setup slack +1.885 ns (slow corner, 5% derates)
+   * - Hold, every mode and corner
+     - 0 ns, 50 ps uncertainty
+     - +0.121 ns (fast corner)
+   * - Insertion delay clk
+     - 2.7 ns
+     - 2.55 ns (slow, derated)
+   * - Insertion delay clk_div2, clk_div4
+     - 3.2 ns
+     - 2.52 ns, 2.46 ns
+   * - Skew within a domain
+     - 0.6 ns
+     - 0.51 ns
+   * - Skew on every crossing
+     - 0.6 ns
+     - 0.33 ns
+   * - Port budgets of the sample tap, alarm and AXI4-Lite
+     - as specified
+     - met in both modes at every corner
+   * - Outline
+     - 1.5:1, die at most 3,100,000 um2
+     - core 2,128.32 x 1,417.50 um, die 3,091,204 um2
+   * - Starting utilization
+     - 52%
+     - 52.1%
+   * - Tap and alarm registers at their pins
+     - beside the pin
+     - longest wire 24.3 um (bound 60 um)
+   * - Static IR drop per rail
+     - 3%
+     - 0.10%
+   * - Power
+     - -
+     - 33.7 mW, typical corner, workload run
+   * - Snapshot throughput
+     - 5,120 clk_div2 cycles
+     - 4,657
+   * - Alarm latency
+     - 600 clk_div4 cycles
+     - 271
+   * - Size
+     - about 31,000 instances, ceiling 62,000 cells
+     - 33,658 synthesized, 43,566 placed
+   * - DRC and LVS
+     - no marker
+     - clean, main and extra rules
+   * - Scan shift
+     - 8 chains
+     - 8 chains of 958 or 959 flops
+
+4 Verification
+==============
+
+The testbench has twelve runs, written from the specification and checked
+against the bit-accurate model. All pass on the RTL in both simulators, and
+on the synthesized and final netlists from three random starts and from all
+ones. Coverage is 100% of lines and branches, with three unreachable arms excluded with their reasons. The equivalence of the final netlist to the
+synthesized one and the register-by-register check against the RTL pass;
+81 registers that load from products rest on 20,000 random cycles there. The
+project's own tests also pass: scan shift through all eight chains of the
+final netlist, the reset X check on the RTL, synthesized and final netlists,
+the divider phase test, the sampling order test at shared clock edges, the
+floorplan and constraint checks, and the TopMetal2 check, each also seen to
+fail on a bad input.
+
+5 Open items and misses
+=======================
+
+The open items stand in ``signoff/pending``.
+
+* The mutant score over all modules is 25 of 30 caught, against 26 (18 of 20
+  in control logic, against 14). The survivors are a retry path of the
+  averaging-bank reader that the restart rule leaves unreachable, the scan
+  clock input of the clk_div4 clock mux, for which the specification defines
+  no function in shift mode, a work register that every tap job loads before
+  use, a busy term that the FFT's busy term covers, and the holding-bank
+  clock gate, whose inverted clock captures the same value in zero-delay
+  simulation. Up to three reasoned tests were tried on each, at the ports,
+  and none caught them.
+
+6 Known weaknesses
+==================
+
+* The block has no metal fill and is below the kit's density minimums on
+  every metal layer and on Activ. The chip must fill over it.
+* The static IR drop is fed from every TopMetal1 pin of the block, so it is
+  the block's own share only.
+* The hand-off SDC files name inner pins of the divided clocks and are read
+  with the netlist. The Liberty views come from the layout tool's timer and
+  extraction, about 1% from the sign-off's figures.
+* A scan capture cycle (scan_mode 1, scan_en 0) is not constrained.
+* The gate-level runs simulate the cells without delay, so only the RTL runs
+  show silicon's sampling order at shared clock edges.
+* The placed size is 43,566 instances against the plan's estimate of about
+  31,000, within the specification's ceiling of 62,000 cells.

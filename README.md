@@ -11,66 +11,107 @@ mode.
 
 ![Routed layout](doc/figures/routed_small.png)
 
-The block is not signed off. The last whole sign-off run ends in SIGNOFF OPEN
-(section "Status").
+Release 1.0. Every figure below comes from the release run, `make signoff`
+and `make handoff` on a clean checkout of commit e805021 with an empty
+build folder (run record `runs/release_1_0.rst`), apart from the starting
+utilization, which the CI layout of the same commit gives. The block is not signed
+off: the whole sign-off ends in SIGNOFF OPEN, with the mutant score as its
+only open item (section "Status"). The release notes are in
+`doc/release_notes.rst`.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-last whole sign-off run (`make signoff`, run record
-`runs/first_signoff.rst`) or of the project's own check named in the last
+release run's whole sign-off or of the project's own check named in the last
 column.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock period, clk | 8.500 ns | 8.500 ns, setup slack +1.52 ns | sign-off slack, slow corner, 5% OCV |
-| Hold, every mode and corner | 0 ns, 50 ps uncertainty | +0.129 ns (fast corner) | sign-off slack |
-| Insertion delay clk, at every flop and macro | 2.7 ns | 2.58 ns | `make clock-table`, slow, derated |
-| Insertion delay clk_div2, clk_div4 | 3.2 ns | 2.47 ns, 2.40 ns | `make clock-table` |
-| Skew within a domain | 0.6 ns | 0.48 ns | `make clock-table` |
-| Skew on every crossing | 0.6 ns | 0.40 ns | `make clock-table` |
+| Clock period, clk | 8.500 ns | 8.500 ns, setup slack +1.885 ns | sign-off slack, slow corner, 5% OCV |
+| Hold, every mode and corner | 0 ns, 50 ps uncertainty | +0.121 ns (fast corner) | sign-off slack |
+| Insertion delay clk, at every flop and macro | 2.7 ns | 2.55 ns | `make clock-table`, slow, derated |
+| Insertion delay clk_div2, clk_div4 | 3.2 ns | 2.52 ns, 2.46 ns | `make clock-table` |
+| Skew within a domain | 0.6 ns | 0.51 ns | `make clock-table` |
+| Skew on every crossing | 0.6 ns | 0.33 ns | `make clock-table` |
 | Sample tap input delay | 3.8 ns after clk | met | sign-off slack and sdc |
 | Alarm output delay | 4.3 ns before clk | met | sign-off slack and sdc |
 | AXI4-Lite input / output delay | 8.0 / 8.5 ns, aclk | met | sign-off slack and sdc |
-| Outline | 1.5:1 | 2,128.3 x 1,417.5 um core (1.50:1) | sign-off placement |
+| Outline | 1.5:1, die at most 3,100,000 um2 | core 2,128.32 x 1,417.50 um (1.50:1), die 2,148.40 x 1,438.84 um (3,091,204 um2) | sign-off placement and goals |
 | Starting utilization | 52% | 52.1% after scan replacement | `scripts/check_floorplan.tcl`, CI |
 | Pin sides | tap W, AXI and alarm N, scan S | as required | `scripts/check_floorplan.tcl`, CI |
+| Tap and alarm registers at their pins | beside the pin | longest pin-to-register wire 24.3 um (bound 60 um) | `make check-floorplan-final` |
 | Layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, no TopMetal2 shape | sign-off routing, `make check-topmetal2` |
-| Static IR drop per rail | 3% | 0.07% fed from every TopMetal1 strap | sign-off ir |
+| Static IR drop per rail | 3% | 0.10% fed from every TopMetal1 pin | sign-off ir |
+| Power | - | 33.7 mW on the workload run, typical corner | sign-off power |
 | Snapshot throughput | 5,120 clk_div2 cycles | 4,657 | testbench, goal `bench_max_snapshot_cycles` |
-| Alarm latency | 600 clk_div4 cycles | 272 | testbench, goal `bench_max_alarm_latency_cycles` |
-| Size | about 31,000 instances (ceiling 62,000 cells) | 33,566 synthesized, 43,877 placed | sign-off size and placement |
+| Alarm latency | 600 clk_div4 cycles | 271 (largest over the runs; 268 in the workload run) | testbench, goal `bench_max_alarm_latency_cycles` |
+| Size | about 31,000 instances (ceiling 62,000 cells) | 33,658 synthesized, 43,566 placed | sign-off size and placement, `make cell-breakdown` |
 | DRC and LVS | no marker | 0 markers, LVS clean | sign-off drc (main and extra rules), lvs |
 | Divider phase after reset | as the generated clocks assume | passes | `make divider-phase` |
+| Sampling order at shared clock edges | silicon's | passes, and fails on the clock unit of eb723e5 | `make crossing-order crossing-order-fails` |
 | Scan shift through every chain | 8 chains | 8 chains of 958 or 959 flops pass | `make scan-shift` |
 | No control output unknown after reset | - | passes on RTL, synthesized and final netlists | `make reset-xcheck reset-xcheck-final` |
+| Clock table at both corners | - | `runs/reports/clock_table.rst` | `make clock-table` |
+
+The size estimate of about 31,000 instances is that of the plan. Synthesis
+gives 33,658 cells at the minimum tap count (N_TAPS = 24), and the final
+layout 43,566 standard cells. The difference is what the layout adds, by
+the names that its steps give their cells (`make cell-breakdown`):
+
+| Step | Instances |
+|---|---|
+| Synthesized logic, after the flow strips synthesis buffers | 33,061 |
+| Clock trees | 1,322 |
+| Hold repair | 3,003 |
+| Slew and load repair | 3,697 |
+| Fanout repair | 987 |
+| Timing repair | 1,324 |
+| Port buffers | 159 |
+| Scan (lockup latches, output gates, enable root) | 13 |
+| Total standard cells | 43,566 |
+
+Scan replacement swaps flops for their scan twins without adding cells. The
+layout also holds 29,120 decap cells and 71,937 fill cells, which are not
+counted.
 
 ## Status
 
-The first full pass has a routed database, a GDS and a whole sign-off report
-in both modes (`func`, `shift`) at the slow, typical and fast corners. The
-open items stand in `signoff/pending`:
+Closed at this release are the review of the routed block (R-1 to R-6 in
+`doc/design_review.rst`) and the hand-off views with the integration notes:
+
+* The divider flops are updated ahead of the clk registers in simulation, so
+  registers on the divided clocks take the value from before a shared edge,
+  as in silicon. The bench passes in that order, and a directed run of the
+  reset during an FFT reads STATUS through the release (R-1).
+* A write that sets ENABLE while the last enable's work still runs now gets
+  SLVERR, after restarts while BUSY showed a snapshot overtaking one that
+  the FFT had not taken. The restart waits for BUSY to read 0.
+* The register check of sign-off proves every register of the metric engine
+  with no retimed entry (R-3). The sample tap and alarm registers are fixed
+  beside their pins (R-4), the worst paths are in `runs/reports` (R-5), and
+  29,120 decap cells (about 977 pF) are placed before detailed routing and
+  pass DRC (R-6).
+* The outline is fixed at the figures above, and the views are built from
+  the final layout by `make handoff`.
+
+The open items stand in `signoff/pending`:
 
 * mutants: 25 of 30 caught over all modules, against 26 (18 of 20 in
-  control logic, against 14). The tests tried on the five survivors caught
-  none, and the listing in `signoff/pending` gives each cause.
+  control logic, against 14). Up to three reasoned tests were tried at the
+  ports on each of the five survivors and none caught them, and the listing
+  in `signoff/pending` gives each cause and test.
 
-The block is one implementation level, so its sign-off timing is flat by
-construction and no separate flat timing run is needed.
+Density is not part of the sign-off run. `make handoff-density` measures it
+for the integration notes: the block has no metal fill and is below the
+kit's minimums on every metal layer, so the chip fills over it. The IR drop
+is fed from every TopMetal1 pin of the block, so it is the block's own share
+only. The block is one implementation level, so its sign-off timing is flat
+by construction.
 
-DRC runs the kit's main and extra rules; the last whole run took 29 minutes
-on 12 cores. Density is not part of that run. `make handoff-density` measures
-it for the integration notes: the block has no metal fill and is below the
-kit's minimums on every metal layer, so the chip fills it. The IR drop is fed from every TopMetal1
-strap of the block, so it is the block's own share only.
-
-RTL freeze is declared at commit eb723e5, the last change to `rtl/`, after
-the reports of the first whole sign-off called for no further RTL change.
-Later RTL changes need a reason from a report, a review or a failing test.
-
-The table was filled from the run recorded in `runs/first_signoff.rst`, on
-the layout of the RTL at commit eb723e5; `runs/runs.csv` lists every run
-that decided something.
+RTL freeze was declared at commit eb723e5. Three RTL changes followed, each
+with its reason: the divider update order (review R-1), the descending range
+of the CORDIC's valid flags (review R-3, same netlist), and the refused
+enabling write (the failing restarts of the meeting run).
 
 ## Using the repository
 
@@ -80,16 +121,25 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-tests, checks that the committed testbench cases
 are what their generator writes, runs every testbench run in the four-state
-simulator, the divider phase test, the reset X check (each also on a bad
-input), `signoff run --only lock,design,bench,coverage,mutants`, and the
-layout through global placement with its constraint, floorplan, equivalence
-and early sign-off checks. It took 5 minutes on a clean checkout here (15 cores).
+simulator, the divider phase test, the sampling order test, the reset X
+check (each also on a bad input), `signoff run --only
+lock,design,bench,coverage,mutants`, and the layout through global placement
+with its constraint, floorplan, equivalence and early sign-off checks. It
+took 5.5 minutes on a clean checkout here (15 cores).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, ECO rounds
-included, runs the whole sign-off and then the project's own checks. `make
+included, builds the hand-off views, runs the whole sign-off and then the
+project's own checks (about 36 minutes on 15 cores, most of it the kit's
+DRC). `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
+`runs/signoff.csv`, which the sign-off's record check compares, and `RUN=name`
+names the run in the reports that it writes to `runs/reports`. `make
 handoff` writes and checks the views for chip integration in `build/handoff`,
 and `make views` copies the LEF, Liberty and SDC views into `views/`, which
-sign-off compares with a fresh build. `doc/integration.rst` describes them.
+sign-off compares with a fresh build. The views committed in `views/` are the
+LEF, the Liberty views and the SDC files of both modes at the slow, typical
+and fast corners. The GDS, the final netlist and the SPEF of each corner are
+built by `make handoff` and never committed. `doc/integration.rst` describes
+them.
 The clock table (`make clock-table`) reads the routed database with the
 hand-off extraction of each corner, which gives a clk insertion 22 ps below
 sign-off's own extraction at the slow corner.
@@ -110,7 +160,7 @@ OpenROAD-flow-scripts with the project's own hooks in `flow/`.
 | `tb/`, `tests/` | Testbench, case generator and generated cases, own test benches and scripts |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Floorplan, macros, pins, power grid, scan, clock tree, routing and ECO scripts |
-| `scripts/` | Own checks: floorplan, constraints, clock table, TopMetal2 |
+| `scripts/` | Own checks and reports: floorplan, constraints, clock table, TopMetal2, hand-off views, worst paths, cell counts |
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `runs/` | Table of runs and the record of each run that decided something |
 | `tools/` | Tool include, synthesis script and tool notes |
