@@ -9,15 +9,16 @@ Manakin-SQM is the signal quality monitor of the payload chip, delivered as
 one hardened block, ``manakin_sqm``, in IHP SG13G2. It runs on clk at
 117.6 MHz (8.500 ns), takes one sample of the transmitted baseband in every
 clk cycle at its west edge, is configured and read over AXI4-Lite on aclk, and
-drives a registered ``alarm``. The block is 2,148.8 x 1,441.28 um, holds eight
-SRAM macros, and uses Metal1 to TopMetal1. TopMetal2 is left to the chip.
+drives a registered ``alarm``. The block is 2,148.40 x 1,438.84 um, holds
+eight SRAM macros, and uses Metal1 to TopMetal1. TopMetal2 is left to the
+chip.
 
-The block is not signed off. The figures below that come from the layout were
-taken from the final layout judged by the sign-off runs first_signoff and
-full_signoff_extra_rules (run table of the repository), whose DEF has the
-sha256 digest 1e0765ee2614. They are marked "(layout 1e0765ee2614)" and must
-be taken again from the views of the signed-off layout. Every view names the
-digest of the layout it was built from in its header.
+The figures below that come from the layout were taken from the release run
+release_1_0, which built commit e805021 from a clean checkout (run record
+"Release 1.0"). Its final DEF has the sha256 digest f88999db260e, and the
+figures are marked "(release_1_0, layout f88999db260e)". Every view names the
+digest of the layout it was built from in its header. The block is not
+signed off (section 12).
 
 2 Ports
 =======
@@ -89,30 +90,31 @@ and aclk. Every such crossing is a timed synchronous path.
 Each Liberty view carries the clock tree path of its clock pins as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, without derates and as a
 function of the input slew. The figures at zero input slew are shown below
-(layout 1e0765ee2614, ``make handoff``). They cover every register and SRAM
-clock pin of the clock, except the two divider flops (section 3.3).
+(release_1_0, layout f88999db260e, ``make handoff``). They cover every
+register and SRAM clock pin of the clock, except the two divider flops
+(section 3.3).
 
 .. table:: Clock tree paths of the views at zero input slew (ns)
 
    ========  =========  ==========  ==========  ==========  ==========
    Clock     Corner     Min rise    Max rise    Min fall    Max fall
    ========  =========  ==========  ==========  ==========  ==========
-   clk       slow       2.153       2.463       2.251       2.551
-   clk       typical    1.333       1.530       1.406       1.595
-   clk       fast       0.876       1.007       0.919       1.052
-   aclk      slow       2.277       2.361       2.468       2.544
-   aclk      typical    1.427       1.483       1.548       1.598
-   aclk      fast       0.966       1.006       1.030       1.067
-   scan_clk  slow       2.426       3.342       2.378       3.311
-   scan_clk  typical    1.509       2.076       1.510       2.077
-   scan_clk  fast       1.012       1.372       1.022       1.392
+   clk       slow       2.092       2.417       2.211       2.478
+   clk       typical    1.300       1.514       1.388       1.557
+   clk       fast       0.870       1.015       0.919       1.034
+   aclk      slow       2.287       2.342       2.404       2.460
+   aclk      typical    1.439       1.475       1.517       1.555
+   aclk      fast       0.981       1.008       1.015       1.045
+   scan_clk  slow       2.549       3.386       2.443       3.316
+   scan_clk  typical    1.570       2.117       1.529       2.089
+   scan_clk  fast       1.030       1.416       1.020       1.407
    ========  =========  ==========  ==========  ==========  ==========
 
 The port budgets count from the rising arrival at the register that is
 nearest the mean arrival of its clock's registers, chosen at each corner
 apart. Each hand-off SDC file gives that arrival as two figures, early and
-late, with the 5% derates applied. They are shown below (layout
-1e0765ee2614). Note that they come from the timer that sign-off runs, while
+late, with the 5% derates applied. They are shown below (release_1_0, layout
+f88999db260e). Note that they come from the timer that sign-off runs, while
 the Liberty views come from the layout tool's timer, and the two read the same
 clock path about 1% apart.
 
@@ -121,34 +123,34 @@ clock path about 1% apart.
    ========  =========  ==============================================  =====  =====
    Clock     Corner     Reference register                              Early  Late
    ========  =========  ==============================================  =====  =====
-   clk       slow       ``u_corr.g_tap[8].u_tap.hold1_q[10]``           2.225  2.558
-   clk       typical    ``u_corr.g_tap[4].u_tap.hold0_i[21]``           1.376  1.594
-   clk       fast       ``u_corr.g_tap[14].u_tap.dump_bank1_q``         0.909  1.042
-   aclk      slow       ``u_axi.w_data[10]``                            2.226  2.530
-   aclk      typical    ``u_clkrst.u_ready_sync.stage1``                1.393  1.591
-   aclk      fast       ``u_axi.request_addr[4]``                       0.941  1.073
-   scan_clk  slow       ``scan_chain0_lockup0`` (gate)                  2.942  3.318
-   scan_clk  typical    ``scan_chain0_lockup0`` (gate)                  1.813  2.050
-   scan_clk  fast       ``scan_chain0_lockup0`` (gate)                  1.216  1.375
+   clk       slow       ``u_corr.g_tap[8].u_tap.acc_i[8]``              2.209  2.511
+   clk       typical    ``u_corr.g_tap[14].u_tap.acc_q[3]``             1.377  1.574
+   clk       fast       ``u_corr.g_tap[19].u_tap.hold1_i[11]``          0.917  1.053
+   aclk      slow       ``u_axi.ar_addr[5]``                            2.214  2.512
+   aclk      typical    ``u_axi.w_data[14]``                            1.391  1.585
+   aclk      fast       ``u_axi.request_addr[3]``                       0.946  1.078
+   scan_clk  slow       ``u_axi.axi_wdata[14]``                         3.034  3.418
+   scan_clk  typical    ``u_axi.axi_wdata[14]``                         1.875  2.120
+   scan_clk  fast       ``u_corr.g_tap[7].u_tap.acc_q[17]``             1.257  1.427
    ========  =========  ==============================================  =====  =====
 
 The clock table of the routed database gives the insertion delay and skew at
 every sink, with the 5% derates, as shown below for the slow corner (``make
-clock-table``, layout 1e0765ee2614, hand-off extraction). The divided clocks
-count from the clk pin.
+clock-table``, release_1_0, layout f88999db260e, hand-off extraction). The
+divided clocks count from the clk pin.
 
 .. table:: Insertion delay at the slow corner, derated (ns)
 
    ========  ========  ======  =====  ================
    Clock     Earliest  Latest  Skew   Limit of latest
    ========  ========  ======  =====  ================
-   clk       2.106     2.582   0.476  2.7
-   clk_div2  2.053     2.473   0.421  3.2
-   clk_div4  2.025     2.399   0.374  3.2
-   aclk      2.236     2.494   0.258  none
+   clk       2.038     2.552   0.514  2.7
+   clk_div2  2.109     2.523   0.413  3.2
+   clk_div4  2.074     2.463   0.388  3.2
+   aclk      2.230     2.476   0.246  none
    ========  ========  ======  =====  ================
 
-The worst crossing skew is 0.400 ns (clk_div4 to clk), and 0.301 ns between
+The worst crossing skew is 0.330 ns (clk_div2 to clk), and 0.308 ns between
 clk and aclk (aclk to clk), against 0.6 ns.
 
 3.3 Balancing at the top
@@ -166,7 +168,7 @@ need nothing from the top.
   those of clk at the clk pin, because the block times every crossing
   between the two as if both pins switched at the same instant. An offset
   between the pins adds directly to the skew of every clk to aclk crossing,
-  which is 0.301 ns inside the block against the 0.6 ns target, and to the
+  which is 0.308 ns inside the block against the 0.6 ns target, and to the
   timing of those paths.
 * scan_clk: in shift mode every chain is clocked from scan_clk through the
   block's own trees, and the top needs only the budgets of section 2.
@@ -175,21 +177,22 @@ The two divider flops ``u_clkrst.div2_q`` and ``u_clkrst.div4_q`` stand
 beside the clk pin and drive only the clock muxes of clk_div2 and clk_div4.
 Their clock pins are reached long before every other sink, so the views leave
 them out of the clock tree paths and the top must not balance to them. Their
-latency from the clk pin is shown below (layout 1e0765ee2614, zero input
-slew, no derates).
+latency from the clk pin is shown below (release_1_0, layout f88999db260e,
+zero input slew, no derates).
 
 .. table:: Latency of the divider flops from the clk pin (ns)
 
    =========  =============  =============
    Corner     Rise           Fall
    =========  =============  =============
-   slow       0.245-0.248    0.298-0.301
-   typical    0.153-0.156    0.191-0.193
-   fast       0.103-0.105    0.126-0.128
+   slow       0.246-0.249    0.299-0.303
+   typical    0.154-0.157    0.192-0.194
+   fast       0.104-0.106    0.126-0.128
    =========  =============  =============
 
-In shift mode the same two flops are reached from scan_clk after 1.106 to
-1.112 ns at the slow corner. They hold their value there and are in no chain.
+In shift mode the same two flops are reached from scan_clk after 1.195 to
+1.201 ns on the rising edge and 1.117 to 1.124 ns on the falling edge at the
+slow corner. They hold their value there and are in no chain.
 
 3.4 Phase of aclk
 -----------------
@@ -266,9 +269,9 @@ so clk must run while rst_n is low and aclk while aresetn is low.
 ======
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on scan_clk, with the
-lengths and lockup latches shown below (layout 1e0765ee2614, from the chain
-list of the stitching step). Each ``scan_out`` is driven by the last flop of
-its chain through an AND gate with ``scan_mode``.
+lengths and lockup latches shown below (release_1_0, layout f88999db260e,
+from the chain list of the stitching step). Each ``scan_out`` is driven by
+the last flop of its chain through an AND gate with ``scan_mode``.
 
 .. table:: Scan chains
 
@@ -280,7 +283,7 @@ its chain through an AND gate with ``scan_mode``.
    2      959    clk                          none
    3      959    clk                          none
    4      959    clk                          none
-   5      959    clk_div4, clk                ``scan_chain5_lockup0``   before flop 789
+   5      959    clk, clk_div4                ``scan_chain5_lockup0``   before flop 170
    6      959    clk_div4, clk_div2           ``scan_chain6_lockup0``   before flop 796
    7      958    clk_div2                     none
    =====  =====  ===========================  ========================  ===============
@@ -296,8 +299,8 @@ ordered by placement, so their order changes with the layout.
 ==================
 
 The block's supply pins are its vertical TopMetal1 straps of VDD and VSS,
-which the LEF gives as pins on TopMetal1, as shown below (layout
-1e0765ee2614).
+which the LEF gives as pins on TopMetal1, as shown below (release_1_0,
+layout f88999db260e).
 
 .. table:: Supply straps of the LEF
 
@@ -319,9 +322,10 @@ by side for more than 50 um (the kit's TM2.bR rule), in its straps and rings
 over the block too.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
-their drops add. The block's own drop, fed from every TopMetal1 strap, was
-0.07% (0.87 mV) at 32.8 mW on the sign-off workload (sign-off run
-full_signoff_extra_rules, layout 1e0765ee2614).
+their drops add. The block's own static drop, fed from every TopMetal1 strap,
+is 0.10% (1.20 mV) on VDD and 0.03% (0.40 mV) on VSS at 33.65 mW, the power
+of the sign-off workload at the typical corner (release_1_0, layout
+f88999db260e).
 
 The LEF blocks Metal1 to TopMetal1 over the whole block, so the top routes
 over it on TopMetal2 alone and reaches only the pins, which lie on Metal2
@@ -333,59 +337,50 @@ over it on TopMetal2 alone and reaches only the pins, which lie on Metal2
 The LEF gives each pin the antenna figures of its net inside the block: the
 partial metal and cut areas on each layer, the gate and diffusion areas that
 the net reaches, and its cumulative ratios, which take no diode credit. The
-ranges over the bits of each port are shown below (layout 1e0765ee2614).
+ranges over the bits of each port are shown below (release_1_0, layout
+f88999db260e).
 
 .. table:: Antenna figures of the LEF
 
-   ==================  ==============  ==============  ==============  ==============
-   Ports               Gate area um2   Diff area um2   Max area ratio  Max side ratio
-   ==================  ==============  ==============  ==============  ==============
-   ``tap_epoch``       0.109           2.015           1,389.8         6,259.2
-   ``tap_i``           0.109-0.181     -               150.9           676.0
-   ``tap_q``           0.109-0.181     -               66.1            296.9
-   ``tap_chip_a/b``    0.181           -               66.5            301.3
-   ``s_axi_*`` inputs  0.109-0.181     -               77.0            342.0
-   ``scan_*`` inputs   0.109-0.315     -               69.9            312.8
-   clocks and resets   0.213-1.451     -               17.3            79.5
-   outputs             -               0.632-1.414     -               -
-   ==================  ==============  ==============  ==============  ==============
+   =======================  ==============  ==============  ==============  ==============
+   Ports                    Gate area um2   Diff area um2   Max area ratio  Max side ratio
+   =======================  ==============  ==============  ==============  ==============
+   ``tap_i``, ``tap_q``     0.181           -               14.6            67.6
+   ``tap_chip_a/b``         0.181           -               20.2            92.9
+   ``tap_epoch``            0.181           -               15.5            71.8
+   ``s_axi_*`` inputs       0.109-0.181     -               67.0            297.1
+   ``scan_*`` inputs        0.109-0.315     -               41.9            187.3
+   clocks and resets        0.213-0.725     -               6.5             29.0
+   outputs                  -               0.632-1.414     -               -
+   =======================  ==============  ==============  ==============  ==============
 
 Each input of the sample tap meets its port buffer at the pin, and ``alarm``
 leaves a port buffer under its pin, so the block's part of each of these
-nets is a short stub on Metal2 or Metal3. The LEF gives the partial antenna
-figures of the stubs, which the top's antenna check must add to its own
-wire. The largest over the tap and alarm pins are given below, from the
-final layout of the run record "Pins and decoupling", beside those of the
-first routed layout, whose registers stood where placement had pulled them.
+nets is a short stub on the pin's layer. The LEF gives it a partial metal
+area of at most 2.11 um2 on Metal3 for the tap inputs and 2.21 um2 on Metal2
+for ``alarm``. In the first routed layout, where placement had pulled the
+registers away from the pins, ``tap_epoch`` had 167.86 um2 on Metal3 to
+Metal5 and a ratio of 1,389.8 on Metal5 (run record "Pins and decoupling").
 
-.. table:: Partial antenna figures of the tap and alarm pins
-
-   ==============================  ==================  ===========================================
-   LEF figure                      Largest             First routed layout
-   ==============================  ==================  ===========================================
-   ``ANTENNAPARTIALMETALAREA``     2.21 um2 (alarm)    167.86 um2 (``tap_epoch``, Metal3 to Metal5)
-   ``ANTENNAMAXAREACAR``           18.4 (Metal3)       1,389.8 (``tap_epoch``, Metal5)
-   ``ANTENNAMAXSIDEAREACAR``       84.5 (Metal3)       6,259.2 (``tap_epoch``, Metal5)
-   ==============================  ==================  ===========================================
-
-The block's own antenna check passes on its routed wires. The top's antenna
-check must read these figures from the LEF and add its own wire to each pin.
+The block's own antenna check passes on its routed wires (release_1_0). The
+top's antenna check must read these figures from the LEF and add its own wire
+to each pin.
 
 9 Metal density
 ===============
 
 The block carries no metal fill. The kit's density deck (``make
-handoff-density``) gives the densities below over the block's area (layout
-1e0765ee2614), against the kit's global limits.
+handoff-density``) gives the densities below over the block's area
+(release_1_0, layout f88999db260e), against the kit's global limits.
 
 .. table:: Density of the block
 
    =========  =======  =============
    Layer      Density  Kit's limits
    =========  =======  =============
-   Activ      32.4%    35% to 55%
-   GatPoly    22.7%    15% at least
-   Metal1     25.8%    35% to 60%
+   Activ      34.0%    35% to 55%
+   GatPoly    23.2%    15% at least
+   Metal1     29.8%    35% to 60%
    Metal2     14.8%    35% to 60%
    Metal3     16.3%    35% to 60%
    Metal4     16.9%    35% to 60%
@@ -395,7 +390,7 @@ handoff-density``) gives the densities below over the block's area (layout
    =========  =======  =============
 
 The deck also finds windows of 800 x 800 um below the local minimum of 25% on
-Metal1 (2 windows) and on each of Metal2 to Metal5 (15 windows each). The top
+each of Metal2 to Metal5 (15 windows each), and none on Metal1. The top
 must therefore fill Activ and Metal1 to TopMetal2 over the block's area in the
 chip's GDS, with the kit's fill rules and clear of the block's shapes, and run
 the density deck on the chip. The fill goes into the merged GDS after
@@ -442,8 +437,7 @@ MODE is ``func`` or ``shift`` and CORNER is ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. The SPEF files take one extraction
 of the routed database with the flow's rules, with every capacitance scaled
 by 1.12 at the slow corner and by 0.88 at the fast one, as sign-off forms its
-maximum and minimum RC corners. At the slow corner this extraction gives a clk
-insertion 22 ps below that of sign-off's own extraction.
+maximum and minimum RC corners.
 
 The SDC files are the block's own mode files with every clock reference
 written out as figures of the corner, so they read in a timing session that
@@ -467,11 +461,8 @@ the fast views take their -55 C one.
 
 The following limits and open items stand at this layout.
 
-* The block is not signed off. Sign-off ends in SIGNOFF OPEN with the mutant
-  score open (25 of 30 caught, against 26), and the views are preliminary.
-* The layout is not final. Every figure marked with the layout digest must
-  be taken again from ``make handoff``, ``make handoff-density`` and ``make
-  clock-table`` on the signed-off layout.
+* The block is not signed off. The sign-off of release_1_0 ends in SIGNOFF
+  OPEN with the mutant score open (25 of 30 caught, against 26).
 * Only the functional and shift modes are timed. A capture cycle of a scan
   test, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not constrained.
 * The hand-off SPEF comes from the layout tool's extraction, not from
