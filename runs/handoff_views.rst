@@ -83,3 +83,25 @@ read with the netlist, because they name the inner pins of the divided clocks.
 The density deck reports the block below the kit's minimums, as expected of a
 block without fill. Every figure here must be taken again on the signed-off
 layout.
+
+5. Release layout
+=================
+
+The release run release_1_0 (run record "Release 1.0") built the views again
+from a clean checkout of commit e805021, on the later layout with the port
+registers at their pins and the decap cells (DEF sha256 f88999db260e). The
+check passed its 73 items, ``make handoff-fails`` passed, and the rebuilt
+check of the whole sign-off passed 13 of 13 items. The figures above belong
+to the earlier layout. Those of the release layout are given in the
+integration notes, and the ones that this record compares are shown below
+for the slow corner.
+
+.. table:: Views of the earlier and the release layout
+
+   ==================================  ============================  ============================
+   Item                                Layout 1e0765ee2614           Release layout f88999db260e
+   ==================================  ============================  ============================
+   clk min clock tree path             2.153 ns                      2.092 ns
+   clk max clock tree path             2.463 ns                      2.417 ns
+   Clock table, latest clk sink        2.582 ns                      2.552 ns
+   ==================================  ============================  ============================
