@@ -166,7 +166,7 @@ review, after the RTL freeze at commit eb723e5.
      - medium
      - The sample tap's input registers and the alarm register were left to placement, so long wires ran from the west and north pins into the core, with large antenna ratios.
      - Each port buffer and register is stood in a row at its pin after global placement and fixed, and the chains are packed again after each hold repair.
-     - The floorplan check measures each of the 28 pin-to-register wires against 60 um after placement, the tree, routing and the ECO, and fails on a layout with one register moved 300 um. The hand-off LEF's largest partial antenna ratio on these pins fell from 1,389.8 to 18.4 (run record pins_and_decap).
+     - The floorplan check measures each of the 28 pin-to-register wires against 60 um after placement, the tree, routing and the ECO, and fails on a layout with one register moved 300 um. The hand-off LEF's largest cumulative antenna ratio on these pins fell from 1,389.8 to 20.2 on the release layout (integration notes, section 8).
      - C
    * - R-5
      - low
@@ -177,6 +177,6 @@ review, after the RTL freeze at commit eb723e5.
    * - R-6
      - low
      - The fill list left out the decap cells, so the block had no decoupling beyond the cells' own.
-     - No arrangement of the kit's decap cells beside any library cell gave the marker, and the earlier statement had no run behind it. Decap cells (about 977 pF) are inserted before detailed routing.
+     - No arrangement of the kit's decap cells beside any library cell gave the marker, and the earlier statement had no run behind it. Decap cells (29,120 on the release layout, about 988 pF) are inserted before detailed routing.
      - Sign-off drc with the main and extra rules on the final layout, and a trial of every library cell beside both decap cells in every flip (run record pins_and_decap).
      - C

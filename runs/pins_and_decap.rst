@@ -171,8 +171,8 @@ Slack is the worst over modes and corners from sign-off.
    Router and DRC markers              0, 0                      0, 0
    Tap and alarm wires within 60 um    6 of 28                   28 of 28
    Longest tap or alarm wire (um)      1,270.2 (tap_epoch)       43.0 (tap_q[2])
-   Largest partial area CAR (LEF)      1,389.8 (tap_epoch)       18.4 (tap_chip_b)
-   Largest partial side area CAR       6,259.2 (tap_epoch)       84.5 (tap_chip_b)
+   Largest cumulative area ratio       1,389.8 (tap_epoch)       18.4 (tap_chip_b)
+   Largest cumulative side area ratio  6,259.2 (tap_epoch)       84.5 (tap_chip_b)
    Decap cells, capacitance            0                         29,101, 976.8 pF
    ==================================  ========================  ========================
 

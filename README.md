@@ -89,7 +89,7 @@ Closed at this release are the review of the routed block (R-1 to R-6 in
 * The register check of sign-off proves every register of the metric engine
   with no retimed entry (R-3). The sample tap and alarm registers are fixed
   beside their pins (R-4), the worst paths are in `runs/reports` (R-5), and
-  29,120 decap cells (about 977 pF) are placed before detailed routing and
+  29,120 decap cells (about 988 pF) are placed before detailed routing and
   pass DRC (R-6).
 * The outline is fixed at the figures above, and the views are built from
   the final layout by `make handoff`.
@@ -141,8 +141,7 @@ and fast corners. The GDS, the final netlist and the SPEF of each corner are
 built by `make handoff` and never committed. `doc/integration.rst` describes
 them.
 The clock table (`make clock-table`) reads the routed database with the
-hand-off extraction of each corner, which gives a clk insertion 22 ps below
-sign-off's own extraction at the slow corner.
+hand-off extraction of each corner.
 
 The project needs the `signoff` command (version 1.6d was used), which is
 the project's sign-off: only SIGNOFF PASS is signed off. The tools that
