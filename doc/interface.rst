@@ -42,9 +42,9 @@ AXI signals on aclk's rising edge.
    ``s_axi_rvalid``        out  1      N     aclk
    ``s_axi_rready``        in   1      N     aclk
    ``alarm``               out  1      N     clk       Registered alarm
-   ``scan_clk``            in   1      S     -         Scan clock, 25 MHz, shift mode only
-   ``scan_mode``           in   1      S     static    0 in functional mode, 1 in shift mode
-   ``scan_en``             in   1      S     static    Scan enable
+   ``scan_clk``            in   1      S     -         Scan clock, 25 MHz, shift and capture modes
+   ``scan_mode``           in   1      S     static    0 in functional mode, 1 in shift and capture modes
+   ``scan_en``             in   1      S     static    Scan enable, 1 in shift mode, else 0
    ``scan_in``             in   8      S     scan_clk  Chain inputs
    ``scan_out``            out  8      S     scan_clk  Chain outputs
    ======================  ===  =====  ====  ========  ===================================================
@@ -66,7 +66,7 @@ clock arrival at the registers.
 
 In shift mode the other ports are also timed against scan_clk, with 10 ns of
 input and output delay. ``scan_clk`` and ``scan_in`` must be held low in
-functional mode, and ``clk`` and ``aclk`` low in shift mode.
+functional mode, and ``clk`` and ``aclk`` low in shift and capture modes.
 
 2 AXI4-Lite slave
 =================
@@ -89,6 +89,15 @@ is 0 with SLVERR.
 * any access to a memory window while ``STATUS.BUSY`` is 1,
 * a transfer that was accepted before the core entered reset and had not
   completed there.
+
+The three response fields are loaded together, in the cycle in which a
+response is presented, and hold their values until the next response, also
+while ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. ``s_axi_bresp`` and
+``s_axi_rresp`` both take the response of the transfer that completes, read
+or write. ``s_axi_rdata`` takes the read data of an OKAY read, and 0 for a
+write and for every SLVERR, including a read that was accepted just before
+the core entered reset. aresetn sets all three to 0 (OKAY and data 0), as it
+sets every other output of the slave.
 
 Address bits 1 and 0 are ignored. The protection bits are ignored.
 
@@ -220,3 +229,52 @@ shown below.
    AXI access during rst_n                          Not accepted; an accepted one completes with SLVERR
    AXI access during aresetn alone                  Dropped whole or completed whole in the core, no response
    ===============================================  ==================================================================
+
+6 Scan capture
+==============
+
+In capture mode (``scan_mode`` 1, ``scan_en`` 0) every domain runs on
+scan_clk, as the specification describes in section 4.4. The mode is entered
+from reset with every clock stopped low, and left into reset the same way.
+The ports then behave as follows, with every AXI signal sampled and driven on
+the rising edge of scan_clk in place of aclk.
+
+.. table:: Ports in capture mode
+
+   ==============================  ===================================================================
+   Ports                           Behaviour
+   ==============================  ===================================================================
+   ``clk``, ``aclk``               Held low
+   ``rst_n``, ``aresetn``          No effect, at either level
+   ``tap_*``                       Sampled as in functional mode. Monitoring is not defined and
+                                   ``CTRL.ENABLE`` must stay 0
+   ``s_axi_*``                     As in functional mode, on scan_clk, with the latencies below
+   ``alarm``                       Low, as after reset
+   ``scan_in``                     Not read while ``scan_en`` is low
+   ``scan_out``                    Not defined, because each shows the last flop of its chain once
+                                   the chains are stitched
+   ==============================  ===================================================================
+
+The slave's readies rise at the 18th rising edge of scan_clk after
+``scan_mode`` rises, once the clk domain has counted its 16 ready cycles and
+the ready flag has passed its synchronizer, so the first transfer can be
+accepted at the 19th edge. A transfer that meets an idle slave, with no
+other transfer waiting, then takes the number of scan_clk cycles below,
+counted from the edge that accepts it (for a write, the later of its address
+and data handshakes) to the edge of its response handshake, with
+``s_axi_bready`` and ``s_axi_rready`` high.
+
+.. table:: Transfer latencies in capture mode
+
+   ========================================  ==============  ===============
+   Transfer                                  Memory clock    scan_clk cycles
+   ========================================  ==============  ===============
+   Register access, or any refused transfer  none            4
+   ``u_twid``, ``u_spec`` or ``u_avg`` word  clk_div2        8
+   ``u_mask`` word                           clk_div4        8
+   ========================================  ==============  ===============
+
+The window latency is the same on both memory clocks because every domain
+takes the same edge. A domain that captured on the other edge of scan_clk
+would answer in a different number of cycles, so these latencies check the
+capture edge of each domain at the ports.

@@ -445,21 +445,60 @@ A reset shorter than its minimum is outside the specification.
 4.3 Modes
 ---------
 
-There are two modes, and these names are used in the SDC files and in
-sign-off.
+There are two timed modes, and these names are used in the SDC files and in
+sign-off. The capture cycles of a scan test form a third mode, which is
+defined here and in the interface specification but has no SDC of its own.
 
 .. table:: Modes
 
-   =====  =========  =======  ===================================================================
-   Mode   scan_mode  scan_en  Clocks
-   =====  =========  =======  ===================================================================
-   func   0          0        clk, clk_div2, clk_div4, aclk
-   shift  1          1        scan_clk on every domain, dividers held, internal resets released
-   =====  =========  =======  ===================================================================
+   =======  =========  =======  ===============================================================
+   Mode     scan_mode  scan_en  Clocks
+   =======  =========  =======  ===============================================================
+   func     0          0        clk, clk_div2, clk_div4, aclk
+   shift    1          1        scan_clk on every domain, dividers held, internal resets released
+   capture  1          0        As shift, and every register takes its functional next state
+   =======  =========  =======  ===============================================================
 
 The top holds ``scan_clk`` and ``scan_in`` low in functional mode, and stops
-``clk`` and ``aclk`` low in shift mode. In shift mode every port is timed
-against scan_clk, with 10 ns of input and output delay.
+``clk`` and ``aclk`` low in shift and capture modes. In shift mode every port
+is timed against scan_clk, with 10 ns of input and output delay.
+
+4.4 Scan capture
+----------------
+
+With ``scan_mode`` high, the four clock muxes select scan_clk, so clk,
+clk_div2, clk_div4 and aclk are all the same clock and every register of the
+block takes its data on the rising edge of scan_clk. The divider flops and
+the phase counter hold their values. The internal resets of all four domains
+are released, because each is the OR of ``scan_mode`` and its synchronized
+reset, so ``rst_n`` and ``aresetn`` act only on the synchronizers' own flops
+and have no effect at the ports. The holding-bank clock gates follow their
+enables, since their test enable is ``scan_en``, which is low in capture.
+
+With ``scan_en`` low as well, the block therefore runs its functional logic
+with all four domains on one clock. Every handshake between domains holds its
+request until the other side acknowledges it (section 4.1), so register and
+memory-window transfers complete at this 1:1 ratio, each in a fixed number of
+scan_clk cycles that the interface specification gives. Monitoring is not
+defined in capture mode, because its budgets assume the divided clocks, and
+``CTRL.ENABLE`` must stay 0.
+
+A change of ``scan_mode`` releases or asserts every internal reset and
+switches every clock root, so it is made only while every clock is stopped
+low. The mode is entered from reset and left into reset, as follows.
+
+#. Assert ``rst_n`` and ``aresetn``, with clk and aclk running, for at least
+   their minimum lengths (section 4.2).
+#. Stop clk and aclk low. ``scan_clk`` is already low.
+#. Raise ``scan_mode`` with ``scan_en`` low. The internal resets release with
+   no clock running, so no register sees a release at a clock edge.
+#. Run scan_clk. The clk domain counts its 16 ready cycles on scan_clk, and
+   the slave accepts transfers once the ready flag has crossed (interface
+   specification, section 6).
+#. To leave, stop scan_clk low, assert ``rst_n`` and ``aresetn``, and lower
+   ``scan_mode``. The internal resets assert at once, with no clock running.
+#. Start clk and aclk and release the resets after their minimum lengths.
+   SRAM contents are undefined after the reset, as after any rst_n.
 
 5 Scan
 ======
