@@ -37,7 +37,10 @@ control synthesis rebuilds from invariants of its reachable states. The
 project's equivalence check proves the netlist equal to the RTL, and the
 gate-level runs of the testbench pass, so the engine is listed under
 ``[[retimed]]``. Its outputs then rest partly on 20,000 random cycles, as
-the check's note says.
+the check's note says. That reading of the cause was wrong: the run record of
+the rtl check (Run record: rtl check of the netlist, section 2) traces the
+difference to the pairing of a one-bit array's elements, and the entry has
+since been removed.
 
 3. Result
 =========
