@@ -426,6 +426,25 @@ The five survivors of the first draw are those of its earlier runs, before
 and after the tests below were added for them. Every test is still in the
 bench.
 
+Two survivors were also run as differential simulations, which compare every
+output port of the design with and without the mutant 0.1 ns after every
+edge of clk and scan_clk and after every change of a reset or scan pin, on
+the same inputs. On the instrumented netlist that the mutant check
+simulates, both designs run side by side, and every pin of the eight SRAM
+macros and the holding registers of the mutated bank are compared as well.
+The ``reset_min`` run, which starts from random state, was compared there
+between two separate simulations of one build. On a copy of the RTL with the
+same change, the port traces of two separate simulations were compared. The
+two differ at shared edges. The netlist updates the divider flops without
+blocking assignments, so its divided-clock registers take the new value of a
+clk register, while the RTL copy keeps the order of section 3.5. The
+harnesses and the scripts of the targeted cases below are not kept in the
+repository. As a check of the comparison, mutants 3 and 7, which
+``reset_axi`` catches, gave 28,598 and 19,894 differing samples in that run,
+and mutant 6 changed the port trace of ``reset_min``.
+
+The tests tried on every survivor are listed below.
+
 .. list-table:: Tests tried on the survivors
    :header-rows: 1
    :widths: 24 56 10
@@ -454,30 +473,111 @@ bench.
    * - Scan clock into the clk_div4 mux
      - None, because the specification defines no function in shift mode
      - Survived
-   * - Holding-bank clock gate with its clock inverted
-     - None, because no port can change the bank's inputs between two rising clk edges
-     - Survived
+   * - Holding-bank clock gate of tap 6 with its clock inverted
+     - The twelve runs as differential simulations
+     - No difference
+   * - Holding-bank clock gate of tap 6 with its clock inverted
+     - rst_n asserted in the clk-high half of the cycle in which the gate enable rises, in its clk-low half and after the next rising edge, at the first, second and third dump into the bank, released in clk low (all nine) and in clk high (second dump), each followed by a held interval compared in full
+     - No difference
+   * - Holding-bank clock gate of tap 6 with its clock inverted
+     - scan_en held at 1 in functional mode, averages of the held interval read back
+     - Differs in the RTL copy only
    * - Twiddle issue of the FFT, ``!read_count[0]`` stuck at 1 (control draw)
-     - None yet
-     - Survived
+     - The twelve runs as differential simulations
+     - No difference
+   * - Twiddle issue of the FFT, ``!read_count[0]`` stuck at 1 (control draw)
+     - rst_n at 40 points of an FFT (listed below), each followed by a new enable whose FFT is compared bin by bin
+     - No difference
    * - Read data of the AXI slave, case match of ``if (start)`` stuck at 0 (control draw)
      - None yet
      - Survived
 
-Every window poll carried the final bin at its first OKAY, so the
-averager's busy term lies inside the FFT's own. Within one enable the metric
-engine never reads u_avg during an add pass, because a count dump comes
-3,072 samples after the last dump, a verdict within 2,400 samples of its
-close, and the next close only after that verdict. A restart waits for BUSY
-to read 0, so the tap job of the earlier enable has ended before the first
-close of the new one, and no run reaches the retry path. Every tap job loads peak_work_mag before it
-uses it. The holding registers take the accumulators, which change only on
-rising clk edges, so a gate clocked on the falling edge captures the same
-value half a cycle early. Only rst_n changes them in between, and the first
-dump after its release writes the bank again before any add pass reads it.
-In shift mode the RTL has no chains and the specification says only which
-clock each domain takes, so a test of the logic there would follow the RTL
-rather than the specification.
+Every window poll carried the final bin at its first OKAY, so the averager's
+busy term lies inside the FFT's own. Within one enable the metric engine
+never reads u_avg during an add pass, because a count dump comes 3,072
+samples after the last dump, a verdict within 2,400 samples of its close,
+and the next close only after that verdict. A restart waits for BUSY to read
+0, so the tap job of the earlier enable has ended before the first close of
+the new one, and no run reaches the retry path. Every tap job loads
+peak_work_mag before it uses it. In shift mode the RTL has no chains and the
+specification says only which clock each domain takes, so a test of the
+logic there would follow the RTL rather than the specification.
+
+With its clock inverted, the gate's latch is open while clk is high and the
+gated clock rises on the falling edge of clk. The gate enable
+(``dump_bank0_q``) is a clk register with the core reset as its only clear,
+so it changes on rising clk edges, or falls with rst_n, which clears the
+bank at the same moment. The release of the clk domain's reset also comes on
+a rising edge. The bank therefore takes the accumulator value half a cycle
+early, and it is the same value, because the accumulators change only on
+rising clk edges. The add pass reads the bank on clk_div2, whose edges are
+rising clk edges, so its first read comes after the rising edge that the
+unmutated bank captures on, and the next dump into the bank waits for the
+pass acknowledge. In the differential runs on the netlist the bank differed
+only in the clk-low half of a dump cycle, at the 61 dumps of the eleven runs
+without shift mode that changed its value (the others wrote the value it
+already held). The runs place dumps at all four phases of the phase counter.
+The macro pins and the ports never differed. In the targeted cases rst_n was
+held for 16.5 to 17.5 clk cycles, and the bank was cleared in both designs
+whether or not the mutant had already captured. In the shift mode of
+``divider_phase`` every gate is open, so the bank follows the accumulators
+on every scan_clk edge, half a cycle apart, and the rst_n that must follow
+shift mode clears it. A dump needs an enabling write and two strobes after a
+release, so none can come in the cycle after rst_n ends. The earliest in any
+run came 10,832 clk cycles after it.
+
+With scan_en held at 1 in functional mode every gate is open, the bank is
+written in every cycle and the add pass reads it while it changes. In the
+RTL copy the pass then reads the value written half a cycle earlier, and the
+averages of tap 6 in set 0 read back one sample (900 and 500) higher than
+without the mutant. The netlist shows no difference there, because of its
+order at shared edges. The specification defines functional mode with
+scan_en at 0 only, so this case tests no specified function and the survivor
+stays listed with its reason.
+
+With the twiddle mutant the FFT also reads the table in the odd cycles of
+every stage, from read_count 3 to 511, 255 extra reads a stage and 2,295 an
+FFT. The twiddle index depends only on ``read_count[8:1]`` and the stage, so
+each extra read has the address of the read one cycle before. No write
+reaches the table while the FFT is busy, because a window access is accepted
+only while BUSY is 0. The macro therefore gives again the word it would have
+held. The twiddle register loads in the cycle after a read of the unmutated
+schedule, at the edge on which the extra read starts, and swaps its halves
+for the imaginary part in the next cycle, so it never takes a word that only
+the extra read delivered. The last read of a stage comes at read_count 512
+in both designs, and neither reads at 513 to 516, at 0 and 1 of the next
+stage, or in the tail of stage 9. A reset stops clk_div2 and clears the
+enable, so the macro keeps the word of the last read, the same in both, and
+the first use after a restart follows a new read. In the differential runs
+on the netlist the 188,131 extra reads of the twelve runs all had the
+address of the read before, and the twiddle output and every other macro pin
+matched in every half cycle.
+
+The reset points of the FFT, in stage numbers from 1 and with rst_n asserted
+in the clk-high half after a clk_div2 edge or in the following clk-low half,
+are listed below. rst_n was held for 16.5 to 17.5 clk cycles, above its
+minimum of 16, and released in clk low, and in clk high for stage 9.
+
+.. table:: Reset points in an FFT
+
+   =======  ==============================================
+   Stage    read_count at the assertion
+   =======  ==============================================
+   1        1, 2, 3, 4, 5, 6, 511, 512, 514
+   2        0, 1, 2, 3
+   3        516
+   4        511, 512, 513, 514, 516
+   5        0, 2
+   6        255
+   7        300
+   8        100
+   9        510, 511, 512, 513, 514, 516, 518, 520, 522
+   =======  ==============================================
+
+Both mutants stay listed as survivors with the reasons above. The twiddle
+mutant is in the control draw, which meets its bar. The runs were made in
+the two-state simulator that sign-off uses, not in the four-state
+simulator.
 
 5 Not covered
 =============
