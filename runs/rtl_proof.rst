@@ -143,9 +143,66 @@ mask ratios) and ``u_specavg.power_read`` (25). The check's solver leaves
 them undecided within its budget, and no entry or setting above changed
 them.
 
-5. Not checked
+5. Runs on the final layout
+===========================
+
+In a whole sign-off the check judges the final netlist, read from the final
+DEF with the scan flops and the layout's buffers. Its first solver stage
+proves most points together, and what it leaves goes to a second stage. On
+a loaded machine the first stage gave no result (its log stayed empty), so
+the undecided points of a run depend on how much of the machine the check
+gets, not only on the design. The check's own time limits are not
+documented, so this is what the runs below show rather than a rule. This was shown on one layout (DEF sha256 f88999db260e, the release
+1.0 layout) by two runs of the check alone: ``rtl_idle`` on an otherwise
+quiet machine, and ``rtl_loaded`` pinned to one core that three busy loops
+shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time (s)
+     - First stage
+     - Undecided points
+     - Registers on random cycles
+   * - ``release_1_0`` (whole sign-off, commit e805021)
+     - -
+     - ran
+     - 81 of 24,928
+     - ``u_fft.product_re`` (16), ``u_fft.write_data`` (16),
+       ``u_metric.fail_work`` (24), ``u_specavg.power_read`` (25)
+   * - ``rtl_idle`` (check alone, commit 1a3a692)
+     - 235
+     - ran, 96 s
+     - 81 of 24,928
+     - the same 81
+   * - ``rtl_loaded`` (check alone on a quarter of a core, commit 1a3a692)
+     - 702
+     - no result, empty log
+     - 107 of 24,928
+     - the same 81, ``u_corr.hold_word_q`` (24),
+       ``u_specavg.power_read[5]`` and ``[6]``
+
+The whole sign-off on a clean checkout of commit 1a3a692, with the same
+layout, reported 107 undecided points with ``u_corr.hold_word_q`` among them,
+as ``rtl_loaded`` does. ``hold_word_q`` selects one word of the 48 gated
+holding banks, and the first stage proves it whenever it runs. When that
+stage gives no result the second stage leaves its 24 bits undecided, so the
+holding banks and their clock gates are not the cause. The undecided points
+still pass 64 random runs of 20,000 cycles in every run.
+
+In short, the check proves every register of the block apart from 81 that
+load from products (the FFT's butterfly product and write data, the metric
+engine's mask ratios, and the averager's power read) in a run that gives its
+first stage the time it needs. Those 81 rest on random cycles. On a loaded
+machine up to 26 more registers, those of the correlator's add-pass word and
+two bits of the power read, rest on random cycles as well. Each release run
+gives its own count in its run record.
+
+6. Not checked
 ==============
 
-The runs above judged the synthesized netlist. The 81 registers above rest
-on random runs only. The first whole sign-off's record gives the earlier
-reading of the cause, which this record corrects.
+The runs of section 4 judged the synthesized netlist and those of section 5
+the final one. The registers listed there rest on random runs only. The
+first whole sign-off's record gives the earlier reading of the cause, which
+this record corrects.

@@ -23,3 +23,5 @@ port_registers_d_final,7e2b0a0,final after ECO,1.933,0.000,0.100,0,0,,pins_and_d
 port_registers_d_signoff,7e2b0a0,sign-off (slack electrical layout drc),1.834,0.000,0.112,0,0,1674349,pins_and_decap.rst
 closure_signoff,ea63aa9,sign-off,1.885,0.000,0.121,0,0,1670655,release_1_0.rst
 release_1_0,e805021,sign-off (clean checkout),1.885,0.000,0.121,0,0,1670655,release_1_0.rst
+rtl_idle,1a3a692,rtl check alone (idle machine),,,,,,,rtl_proof.rst
+rtl_loaded,1a3a692,rtl check alone (one shared core),,,,,,,rtl_proof.rst
