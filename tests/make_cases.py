@@ -302,6 +302,7 @@ class Script:
         self.ops = []
         self.cursor = 0
         self.section = None
+        self.data_seen = False
         self.op(OP_HEADER, data=n_taps, arg=watchdog, note=name)
 
     def op(self, code, flags=0, addr=0, data=0, mask=0, arg=0, note=""):
@@ -309,6 +310,17 @@ class Script:
                          arg & 0xFFFFFFFF, note))
         if code in (OP_WRITE, OP_READ):
             self.cursor += OP_CYCLES
+
+        # Whether the last response surely carried read data other than 0
+        if code == OP_READ:
+            self.data_seen = flags & 3 == OKAY and data & mask != 0
+        elif code not in (OP_SECTION, OP_SEGMENT, OP_EPOCH, OP_WAIT, OP_DELAY, OP_ALARM, OP_WATCH):
+            self.data_seen = False
+
+    def before_refusal(self):
+        """A refused read follows a read of non-zero data, so that its data 0 is seen to load."""
+        if not self.data_seen:
+            self.read(ID, ID_VALUE, note="non-zero data before a refused read")
 
     # Sample tap
     def new_section(self, note=""):
@@ -346,6 +358,8 @@ class Script:
         self.op(OP_WRITE, flags=flags, addr=addr, data=data, mask=strobe, arg=by or 0, note=note)
 
     def read(self, addr, expected, mask=0xFFFFFFFF, resp=OKAY, note=""):
+        if resp == SLVERR:
+            self.before_refusal()
         self.op(OP_READ, flags=resp, addr=addr, data=expected, mask=mask, note=note)
 
     def poll(self, addr, value, mask, timeout, note=""):
@@ -1224,9 +1238,11 @@ def run_saturation(tables, n_taps, masks):
 BUSY_RESET_CASES = [(0, 0, 0, 0, 0), (1, 1, 0, 1, 1), (2, 0, 1, 1, 0), (3, 1, 1, 0, 1),
                     (1, 1, 0, 0, 0), (0, 0, 0, 1, 1), (3, 1, 1, 1, 0), (2, 0, 1, 0, 1)]
 
-# Table, bin read at the first OKAY and start of the reads in clk cycles
-BUSY_WINDOW_CASES = [("distorted", 511, 0), ("spur", 511, 2), ("distorted", 511, 4), ("spur", 255, 0),
-                     ("distorted", 255, 2), ("spur", 255, 4)]
+# Table, bin read at the first OKAY and start of the reads in clk cycles. A
+# window read and a read of ID take 12 clk cycles together, so the six
+# starts meet every aclk phase of that period.
+BUSY_WINDOW_CASES = [("distorted", 511, 0), ("spur", 511, 4), ("distorted", 511, 8), ("spur", 255, 2),
+                     ("distorted", 255, 6), ("spur", 255, 10)]
 
 
 def run_busy_reset(tables, n_taps, masks):
