@@ -69,30 +69,35 @@ RESET_VALUES = [(ID, ID_VALUE), (CTRL, 0), (STATUS, 0), (SNAPS, 1), (EPOCHS, 1),
 # Script operations, as decoded by tb/sqm_tb.sv
 # =============================================================================
 
-OP_END        = 0x00
-OP_HEADER     = 0x01
-OP_SECTION    = 0x02
-OP_SEGMENT    = 0x03
-OP_EPOCH      = 0x04
-OP_WAIT       = 0x05
-OP_DELAY      = 0x06
-OP_WRITE      = 0x10
-OP_READ       = 0x11
-OP_POLL       = 0x12
-OP_PAIR       = 0x13
-OP_WINDOW     = 0x14
-OP_CLOSE_SET1 = 0x15
-OP_ALARM      = 0x20
-OP_WAIT_ALARM = 0x21
-OP_FIGURES    = 0x22
-OP_TRACE      = 0x23
-OP_ALARM_STAY = 0x24
-OP_WATCH      = 0x25
-OP_RESET      = 0x30
-OP_FLIGHT     = 0x31
-OP_SWEEP      = 0x32
-OP_PHASED     = 0x33
-OP_SHIFT      = 0x40
+OP_END         = 0x00
+OP_HEADER      = 0x01
+OP_SECTION     = 0x02
+OP_SEGMENT     = 0x03
+OP_EPOCH       = 0x04
+OP_WAIT        = 0x05
+OP_DELAY       = 0x06
+OP_WRITE       = 0x10
+OP_READ        = 0x11
+OP_POLL        = 0x12
+OP_PAIR        = 0x13
+OP_WINDOW      = 0x14
+OP_CLOSE_SET1  = 0x15
+OP_TIMED_WRITE = 0x16
+OP_TIMED_READ  = 0x17
+OP_ALARM       = 0x20
+OP_WAIT_ALARM  = 0x21
+OP_FIGURES     = 0x22
+OP_TRACE       = 0x23
+OP_ALARM_STAY  = 0x24
+OP_WATCH       = 0x25
+OP_RESET       = 0x30
+OP_FLIGHT      = 0x31
+OP_SWEEP       = 0x32
+OP_PHASED      = 0x33
+OP_SHIFT       = 0x40
+OP_CAPTURE     = 0x41
+OP_SCAN_RESET  = 0x42
+OP_LEAVE       = 0x43
 
 # Flags of OP_WRITE and OP_READ above the response code
 FLAG_BY      = 0x04
@@ -133,6 +138,14 @@ SPECTRUM_EARLY = 512 + 2 * 4608 - 200     # earliest spectrum close after the la
 SPECTRUM_LATE  = 512 + 9504 + 2400 + 300  # latest spectrum verdict after the last snapshot starts
 TAP_LATE       = 2400 + 100               # latest tap verdict after the closing strobe
 MARGIN         = 300                      # distance of a HOLD or enable write from any boundary
+
+# =============================================================================
+# Capture mode, in scan_clk cycles
+# =============================================================================
+
+CAPTURE_READY_EDGE = 18    # the readies rise at this edge after scan_mode rises
+REGISTER_LATENCY   = 4     # register access or refused transfer
+WINDOW_LATENCY     = 8     # window word on clk_div2 or clk_div4
 
 # =============================================================================
 # Stimulus tables
@@ -312,9 +325,12 @@ class Script:
             self.cursor += OP_CYCLES
 
         # Whether the last response surely carried read data other than 0
-        if code == OP_READ:
+        if code in (OP_READ, OP_TIMED_READ):
             self.data_seen = flags & 3 == OKAY and data & mask != 0
-        elif code not in (OP_SECTION, OP_SEGMENT, OP_EPOCH, OP_WAIT, OP_DELAY, OP_ALARM, OP_WATCH):
+        elif code == OP_CAPTURE:
+            self.data_seen = data != 0
+        elif code not in (OP_SECTION, OP_SEGMENT, OP_EPOCH, OP_WAIT, OP_DELAY, OP_ALARM, OP_WATCH,
+                          OP_SCAN_RESET):
             self.data_seen = False
 
     def before_refusal(self):
@@ -361,6 +377,24 @@ class Script:
         if resp == SLVERR:
             self.before_refusal()
         self.op(OP_READ, flags=resp, addr=addr, data=expected, mask=mask, note=note)
+
+    # Capture mode
+    def capture(self, note=""):
+        self.op(OP_CAPTURE, addr=ID, data=ID_VALUE, mask=REGISTER_LATENCY, arg=CAPTURE_READY_EDGE, note=note)
+
+    def timed_write(self, addr, data, latency, resp=OKAY, strobe=0xF, note=""):
+        self.op(OP_TIMED_WRITE, flags=resp, addr=addr, data=data, mask=strobe, arg=latency, note=note)
+
+    def timed_read(self, addr, expected, latency, mask=0xFFFFFFFF, resp=OKAY, note=""):
+        if resp == SLVERR:
+            self.before_refusal()
+        self.op(OP_TIMED_READ, flags=resp, addr=addr, data=expected, mask=mask, arg=latency, note=note)
+
+    def scan_resets(self, core, axi, note=""):
+        self.op(OP_SCAN_RESET, data=int(core) | int(axi) << 1, note=note)
+
+    def leave(self, note=""):
+        self.op(OP_LEAVE, note=note)
 
     def poll(self, addr, value, mask, timeout, note=""):
         self.cursor += timeout
@@ -934,8 +968,40 @@ def run_divider_phase(tables, n_taps, masks):
               note="rst_n and aresetn after shift mode")
     script.reset_values()
     short_operation(script, tables, masks, "monitoring after shift mode")
+    capture_mode(script)
+    script.reset_values(note="reset values after capture mode")
+    short_operation(script, tables, masks, "monitoring after capture mode")
     script.end()
     return script
+
+
+def capture_mode(script):
+    """Register and window transfers on scan_clk, each timed from its accepting edge."""
+    mask_word = MASK_WINDOW + 4 * 301
+    twiddle = TWIDDLE_WINDOW + 4 * 155
+    script.capture(note="capture mode from reset, readies and the first read timed")
+    script.timed_read(SNAPS, 1, REGISTER_LATENCY, note="reset values, both resets still low")
+    script.timed_read(STATUS, 0, REGISTER_LATENCY)
+    script.timed_write(SNAPS, 0xA7, REGISTER_LATENCY, note="register write and read-back")
+    script.timed_read(SNAPS, 0xA7, REGISTER_LATENCY)
+    script.timed_write(mask_word, 0xC33C5AA5, WINDOW_LATENCY, note="mask word on clk_div4")
+    script.timed_read(mask_word, 0xC33C5AA5, WINDOW_LATENCY)
+    script.scan_resets(True, True, note="both resets released, which changes nothing")
+    script.timed_write(EPOCHS, 0x5C, REGISTER_LATENCY)
+    script.timed_read(EPOCHS, 0x5C, REGISTER_LATENCY)
+    script.timed_write(twiddle, 0x6996A55A, WINDOW_LATENCY, note="twiddle word on clk_div2")
+    script.timed_read(twiddle, 0x6996A55A, WINDOW_LATENCY)
+    script.timed_read(SPECTRUM_WINDOW + 4 * 77, 0, WINDOW_LATENCY, mask=0, note="undefined contents, timed only")
+    script.timed_read(AVERAGE_WINDOW + 8 * 45, 0, WINDOW_LATENCY, mask=0)
+    script.timed_read(AVERAGE_WINDOW + 8 * 45 + 4, 0, WINDOW_LATENCY, mask=0)
+    script.timed_read(mask_word, 0xC33C5AA5, WINDOW_LATENCY)
+    script.timed_write(ID, 0, REGISTER_LATENCY, resp=SLVERR, note="refused transfers")
+    script.timed_write(SNAPS, 0x21, REGISTER_LATENCY, resp=SLVERR, strobe=0x3)
+    script.timed_read(ID, ID_VALUE, REGISTER_LATENCY)
+    script.timed_read(0x0040, 0, REGISTER_LATENCY, resp=SLVERR)
+    script.timed_read(SNAPS, 0xA7, REGISTER_LATENCY)
+    script.timed_read(CTRL, 0, REGISTER_LATENCY)
+    script.leave(note="capture mode left into reset")
 
 
 def run_meeting(tables, n_taps, masks):
