@@ -13,9 +13,10 @@ and the interface specification, without reference to the RTL.
 Each run is a script of operations in ``tests/cases/bench/NAME.hex``, chosen
 by ``+test=NAME``. The bench interprets the script in order: it plays the
 sample tap, issues AXI4-Lite transfers and compares their responses, drives
-the resets and shift mode, and watches the ``alarm`` port. The sample tap
-plays segments of stored tables (``tests/cases/bench/tables.hex``), so that
-long stimulus costs little storage. ``tests/make_cases.py`` writes every
+the resets, shift mode and capture mode, and watches the ``alarm`` port.
+The sample tap plays segments of stored tables
+(``tests/cases/bench/tables.hex``), so that long stimulus costs little
+storage. ``tests/make_cases.py`` writes every
 file in ``tests/cases/bench/`` from the model in ``model/``, and its output
 is committed with it. To regenerate the cases:
 
@@ -32,14 +33,15 @@ and fails on another value.
 clk has the period given by ``+period_ns`` (8.500 ns by default). aclk
 toggles in the same process on every clk rising edge, so both clocks share
 their rising edges as they do behind the chip's divider. scan_clk runs at
-40 ns only while a run is in shift mode, and clk and aclk are then stopped
-low.
+40 ns only while a run is in shift or capture mode, and clk and aclk are then
+stopped low.
 
 The sample tap changes on clk falling edges. AXI inputs, resets and mode
 pins change 0.5 ns after a falling edge, and AXI outputs are sampled
-0.25 ns later, before the next aclk rising edge. No input therefore changes
-at an active edge, and the bench runs the same way on RTL and on netlists
-without delays. ``bready`` and ``rready`` are held high.
+0.25 ns later, before the next aclk rising edge. In capture mode the AXI
+master keeps the same offsets from the falling edges of scan_clk. No input
+therefore changes at an active edge, and the bench runs the same way on RTL
+and on netlists without delays. ``bready`` and ``rready`` are held high.
 
 1.2 Checks
 ----------
@@ -60,6 +62,8 @@ The checks below run in every run, besides those that the script lists.
    Slave outputs while ``aresetn`` is low           Every output of the slave is low
    Readies while ``rst_n`` is low                   Low before every aclk rising edge while rst_n is low
    Responses                                        ``bvalid`` and ``rvalid`` only for an open transfer
+   Response fields                                  See below, in every aclk cycle and in every scan_clk
+                                                    cycle of capture mode
    Enabling write                                   Response before the strobe that starts monitoring
    Results and figures                              Equal to the model, ``SNAP_CYCLES`` at most 5,120,
                                                     alarm latency at most 600 clk_div4 cycles
@@ -67,6 +71,21 @@ The checks below run in every run, besides those that the script lists.
 
 A transfer accepted before rst_n falls must end with SLVERR, unless it had
 completed in the core.
+
+The response fields ``bresp``, ``rresp`` and ``rdata`` are compared with the
+rule of the interface specification (section 2) before every rising edge of
+the slave's clock. In a cycle with ``bvalid`` or ``rvalid`` high, both codes
+must be equal and OKAY or SLVERR, and ``rdata`` must be 0 for a write
+response and for every SLVERR. In every other cycle all three must keep the
+values of the last response. While ``aresetn`` is low they must be 0, and
+the check starts in the first cycle with aresetn low. rst_n alone must leave
+them, so a read that is refused because rst_n fell must show data 0 loading
+over earlier data. The bench therefore fails a refused read whose preceding
+response did not carry non-zero data. Every refused read of the scripts
+follows a read of ``ID`` (0x53514D01) or of another non-zero value, and so
+do the reads of the rst_n in-flight tests and sweeps. Shift mode leaves the
+fields unknown, so the check pauses there until aresetn clears them again.
+Each run prints the number of cycles and responses judged.
 
 1.3 Figures
 -----------
@@ -98,11 +117,56 @@ equal BUSY, HELD, TAP_VALID and SPEC_VALID. The rules below follow from the
    interval's last snapshot            once it has fallen. SPEC_VALID never falls.          falls
    ==================================  ===================================================  ======================
 
-A window poll repeats one window read until the slave answers OKAY. The
+A window poll repeats one window read until the slave answers OKAY, with a
+read of ``ID`` before each, so that a refusal's data 0 is seen to load. The
 first OKAY must carry the final value, because the slave refuses every
 window access while a unit may still work on the memory. An alarm watch
 checks ``alarm`` in every clk cycle, either for a given time or beside the
 script until the script stops it.
+
+1.5 Capture mode
+----------------
+
+The capture operation follows the entry and exit of the specification
+(section 4.4). Both resets are asserted for 16 clk cycles with clk and aclk
+running, both clocks are stopped low, and ``scan_mode`` rises with
+``scan_en`` low. scan_clk then starts, with the resets still low, because
+neither acts in capture mode. The three readies are read before every
+scan_clk rising edge counted from the rise of ``scan_mode``. They must be
+low before each of the first 18 edges and high before the 19th, and a read
+of ``ID`` presented in that cycle must be accepted at the 19th edge.
+
+Each later transfer waits four scan_clk cycles after the last response, so
+that it meets an idle slave, and its latency is counted from the edge that
+accepts it (for a write, the later of its address and data handshakes) to
+the edge of its response handshake. The latency must equal that of the
+interface specification (section 6). A domain that captured on the falling
+edge of scan_clk would answer a cycle early or late and fail the run.
+``alarm`` must be low, and no response may come without an open transfer, in
+every scan_clk cycle. To leave, scan_clk is stopped low, both resets are
+asserted, ``scan_mode`` falls, clk and aclk start, and aresetn and rst_n are
+released after 4 aclk and 16 clk cycles. The transfers of the
+``divider_phase`` run are shown below.
+
+.. table:: Transfers in capture mode
+
+   ============================================  ==============  ==========  ======
+   Transfer                                      Memory clock    Response    Cycles
+   ============================================  ==============  ==========  ======
+   Read ``ID``, ``SNAPS``, ``STATUS``            none            OKAY        4
+   Write and read back ``SNAPS``, ``EPOCHS``     none            OKAY        4
+   Write and read back mask word 301             clk_div4        OKAY        8
+   Write and read back twiddle 155               clk_div2        OKAY        8
+   Read a spectrum word and both halves of       clk_div2        OKAY        8
+   an average word (data not compared)
+   Write to ``ID``, write with strobe 0x3,       none            SLVERR      4
+   read of unmapped 0x0040
+   ============================================  ==============  ==========  ======
+
+Both resets are released after the mask word has been read back, between two
+transfers, and the transfers after it must pass in the same way. The
+spectrum and average words hold no defined value after rst_n, so only their
+response and latency are compared.
 
 2 Stimulus and expected values
 ==============================
@@ -184,9 +248,11 @@ The ``DR`` and ``R2`` identifiers are those of the design review.
    ``reset_min``       Both resets at 16 clk and 4 aclk cycles from a random start,         Minimum resets,
                        alone and together. Each reset swept over every clk cycle of a       R2-2
                        write and a read, then a held interval compared.
-   ``divider_phase``   rst_n released on the even and the odd clk edge against aclk, and    DR-1, DR-6
-                       after shift mode, each with an access in the first cycle after
-                       release and a held interval compared.
+   ``divider_phase``   rst_n released on the even and the odd clk edge against aclk, and    DR-1, DR-6,
+                       after shift mode, each with an access in the first cycle after       scan capture
+                       release and a held interval compared. Then capture mode from
+                       reset (section 1.5), the reset values after it, and one more held
+                       interval with twiddles and masks reloaded.
    ``meeting``         Window accesses and SNAPS or EPOCHS writes while BUSY, wrong         Interface
                        strobes, unmapped and read-only addresses, a write and a read in     specification,
                        one cycle, a read complete first, two writes back to back. Then      sections 2 and 5
@@ -361,16 +427,28 @@ of the workload run from 272 to 268 clk_div4 cycles.
 4 Results
 =========
 
-All twelve runs pass on the RTL in Verilator, as sign-off builds them, and
-in the four-state simulator (``make bench-sim``) with the same output. The
-figures below come from the bench check of sign-off at commit 66d81d0,
-which passes 17 of 17 items. The four-state simulator reports a failed
-assertion and goes on to the bench's own verdict, so ``make bench-sim``
-fails a run on the simulator's exit status as well as on its last line. The
-``reset_min`` run also passed from the random start seeds 1, 4, 5, 6, 14 and
-21 besides its own seed 7, with the binary of that bench check. In that
-check the runs took 8.9 s of simulation together, of which 2.6 s were
-``busy_reset`` and 0.2 to 1.1 s each of the others.
+All twelve runs pass on the RTL in sign-off's bench check and in the
+four-state simulator (``make bench-sim``) with the same output. The figures
+below come from the bench check of sign-off at commit 91dbbbf, which passes
+17 of 17 items. The four-state simulator reports a failed assertion and
+goes on to the bench's own verdict, so ``make bench-sim`` fails a run on the
+simulator's exit status as well as on its last line. The ``reset_min`` run
+also passed from the random start seeds 1, 4, 5, 6, 14 and 21 besides its
+own seed 7, with the binary of that bench check. In that check the runs
+took 15.6 s of simulation together, of which 4.7 s were ``busy_reset``,
+2.1 s ``saturation``, 1.2 s ``divider_phase`` and 0.4 to 1.5 s each of the
+others. Run four at a time on the same machine, one set just after the
+other, the runs of commit 9760505, before capture mode and the
+response-field check, took 14.6 s and those of this commit 12.9 s. The rise
+from the 8.9 s measured at commit 66d81d0 therefore comes from the
+machine's load and not from the new checks.
+
+Sign-off's gate-level check at commit be605e1 passes 24 of 24 items. Every
+run, capture mode included, passes on the synthesized and on the final
+netlist from three random starts and from all ones, in 617 s. Sign-off's
+coverage check at commit 91dbbbf reaches all 1,089 counted lines and all
+454 counted branches of the RTL, with the four points that its
+configuration excludes, each with its reason.
 
 .. table:: Figures
 
@@ -389,7 +467,8 @@ The traces of two ``busy_reset`` cases are shown below, in clk rising edges
 after the release of rst_n. Counted from the first read of its trace, every
 case saw each change within six edges of the other cases of its kind, and no
 read broke a rule of section 1.4. Every window poll returned the model's
-value at its first OKAY, after 1,157 or 1,158 refused reads.
+value at its first OKAY, after 578 or 579 refused reads, each of them after
+a read of ``ID``.
 
 .. table:: STATUS traces of busy_reset
 
@@ -407,6 +486,17 @@ value at its first OKAY, after 1,157 or 1,158 refused reads.
 The eleven stops of the ``meeting`` run all saw SLVERR for the enabling
 write while BUSY read 1, CTRL unchanged, and OKAY once BUSY had fallen. The
 alarm stayed low through the 132,014 clk cycles of the watch.
+
+In capture mode (``divider_phase``) the readies rose at the 18th scan_clk
+edge, the first read was accepted at the 19th, and every transfer of
+section 1.5 answered in the number of cycles given there, on the RTL and on
+both netlists. Over the twelve runs of the bench check the response fields
+were judged in 768,282 cycles and at 62,733 responses without an error. Of
+the 3,483 refused reads among them, 3,470 are the window polls of
+``busy_reset``, 8 the scripted refusals of ``meeting``, 3 the reads cut by
+rst_n in the sweep of ``reset_min``, 1 the read in flight at rst_n in
+``reset_core`` and 1 the unmapped read in capture mode. Each of them showed
+data 0 loading over the non-zero data of the read before it.
 
 From random start states, RTL assertions in the metric engine and the AXI
 slave first failed at time 0 or in the first cycle, while both resets were
@@ -490,9 +580,12 @@ The following are not checked by these runs:
   its close, which the specification defines as holding the next interval,
 * a strobe between the enabling write's address phase and its response,
 * the contents of the SRAMs after rst_n, which only the gate-level runs
-  start at random, and
+  start at random,
 * the scan chains, which the shift simulation covers, and the function of
-  the logic in shift mode, which the specification leaves open.
+  the logic in shift mode, which the specification leaves open, and
+* monitoring in capture mode, which the specification leaves undefined, and
+  ``scan_out`` there. Capture mode is checked through register and window
+  transfers, the readies, the response fields and ``alarm``.
 
 6 Known weaknesses
 ==================
