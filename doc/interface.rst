@@ -96,8 +96,8 @@ while ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. ``s_axi_bresp`` and
 ``s_axi_rresp`` both take the response of the transfer that completes, read
 or write. ``s_axi_rdata`` takes the read data of an OKAY read, and 0 for a
 write and for every SLVERR, including a read that was accepted just before
-the core entered reset. aresetn sets all three to 0 (OKAY and data 0), as it
-sets every other output of the slave.
+the core entered reset. In functional mode aresetn sets all three to 0
+(OKAY and data 0), as it sets every other output of the slave.
 
 Address bits 1 and 0 are ignored. The protection bits are ignored.
 
@@ -110,7 +110,8 @@ completes with SLVERR unless it had completed in the core.
 A transfer presented in the first cycle after the reset ends waits, and is
 accepted and completed normally once the core is ready.
 
-While aresetn is low, every output of the slave is low. A transfer in flight
+While aresetn is low in functional mode, every output of the slave is low.
+In capture mode aresetn has no effect (section 6). A transfer in flight
 is dropped whole or completed whole in the core, and gets no response. After
 aresetn rises the slave accepts transfers once its synchronizer has released,
 at most four aclk cycles later.
@@ -258,8 +259,9 @@ the rising edge of scan_clk in place of aclk.
 The slave's readies rise at the 18th rising edge of scan_clk after
 ``scan_mode`` rises, once the clk domain has counted its 16 ready cycles and
 the ready flag has passed its synchronizer, so the first transfer can be
-accepted at the 19th edge. A transfer that meets an idle slave, with no
-other transfer waiting, then takes the number of scan_clk cycles below,
+accepted at the 19th edge. A transfer that meets an idle slave, accepted
+after the response handshake of the one before and with no other transfer
+waiting, then takes the number of scan_clk cycles below,
 counted from the edge that accepts it (for a write, the later of its address
 and data handshakes) to the edge of its response handshake, with
 ``s_axi_bready`` and ``s_axi_rready`` high.
@@ -270,8 +272,8 @@ and data handshakes) to the edge of its response handshake, with
    Transfer                                  Memory clock    scan_clk cycles
    ========================================  ==============  ===============
    Register access, or any refused transfer  none            4
-   ``u_twid``, ``u_spec`` or ``u_avg`` word  clk_div2        8
-   ``u_mask`` word                           clk_div4        8
+   A 32-bit word of u_twid, u_spec, u_avg    clk_div2        8
+   A 32-bit word of u_mask                   clk_div4        8
    ========================================  ==============  ===============
 
 The window latency is the same on both memory clocks because every domain

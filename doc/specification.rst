@@ -420,9 +420,10 @@ to the other side.
 
 The core is ready, and the AXI slave accepts transfers again, when the clk
 domain has counted 16 cycles after the release of its synchronized reset and
-the ready flag has passed a two-stage synchronizer on aclk. The rst_n pin
-also clears that synchronizer directly, so the slave stops accepting
-transfers as soon as rst_n falls. The minimum
+the ready flag has passed a two-stage synchronizer on aclk. In functional
+mode the rst_n pin also clears that synchronizer directly, so the slave
+stops accepting transfers as soon as rst_n falls. In scan modes it does not
+(section 4.4). The minimum
 lengths below cover every clock, pipeline and handshake that each reset must
 clear.
 

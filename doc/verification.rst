@@ -424,6 +424,29 @@ update as the clk registers (``make crossing-order-fails``, 149 errors).
 Every bench run passes in the new order. The order moved the alarm latency
 of the workload run from 272 to 268 clk_div4 cycles.
 
+The netlists are simulated without delays, so their divided clocks rise
+after the clk registers have taken their new values, and a register on
+clk_div2 or clk_div4 that reads a clk register takes the value from after
+the edge. The instrumented design of the mutant check updates the divider
+flops in the same way. Only the crossings from clk see the difference, such
+as the correlator's add passes reading the holding banks and the FFT taking
+the snapshot request of the capture. The clock muxes and the capture banks
+also see the divider flops change at the edge, but they hold no state that
+the order could change. The bench therefore checks only results that hold
+in either order: the order of ``STATUS`` flags, final values and verdicts,
+and latencies against the specification's limits, never a cycle count across
+a crossing from clk in functional mode. That is why every run passes both on
+the RTL, in silicon's order, and on the netlists, in the other.
+
+In capture mode every domain takes the same edge of scan_clk through its
+clock mux, and no divider flop toggles, so the transfer latencies that
+section 1.5 checks exactly are the same in both orders. The operation
+changes ``scan_mode`` only with clk, aclk and scan_clk stopped low, both when
+it enters capture mode from reset and when it leaves into reset. The change
+then releases or asserts every internal reset and switches every clock root
+with no clock edge in flight, so no register sees a reset release race a
+clock edge, in the RTL or in the netlists.
+
 4 Results
 =========
 
@@ -509,12 +532,17 @@ the scan clock muxes now hold off until the resets have fallen.
 4.1 Mutant survivors
 --------------------
 
-The mutant check of sign-off, run at commit 66d81d0, catches 25 of the 30
-mutants drawn over all modules (bar 85%) and 18 of the 20 drawn in control
+The mutant check of sign-off, run at commit 91dbbbf, catches 27 of the 30
+mutants drawn over all modules (bar 85%) and 19 of the 20 drawn in control
 logic (bar 70%), with one more of the latter replaced as proved equivalent.
-The five survivors of the first draw are those of its earlier runs, before
-and after the tests below were added for them. Every test is still in the
-bench.
+At commit 66d81d0 it caught 25 and 18. The capture-mode operation of
+``divider_phase`` (section 1.5) catches the scan clock input of the clk_div4
+mux, whose u_mask transfers then answer in 7 scan_clk cycles against the
+specified 8, and the retry path of the u_avg reader, whose u_mask word then
+reads back wrong in capture mode. The response-field check catches the read
+data of the AXI slave in ``reset_min`` and ``reset_core``, where a refused
+read after a read of ID carried the ID instead of 0. Every test is still in
+the bench.
 
 Two survivors were also run as differential simulations, which compare every
 output port of the design with and without the mutant 0.1 ns after every
@@ -560,9 +588,15 @@ The tests tried on every survivor are listed below.
    * - peak_work_mag without reset
      - rst_n while a tap job runs, then the next tap job compared in full (``busy_reset``, held cases)
      - Survived
+   * - Retry path of the u_avg reader
+     - Capture-mode transfers of ``divider_phase``, u_mask word written and read back (section 1.5)
+     - Caught
    * - Scan clock into the clk_div4 mux
-     - None, because the specification defines no function in shift mode
+     - None at first, because the specification then defined no function in scan mode
      - Survived
+   * - Scan clock into the clk_div4 mux
+     - Capture-mode transfer latencies of ``divider_phase``, specified in the interface specification, section 6
+     - Caught
    * - Holding-bank clock gate of tap 6 with its clock inverted
      - The twelve runs as differential simulations
      - No difference
@@ -579,8 +613,8 @@ The tests tried on every survivor are listed below.
      - rst_n at 40 points of an FFT (listed below), each followed by a new enable whose FFT is compared bin by bin
      - No difference
    * - Read data of the AXI slave, case match of ``if (start)`` stuck at 0 (control draw)
-     - None yet
-     - Survived
+     - Response fields checked in every aclk cycle, with a read of ID ahead of every refused read (``reset_min``, ``reset_core``)
+     - Caught
 
 Every window poll carried the final bin at its first OKAY, so the averager's
 busy term lies inside the FFT's own. Within one enable the metric engine
@@ -589,9 +623,10 @@ samples after the last dump, a verdict within 2,400 samples of its close,
 and the next close only after that verdict. A restart waits for BUSY to read
 0, so the tap job of the earlier enable has ended before the first close of
 the new one, and no run reaches the retry path. Every tap job loads
-peak_work_mag before it uses it. In shift mode the RTL has no chains and the
-specification says only which clock each domain takes, so a test of the
-logic there would follow the RTL rather than the specification.
+peak_work_mag before it uses it. Since the response-field check, the window
+polls alternate with reads of ID, so a poll reads its window every six aclk
+cycles instead of three. The averager's busy term survives these polls as
+well.
 
 With its clock inverted, the gate's latch is open while clk is high and the
 gated clock rises on the falling edge of clk. The gate enable
@@ -712,17 +747,27 @@ The weaknesses below were found during the work and are not resolved.
   unchanged, and restarts once BUSY reads 0 with the alarm low throughout.
   As a result no run makes the first close of a new enable meet the tap job
   of an earlier one, which was the purpose of the restarts, and the retry
-  path of the u_avg reader stays unreached.
+  path of the u_avg reader stays unreached in functional mode.
 * The stops of the second kind (section 3.4) rely on the FFT of snapshot 0
   having ended when tap interval 3 closes at m0 + 10,000. By its
   ``SNAP_CYCLES`` of 4,657 clk_div2 cycles this design ends it about 9,830
   clk after m0, but the snapshot budget of the specification allows about
   10,016, so on a slower design the stops would still pass while the FFT
   also holds BUSY at 1.
-* Five mutants survive in the draw over all modules and two in the draw in
-  control logic (section 4.1 and ``signoff/pending``). None of the first
-  five was caught by the tests tried, and the two of them left without a
-  test need either the function in shift mode to be specified or a
-  simulation with delays. The two in control logic have no test yet.
+* Three mutants survive in the draw over all modules and one in the draw in
+  control logic (section 4.1). Both scores meet their bars. The averager's
+  busy term and peak_work_mag's reset were not caught by the tests tried,
+  and the holding-bank gate with its clock inverted and the twiddle issue
+  of the FFT show no difference at any port in the specified modes.
+* The instrumented design of the mutant check updates the divider flops
+  after the clk registers, so its runs sample at shared edges in the
+  netlists' order, not in silicon's (section 3.5). A mutant that shows only
+  in silicon's order could not be caught there. With ``scan_en`` held at 1
+  in functional mode, which the specification does not define, the
+  holding-bank gate mutant differs at the ports in the RTL order only.
+* The capture-mode check is one sequence. It releases both resets in
+  capture mode but never asserts them there, it checks latencies only on an
+  idle slave, and it does not compare u_spec and u_avg data, which are
+  undefined after reset.
 * The testbench cannot reach the SRAMs, so it cannot scramble their contents
   at rst_n. Only the gate-level runs of sign-off start the memories at random.
