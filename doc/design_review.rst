@@ -11,7 +11,8 @@ Each finding below was worked as a concrete case, and the plan was corrected
 before the RTL was written. The tables give the failing case, its severity,
 the fix and the test or run that covers it. The phase column says whether that
 coverage belongs to the trial netlist (T), to the first full pass with
-routing and sign-off (F), or to the closure of the routed block (C).
+routing and sign-off (F), to the closure of the routed block (C), or to
+release 1.1 (R).
 
 The findings of the first review are listed below.
 
@@ -180,3 +181,57 @@ review, after the RTL freeze at commit eb723e5.
      - No arrangement of the kit's decap cells beside any library cell gave the marker, and the earlier statement had no run behind it. Decap cells (29,120 on the release layout, about 988 pF) are inserted before detailed routing.
      - Sign-off drc with the main and extra rules on the final layout, and a trial of every library cell beside both decap cells in every flip (run record pins_and_decap).
      - C
+
+Release 1.0 was reviewed from what it delivered: the README, run records,
+pending list, testbench, constraints, clock table, worst paths and layout
+picture, with a whole sign-off on a clean checkout of commit 1a3a692. Its
+cases are listed below. They change tests and documents only, under the RTL
+freeze.
+
+.. list-table:: Review of release 1.0
+   :header-rows: 1
+   :widths: 6 8 30 28 28 5
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Phase
+   * - M-1
+     - medium
+     - No run drove scan mode with an outcome that was read, so a mutant that inverts scan_clk at the clk_div4 mux, making the metric engine capture on the other edge in scan mode, survived.
+     - Capture mode (``scan_mode`` 1, ``scan_en`` 0) is specified, with entry from reset and exit into reset while every clock is stopped, the ready edge and the exact transfer latency of each memory clock at the ports.
+     - Bench run ``divider_phase`` (capture-mode transfers through both memory agents, exact latencies, readies, alarm), passing on the RTL and on both netlists. The mutant check catches the survivor.
+     - R
+   * - M-2
+     - medium
+     - The AXI read data of a read refused because it was accepted before the core went into reset was never checked after a read of non-zero data, so a mutant that dropped its load survived.
+     - The interface specification defines the response fields in every cycle. A read of ID comes ahead of every refused read.
+     - The bench's response-field check in every aclk cycle of every run (``reset_min`` and ``reset_core`` catch the survivor).
+     - R
+   * - M-3
+     - low
+     - A mutant that makes the FFT read the twiddle table in every cycle survived with no test tried.
+     - None needed. The added read has the address of the read before it, no write reaches the table while BUSY is 1, and the twiddle register never takes a word that only the added read delivered.
+     - Differential simulations of the twelve runs and of rst_n at 40 points of an FFT, with no port or macro pin difference (verification, section 4.1). The survivor stays listed there.
+     - R
+   * - M-4
+     - low
+     - The reasoning that an inverted clock on a holding-bank gate captures the same value had no test behind it.
+     - None needed in the specified modes. The gate enable changes only on rising clk edges or with the reset that clears the bank.
+     - Differential simulations of the twelve runs and of resets at the first three dumps, with no difference. With ``scan_en`` held at 1 in functional mode the RTL differs at the ports, a case the specification does not define (verification, section 4.1).
+     - R
+   * - R-7
+     - low
+     - Synthesis warnings on the divider flops and on the release of resets by ``scan_mode`` were not accounted for.
+     - The tools notes name the reader behind each divider warning and group the reset warnings by cause, none of them a race in this design. The verification document says why the bench passes in both sampling orders and how capture mode changes ``scan_mode`` with every clock stopped.
+     - Synthesis of copies of the RTL with one cause removed at a time (Manakin-SQM tools, section 5). Verification, section 3.5.
+     - R
+   * - R-8
+     - low
+     - The README said that the register check proves every register of the metric engine, while 81 registers rested on random cycles, and 107 on the clean-checkout run, with ``u_corr.hold_word_q`` among them.
+     - The register check's record gives the count and the registers of each run. The extra 26 follow the machine's load, since the check's first solver stage gave no result on a loaded machine. The README and release notes say what the check proves.
+     - Runs ``rtl_idle`` (81) and ``rtl_loaded`` (107) of the check alone on the release 1.0 layout (Run record: rtl check of the netlist, section 5).
+     - R
+
