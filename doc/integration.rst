@@ -43,7 +43,7 @@ files give that arrival as figures of each corner (section 3.2).
    ``s_axi_*`` inputs                       in   79     N     aclk      Input arrives 8.0 ns after aclk
    ``s_axi_*`` outputs                      out  41     N     aclk      Output required 8.5 ns before aclk
    ``alarm``                                out  1      N     clk       Output required 4.3 ns before clk
-   ``scan_clk``                             in   1      S     -         Clock, 40 ns, shift mode only
+   ``scan_clk``                             in   1      S     -         Clock, 40 ns, shift and capture modes
    ``scan_mode``, ``scan_en``               in   2      S     static    Mode select (section 4)
    ``scan_in``                              in   8      S     scan_clk  Shift mode, input 10 ns after scan_clk
    ``scan_out``                             out  8      S     scan_clk  Shift mode, output 10 ns before scan_clk
@@ -74,7 +74,7 @@ The block takes three clocks and makes two more from clk, as shown below
                                                   interface
    aclk        top's divider of the    17.000 ns  Rising edges on clk's rising edges, phase-aligned by the
                same source                        chip's divider reset (section 3.4)
-   scan_clk    test pin                40 ns      Shift mode only, held low in functional mode
+   scan_clk    test pin                40 ns      Shift and capture modes, held low in functional mode
    clk_div2    block's divider of clk  17.000 ns  None, made inside the block
    clk_div4    block's divider of clk  34.000 ns  None, made inside the block
    ==========  ======================  =========  ============================================================
@@ -215,17 +215,19 @@ it.
 4 Modes
 =======
 
-The block has two modes, named as in the SDC files and in sign-off, which the
-top sets as shown below (Manakin-SQM signal quality monitor, section 4.3).
+The block has two timed modes, named as in the SDC files and in sign-off,
+and the capture mode of a scan test, which the top sets as shown below
+(Manakin-SQM signal quality monitor, sections 4.3 and 4.4).
 
 .. table:: Modes
 
-   =====  =========  =======  ==============================================================
-   Mode   scan_mode  scan_en  Clocks and other ports
-   =====  =========  =======  ==============================================================
-   func   0          0        clk, aclk running; ``scan_clk`` and ``scan_in`` held low
-   shift  1          1        scan_clk at 25 MHz at most; clk and aclk stopped low
-   =====  =========  =======  ==============================================================
+   =======  =========  =======  ==============================================================
+   Mode     scan_mode  scan_en  Clocks and other ports
+   =======  =========  =======  ==============================================================
+   func     0          0        clk, aclk running; ``scan_clk`` and ``scan_in`` held low
+   shift    1          1        scan_clk at 25 MHz at most; clk and aclk stopped low
+   capture  1          0        As shift; every register takes its functional next state
+   =======  =========  =======  ==============================================================
 
 To enter shift mode, the top stops clk and aclk low, sets ``scan_mode`` and
 ``scan_en`` to 1, and then runs scan_clk. The clock muxes must switch while
@@ -236,6 +238,13 @@ low, sets both to 0, restarts clk and aclk, and applies rst_n for its minimum
 time, because the chains leave every flop at the value shifted in. The SRAM
 contents must then be taken as undefined, as after every rst_n.
 ``scan_out`` is low in functional mode.
+
+Capture mode is entered from reset and left into reset in the same way, with
+every clock stopped low when ``scan_mode`` changes. In it every domain takes
+the rising edge of scan_clk, ``rst_n`` and ``aresetn`` have no effect, and
+register and window transfers complete on scan_clk in the fixed number of
+cycles that the interface specification gives (Manakin-SQM interface
+specification, section 6). Capture mode is not timed (section 12).
 
 5 Resets
 ========
