@@ -17,8 +17,9 @@ The figures below that come from the layout were taken from the release run
 release_1_0, which built commit e805021 from a clean checkout (run record
 "Release 1.0"). Its final DEF has the sha256 digest f88999db260e, and the
 figures are marked "(release_1_0, layout f88999db260e)". Every view names the
-digest of the layout it was built from in its header. The block is not
-signed off (section 12).
+digest of the layout it was built from in its header. Release 1.1 (run
+release_1_1, commit 4e0e686) rebuilt the same layout and the same views, and
+its sign-off ends in SIGNOFF PASS (section 12).
 
 2 Ports
 =======
@@ -470,10 +471,12 @@ the fast views take their -55 C one.
 
 The following limits and open items stand at this layout.
 
-* The block is not signed off. The sign-off of release_1_0 ends in SIGNOFF
-  OPEN with the mutant score open (25 of 30 caught, against 26).
+* The block is signed off at release 1.1: the sign-off of release_1_1,
+  on this layout, ends in SIGNOFF PASS. The sign-off of release_1_0 ended in
+  SIGNOFF OPEN with the mutant score open (25 of 30 caught, against 26).
 * Only the functional and shift modes are timed. A capture cycle of a scan
-  test, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not constrained.
+  test, with ``scan_mode`` at 1 and ``scan_en`` at 0, is specified and
+  tested at the ports (section 4) but not constrained.
 * The hand-off SPEF comes from the layout tool's extraction, not from
   sign-off's, and the Liberty views from the layout tool's timer. The clock
   figures of the views and of the SDC files are therefore about 1% apart.

@@ -1,5 +1,5 @@
 =====================================
-Manakin-SQM release 1.0 notes
+Manakin-SQM release notes
 =====================================
 
 1 Block
@@ -14,10 +14,13 @@ or the spectrum leaves the masks that software loads over AXI4-Lite. Release
 (8.500 ns), with eight SRAM macros, four synchronous clocks (clk, clk_div2,
 clk_div4, aclk) and a scan shift mode on scan_clk.
 
-All figures below come from the release run, ``make signoff`` and ``make
-handoff`` on a clean checkout of commit e805021 with an empty build folder
-(run record "Release 1.0"). The block is not signed off: the sign-off ends in
-SIGNOFF OPEN, with the mutant score as its only open item (section 5).
+Sections 2 to 6 describe release 1.0, whose figures come from its release
+run, ``make signoff`` and ``make handoff`` on a clean checkout of commit
+e805021 with an empty build folder (run record "Release 1.0"). That release
+was not signed off: its sign-off ended in SIGNOFF OPEN, with the mutant
+score as its only open item (section 5). Release 1.1 (section 7) changes
+tests and documents only, keeps the same layout and every figure of
+sections 2 and 3, and is signed off.
 
 2 Deliverables
 ==============
@@ -154,3 +157,47 @@ The open items stand in ``signoff/pending``.
   show silicon's sampling order at shared clock edges.
 * The placed size is 43,566 instances against the plan's estimate of about
   31,000, within the specification's ceiling of 62,000 cells.
+
+7 Release 1.1
+=============
+
+Release 1.1 is built from commit 4e0e686. Its release run, ``make signoff``
+on a clean checkout with an empty build folder (run record "Release 1.1"),
+rebuilt the layout of release 1.0 byte for byte (DEF sha256 f88999db260e),
+and the hand-off views equal the committed ones. The whole sign-off ends in
+SIGNOFF PASS, with 31 checks passed and an empty pending list, and
+``signoff run --release`` on the same build also ends in SIGNOFF PASS.
+
+The RTL, the constraints and the flow are unchanged. The changes are listed
+below.
+
+.. list-table:: Changes in release 1.1
+   :header-rows: 1
+
+   * - Area
+     - Change
+   * - Specification
+     - Capture mode (``scan_mode`` 1, ``scan_en`` 0) is defined: every domain on the rising edge of scan_clk, entry from reset and exit into reset with every clock stopped, the ports in that mode, the ready edge and the transfer latencies (Manakin-SQM interface specification, section 6).
+   * - Specification
+     - The AXI response fields are defined in every cycle, outside a beat too.
+   * - Testbench
+     - The ``divider_phase`` run enters capture mode, checks the readies and the exact latency of register and window transfers through both memory agents, and leaves into reset. A response-field check runs in every aclk cycle of every run, with a read of ID ahead of every refused read.
+   * - Verification
+     - Differential simulations of the FFT's twiddle issue and of the holding-bank gate survivors, the sampling orders of the RTL and the netlists, and the new mutant results.
+   * - Tools notes
+     - The synthesis warnings on the divider flops and the reset release, with their readers and causes.
+   * - Register check
+     - Its record gives the undecided points of each run. 81 registers that load from products rest on random cycles in the release run, and up to 26 more on a loaded machine.
+
+The mutant score is now 27 of 30 over all modules (bar 26) and 19 of 20 in
+control logic (bar 14), which closes the only open item of release 1.0. The
+survivors are peak_work_mag's reset, the averager's busy term, the
+holding-bank gate of tap 6 with its clock inverted and, in the control draw,
+the FFT's twiddle issue, each with the tests tried in the verification
+document, section 4.1.
+
+The weaknesses of section 6 stand, apart from the capture cycle, which is
+now specified and tested at the ports but still not timed. Two more are
+known. The mutant check's instrumented design samples at shared clock edges
+in the netlists' order, not in silicon's, and the capture-mode test runs one
+sequence, on an idle slave only.

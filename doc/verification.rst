@@ -157,16 +157,15 @@ released after 4 aclk and 16 clk cycles. The transfers of the
    Write and read back ``SNAPS``, ``EPOCHS``     none            OKAY        4
    Write and read back mask word 301             clk_div4        OKAY        8
    Write and read back twiddle 155               clk_div2        OKAY        8
-   Read a spectrum word and both halves of       clk_div2        OKAY        8
-   an average word (data not compared)
-   Write to ``ID``, write with strobe 0x3,       none            SLVERR      4
-   read of unmapped 0x0040
+   Read a spectrum word, both average halves     clk_div2        OKAY        8
+   Write ``ID``, strobe 0x3, read 0x0040         none            SLVERR      4
    ============================================  ==============  ==========  ======
 
 Both resets are released after the mask word has been read back, between two
 transfers, and the transfers after it must pass in the same way. The
 spectrum and average words hold no defined value after rst_n, so only their
-response and latency are compared.
+response and latency are compared. The refused transfers are a write to
+``ID``, a write with strobe 0x3 and a read of the unmapped offset 0x0040.
 
 2 Stimulus and expected values
 ==============================

@@ -25,3 +25,4 @@ closure_signoff,ea63aa9,sign-off,1.885,0.000,0.121,0,0,1670655,release_1_0.rst
 release_1_0,e805021,sign-off (clean checkout),1.885,0.000,0.121,0,0,1670655,release_1_0.rst
 rtl_idle,1a3a692,rtl check alone (idle machine),,,,,,,rtl_proof.rst
 rtl_loaded,1a3a692,rtl check alone (one shared core),,,,,,,rtl_proof.rst
+release_1_1,4e0e686,sign-off (clean checkout),1.885,0.000,0.121,0,0,1670655,release_1_1.rst

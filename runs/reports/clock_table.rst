@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl (make clock-table) from the final layout (DEF sha256 f88999db260e) of run release_1_0 at commit e805021. Do not edit.
+.. Written by scripts/clock_table.tcl (make clock-table) from the final layout (DEF sha256 f88999db260e) of run release_1_1 at commit 4e0e686. Do not edit.
 
 Clock insertion delay and skew
 ==============================

@@ -11,12 +11,14 @@ mode.
 
 ![Routed layout](doc/figures/routed_small.png)
 
-Release 1.0. Every figure below comes from the release run, `make signoff`
-and `make handoff` on a clean checkout of commit e805021 with an empty
-build folder (run record `runs/release_1_0.rst`), apart from the starting
-utilization, which the CI layout of the same commit gives. The block is not signed
-off: the whole sign-off ends in SIGNOFF OPEN, with the mutant score as its
-only open item (section "Status"). The release notes are in
+Release 1.1, signed off. Every figure below comes from the release run,
+`make signoff` on a clean checkout of commit 4e0e686 with an empty build
+folder (run record `runs/release_1_1.rst`), apart from the starting
+utilization, which the CI layout of the same commit gives. The whole
+sign-off ends in SIGNOFF PASS, with 31 checks passed and an empty pending
+list, and `signoff run --release` on the same build also ends in SIGNOFF PASS.
+Release 1.1 changes tests and documents only, so the layout is that of
+release 1.0 (DEF sha256 f88999db260e). The release notes are in
 `doc/release_notes.rst`.
 
 ## Targets and results
@@ -45,6 +47,7 @@ column.
 | Power | - | 33.7 mW on the workload run, typical corner | sign-off power |
 | Snapshot throughput | 5,120 clk_div2 cycles | 4,657 | testbench, goal `bench_max_snapshot_cycles` |
 | Alarm latency | 600 clk_div4 cycles | 271 (largest over the runs; 268 in the workload run) | testbench, goal `bench_max_alarm_latency_cycles` |
+| Mutants caught | 85% over all modules, 70% in control logic | 27 of 30 (90%), 19 of 20 (95%) | sign-off mutants |
 | Size | about 31,000 instances (ceiling 62,000 cells) | 33,658 synthesized, 43,566 placed | sign-off size and placement, `make cell-breakdown` |
 | DRC and LVS | no marker | 0 markers, LVS clean | sign-off drc (main and extra rules), lvs |
 | Divider phase after reset | as the generated clocks assume | passes | `make divider-phase` |
@@ -76,42 +79,50 @@ counted.
 
 ## Status
 
-Closed at this release are the review of the routed block (R-1 to R-6 in
-`doc/design_review.rst`) and the hand-off views with the integration notes:
+Closed at release 1.1 is the review of release 1.0 (M-1 to M-4, R-7 and R-8
+in `doc/design_review.rst`), with tests and documents only:
 
-* The divider flops are updated ahead of the clk registers in simulation, so
-  registers on the divided clocks take the value from before a shared edge,
-  as in silicon. The bench passes in that order, and a directed run of the
-  reset during an FFT reads STATUS through the release (R-1).
-* A write that sets ENABLE while the last enable's work still runs now gets
-  SLVERR, after restarts while BUSY showed a snapshot overtaking one that
-  the FFT had not taken. The restart waits for BUSY to read 0.
-* The register check of sign-off proves every register of the metric engine
-  with no retimed entry (R-3). The sample tap and alarm registers are fixed
-  beside their pins (R-4), the worst paths are in `runs/reports` (R-5), and
-  29,120 decap cells (about 988 pF) are placed before detailed routing and
-  pass DRC (R-6).
-* The outline is fixed at the figures above, and the views are built from
-  the final layout by `make handoff`.
+* Capture mode (`scan_mode` 1, `scan_en` 0) is specified: every domain on
+  the rising edge of scan_clk, entered from reset and left into reset with
+  every clock stopped. The bench run `divider_phase` checks at the ports
+  the ready edge and the exact latency of register and window transfers
+  through both memory agents, on the RTL and on both netlists (M-1).
+* The AXI response fields are specified in every cycle, and the bench
+  checks them in every aclk cycle of every run, with a read of ID ahead of
+  every refused read (M-2).
+* The FFT's twiddle issue and the holding-bank gate survivors were followed
+  by differential simulations of every run and of targeted resets, with no
+  difference at any port in the specified modes (M-3, M-4). They stay
+  listed in the verification document with their reasons.
+* The synthesis warnings on the divider flops and the reset release are
+  explained in `tools/README.rst`, and the verification document says why
+  the bench passes in both sampling orders (R-7).
+* The register check of sign-off proves every register of the block except
+  81 that load from products (the FFT's butterfly product and write data,
+  the metric engine's mask ratios and the averager's power read), which rest
+  on 64 random runs of 20,000 cycles, as in the release run. On a loaded
+  machine the check's first solver stage gave no result and up to 26 more
+  (the correlator's add-pass word and two bits of the power read) rested on
+  random cycles too (R-8, run record `runs/rtl_proof.rst`).
 
-The open items stand in `signoff/pending`:
-
-* mutants: 25 of 30 caught over all modules, against 26 (18 of 20 in
-  control logic, against 14). Up to three reasoned tests were tried at the
-  ports on each of the five survivors and none caught them, and the listing
-  in `signoff/pending` gives each cause and test.
+With the mutant score over its bars the pending list is empty. The
+surviving mutants are peak_work_mag's reset, the averager's busy term, the
+holding-bank gate of tap 6 with its clock inverted, and the FFT's twiddle
+issue in the control draw, each with the tests tried in the verification
+document.
 
 Density is not part of the sign-off run. `make handoff-density` measures it
 for the integration notes: the block has no metal fill and is below the
 kit's minimums on every metal layer, so the chip fills over it. The IR drop
 is fed from every TopMetal1 pin of the block, so it is the block's own share
 only. The block is one implementation level, so its sign-off timing is flat
-by construction.
+by construction. Capture mode is specified and tested but not timed.
 
 RTL freeze was declared at commit eb723e5. Three RTL changes followed, each
 with its reason: the divider update order (review R-1), the descending range
 of the CORDIC's valid flags (review R-3, same netlist), and the refused
-enabling write (the failing restarts of the meeting run).
+enabling write (the failing restarts of the meeting run). Release 1.1
+changed no RTL.
 
 ## Using the repository
 
@@ -125,11 +136,11 @@ simulator, the divider phase test, the sampling order test, the reset X
 check (each also on a bad input), `signoff run --only
 lock,design,bench,coverage,mutants`, and the layout through global placement
 with its constraint, floorplan, equivalence and early sign-off checks. It
-took 5.5 minutes on a clean checkout here (15 cores).
+took 6 minutes on a clean checkout here (15 cores).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, ECO rounds
 included, builds the hand-off views, runs the whole sign-off and then the
-project's own checks (about 36 minutes on 15 cores, most of it the kit's
+project's own checks (about 42 minutes on 15 cores, most of it the kit's
 DRC). `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`, which the sign-off's record check compares, and `RUN=name`
 names the run in the reports that it writes to `runs/reports`. `make
