@@ -187,7 +187,7 @@ below.
    * - Tools notes
      - The synthesis warnings on the divider flops and the reset release, with their readers and causes.
    * - Register check
-     - Its record gives the undecided points of each run. 81 registers that load from products rest on random cycles in the release run, and up to 26 more on a loaded machine.
+     - The register check of sign-off proves every register of the block except 81 that load from products (the FFT's butterfly product and write data, the metric engine's mask ratios, the averager's power read), which rest on 64 random runs of 20,000 cycles in the release run. On a loaded machine up to 26 more rest on random cycles. Its record gives the registers of each run.
 
 The mutant score is now 27 of 30 over all modules (bar 26) and 19 of 20 in
 control logic (bar 14), which closes the only open item of release 1.0. The
