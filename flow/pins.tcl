@@ -57,7 +57,12 @@ set_io_pin_constraint -region left:$west_low-$west_high \
 # =============================================================================
 
 set_io_pin_constraint -region top:$north_from-$core_urx \
-    -pin_names {aclk aresetn s_axi_* alarm}
+    -pin_names {aclk aresetn s_axi_*}
+
+# The alarm register stands west of its port buffer, which stands under the
+# pin, so the alarm pin keeps 40 um clear of the window's west end.
+set_io_pin_constraint -region top:[expr {$north_from + 40.0}]-$core_urx \
+    -pin_names {alarm}
 
 # =============================================================================
 # Scan, south
