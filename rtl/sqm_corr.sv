@@ -148,6 +148,30 @@ module sqm_corr #(
     // Taps
     // =========================================================================
 
+    // The sample is registered once for all taps. The chip line runs one flop
+    // longer, and tap k takes its chip one stage further down the line, so
+    // that the chip that tap k saw with a sample one cycle earlier arrives
+    // together with that sample. Restart and dumps are registered in each tap
+    // and stay aligned with both.
+    logic [11:0]       add_i;
+    logic [11:0]       add_q;
+    logic              chip_tail;
+    logic [N_TAPS-1:0] add_chips;
+
+    always_ff @(posedge clk or negedge rst_clk_n) begin
+        if (!rst_clk_n) begin
+            add_i     <= '0;
+            add_q     <= '0;
+            chip_tail <= 1'b0;
+        end else begin
+            add_i     <= bank_i;
+            add_q     <= bank_q;
+            chip_tail <= bank_chips[N_TAPS-1];
+        end
+    end
+
+    assign add_chips = {chip_tail, bank_chips[N_TAPS-1:1]};
+
     logic [23:0] hold_i [2][N_TAPS];
     logic [23:0] hold_q [2][N_TAPS];
 
@@ -156,9 +180,9 @@ module sqm_corr #(
             .clk        (clk),
             .rst_n      (rst_clk_n),
             .scan_en    (scan_en),
-            .sample_i   (bank_i),
-            .sample_q   (bank_q),
-            .chip       (bank_chips[k]),
+            .sample_i   (add_i),
+            .sample_q   (add_q),
+            .chip       (add_chips[k]),
             .restart    (start | dump),
             .dump_bank0 (dump & ~dump_ptr),
             .dump_bank1 (dump & dump_ptr),

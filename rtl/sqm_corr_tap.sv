@@ -19,35 +19,36 @@ module sqm_corr_tap (
 );
 
     // =========================================================================
-    // Addend stage
+    // Controls
     // =========================================================================
 
-    // The negate is split into an inversion here and a carry into the
-    // accumulator, so the loop below is a single add with carry in.
-    logic [11:0] addend_i;
-    logic [11:0] addend_q;
-    logic        negate;
-    logic        restart_q;
-    logic        dump_bank0_q;
-    logic        dump_bank1_q;
+    // The sample and the chip come from the shared stage of the bank, one
+    // cycle after the restart and the dumps that go with them, so these are
+    // registered here to stay aligned. The restart register stays in the tap,
+    // because the accumulate loop starts there.
+    logic restart_q;
+    logic dump_bank0_q;
+    logic dump_bank1_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            addend_i     <= '0;
-            addend_q     <= '0;
-            negate       <= 1'b0;
             restart_q    <= 1'b0;
             dump_bank0_q <= 1'b0;
             dump_bank1_q <= 1'b0;
         end else begin
-            addend_i     <= sample_i ^ {12{chip}};
-            addend_q     <= sample_q ^ {12{chip}};
-            negate       <= chip;
             restart_q    <= restart;
             dump_bank0_q <= dump_bank0;
             dump_bank1_q <= dump_bank1;
         end
     end
+
+    // The negate is an inversion of the sample and a carry into the
+    // accumulator, so the loop below is one add with carry in.
+    logic [11:0] addend_i;
+    logic [11:0] addend_q;
+
+    assign addend_i = sample_i ^ {12{chip}};
+    assign addend_q = sample_q ^ {12{chip}};
 
     // =========================================================================
     // Accumulators
@@ -66,8 +67,8 @@ module sqm_corr_tap (
             acc_i <= '0;
             acc_q <= '0;
         end else begin
-            acc_i <= base_i + {{12{addend_i[11]}}, addend_i} + {23'd0, negate};
-            acc_q <= base_q + {{12{addend_q[11]}}, addend_q} + {23'd0, negate};
+            acc_i <= base_i + {{12{addend_i[11]}}, addend_i} + {23'd0, chip};
+            acc_q <= base_q + {{12{addend_q[11]}}, addend_q} + {23'd0, chip};
         end
     end
 
