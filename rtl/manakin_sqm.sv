@@ -362,6 +362,7 @@ module manakin_sqm #(
     ) u_metric (
         .clk_div4        (clk_div4),
         .rst_div4_n      (rst_div4_n),
+        .scan_en         (scan_en),
         .clk_div2        (clk_div2),
         .rst_div2_n      (rst_div2_n),
         .cfg_enable      (cfg_enable),

@@ -5,6 +5,7 @@
 module sqm_cordic (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [15:0] in_x,
     input  logic [15:0] in_y,
@@ -28,6 +29,32 @@ module sqm_cordic (
     logic               valid_stage [STAGES:0];
 
     // =========================================================================
+    // Clock gate
+    // =========================================================================
+
+    // The stages advance in the cycle that takes an input and while any stage
+    // holds a valid result, the last stage included, so that its valid bit
+    // clears. Otherwise the gate stops the clock and every stage holds. A
+    // valid result moves exactly as in a free-running pipeline, and stages
+    // without a valid result are never read.
+    logic advance;
+    logic stage_clk;
+
+    always_comb begin
+        advance = in_valid;
+        for (int i = 0; i <= STAGES; i++) begin
+            advance = advance | valid_stage[i];
+        end
+    end
+
+    sqm_clkgate u_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    // =========================================================================
     // Initial rotation into the right half plane
     // =========================================================================
 
@@ -37,7 +64,7 @@ module sqm_cordic (
     assign x_wide = {{2{in_x[15]}}, in_x, 2'b00};
     assign y_wide = {{2{in_y[15]}}, in_y, 2'b00};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_stage[0] <= 1'b0;
             x_stage[0]     <= '0;
@@ -72,7 +99,7 @@ module sqm_cordic (
 
         assign negative = y_stage[i][19];
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge stage_clk or negedge rst_n) begin
             if (!rst_n) begin
                 valid_stage[i + 1] <= 1'b0;
                 x_stage[i + 1]     <= '0;

@@ -7,6 +7,7 @@ module sqm_metric #(
 ) (
     input  logic        clk_div4,
     input  logic        rst_div4_n,
+    input  logic        scan_en,
     input  logic        clk_div2,
     input  logic        rst_div2_n,
     input  logic        cfg_enable,
@@ -206,21 +207,60 @@ module sqm_metric #(
     logic        pair_new;
     logic        word_new;
 
+    // The data registers of the spectrum job (pairs and bin levels) and of
+    // the tap job (words) have clock gates that are open while their job is
+    // busy. A reader changes its data only within a job of its own, which is
+    // busy from the edge that starts the reader until after the last level or
+    // result, so a closed gate never misses a new value (assertions below).
+    logic spec_gate_en;
+    logic tap_gate_en;
+    logic spec_clk;
+    logic tap_clk;
+
+    assign spec_gate_en = spec_job_busy;
+    assign tap_gate_en  = tap_job_busy;
+
+    sqm_clkgate u_spec_gate (
+        .clk         (clk_div4),
+        .enable      (spec_gate_en),
+        .test_enable (scan_en),
+        .gated_clk   (spec_clk)
+    );
+
+    sqm_clkgate u_tap_gate (
+        .clk         (clk_div4),
+        .enable      (tap_gate_en),
+        .test_enable (scan_en),
+        .gated_clk   (tap_clk)
+    );
+
     always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
         if (!rst_div4_n) begin
-            pair_q           <= '0;
             pair_toggle_q    <= 1'b0;
             pair_toggle_last <= 1'b0;
-            word_q           <= '0;
             word_toggle_q    <= 1'b0;
             word_toggle_last <= 1'b0;
         end else begin
-            pair_q           <= pair_data;
             pair_toggle_q    <= pair_toggle;
             pair_toggle_last <= pair_toggle_q;
-            word_q           <= word_data;
             word_toggle_q    <= word_toggle;
             word_toggle_last <= word_toggle_q;
+        end
+    end
+
+    always_ff @(posedge spec_clk or negedge rst_div4_n) begin
+        if (!rst_div4_n) begin
+            pair_q <= '0;
+        end else begin
+            pair_q <= pair_data;
+        end
+    end
+
+    always_ff @(posedge tap_clk or negedge rst_div4_n) begin
+        if (!rst_div4_n) begin
+            word_q <= '0;
+        end else begin
+            word_q <= word_data;
         end
     end
 
@@ -273,16 +313,22 @@ module sqm_metric #(
     logic [9:0]  fail_count_work;
     logic [8:0]  first_fail_work;
 
+    always_ff @(posedge spec_clk or negedge rst_div4_n) begin
+        if (!rst_div4_n) begin
+            level_1 <= '0;
+            level_2 <= '0;
+            level_3 <= '0;
+        end else begin
+            level_1 <= {power_level(pair_q[63:32]), power_level(pair_q[31:0])};
+            level_2 <= level_1;
+            level_3 <= level_2;
+        end
+    end
+
     always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
         if (!rst_div4_n) begin
-            level_1     <= '0;
-            level_2     <= '0;
-            level_3     <= '0;
             level_valid <= '0;
         end else begin
-            level_1     <= {power_level(pair_q[63:32]), power_level(pair_q[31:0])};
-            level_2     <= level_1;
-            level_3     <= level_2;
             level_valid <= {level_valid[1:0], pair_new};
         end
     end
@@ -371,6 +417,7 @@ module sqm_metric #(
     sqm_cordic u_cordic (
         .clk           (clk_div4),
         .rst_n         (rst_div4_n),
+        .scan_en       (scan_en),
         .in_valid      (cordic_in),
         .in_x          (x_hold),
         .in_y          (word_scaled),
@@ -563,6 +610,18 @@ module sqm_metric #(
 
     a_words_in_job : assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
         word_new |-> tap_job_busy);
+
+    // A gated register never has a new value waiting while its gate is shut,
+    // so it holds what a free-running register would hold.
+    a_pair_gate : assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
+        (pair_data != pair_q) |-> spec_gate_en);
+
+    a_level_gate : assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
+        ((level_1 != {power_level(pair_q[63:32]), power_level(pair_q[31:0])})
+         || (level_2 != level_1) || (level_3 != level_2)) |-> spec_gate_en);
+
+    a_word_gate : assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
+        (word_data != word_q) |-> tap_gate_en);
 
     /* verilator lint_on SYNCASYNCNET */
 

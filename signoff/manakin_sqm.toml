@@ -145,3 +145,17 @@ built     = "build/handoff/manakin_sqm_*.lib"
 [[rebuilt]]
 committed = "views/manakin_sqm_*.sdc"
 built     = "build/handoff/manakin_sqm_*.sdc"
+
+# =============================================================================
+# Faults
+# =============================================================================
+
+# A metric-engine clock gate that opens one cycle late leaves a new value
+# waiting behind it; the gate assertions of the RTL must fail the bench.
+[[fault]]
+patch = "tests/cases/tap_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/spec_gate_late.patch"
+fails = "bench"
