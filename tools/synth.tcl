@@ -61,7 +61,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesis
 # =============================================================================
 
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages -effort high
 
 write_netlist $out_dir/$top.v
 report_results           > $out_dir/results.txt
