@@ -206,9 +206,17 @@ foreach {clock root} [list clk $clk_mux clk_div2 $div2_mux clk_div4 $div4_mux ac
 # Timing repair on the built trees
 # =============================================================================
 
+# Setup repair runs only where an end misses: on a netlist that meets setup
+# it still rebuilt the buffer trees of the placement for slack in hand, and
+# left about 400 cells more.
 source $::env(MODE_SDC)
+source [file join [file dirname [info script]] sram_hold.tcl]
 estimate_parasitics -placement
-repair_timing_helper
+if {[sta::worst_slack -max] < 0.0} {
+    repair_timing_helper
+} else {
+    repair_timing_helper -hold
+}
 source [file join [file dirname [info script]] port_chains.tcl]
 close_port_chains [ord::get_db_block]
 detailed_placement

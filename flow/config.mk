@@ -82,8 +82,16 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/post_global_place.tcl
 # Repair
 # =============================================================================
 
-# Hold into the SRAMs needs a margin at the fast corner.
-export HOLD_SLACK_MARGIN = 0.1
+# Repair pads only the ends that miss hold: a margin just under zero ends the
+# padding of ends that meet it narrowly. The SRAM inputs keep their margin of
+# 0.1 ns as hold uncertainty on the macros' clock pins (sram_hold.tcl), which
+# the hooks set after each reading of the constraints.
+export HOLD_SLACK_MARGIN = -0.001
+
+# Setup repair sizes cells and swaps pins only. Allowed to buffer, it rebuilt
+# the placement's buffer trees for slack in hand whenever one end missed,
+# which left about 500 cells more with over 1 ns of slack at sign-off.
+export SETUP_MOVE_SEQUENCE = sizeup,swap
 
 # The hooks read the mode constraints again once the trees are built.
 export MODE_SDC  = $(PROJECT_DIR)/constraints/func.sdc

@@ -16,9 +16,10 @@ set srams {
 # mode gets its hold repair here, on the scan paths that only it times.
 set mode $::env(MODE)
 
-# Margins, ns. Hold keeps the flow's margin for the SRAM inputs.
+# Margins, ns. Hold pads only the ends that miss, as in the flow, and the
+# SRAM inputs keep their margin as hold uncertainty (sram_hold.tcl).
 set setup_margin 0.02
-set hold_margin  0.10
+set hold_margin  -0.001
 set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 source [file join [file dirname [info script]] port_chains.tcl]
@@ -37,6 +38,14 @@ foreach sram $srams {
 read_db $::env(ODB_IN)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# Sign-off judges hold with its own extraction and timer, which read a few ps
+# off this round's, so the round adds a guard of 20 ps to the constraints'
+# hold uncertainty of 50 ps. Only the ends that miss it are padded. The SRAM
+# inputs keep their own margin, which replaces the clock's uncertainty.
+set hold_guard 0.020
+set_clock_uncertainty -hold [expr {0.050 + $hold_guard}] [all_clocks]
+source [file join [file dirname [info script]] sram_hold.tcl]
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 extract_parasitics -ext_model_file $rules -for_timing

@@ -45,3 +45,9 @@ foreach bterm [$block getBTerms] {
     incr buffered
 }
 puts "Port buffers: $buffered ports"
+
+# =============================================================================
+# Trees of the scan enable and the resets
+# =============================================================================
+
+source [file join [file dirname [info script]] fanout_trees.tcl]

@@ -17,6 +17,7 @@ STEPS = [
     ("hold repair", re.compile(r"^hold\d+$")),
     ("slew and load repair", re.compile(r"^(load_slew|max_cap|max_length|wire)\d+$")),
     ("fanout repair", re.compile(r"^fanout\d+$")),
+    ("scan enable and reset trees", re.compile(r"^tree_")),
     ("timing repair", re.compile(r"^(rebuffer|split|gate_clone|remap)\d+")),
     ("port buffers", re.compile(r"^(input|output)\d+$|_port_buf\d*$")),
     ("scan", re.compile(r"^scan_")),
