@@ -111,3 +111,6 @@ foreach net [$block getNets] {
     incr trees
 }
 puts "Fanout trees: $trees nets"
+
+# The new buffers take their supplies from the grid's connection rules.
+global_connect
