@@ -188,14 +188,89 @@ set ::clock_tree_built 1
 source $::env(MODE_SDC)
 estimate_parasitics -placement
 
+# =============================================================================
+# Leaves of the clk tree sized for their load
+# =============================================================================
+
+# The clk tree reaches its sinks well before the divided trees, which start
+# one divider later, and used to wait for them behind delay cells at its
+# root. Its leaf buffers are made as small as their load allows instead: each
+# takes the smallest of the sizes below, no larger than the tree builder's
+# choice, whose output slew at the slow corner stays within the limit. The
+# time that this adds comes off the delay cells. Leaves behind the clock
+# gates of the holding banks run a few cycles an interval and keep theirs.
+set leaf_slew_limit 0.130
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc tree_cell {inst} {
+    regexp {^(clkbuf_|clkload|clk_root)} [$inst getName]
+}
+
+proc tree_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+}
+
+proc clk_leaves {root_net} {
+    set leaves {}
+    set front [list $root_net]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![tree_cell $inst]} continue
+                set out [[tree_output $inst] getNet]
+                set inner 0
+                foreach load [$out getITerms] {
+                    if {[$load isInputSignal] && [tree_cell [$load getInst]]} { set inner 1 }
+                }
+                if {$inner} {
+                    lappend next $out
+                } else {
+                    lappend leaves $inst
+                }
+            }
+        }
+        set front $next
+    }
+    return $leaves
+}
+
+set resized 0
+set leaves [clk_leaves [root_net $clk_mux]]
+foreach leaf $leaves {
+    set given [[$leaf getMaster] getName]
+    set given_index [lsearch -exact $leaf_sizes $given]
+    if {$given_index <= 0} continue
+    set pin [get_pins [$leaf getName]/X]
+    foreach size [lrange $leaf_sizes 0 [expr {$given_index - 1}]] {
+        replace_cell [get_cells [$leaf getName]] $size
+        if {[get_property $pin slew_max] <= $leaf_slew_limit} break
+        replace_cell [get_cells [$leaf getName]] $given
+    }
+    if {[[$leaf getMaster] getName] ne $given} { incr resized }
+}
+puts "Clock leaves: $resized of [llength $leaves] clk leaf buffers made smaller"
+
+# A tree whose spread would carry its latest sink past the window at that
+# target aims lower, by its half spread and a guard for the repair that
+# follows, since the window binds clk's insertion limit; the crossing skew
+# that this leaves is judged by the clock table.
+set window_guard 0.03
 set target $window_target
+set spread [dict create]
 foreach clock {clk clk_div2 clk_div4 aclk} {
     lassign [insertion [clock_sinks $clock $::divider]] low high
     puts [format "Clock window from the tree: %-9s %.3f to %.3f ns" $clock $low $high]
     set target [expr {max($target, ($low + $high) / 2.0)}]
+    dict set spread $clock [expr {$high - $low}]
 }
 foreach {clock root} [list clk $clk_mux clk_div2 $div2_mux clk_div4 $div4_mux aclk $aclk_mux] {
-    lassign [fill_window $clock $root [clock_sinks $clock $::divider] $target] low high
+    set own_target [expr {min($target, $window_high - [dict get $spread $clock] / 2.0 - $window_guard)}]
+    lassign [fill_window $clock $root [clock_sinks $clock $::divider] $own_target] low high
     if {$low < $window_low || $high > $window_high} {
         utl::warn FLW 20 [format "%s reaches its sinks from %.3f to %.3f ns, outside the window" \
             $clock $low $high]

@@ -109,7 +109,7 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 # window.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_roots.tcl
 export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 500 \
-                                -max_skew 0.25 -no_gate_clones
+                                -max_slew 0.075 -max_skew 0.25 -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_balance.tcl
 
