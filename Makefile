@@ -417,6 +417,22 @@ cell-breakdown: $(FINAL_DIR)/$(TOP).def
 
 .PHONY: cell-breakdown
 
+# Sign-off's power of each instance grouped by kind of cell and the flops by
+# unit, for the run records. It sums figures and judges nothing.
+power-groups:
+	$(PYTHON) scripts/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv | tee $(FINAL_DIR)/power_groups.txt
+
+# The layout tool's power estimate of a saved stage (STAGE=4_cts, 5_1_grt,
+# ...), typical corner, default activities, to compare layouts before routing
+STAGE ?= 4_cts
+power-estimate: $(RESULTS)/$(STAGE).odb flow/power_estimate.tcl
+	ODB_FILE=$< PARASITICS=$(if $(filter 3_%,$(STAGE)),placement,$(if $(filter 5_1%,$(STAGE)),global_routing,placement)) \
+	    $(if $(filter 3_%,$(STAGE)),,CLOCK_TREE_BUILT=1) REPORT_FILE=$(REPORTS)/power_$(STAGE).txt \
+	    $(call pnr_run,flow/power_estimate.tcl)
+	cat $(REPORTS)/power_$(STAGE).txt
+
+.PHONY: power-groups power-estimate
+
 # =============================================================================
 # Every testbench run in the four-state simulator
 # =============================================================================
@@ -470,7 +486,7 @@ signoff: final
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in clock-table clock-table-fails scan-shift scan-shift-fails reset-xcheck \
 	             reset-xcheck-final divider-phase crossing-order crossing-order-fails check-floorplan-final \
-	             check-topmetal2 check-topmetal2-fails bench-sim handoff-fails cell-breakdown worst-paths; do \
+	             check-topmetal2 check-topmetal2-fails bench-sim handoff-fails cell-breakdown power-groups worst-paths; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
