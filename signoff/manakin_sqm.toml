@@ -147,6 +147,20 @@ committed = "views/manakin_sqm_*.sdc"
 built     = "build/handoff/manakin_sqm_*.sdc"
 
 # =============================================================================
+# Goals of release 1.2
+# =============================================================================
+
+# Power on the workload run at the typical corner, and placed standard cells
+# without decap and fill (release 1.1: 33.65 mW and 43,566 cells)
+[[goal]]
+figure = "power_mw"
+max    = 29.0
+
+[[goal]]
+figure = "placed_cells"
+max    = 40000
+
+# =============================================================================
 # Faults
 # =============================================================================
 
