@@ -276,6 +276,10 @@ and data handshakes) to the edge of its response handshake, with
    A 32-bit word of u_mask                   clk_div4        8
    ========================================  ==============  ===============
 
+The clock gates follow their enables in capture mode as in functional mode
+(specification, section 4.4), so a register behind a shut gate holds the
+value that a scan pattern loaded; the ports behave as the table above says.
+
 The window latency is the same on both memory clocks because every domain
 takes the same edge. A domain that captured on the other edge of scan_clk
 would answer in a different number of cycles, so these latencies check the

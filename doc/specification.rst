@@ -115,10 +115,19 @@ and taps above ``C`` late. Note that tap ``k`` of sample ``m`` uses a chip that
 arrives ``C - k`` samples after the sample, so the bank works on a sample
 stream delayed by ``C`` cycles.
 
-Each tap holds two 24-bit accumulators, I and Q. The conditional negate is
-resolved one stage ahead, so the accumulate loop is one 24-bit add with carry
-in, in one clk cycle. A 24-bit accumulator holds 4,095 full-scale addends
-(4,096 x 2,048 is one more than its largest value).
+Each tap holds two 24-bit accumulators, I and Q. The sample passes one
+register that all taps share, and the replica chip line runs one flop longer,
+so that tap ``k`` takes its chip one stage further down the line: the chip
+arrives together with the sample that it belonged to one cycle earlier, and
+each tap inverts exactly the sample that it inverted before the stage was
+shared. Restart and dumps are registered in each tap and arrive with them;
+the restart register stays in the tap, because the accumulate loop starts
+there. In the loop's clk cycle a tap inverts the sample with its chip and adds
+it, with the chip as carry in, to the accumulator: one 24-bit add with carry
+in after the conditional inversion. Samples, chips, restarts and dumps keep
+their alignment, so every accumulator, holding bank and average is as it was
+with a register of addends in each tap. A 24-bit accumulator holds 4,095
+full-scale addends (4,096 x 2,048 is one more than its largest value).
 
 A dump copies all accumulators into a holding bank in one cycle and restarts
 them with the current addend, so no sample is lost. There are two holding
@@ -305,6 +314,36 @@ A tap fails when any of its checks fails. ``TAP_FAIL`` holds one bit a tap and
 the tap verdict is set when any tap fails. ``TAP_SCALE``, ``PEAK_MAG`` and
 ``PEAK_PHASE`` give ``s``, ``mag[C]`` and ``ph[C]``.
 
+**Clock gates.** The engine works for about a quarter of each interval, so
+three clock gates (sg13g2_slgcp_1 behind the ``sqm_clkgate`` wrapper, test
+enable on ``scan_en``) stop clk_div4 to the registers that stand still
+between jobs. A gate's enable is 1 in every cycle in which a register behind
+it takes a new value.
+
+.. table:: Clock gates of the metric engine
+
+   ================  ======================================  ===================================
+   Gate              Registers                               Enable
+   ================  ======================================  ===================================
+   ``u_cordic``      The 17 CORDIC stages and their valid    The input's valid, or a valid
+                     bits                                    result in any stage, the last one
+                                                             included
+   ``u_spec_gate``   The bin pair and the three bin levels   The spectrum job is busy
+   ``u_tap_gate``    The word of the tap job                 The tap job is busy
+   ================  ======================================  ===================================
+
+The CORDIC stages advance while a result is in flight and hold otherwise. A
+valid result moves through them exactly as through a free-running pipeline,
+and a stage without a valid result is never read. A reader changes its data
+only within a job of its own, which is busy from the edge that starts the
+reader until after its last level or result, so the other two gates never
+shut while a new value waits; assertions in the RTL check this in every
+simulation. Every other register of the engine runs free: the close notices,
+the job control, the counters and the results and figures that enabling
+clears (the verdicts, ``SPEC_RESULT``, ``TAP_FAIL``, ``TAP_SCALE``,
+``PEAK_MAG``, ``PEAK_PHASE``, ``LATENCY``), so that a close is noticed and
+enabling clears them whatever the gates do.
+
 2.9 Alarm
 ---------
 
@@ -473,8 +512,14 @@ block takes its data on the rising edge of scan_clk. The divider flops and
 the phase counter hold their values. The internal resets of all four domains
 are released, because each is the OR of ``scan_mode`` and its synchronized
 reset, so ``rst_n`` and ``aresetn`` act only on the synchronizers' own flops
-and have no effect at the ports. The holding-bank clock gates follow their
-enables, since their test enable is ``scan_en``, which is low in capture.
+and have no effect at the ports. Every clock gate, of the holding banks and
+of the metric engine, follows its enable, since its test enable is
+``scan_en``, which is low in capture. A gated register therefore takes the
+next state of the gated design: its functional next state at an edge whose
+gate enable is 1, and its own value while the enable is 0. A scan pattern
+that loads an idle metric engine with arbitrary CORDIC stages and clear valid
+bits keeps them through a capture pulse, as it keeps a holding bank whose
+dump flag is clear.
 
 With ``scan_en`` low as well, the block therefore runs its functional logic
 with all four domains on one clock. Every handshake between domains holds its
@@ -711,6 +756,17 @@ buffer, clock-to-output and mux) and their own trees get about 1.5 ns. The
 aclk tree is small and gets a delay chain at its root to reach the window.
 Within a domain the target skew is 0.35 ns.
 
+The trees are built for a slew of 75 ps at the slow corner, with leaves of at
+most 8 sinks for the library's fanout limit. The divided trees then arrive
+last, the clk_div4 tree also behind the metric engine's clock gates, and clk
+would wait for them behind delay cells at its root. Its leaf buffers outside
+the holding-bank gates are made as small as their load allows instead (a slew
+of at most 130 ps at the slow corner), which spends that wait on smaller
+cells. Each tree is then brought to the middle of the latest tree by delay
+cells at its root, except that a tree whose spread would carry its last sink
+past 2.55 ns aims lower by its half spread and a 30 ps guard; the crossing
+skew that this leaves is judged with the rest by the clock table.
+
 9 Reference model
 =================
 
@@ -732,4 +788,6 @@ alone gives a shift of 1. A phase difference of -32,768 counts as 32,768.
 
 The size is set by ``N_TAPS`` at the first synthesis and reported against
 31,000 instances. The limit of 62,000 cells is a ceiling only, because
-synthesis settings alone move the count by half.
+synthesis settings alone move the count by half. Release 1.2 holds the placed
+standard cells, decap and fill not counted, to at most 40,000, and the power
+on sign-off's workload run at the typical corner to at most 29.0 mW.
