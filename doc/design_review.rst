@@ -11,8 +11,8 @@ Each finding below was worked as a concrete case, and the plan was corrected
 before the RTL was written. The tables give the failing case, its severity,
 the fix and the test or run that covers it. The phase column says whether that
 coverage belongs to the trial netlist (T), to the first full pass with
-routing and sign-off (F), to the closure of the routed block (C), or to
-release 1.1 (R).
+routing and sign-off (F), to the closure of the routed block (C), to
+release 1.1 (R), or to release 1.2 (D).
 
 The findings of the first review are listed below.
 
@@ -235,3 +235,43 @@ freeze.
      - Runs ``rtl_idle`` (81) and ``rtl_loaded`` (107) of the check alone on the release 1.0 layout (Run record: rtl check of the netlist, section 5).
      - R
 
+
+The plan for release 1.2, which lowers power and cell count on the same
+outline, was reviewed before the work from the requirements, the plan and the
+released RTL. Its cases are listed below with the test or run that covers
+each.
+
+.. list-table:: Review of the plan for release 1.2
+   :header-rows: 1
+   :widths: 6 8 30 28 28 5
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Phase
+   * - P-1
+     - high
+     - A shared addend stage on the broadcast sample alone makes tap k invert sample S(n) with the chip of tap k-1, since the chip line shifts every cycle: the peak moves by one tap, PEAK_MAG reads about 0.91 of the peak and the alarm rises on a clean signal. A stage on ``bank_i`` itself would shift every snapshot too, because the capture reads ``bank_i`` against ``bank_first``.
+     - The shared stage stands on the taps' branch only (``add_i``, ``add_q`` in u_corr), the chip line runs one flop longer (``chip_tail``) and tap k takes chip k+1, so each tap inverts the sample with the chip that it used before. ``bank_i`` and ``bank_q`` are unchanged (specification, section 2.3).
+     - The locked bench on the RTL and on both netlists (sign-off's bench and gate-level checks), the register check and the equivalence check of sign-off, in the release run.
+     - D
+   * - P-2
+     - medium
+     - A gate that opens only while work is in flight stays shut for the clears on enabling, so results that only the enabling clears keep an old fail and the alarm returns without a closed interval.
+     - Only the CORDIC stages, the bin pair and levels and the tap job's word are gated, each gate open in every cycle in which a register behind it takes a new value. The close notices, job control and every result that enabling clears run free (specification, section 2.8).
+     - The locked bench's restart runs (``reset_core``, ``busy_reset``, ``alarm_tap``, ``alarm_spec``) on the RTL and both netlists. RTL assertions ``a_pair_gate``, ``a_level_gate`` and ``a_word_gate`` in every run; the faults ``tap_gate_late`` and ``spec_gate_late`` make them fail the bench (sign-off's fault check).
+     - D
+   * - P-3
+     - low
+     - With the restart and dump issued one cycle early instead of a shared stage, a close in the cycle where the tap job ends is refused and later intervals shift by one epoch.
+     - The alignment is kept with the stage on the taps' branch (P-1); restart, dumps and the close decision are issued in the same cycles as before.
+     - As P-1.
+     - D
+   * - P-4
+     - low
+     - In capture mode a gated register of an idle metric engine keeps what a scan pattern loaded, where an ungated one takes its next state.
+     - The specification's capture section says that a gated register takes the next state of the gated design and holds while its enable is 0, as the holding banks do (section 4.4); the interface specification says the same for capture mode.
+     - The locked capture-mode run ``divider_phase`` on the RTL and both netlists, and the scan shift through every chain of the final netlist.
+     - D

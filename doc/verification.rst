@@ -528,6 +528,21 @@ asynchronous reset of their domain. The metric engine's assertions failed on
 an edge of clk_div4 at time 0, from a divider flop that started high, which
 the scan clock muxes now hold off until the resets have fallen.
 
+The release 1.2 RTL (the shared addend stage and the metric engine's clock
+gates) passes all twelve runs in the four-state simulator, and sign-off's
+function checks at commit f970d02 (lock, design, bench, coverage, mutants
+and faults) pass: bench 17 of 17 items, coverage 6 of 6, mutants 27 of 30
+and 19 of 20 with the four survivors of release 1.1 (section 4.1), and both
+faults of the clock gates. The assertions ``a_pair_gate``, ``a_level_gate``
+and ``a_word_gate`` hold in every run: no gated register of the metric
+engine ever has a new value waiting behind a shut gate, which is the rule
+that makes the gated design take the same values as the ungated one. Each
+fault in ``tests/cases`` opens one gate a cycle late (the tap job's word, or
+the spectrum job's pair and levels), and its assertion fails the bench: in
+the four-state simulator ``alarm_tap`` fails on ``a_word_gate`` and
+``alarm_spec`` on ``a_pair_gate`` and ``a_level_gate``, and sign-off's fault
+check fails the bench on both.
+
 4.1 Mutant survivors
 --------------------
 
@@ -770,3 +785,10 @@ The weaknesses below were found during the work and are not resolved.
   undefined after reset.
 * The testbench cannot reach the SRAMs, so it cannot scramble their contents
   at rst_n. Only the gate-level runs of sign-off start the memories at random.
+* A probe made the tap job's word gate open one cycle after each word, so
+  that every word of both read passes reached the CORDIC one word late, and
+  removed ``a_word_gate``. Eleven runs (all but ``reset_min``) still passed
+  in the four-state simulator: the locked bench does not see tap magnitudes
+  and phases formed from words one place out of order. Only the gate
+  assertion catches that class of fault, and the bench is locked, so it
+  stays listed here.
