@@ -139,13 +139,15 @@ proc group_end {text start} {
 
 # The written rise tables must equal the sinks within 0.5 ps up to an input
 # slew of 0.65 ns, and within 2% at the two largest slews of the table. The
-# writer's latest fall of clk came up to 3.7% above every register's (2.8 ps
-# at zero slew and 46 ps at 2.5 ns, fast corner), so fall tables are held to
-# 5%. The tables are rewritten from the registers' clock pins in any case.
+# writer's latest fall of clk came up to 3.7% above every register's on the
+# release 1.0 layout (2.8 ps at zero slew and 46 ps at 2.5 ns, fast corner),
+# and 2.2% to 5.3% on the release 1.2 layout (22 ps at zero slew and 65 ps at
+# 2.5 ns), with no clock gate pin that late, so fall tables are held to 6%.
+# The tables are rewritten from the registers' clock pins in any case.
 set tolerance 0.0005
 set steep_slew 0.65
 set relative_tolerance 0.02
-set fall_tolerance 0.05
+set fall_tolerance 0.06
 set sinks_report {}
 foreach clock [all_clocks] {
     if {[get_property $clock is_generated] || [get_property $clock is_virtual]} continue
