@@ -1,28 +1,41 @@
-run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
-first_synthesis_32taps,uncommitted,synthesis,,,,,,1566911,first_synthesis.rst
-first_synthesis_24taps,a65afda,synthesis,,,,,,1461725,first_synthesis.rst
-grid_metal5_over_logic,uncommitted,floorplan,,,,,,,grid_channels.rst
-ci_placement,d1df23a,detailed placement,0.560,0.000,-0.275,0.099 (placement),,,ci_placement.rst
-clock_tree,f33d01b,clock tree,1.896,0.000,0.100,,,1649671,clock_tree.rst
-global_route,f33d01b,global route,1.927,0.000,0.101,0,,1659420,first_route.rst
-detailed_route,f33d01b,detailed route,1.942,0.000,0.031,0,0,1659425,first_route.rst
-final_eco,f33d01b,final after ECO,1.947,0.000,0.131,0,0,1680131,first_route.rst
-first_signoff,eb723e5,sign-off,1.524,0.000,0.129,0,0,1670393,first_signoff.rst
-full_signoff_extra_rules,ef4c9e3,sign-off,1.524,0.000,0.129,0,0,1670393,first_signoff.rst
-rtl_check_synthesis,eb6f0ed,synthesis,,,,,,1461790,rtl_proof.rst
-handoff_views,8044904,hand-off views,,,,,,,handoff_views.rst
-decap_fill_after_route,uncommitted,fill after routing (trial),,,,,0,,pins_and_decap.rst
-decap_abutment_array,uncommitted,cell array (trial),,,,,0,,pins_and_decap.rst
-port_registers_a,uncommitted,final after ECO,1.837,0.000,0.101,,,,pins_and_decap.rst
-port_registers_b,uncommitted,final after ECO,1.924,0.000,0.102,,,,pins_and_decap.rst
-port_registers_c,uncommitted,final after ECO,1.929,0.000,0.102,,,,pins_and_decap.rst
-port_registers_d_clock_tree,7e2b0a0,clock tree,1.979,0.000,0.100,,,,pins_and_decap.rst
-port_registers_d_global_route,7e2b0a0,global route,1.886,0.000,0.100,0,,,pins_and_decap.rst
-port_registers_d_detailed_route,7e2b0a0,detailed route,1.935,0.000,0.043,0,0,,pins_and_decap.rst
-port_registers_d_final,7e2b0a0,final after ECO,1.933,0.000,0.100,0,0,,pins_and_decap.rst
-port_registers_d_signoff,7e2b0a0,sign-off (slack electrical layout drc),1.834,0.000,0.112,0,0,1674349,pins_and_decap.rst
-closure_signoff,ea63aa9,sign-off,1.885,0.000,0.121,0,0,1670655,release_1_0.rst
-release_1_0,e805021,sign-off (clean checkout),1.885,0.000,0.121,0,0,1670655,release_1_0.rst
-rtl_idle,1a3a692,rtl check alone (idle machine),,,,,,,rtl_proof.rst
-rtl_loaded,1a3a692,rtl check alone (one shared core),,,,,,,rtl_proof.rst
-release_1_1,4e0e686,sign-off (clean checkout),1.885,0.000,0.121,0,0,1670655,release_1_1.rst
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,power_mw,placed_cells,record
+first_synthesis_32taps,uncommitted,synthesis,,,,,,1566911,,,first_synthesis.rst
+first_synthesis_24taps,a65afda,synthesis,,,,,,1461725,,,first_synthesis.rst
+grid_metal5_over_logic,uncommitted,floorplan,,,,,,,,,grid_channels.rst
+ci_placement,d1df23a,detailed placement,0.560,0.000,-0.275,0.099 (placement),,,,,ci_placement.rst
+clock_tree,f33d01b,clock tree,1.896,0.000,0.100,,,1649671,,,clock_tree.rst
+global_route,f33d01b,global route,1.927,0.000,0.101,0,,1659420,,,first_route.rst
+detailed_route,f33d01b,detailed route,1.942,0.000,0.031,0,0,1659425,,,first_route.rst
+final_eco,f33d01b,final after ECO,1.947,0.000,0.131,0,0,1680131,,,first_route.rst
+first_signoff,eb723e5,sign-off,1.524,0.000,0.129,0,0,1670393,,,first_signoff.rst
+full_signoff_extra_rules,ef4c9e3,sign-off,1.524,0.000,0.129,0,0,1670393,,,first_signoff.rst
+rtl_check_synthesis,eb6f0ed,synthesis,,,,,,1461790,,,rtl_proof.rst
+handoff_views,8044904,hand-off views,,,,,,,,,handoff_views.rst
+decap_fill_after_route,uncommitted,fill after routing (trial),,,,,0,,,,pins_and_decap.rst
+decap_abutment_array,uncommitted,cell array (trial),,,,,0,,,,pins_and_decap.rst
+port_registers_a,uncommitted,final after ECO,1.837,0.000,0.101,,,,,,pins_and_decap.rst
+port_registers_b,uncommitted,final after ECO,1.924,0.000,0.102,,,,,,pins_and_decap.rst
+port_registers_c,uncommitted,final after ECO,1.929,0.000,0.102,,,,,,pins_and_decap.rst
+port_registers_d_clock_tree,7e2b0a0,clock tree,1.979,0.000,0.100,,,,,,pins_and_decap.rst
+port_registers_d_global_route,7e2b0a0,global route,1.886,0.000,0.100,0,,,,,pins_and_decap.rst
+port_registers_d_detailed_route,7e2b0a0,detailed route,1.935,0.000,0.043,0,0,,,,pins_and_decap.rst
+port_registers_d_final,7e2b0a0,final after ECO,1.933,0.000,0.100,0,0,,,,pins_and_decap.rst
+port_registers_d_signoff,7e2b0a0,sign-off (slack electrical layout drc),1.834,0.000,0.112,0,0,1674349,,,pins_and_decap.rst
+closure_signoff,ea63aa9,sign-off,1.885,0.000,0.121,0,0,1670655,33.65,43566,release_1_0.rst
+release_1_0,e805021,sign-off (clean checkout),1.885,0.000,0.121,0,0,1670655,33.65,43566,release_1_0.rst
+rtl_idle,1a3a692,rtl check alone (idle machine),,,,,,,,,rtl_proof.rst
+rtl_loaded,1a3a692,rtl check alone (one shared core),,,,,,,,,rtl_proof.rst
+release_1_1,4e0e686,sign-off (clean checkout),1.885,0.000,0.121,0,0,1670655,33.65,43566,release_1_1.rst
+base,4e0e686,"final, power check",,,,,,,33.652,43566,power_and_area.rst
+corr,uncommitted,"final, power check",,,,,,,29.430,42761,power_and_area.rst
+gate,uncommitted,"final, power check",,,,,,,31.086,43471,power_and_area.rst
+hold,uncommitted,"final, power check",,,,,,,33.527,41332,power_and_area.rst
+all,uncommitted,"final, power check",,,,,,,29.192,41138,power_and_area.rst
+cts1,uncommitted,"final, power check (window missed)",,,,,,,24.965,41258,power_and_area.rst
+all2,uncommitted,"final, power check",,,,,,,27.547,40588,power_and_area.rst
+cI,uncommitted,"final, power check",,,,,,,28.865,39771,power_and_area.rst
+cL,uncommitted,"final, power check",,,,,,,27.063,39593,power_and_area.rst
+cP,uncommitted,"final, power check (divider moved, dropped)",,,,,,,27.669,40660,power_and_area.rst
+cR,uncommitted,"final, power check",,,,,,,27.066,39694,power_and_area.rst
+v1,uncommitted,"sign-off slack (ties shared, dropped)",1.400,0.000,0.001,,,,27.035,39555,power_and_area.rst
+cand,uncommitted,sign-off slack,1.306,0.000,0.048,,,,27.063,39687,power_and_area.rst
