@@ -38,4 +38,5 @@ cL,uncommitted,"final, power check",,,,,,,27.063,39593,power_and_area.rst
 cP,uncommitted,"final, power check (divider moved, dropped)",,,,,,,27.669,40660,power_and_area.rst
 cR,uncommitted,"final, power check",,,,,,,27.066,39694,power_and_area.rst
 v1,uncommitted,"sign-off slack (ties shared, dropped)",1.400,0.000,0.001,,,,27.035,39555,power_and_area.rst
-cand,uncommitted,sign-off slack,1.306,0.000,0.048,,,,27.063,39687,power_and_area.rst
+cand,uncommitted,"sign-off (whole, in a copy; views and record not renewed yet)",1.306,0.000,0.048,,,,27.063,39687,power_and_area.rst
+release_1_2,2e6de80,sign-off (clean checkout),1.306,0.000,0.048,0,0,1629076,27.06,39687,release_1_2.rst

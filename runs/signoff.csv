@@ -1,16 +1,16 @@
 name,figure,value
 manakin_sqm,bench_alarm_latency_cycles,268
 manakin_sqm,bench_snapshot_cycles,4657
-manakin_sqm,cell_area_um2,836876
+manakin_sqm,cell_area_um2,795297
 manakin_sqm,core_area_um2,3.01689e+06
 manakin_sqm,die_area_um2,3.0912e+06
 manakin_sqm,excepted_endpoints,46
 manakin_sqm,exceptions,12
-manakin_sqm,hold_slack_ns,0.120994
+manakin_sqm,hold_slack_ns,0.047656
 manakin_sqm,max_delays_ns,8.5
 manakin_sqm,period_ns,8.5
-manakin_sqm,power_mw,33.6522
-manakin_sqm,setup_slack_ns,1.88476
-manakin_sqm,synth_cells,33658
-manakin_sqm,timed_endpoints,38693
-manakin_sqm,wire_length_um,2.2481e+06
+manakin_sqm,power_mw,27.0639
+manakin_sqm,setup_slack_ns,1.30608
+manakin_sqm,synth_cells,32274
+manakin_sqm,timed_endpoints,35824
+manakin_sqm,wire_length_um,2.1915e+06
