@@ -14,12 +14,18 @@ eight SRAM macros, and uses Metal1 to TopMetal1. TopMetal2 is left to the
 chip.
 
 The figures below that come from the layout were taken from the release run
-release_1_0, which built commit e805021 from a clean checkout (run record
-"Release 1.0"). Its final DEF has the sha256 digest f88999db260e, and the
-figures are marked "(release_1_0, layout f88999db260e)". Every view names the
-digest of the layout it was built from in its header. Release 1.1 (run
-release_1_1, commit 4e0e686) rebuilt the same layout and the same views, and
-its sign-off ends in SIGNOFF PASS (section 12).
+release_1_2, which built commit 2e6de80 from a clean checkout (run record
+"Release 1.2"). Its final DEF has the sha256 digest 9cf89d34486c, and the
+figures are marked "(release_1_2, layout 9cf89d34486c)". Every view names the
+digest of the layout it was built from in its header. Releases 1.0 and 1.1
+(runs release_1_0 and release_1_1, commits e805021 and 4e0e686) had one
+layout, with the digest f88999db260e, which release 1.2 replaces. The
+sign-off result of release 1.2 is given in section 12.
+
+The release 1.2 layout holds 39,687 placed standard cells, decap and fill
+not counted (32,274 from synthesis), and draws 27.06 mW on the sign-off
+workload at the typical corner, against 43,566 cells and 33.65 mW before
+(release_1_2, layout 9cf89d34486c).
 
 2 Ports
 =======
@@ -91,7 +97,7 @@ and aclk. Every such crossing is a timed synchronous path.
 Each Liberty view carries the clock tree path of its clock pins as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, without derates and as a
 function of the input slew. The figures at zero input slew are shown below
-(release_1_0, layout f88999db260e, ``make handoff``). They cover every
+(release_1_2, layout 9cf89d34486c, ``make handoff``). They cover every
 register and SRAM clock pin of the clock, except the two divider flops
 (section 3.3).
 
@@ -100,44 +106,47 @@ register and SRAM clock pin of the clock, except the two divider flops
    ========  =========  ==========  ==========  ==========  ==========
    Clock     Corner     Min rise    Max rise    Min fall    Max fall
    ========  =========  ==========  ==========  ==========  ==========
-   clk       slow       2.092       2.417       2.211       2.478
-   clk       typical    1.300       1.514       1.388       1.557
-   clk       fast       0.870       1.015       0.919       1.034
-   aclk      slow       2.287       2.342       2.404       2.460
-   aclk      typical    1.439       1.475       1.517       1.555
-   aclk      fast       0.981       1.008       1.015       1.045
-   scan_clk  slow       2.549       3.386       2.443       3.316
-   scan_clk  typical    1.570       2.117       1.529       2.089
-   scan_clk  fast       1.030       1.416       1.020       1.407
+   clk       slow       2.099       2.465       2.169       2.455
+   clk       typical    1.298       1.537       1.353       1.536
+   clk       fast       0.861       1.019       0.890       1.014
+   aclk      slow       2.301       2.370       2.448       2.512
+   aclk      typical    1.446       1.492       1.541       1.582
+   aclk      fast       0.983       1.017       1.029       1.060
+   scan_clk  slow       2.582       3.403       2.507       3.271
+   scan_clk  typical    1.609       2.128       1.590       2.065
+   scan_clk  fast       1.069       1.420       1.070       1.390
    ========  =========  ==========  ==========  ==========  ==========
 
 The port budgets count from the rising arrival at the register that is
 nearest the mean arrival of its clock's registers, chosen at each corner
 apart. Each hand-off SDC file gives that arrival as two figures, early and
-late, with the 5% derates applied. They are shown below (release_1_0, layout
-f88999db260e). Note that they come from the timer that sign-off runs, while
+late, with the 5% derates applied. They are shown below (release_1_2, layout
+9cf89d34486c). Note that they come from the timer that sign-off runs, while
 the Liberty views come from the layout tool's timer, and the two read the same
-clock path about 1% apart.
+clock path about 1% apart on the release 1.0 layout (not measured again).
 
 .. table:: Reference arrivals of the port budgets (ns, derated)
 
    ========  =========  ==============================================  =====  =====
    Clock     Corner     Reference register                              Early  Late
    ========  =========  ==============================================  =====  =====
-   clk       slow       ``u_corr.g_tap[8].u_tap.acc_i[8]``              2.209  2.511
-   clk       typical    ``u_corr.g_tap[14].u_tap.acc_q[3]``             1.377  1.574
-   clk       fast       ``u_corr.g_tap[19].u_tap.hold1_i[11]``          0.917  1.053
-   aclk      slow       ``u_axi.ar_addr[5]``                            2.214  2.512
-   aclk      typical    ``u_axi.w_data[14]``                            1.391  1.585
-   aclk      fast       ``u_axi.request_addr[3]``                       0.946  1.078
-   scan_clk  slow       ``u_axi.axi_wdata[14]``                         3.034  3.418
-   scan_clk  typical    ``u_axi.axi_wdata[14]``                         1.875  2.120
-   scan_clk  fast       ``u_corr.g_tap[7].u_tap.acc_q[17]``             1.257  1.427
+   clk       slow       ``u_corr.g_tap[19].u_tap.hold0_i[14]``          2.211  2.552
+   clk       typical    ``u_corr.g_tap[17].u_tap.hold0_q[9]``           1.369  1.591
+   clk       fast       ``u_corr.g_tap[21].u_tap.hold1_i[6]``           0.908  1.054
+   aclk      slow       ``u_axi.w_data[0]``                             2.241  2.541
+   aclk      typical    ``u_axi.w_data[12]``                            1.407  1.602
+   aclk      fast       ``u_axi.aw_addr[9]``                            0.954  1.086
+   scan_clk  slow       ``scan_chain0_lockup0``                         2.980  3.356
+   scan_clk  typical    ``scan_chain0_lockup0``                         1.836  2.074
+   scan_clk  fast       ``scan_chain0_lockup0``                         1.233  1.394
    ========  =========  ==============================================  =====  =====
+
+In shift mode the sink nearest the mean arrival of scan_clk is the lockup
+latch of chain 0 at every corner, and its gate pin gives the reference.
 
 The clock table of the routed database gives the insertion delay and skew at
 every sink, with the 5% derates, as shown below for the slow corner (``make
-clock-table``, release_1_0, layout f88999db260e, hand-off extraction). The
+clock-table``, release_1_2, layout 9cf89d34486c, hand-off extraction). The
 divided clocks count from the clk pin.
 
 .. table:: Insertion delay at the slow corner, derated (ns)
@@ -145,13 +154,13 @@ divided clocks count from the clk pin.
    ========  ========  ======  =====  ================
    Clock     Earliest  Latest  Skew   Limit of latest
    ========  ========  ======  =====  ================
-   clk       2.038     2.552   0.514  2.7
-   clk_div2  2.109     2.523   0.413  3.2
-   clk_div4  2.074     2.463   0.388  3.2
-   aclk      2.230     2.476   0.246  none
+   clk       2.063     2.589   0.526  2.7
+   clk_div2  2.120     2.514   0.394  3.2
+   clk_div4  2.129     2.519   0.390  3.2
+   aclk      2.259     2.507   0.248  none
    ========  ========  ======  =====  ================
 
-The worst crossing skew is 0.330 ns (clk_div2 to clk), and 0.308 ns between
+The worst crossing skew is 0.353 ns (clk to clk_div2), and 0.327 ns between
 clk and aclk (aclk to clk), against 0.6 ns.
 
 3.3 Balancing at the top
@@ -169,7 +178,7 @@ need nothing from the top.
   those of clk at the clk pin, because the block times every crossing
   between the two as if both pins switched at the same instant. An offset
   between the pins adds directly to the skew of every clk to aclk crossing,
-  which is 0.308 ns inside the block against the 0.6 ns target, and to the
+  which is 0.327 ns inside the block against the 0.6 ns target, and to the
   timing of those paths.
 * scan_clk: in shift mode every chain is clocked from scan_clk through the
   block's own trees, and the top needs only the budgets of section 2.
@@ -178,7 +187,7 @@ The two divider flops ``u_clkrst.div2_q`` and ``u_clkrst.div4_q`` stand
 beside the clk pin and drive only the clock muxes of clk_div2 and clk_div4.
 Their clock pins are reached long before every other sink, so the views leave
 them out of the clock tree paths and the top must not balance to them. Their
-latency from the clk pin is shown below (release_1_0, layout f88999db260e,
+latency from the clk pin is shown below (release_1_2, layout 9cf89d34486c,
 zero input slew, no derates).
 
 .. table:: Latency of the divider flops from the clk pin (ns)
@@ -186,13 +195,13 @@ zero input slew, no derates).
    =========  =============  =============
    Corner     Rise           Fall
    =========  =============  =============
-   slow       0.246-0.249    0.299-0.303
-   typical    0.154-0.157    0.192-0.194
-   fast       0.104-0.106    0.126-0.128
+   slow       0.243-0.246    0.295-0.299
+   typical    0.152-0.155    0.189-0.192
+   fast       0.103-0.104    0.125-0.127
    =========  =============  =============
 
-In shift mode the same two flops are reached from scan_clk after 1.195 to
-1.201 ns on the rising edge and 1.117 to 1.124 ns on the falling edge at the
+In shift mode the same two flops are reached from scan_clk after 1.160 to
+1.166 ns on the rising edge and 1.090 to 1.096 ns on the falling edge at the
 slow corner. They hold their value there and are in no chain.
 
 3.4 Phase of aclk
@@ -279,7 +288,7 @@ so clk must run while rst_n is low and aclk while aresetn is low.
 ======
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on scan_clk, with the
-lengths and lockup latches shown below (release_1_0, layout f88999db260e,
+lengths and lockup latches shown below (release_1_2, layout 9cf89d34486c,
 from the chain list of the stitching step). Each ``scan_out`` is driven by
 the last flop of its chain through an AND gate with ``scan_mode``.
 
@@ -288,20 +297,20 @@ the last flop of its chain through an AND gate with ``scan_mode``.
    =====  =====  ===========================  ========================  ===============
    Chain  Flops  Functional domains in order  Lockup latch              Position
    =====  =====  ===========================  ========================  ===============
-   0      959    aclk, clk                    ``scan_chain0_lockup0``   before flop 159
-   1      959    clk                          none
-   2      959    clk                          none
-   3      959    clk                          none
-   4      959    clk                          none
-   5      959    clk, clk_div4                ``scan_chain5_lockup0``   before flop 170
-   6      959    clk_div4, clk_div2           ``scan_chain6_lockup0``   before flop 796
-   7      958    clk_div2                     none
+   0      887    aclk, clk                    ``scan_chain0_lockup0``   before flop 159
+   1      887    clk                          none
+   2      887    clk                          none
+   3      887    clk                          none
+   4      887    clk, clk_div4                ``scan_chain4_lockup0``   before flop 842
+   5      887    clk_div4                     none
+   6      887    clk_div4, clk_div2           ``scan_chain6_lockup0``   before flop 653
+   7      887    clk_div2                     none
    =====  =====  ===========================  ========================  ===============
 
 Each lockup latch is an sg13g2_dllrq_1 and stands where the chain passes from
 one functional tree to the next, so flop 0 is the first behind ``scan_in``.
 
-A full load therefore takes 959 scan_clk cycles. The two divider flops and
+A full load therefore takes 887 scan_clk cycles. The two divider flops and
 the first stage of each reset synchronizer are in no chain. The chains are
 ordered by placement, so their order changes with the layout.
 
@@ -309,8 +318,9 @@ ordered by placement, so their order changes with the layout.
 ==================
 
 The block's supply pins are its vertical TopMetal1 straps of VDD and VSS,
-which the LEF gives as pins on TopMetal1, as shown below (release_1_0,
-layout f88999db260e).
+which the LEF gives as pins on TopMetal1, as shown below (release_1_2,
+layout 9cf89d34486c). They are the same as in the layout of releases 1.0
+and 1.1.
 
 .. table:: Supply straps of the LEF
 
@@ -333,9 +343,9 @@ over the block too.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add. The block's own static drop, fed from every TopMetal1 strap,
-is 0.10% (1.20 mV) on VDD and 0.03% (0.40 mV) on VSS at 33.65 mW, the power
-of the sign-off workload at the typical corner (release_1_0, layout
-f88999db260e).
+is 0.05% (0.59 mV) on VDD and 0.03% (0.41 mV) on VSS at 27.06 mW, the power
+of the sign-off workload at the typical corner (release_1_2, layout
+9cf89d34486c).
 
 The LEF blocks Metal1 to TopMetal1 over the whole block, so the top routes
 over it on TopMetal2 alone and reaches only the pins, which lie on Metal2
@@ -347,8 +357,8 @@ over it on TopMetal2 alone and reaches only the pins, which lie on Metal2
 The LEF gives each pin the antenna figures of its net inside the block: the
 partial metal and cut areas on each layer, the gate and diffusion areas that
 the net reaches, and its cumulative ratios, which take no diode credit. The
-ranges over the bits of each port are shown below (release_1_0, layout
-f88999db260e).
+ranges over the bits of each port are shown below (release_1_2, layout
+9cf89d34486c).
 
 .. table:: Antenna figures of the LEF
 
@@ -356,11 +366,11 @@ f88999db260e).
    Ports                    Gate area um2   Diff area um2   Max area ratio  Max side ratio
    =======================  ==============  ==============  ==============  ==============
    ``tap_i``, ``tap_q``     0.181           -               14.6            67.6
-   ``tap_chip_a/b``         0.181           -               20.2            92.9
-   ``tap_epoch``            0.181           -               15.5            71.8
-   ``s_axi_*`` inputs       0.109-0.181     -               67.0            297.1
-   ``scan_*`` inputs        0.109-0.315     -               41.9            187.3
-   clocks and resets        0.213-0.725     -               6.5             29.0
+   ``tap_chip_a/b``         0.181           -               13.7            63.4
+   ``tap_epoch``            0.181           -               14.6            67.6
+   ``s_axi_*`` inputs       0.109-0.181     -               58.5            265.4
+   ``scan_*`` inputs        0.181-0.725     -               32.9            149.8
+   clocks and resets        0.213-0.725     -               16.7            75.3
    outputs                  -               0.632-1.414     -               -
    =======================  ==============  ==============  ==============  ==============
 
@@ -372,7 +382,7 @@ for ``alarm``. In the first routed layout, where placement had pulled the
 registers away from the pins, ``tap_epoch`` had 167.86 um2 on Metal3 to
 Metal5 and a ratio of 1,389.8 on Metal5 (run record "Pins and decoupling").
 
-The block's own antenna check passes on its routed wires (release_1_0). The
+The block's own antenna check passes on its routed wires (release_1_2). The
 top's antenna check must read these figures from the LEF and add its own wire
 to each pin.
 
@@ -381,18 +391,18 @@ to each pin.
 
 The block carries no metal fill. The kit's density deck (``make
 handoff-density``) gives the densities below over the block's area
-(release_1_0, layout f88999db260e), against the kit's global limits.
+(release_1_2, layout 9cf89d34486c), against the kit's global limits.
 
 .. table:: Density of the block
 
    =========  =======  =============
    Layer      Density  Kit's limits
    =========  =======  =============
-   Activ      34.0%    35% to 55%
-   GatPoly    23.2%    15% at least
-   Metal1     29.8%    35% to 60%
-   Metal2     14.8%    35% to 60%
-   Metal3     16.3%    35% to 60%
+   Activ      33.9%    35% to 55%
+   GatPoly    23.6%    15% at least
+   Metal1     29.4%    35% to 60%
+   Metal2     14.6%    35% to 60%
+   Metal3     16.1%    35% to 60%
    Metal4     16.9%    35% to 60%
    Metal5     6.7%     35% to 60%
    TopMetal1  8.4%     25% to 70%
@@ -400,11 +410,12 @@ handoff-density``) gives the densities below over the block's area
    =========  =======  =============
 
 The deck also finds windows of 800 x 800 um below the local minimum of 25% on
-each of Metal2 to Metal5 (15 windows each), and none on Metal1. The top
-must therefore fill Activ and Metal1 to TopMetal2 over the block's area in the
-chip's GDS, with the kit's fill rules and clear of the block's shapes, and run
-the density deck on the chip. The fill goes into the merged GDS after
-routing, so the obstructions of the LEF do not stand in its way.
+each of Metal2 to Metal5 (15 windows each), and one on Metal1, at 22.9% in
+the south-east corner of the block. The top must therefore fill Activ and
+Metal1 to TopMetal2 over the block's area in the chip's GDS, with the kit's
+fill rules and clear of the block's shapes, and run the density deck on the
+chip. The fill goes into the merged GDS after routing, so the obstructions
+of the LEF do not stand in its way.
 
 10 Software sequence
 ====================
@@ -471,15 +482,17 @@ the fast views take their -55 C one.
 
 The following limits and open items stand at this layout.
 
-* The block is signed off at release 1.1: the sign-off of release_1_1,
-  on this layout, ends in SIGNOFF PASS. The sign-off of release_1_0 ended in
-  SIGNOFF OPEN with the mutant score open (25 of 30 caught, against 26).
+* The block is signed off at release 1.2: the sign-off of release_1_2,
+  on this layout, ends in SIGNOFF PASS, and so does its run at the release
+  bars. Release 1.1 was signed off on the earlier layout, and the sign-off
+  of release_1_0 ended in SIGNOFF OPEN with the mutant score open.
 * Only the functional and shift modes are timed. A capture cycle of a scan
   test, with ``scan_mode`` at 1 and ``scan_en`` at 0, is specified and
   tested at the ports (section 4) but not constrained.
 * The hand-off SPEF comes from the layout tool's extraction, not from
-  sign-off's, and the Liberty views from the layout tool's timer. The clock
-  figures of the views and of the SDC files are therefore about 1% apart.
+  sign-off's, and the Liberty views from the layout tool's timer. On the
+  release 1.0 layout the clock figures of the views and of the SDC files
+  were about 1% apart; that comparison was not made again on this layout.
 * The SDC files carry no common path credit between a launching register and
   the reference register. The block's own timing gives none on port paths
   either.

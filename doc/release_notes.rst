@@ -20,7 +20,9 @@ e805021 with an empty build folder (run record "Release 1.0"). That release
 was not signed off: its sign-off ended in SIGNOFF OPEN, with the mutant
 score as its only open item (section 5). Release 1.1 (section 7) changes
 tests and documents only, keeps the same layout and every figure of
-sections 2 and 3, and is signed off.
+sections 2 and 3, and is signed off. Release 1.2 (section 8) lowers the
+power and the cell count on a new layout and is signed off; its figures are
+given there and in the README.
 
 2 Deliverables
 ==============
@@ -201,3 +203,68 @@ now specified and tested at the ports but still not timed. Two more are
 known. The mutant check's instrumented design samples at shared clock edges
 in the netlists' order, not in silicon's, and the capture-mode test runs one
 sequence, on an idle slave only.
+
+8 Release 1.2
+=============
+
+Release 1.2 is built from commit 2e6de80. Its release run, ``make signoff``
+on a clean checkout with an empty build folder (run record "Release 1.2"),
+built a new layout (DEF sha256 9cf89d34486c), and the hand-off views equal
+the committed ones. The whole sign-off ends in SIGNOFF PASS, with 31 checks
+passed and an empty pending list (the record check is not compared in the
+run that writes the record), and ``signoff run --release`` on the same build
+ends in SIGNOFF PASS with 32. Each release can be rebuilt from a clean
+checkout of its commit with ``make signoff``, as shown below.
+
+.. table:: Commits of the releases
+
+   =======  =======  ===================  ==================
+   Release  Commit   Layout (DEF sha256)  Sign-off
+   =======  =======  ===================  ==================
+   1.0      e805021  f88999db260e         SIGNOFF OPEN
+   1.1      4e0e686  f88999db260e         SIGNOFF PASS
+   1.2      2e6de80  9cf89d34486c         SIGNOFF PASS
+   =======  =======  ===================  ==================
+
+The release keeps the function, the outline, the locked limits and the
+testbench, which is now locked with its cases. The two goals of the release
+are met, as shown below, and every other target is met as at release 1.1.
+
+.. table:: Goals of release 1.2
+
+   ======================  ========  ===========  ===========
+   Figure                  Goal      Release 1.1  Release 1.2
+   ======================  ========  ===========  ===========
+   Power, workload run     29.0 mW   33.65 mW     27.06 mW
+   Placed standard cells   40,000    43,566       39,687
+   ======================  ========  ===========  ===========
+
+The changes are listed below.
+
+.. list-table:: Changes in release 1.2
+   :header-rows: 1
+
+   * - Area
+     - Change
+   * - RTL, correlator
+     - One sample register is shared by all taps in place of the per-tap addend registers, and the replica chip line runs one flop longer, so every tap inverts the same sample with the same chip as before. The loop is one 24-bit add with carry in after the conditional inversion.
+   * - RTL, metric engine
+     - Clock gates stop clk_div4 to the CORDIC stages, the bin pair and levels, and the tap job's word while no work is in flight. Assertions check that no gated register has a new value waiting behind a shut gate.
+   * - Specification
+     - The shared stage and its alignment (section 2.3), the clock gates and their enables (2.8), gated registers in capture mode (4.4), the clock tree settings (8) and the goals (10). The interface specification's section 6 covers gated registers in capture mode.
+   * - Flow
+     - Hold margin at the SRAM inputs only, buffer trees of eight for the scan enable and the resets, setup repair by sizing and pin swaps, clk leaf buffers sized for their load, trees built for a 75 ps slew and window targets capped at 2.55 ns, and an alarm pin clear of its row's end.
+   * - Synthesis
+     - High effort, for 710 fewer cells (tools notes).
+   * - Sign-off configuration
+     - Goals on ``power_mw`` and ``placed_cells``, and two deliberate faults of the clock gates that the bench must fail.
+   * - Hand-off views
+     - Rebuilt from the new layout, with new clock latencies (integration notes, section 3.2). The check of the views holds the writer's fall tables of clk to 6% of the registers' latencies, against 5% before.
+   * - Records
+     - Power by group and unit (``make power-groups``), the layout tool's estimate of a stage (``make power-estimate``), and the run record "Power and area of release 1.2".
+
+The mutant score is 27 of 30 over all modules and 19 of 20 in control logic,
+with the survivors of release 1.1. The weaknesses of sections 6 and 7
+stand. One more is known: the locked testbench does not notice the tap
+job's words arriving one place late, which only the gate assertion catches.
+

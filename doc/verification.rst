@@ -558,6 +558,11 @@ data of the AXI slave in ``reset_min`` and ``reset_core``, where a refused
 read after a read of ID carried the ID instead of 0. Every test is still in
 the bench.
 
+On the release 1.2 RTL the check (release run release_1_2, commit 2e6de80)
+again catches 27 of 30 and 19 of 20. Its survivors are the four of release
+1.1 below, numbered 1, 11, 16 and 101 in that run. No mutant of the new
+clock gates or of the shared addend stage survived.
+
 Two survivors were also run as differential simulations, which compare every
 output port of the design with and without the mutant 0.1 ns after every
 edge of clk and scan_clk and after every change of a reset or scan pin, on
