@@ -679,3 +679,4 @@ clock-table-fails: $(RESULTS)/4_cts.odb scripts/clock_table.tcl tests/cases/cloc
 	grep -q "^FAIL crossing aclk to clk slow" $(BUILD)/clocktable/bad.txt
 
 .PHONY: clock-table clock-table-fails
+include eco/eco.mk

@@ -1,0 +1,2 @@
+design.patch
+rtl.patch
