@@ -598,8 +598,9 @@ $(HANDOFF_WORK)/%.read $(HANDOFF_WORK)/%.slack &: $(HANDOFF_DIR)/$(TOP)_%.sdc $(
 # The check must reject views that lack a corner's clock latency, a port, the
 # ground pin, a scan arc or a generator header, a clock tree path set by the
 # divider flops, an SDC that needs sign-off's sdc.tcl or names a missing
-# port, and one whose reference figure is 0.1 ns late. The bad views are
-# derived by a script in tests/cases.
+# port, and one whose reference figure is 0.1 ns late. Two clk fall values
+# 0.01 ps past the bounds of the clock tree paths must fail, and two 0.01 ps
+# inside them must pass. The bad views are derived by a script in tests/cases.
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 BAD_SDC     = shift_typ_1p20V_25C
 BAD_FIGURE  = func_fast_1p32V_m40C
@@ -616,6 +617,11 @@ handoff-fails: handoff tests/cases/handoff_bad.py tests/cases/handoff_bad.sdc
 	grep -q "^FAIL liberty/func_fast_1p32V_m40C/ports: port alarm missing" $(HANDOFF_DIR)/bad_check.txt
 	grep -q "^FAIL liberty/func_slow_1p08V_125C/latency_clk: min clock tree path is set by the divider flop" \
 	    $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL liberty/func_typ_1p20V_25C/tree_paths_clk: max_clock_tree_path cell_fall at slew 0 ns: .*, bound 0.500 ps$$" \
+	    $(HANDOFF_DIR)/bad_check.txt
+	grep -q "^FAIL liberty/func_typ_1p20V_25C/tree_paths_clk: min_clock_tree_path cell_fall at slew 2\.5[0-9]* ns: " \
+	    $(HANDOFF_DIR)/bad_check.txt
+	test $$(grep -c "^FAIL liberty/func_typ_1p20V_25C/tree_paths_clk: " $(HANDOFF_DIR)/bad_check.txt) -eq 2
 	grep -q "^FAIL liberty/shift_slow_1p08V_125C/scan_arcs: scan_in\[3\] has no setup_rising arc on scan_clk" \
 	    $(HANDOFF_DIR)/bad_check.txt
 	grep -q "^FAIL liberty/func_typ_1p20V_25C/header: no generator line" $(HANDOFF_DIR)/bad_check.txt

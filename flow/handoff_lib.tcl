@@ -47,12 +47,14 @@ write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $raw
 # generated clocks of the functional mode, and a shift view takes the list of
 # the functional view at its corner.
 set dividers {}
+set generated {}
 foreach clock [all_clocks] {
     if {![get_property $clock is_generated]} continue
     foreach source [get_property $clock sources] {
         foreach pin [get_fanin -to $source -startpoints_only] {
             if {[get_property $pin is_register_clock]} {
                 lappend dividers [get_full_name $pin]
+                dict lappend generated [get_name $clock] [get_full_name $pin]
             }
         }
     }
@@ -77,23 +79,29 @@ set_timing_derate -early -net_delay  1.0
 set_timing_derate -late  -cell_delay 1.0
 set_timing_derate -late  -net_delay  1.0
 
-# Latencies from the clock's pin at one input slew: {sink {rise_early
-# rise_late fall_early fall_late}} for every sink that the clock reaches.
-proc sink_latencies {clock slew} {
-    set port [get_property $clock sources]
+# Latencies from a clock pin at one input slew, for each clock named:
+# {clock {sink {rise_early rise_late fall_early fall_late}}} for every sink
+# that the clock reaches, from the clock's own edges.
+proc sink_latencies {port names slew} {
     set_input_transition $slew $port
-    set name [get_name $clock]
-    set fall [sta::time_sta_ui [lindex [$clock waveform] 1]]
+    set edges {}
+    foreach name $names {
+        dict set edges $name [lmap time [[get_clocks $name] waveform] { sta::time_sta_ui $time }]
+    }
     set found {}
     foreach pin [all_registers -clock_pins] {
         with_output_to_variable text { report_arrival -digits 6 $pin }
-        if {![regexp -line "^\\($name \\^\\) r (\\S+):(\\S+) f" $text -> rise_early rise_late]
-            || ![regexp -line "^\\($name v\\) r \\S+ f (\\S+):(\\S+)$" $text -> fall_early fall_late]
-            || $rise_early eq "---" || $fall_early eq "---"} {
-            continue
+        dict for {name times} $edges {
+            lassign $times rise fall
+            if {![regexp -line "^\\($name \\^\\) r (\\S+):(\\S+) f" $text -> rise_early rise_late]
+                || ![regexp -line "^\\($name v\\) r \\S+ f (\\S+):(\\S+)$" $text -> fall_early fall_late]
+                || $rise_early eq "---" || $fall_early eq "---"} {
+                continue
+            }
+            dict set found $name [get_full_name $pin] [list \
+                [expr {$rise_early - $rise}] [expr {$rise_late - $rise}] \
+                [expr {$fall_early - $fall}] [expr {$fall_late - $fall}]]
         }
-        dict set found [get_full_name $pin] [list $rise_early $rise_late \
-            [expr {$fall_early - $fall}] [expr {$fall_late - $fall}]]
     }
     set_input_transition 0 $port
     return $found
@@ -137,18 +145,19 @@ proc group_end {text start} {
     error "unclosed group at $start"
 }
 
-# The written rise tables must equal the sinks within 0.5 ps up to an input
-# slew of 0.65 ns, and within 2% at the two largest slews of the table. The
-# writer's latest fall of clk came up to 3.7% above every register's on the
-# release 1.0 layout (2.8 ps at zero slew and 46 ps at 2.5 ns, fast corner),
-# and 2.2% to 5.3% on the release 1.2 layout (22 ps at zero slew and 65 ps at
-# 2.5 ns), with no clock gate pin that late, so fall tables are held to 6%.
-# The tables are rewritten from the registers' clock pins in any case.
+# The written tables must equal the sinks within 0.5 ps up to an input slew
+# of 0.65 ns, and within 2% at the two largest slews of the table. The writer
+# counts the registers of the divided clocks under clk, and a divided clock
+# falls on a rising edge of clk, so its latest fall can be a clk_div2 or
+# clk_div4 register that follows the rise at the divider flop. Those registers
+# are counted here too, each from the edges of its own clock. The tables are
+# then rewritten from the clock's own registers less the divider flops, and
+# the hand-off check holds them to the same tolerance.
 set tolerance 0.0005
 set steep_slew 0.65
 set relative_tolerance 0.02
-set fall_tolerance 0.06
 set sinks_report {}
+set tree_report {}
 foreach clock [all_clocks] {
     if {[get_property $clock is_generated] || [get_property $clock is_virtual]} continue
     set port [get_full_name [get_property $clock sources]]
@@ -195,26 +204,45 @@ foreach clock [all_clocks] {
     }
     set slews [split [string map {" " ""} $slews] ,]
 
+    # Clocks divided from this one
+    set name [get_name $clock]
+    set divided {}
+    dict for {divided_name pins} $generated {
+        with_output_to_variable text_arrival { report_arrival [lindex $pins 0] }
+        if {[string first "($name ^)" $text_arrival] >= 0} {
+            lappend divided $divided_name
+        }
+    }
+
     # Every sink at every slew; the tables must equal them before the divider
-    # flops are left out.
+    # flops and divided clocks are left out.
     set kept {}
     foreach slew $slews {
-        set latencies [sink_latencies $clock $slew]
-        lassign [tree_path $latencies] min_rise max_rise min_fall max_fall
+        set found [sink_latencies $port [list $name {*}$divided] $slew]
+        if {![dict exists $found $name]} {
+            error "$name reaches no register"
+        }
+        set latencies [dict get $found $name]
+        set counted {}
+        dict for {reaching sinks} $found {
+            dict for {pin times} $sinks {
+                dict set counted "$reaching $pin" $times
+            }
+        }
+        lassign [tree_path $counted] min_rise max_rise min_fall max_fall
         set all [dict create min_rise $min_rise max_rise $max_rise min_fall $min_fall max_fall $max_fall]
         lassign [tree_path $latencies $dividers] min_rise max_rise min_fall max_fall
         dict lappend kept min_rise $min_rise
         dict lappend kept max_rise $max_rise
         dict lappend kept min_fall $min_fall
         dict lappend kept max_fall $max_fall
+        lappend tree_report [list $port $slew $min_rise $max_rise $min_fall $max_fall]
         foreach table $tables {
             lassign $table side edge template first last
             set index [lsearch -exact $slews $slew]
             set written [lindex [split [string range $text $first $last] ,] $index]
             set measured [dict get $all ${side}_$edge]
-            if {$edge eq "fall"} {
-                set allowed [expr {$fall_tolerance * abs($measured)}]
-            } elseif {$slew <= $steep_slew} {
+            if {$slew <= $steep_slew} {
                 set allowed $tolerance
             } else {
                 set allowed [expr {$relative_tolerance * abs($measured)}]
@@ -270,10 +298,14 @@ file delete $raw
 
 set channel [open $::env(SINKS_FILE) w]
 puts $channel "# port sink rise_early rise_late fall_early fall_late (ns, at zero input slew, no derates)"
+puts $channel "# tree port slew min_rise max_rise min_fall max_fall (ns, the clock tree paths of the view, unrounded)"
 foreach pin $dividers {
     puts $channel "divider $pin"
 }
 foreach row $sinks_report {
     puts $channel [format "latency %s %s %.4f %.4f %.4f %.4f" {*}$row]
+}
+foreach row $tree_report {
+    puts $channel [format "tree %s %s %.6f %.6f %.6f %.6f" {*}$row]
 }
 close $channel

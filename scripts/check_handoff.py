@@ -16,6 +16,14 @@ BLOCKED_LAYERS  = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"
 GDS_HEADER      = b"\x00\x06\x00\x02"
 SLACK_TOLERANCE = 0.001
 
+# Bounds of the clock tree path tables against the registers' latencies, in
+# ns up to an input slew of STEEP_SLEW and relative above it
+TREE_TOLERANCE  = 0.0005
+TREE_RELATIVE   = 0.02
+STEEP_SLEW      = 0.65
+TREE_TABLES     = [("min_clock_tree_path", "cell_rise"), ("max_clock_tree_path", "cell_rise"),
+                   ("min_clock_tree_path", "cell_fall"), ("max_clock_tree_path", "cell_fall")]
+
 # Sides of the ports (interface specification, section 1)
 PORT_SIDES = {
     "west":  ["clk", "rst_n", "tap_*"],
@@ -117,10 +125,18 @@ COMPLEX    = re.compile(r'^\w+\s*\(.*\)\s*;$')
 CONTINUED  = re.compile(r'^(\w+\s*\()?"[^"]*"\s*(,\s*\\|\)\s*;)$')
 
 
+def numbers(line):
+    return [float(word) for quoted in re.findall(r'"([^"]*)"', line)
+            for word in quoted.split(",") if word.strip()]
+
+
 def read_liberty(path):
-    """Returns pins as {name: {"direction": str, "timing": [{...}]}}."""
+    """Returns pins as {name: {"direction": str, "timing": [{...}]}}, and the
+    index_1 of each table template."""
     pins = {}
+    templates = {}
     stack = []
+    table = None
     with open(path) as source:
         text = re.sub(r"/\*.*?\*/", " ", source.read(), flags=re.S)
     for number, raw in enumerate(text.splitlines(), 1):
@@ -137,6 +153,8 @@ def read_liberty(path):
                 stack[-1]["timing"].append(record)
             elif kind in ("cell_rise", "cell_fall") and stack and stack[-1]["kind"] == "timing":
                 stack[-1][kind] = record
+            elif kind == "lu_table_template":
+                templates[name] = record
             stack.append(record)
             continue
         if line == "}":
@@ -154,11 +172,18 @@ def read_liberty(path):
                 first = re.search(r'"\s*([-0-9.eE+]+)', line)
                 if first and "first_value" not in stack[-1]:
                     stack[-1]["first_value"] = float(first.group(1))
+            if line.startswith(("values", "index_1")) and stack:
+                table = stack[-1].setdefault(line.split("(")[0].strip(), [])
+                table.extend(numbers(line))
+            elif table is not None:
+                table.extend(numbers(line))
+            if line.endswith(";"):
+                table = None
             continue
         raise ValueError(f"line {number}: unparsed '{line[:60]}'")
     if stack:
         raise ValueError("file ends inside a group")
-    return pins
+    return pins, templates
 
 
 def clock_latency(pin):
@@ -303,16 +328,62 @@ def read_slacks(path):
 
 
 def read_sinks(path):
+    """Returns the divider flops, their latencies by (port, pin), and the
+    registers' clock tree paths by port and input slew."""
     dividers = []
     latencies = {}
+    trees = {}
     with open(path) as source:
-        for line in source:
+        for number, line in enumerate(source, 1):
             words = line.split()
-            if words[:1] == ["divider"]:
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "divider" and len(words) == 2:
                 dividers.append(words[1])
-            elif words[:1] == ["latency"]:
+            elif words[0] == "latency" and len(words) == 7:
                 latencies[(words[1], words[2])] = [float(word) for word in words[3:7]]
-    return dividers, latencies
+            elif words[0] == "tree" and len(words) == 7:
+                trees.setdefault(words[1], {})[float(words[2])] = [float(word) for word in words[3:7]]
+            else:
+                raise ValueError(f"line {number}: unparsed '{line.strip()[:60]}'")
+    return dividers, latencies, trees
+
+
+def tree_problems(pin, templates, registers):
+    """The clock tree path tables of a clock pin against its registers'
+    latencies, at every input slew of the table."""
+    if not registers:
+        return ["no register latencies in the sinks file"]
+    tables = {}
+    problems = []
+    for timing in pin["timing"]:
+        for edge in ("cell_rise", "cell_fall"):
+            key = (timing.get("timing_type"), edge)
+            if key in TREE_TABLES and edge in timing:
+                if key in tables:
+                    problems.append(f"two {key[0]} {edge} tables")
+                tables[key] = timing[edge]
+    for column, (kind, edge) in enumerate(TREE_TABLES):
+        table = tables.get((kind, edge))
+        if table is None:
+            problems.append(f"no {kind} {edge}")
+            continue
+        slews = table.get("index_1") or templates.get(table["name"], {}).get("index_1", [])
+        values = table.get("values", [])
+        if not slews or len(slews) != len(values):
+            problems.append(f"{kind} {edge} has {len(values)} values for {len(slews)} slews of {table['name']}")
+            continue
+        if sorted(slews) != sorted(registers):
+            problems.append(f"{kind} {edge} slews {slews}, the sinks file {sorted(registers)}")
+            continue
+        for slew, value in zip(slews, values):
+            reference = registers[slew][column]
+            bound = TREE_TOLERANCE if slew <= STEEP_SLEW else TREE_RELATIVE * abs(reference)
+            if abs(value - reference) > bound:
+                problems.append(f"{kind} {edge} at slew {slew:g} ns: {value:.5f} ns, the registers "
+                                f"{reference:.6f} ns, off by {1e3 * (value - reference):+.3f} ps, "
+                                f"bound {1e3 * bound:.3f} ps")
+    return problems
 
 
 def gds_problems(path, masters):
@@ -547,7 +618,7 @@ def main():
             problem = header_problem(lib, "flow/handoff_lib.tcl")
             checker.result(f"liberty/{case}/header", [problem] if problem else [])
             try:
-                pins = read_liberty(lib)
+                pins, templates = read_liberty(lib)
             except ValueError as error:
                 checker.result(f"liberty/{case}/parse", [str(error)])
                 continue
@@ -571,10 +642,10 @@ def main():
             checker.result(f"liberty/{case}/{'scan_arcs' if mode == 'shift' else 'port_arcs'}", problems)
 
             try:
-                dividers, divider_latency = read_sinks(os.path.join(work, f"{case}.sinks"))
-            except OSError as error:
+                dividers, divider_latency, trees = read_sinks(os.path.join(work, f"{case}.sinks"))
+            except (OSError, ValueError) as error:
                 checker.result(f"liberty/{case}/dividers", [str(error)])
-                dividers, divider_latency = [], {}
+                dividers, divider_latency, trees = [], {}, {}
             for clock in MODE_CLOCKS[mode]:
                 latency = clock_latency(pins[clock]) if clock in pins else {}
                 problems = []
@@ -595,6 +666,11 @@ def main():
                             problems.append(f"min clock tree path is set by the divider flop {pin}")
                 checker.result(f"liberty/{case}/latency_{clock}", problems)
                 latency_rows.append((mode, corner, clock, latency))
+
+                # The tables that ship, both edges, against the registers
+                checker.result(f"liberty/{case}/tree_paths_{clock}",
+                               tree_problems(pins[clock], templates, trees.get(clock)) if clock in pins
+                               else [f"no pin {clock}"])
             for (port, pin), times in sorted(divider_latency.items()):
                 divider_rows.append((mode, corner, port, pin, times))
 

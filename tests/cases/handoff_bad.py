@@ -57,13 +57,49 @@ def drop_header(text):
     return re.sub(r"Written by \S+ \(make handoff\)", "Copied by hand", text, count=1)
 
 
+def tree_paths(case, port):
+    trees = {}
+    with open(os.path.join(source, "work", f"{case}.sinks")) as sinks:
+        for line in sinks:
+            words = line.split()
+            if words[:2] == ["tree", port]:
+                trees[float(words[2])] = [float(word) for word in words[3:7]]
+    if not trees:
+        sys.exit(f"{case}.sinks: no clock tree paths of {port}")
+    return trees
+
+
+def move_fall(text):
+    # Two values of the clk fall tables move 0.01 ps past their bound and two
+    # 0.01 ps inside it, at the two smallest slews (0.5 ps) and the largest
+    # (2%). The bounds are typed here, so a check that loosens or tightens
+    # them fails.
+    trees = tree_paths("func_typ_1p20V_25C", "clk")
+    slews = sorted(trees)
+    moves = [
+        ("max_clock_tree_path", 3, 0, lambda latency: latency + 0.00051),
+        ("max_clock_tree_path", 3, 1, lambda latency: latency + 0.00049),
+        ("min_clock_tree_path", 2, len(slews) - 1, lambda latency: latency * 1.02 + 0.00001),
+        ("max_clock_tree_path", 3, len(slews) - 1, lambda latency: latency * 1.02 - 0.00001),
+    ]
+    clock = text.index('pin("clk") {')
+    for kind, column, index, move in moves:
+        group = text.index(f"timing_type : {kind};", clock)
+        start = text.index('values("', text.index("cell_fall(", group)) + len('values("')
+        end = text.index('"', start)
+        values = text[start:end].split(",")
+        values[index] = f"{move(trees[slews[index]][column]):.5f}"
+        text = text[:start] + ",".join(values) + text[end:]
+    return text
+
+
 def drop_ground(text):
     return re.sub(r"\n  PIN VSS\n.*?\n  END VSS\n", "\n", text, flags=re.S)
 
 
 rewrite(f"{top}_func_fast_1p32V_m40C.lib", drop_late_clock_path)
 rewrite(f"{top}_shift_slow_1p08V_125C.lib", drop_scan_setup)
-rewrite(f"{top}_func_typ_1p20V_25C.lib", drop_header)
+rewrite(f"{top}_func_typ_1p20V_25C.lib", lambda text: move_fall(drop_header(text)))
 rewrite(f"{top}_func_slow_1p08V_125C.lib", divider_minimum)
 rewrite(f"{top}.lef", drop_ground)
 
