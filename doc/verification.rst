@@ -797,3 +797,204 @@ The weaknesses below were found during the work and are not resolved.
   and phases formed from words one place out of order. Only the gate
   assertion catches that class of fault, and the bench is locked, so it
   stays listed here.
+
+7 Release 1.3
+=============
+
+Release 1.3 adds ``ALARM_MASK`` (0x0040) and ``ALARM_LOG`` (0x0044) to the
+register file and moves ``ID`` to 0x53514D02. The alarm flop loads the OR of
+the verdict terms that the mask lets through, and a log bit is set in every
+clk cycle in which the alarm flop loads 1 with that verdict's term at 1, a
+set winning over a clear of the same cycle. Release 1.2's bench, cases,
+generator and model stay as they are. The change to each is a patch that is
+applied, after the RTL patch, to the copy of the sources in
+``build/eco/src``, and the copied bench reads the copy's cases. The twelve
+runs stay, and the new cases are added to their scripts.
+
+7.1 New operations
+------------------
+
+The model gains the alarm flop, the mask and the log, stepped one clk cycle
+at a time, and the generator tracks them through each script to write the
+expected values. The bench gains the two operations below.
+
+.. table:: Operations added for release 1.3
+
+   ==================  ====  ======================================================================
+   Operation           Code  Rule
+   ==================  ====  ======================================================================
+   Alarm write         0x26  A register write during which ``alarm`` holds its old value until the
+                             write is presented, shows the new value when the response is
+                             presented, and changes exactly once between (or not at all)
+   Log race            0x27  ``ALARM_LOG`` read back to back from before a rise of ``alarm`` to 8
+                             reads after it. A read accepted after the rise must show the bit, a
+                             read answered before it must not, and a read across it may show
+                             either. At least one read must come before the rise
+   ==================  ====  ======================================================================
+
+The slave's clk cycle for a register access is not specified in functional
+mode, so these rules bound each change by the transfer that causes or
+observes it, a few clk cycles wide, rather than naming one clk cycle. Every
+rule of both operations was seen to fail once on a script edited to expect
+the wrong value (a mask write expecting the alarm to stay high, a race on
+the spectrum bit in place of the tap bit, and a race whose log was not
+cleared before it).
+
+7.2 New cases
+-------------
+
+The cases added to each run are shown below. A run not listed gains only the
+new ``ID``.
+
+.. table:: New cases by run
+
+   ==================  ==========================================================================
+   Run                 New cases
+   ==================  ==========================================================================
+   ``alarm_tap``       After the failing tap verdict of interval 1, while monitoring runs: the
+                       log's tap bit read, cleared while the alarm stands (it reads 1 again),
+                       the spectrum bit masked (alarm unchanged), the tap bit masked (alarm
+                       falls, ``TAP_FAIL`` stays 1), a log write of unlisted bits, the tap bit
+                       cleared, and unmasked (alarm rises). After interval 2 passes, the log
+                       keeps the bit until it is cleared. The mask lowers and raises the alarm
+                       while held and while stopped, and the enabling write keeps the log.
+   ``alarm_tap``,      A failing verdict that arrives masked, with ``alarm`` low in every one of
+   added sections      11,228 clk cycles. The log race across the rise of a tap verdict after a
+                       restart (729 reads before the rise, 1 across it, 8 after). An enabling
+                       write refused while the tap job of set 1 runs and the accepted one after
+                       it, with log and mask unchanged and ``alarm`` low in every one of 14,593
+                       clk cycles. aresetn alone while monitoring, with the log read in its
+                       first cycle after. Both verdicts failing at once (spectrum mask word 0
+                       set to fail), each bit masked and cleared. Capture mode entered with log
+                       and mask set, where both read 0, the mask is written and read back, a
+                       write with strobe 0x7 is refused and the log is written, and both read 0
+                       after the exit.
+   ``alarm_spec``      After the failing spectrum verdict of interval 1, while monitoring runs:
+                       a like sequence on the spectrum bit, with the tap bit masked first
+                       (alarm unchanged). After the held interval, mask 0x3, then rst_n alone
+                       with ``ALARM_LOG`` read 0 in its first cycle after and the mask read 0.
+   ``meeting``         Mask written and log cleared while BUSY (OKAY). Strobes 0x1 and 0xE
+                       refused on the two registers, with no change. Unlisted bits and address
+                       bits 1 and 0 ignored. The mask kept through the first refused enabling
+                       write and the restart after it. The moved unmapped offsets.
+   ``reset_axi``       The mask kept across aresetn alone while idle.
+   ``review_cases``    A held interval of a code whose I leads its chips by C samples, so that
+                       I of tap 0, the first word of the set, is the largest average by far
+                       (section 7.3).
+   ``reset_core``,     ``ALARM_MASK`` and ``ALARM_LOG`` read 0 among the reset values after
+   ``reset_min``,      every reset.
+   ``divider_phase``,
+   ``busy_reset``
+   ==================  ==========================================================================
+
+The expectations that the new register map moves are shown below. No other
+expectation of release 1.2 was changed. The alarm latency figures stay at
+268 (``workload``) and 271 (``alarm_spec``) clk_div4 cycles.
+
+.. table:: Moved expectations
+
+   ================================  ===================================  ===================================
+   Where                             Release 1.2                          Release 1.3
+   ================================  ===================================  ===================================
+   37 reads of ``ID`` in the         0x53514D01                           0x53514D02
+   cases, and the bench's own
+   reads of ``ID`` (in-flight
+   tests, sweeps, window polls)
+   ``meeting``, unmapped read        0x0040, SLVERR                       0x0048, SLVERR
+   ``meeting``, unmapped write       0x0044, SLVERR                       0x0FFC, SLVERR
+   ``divider_phase``, capture mode   Read of 0x0040, SLVERR in 4 cycles   Read of 0x0FFC, SLVERR in 4 cycles
+   ================================  ===================================  ===================================
+
+Section 1.5 still names 0x0040 as the refused read of capture mode, which
+holds for release 1.2 only.
+
+7.3 Probe of the tap job's word gate
+------------------------------------
+
+The probe of section 6 (``tests/cases/eco_tap_word_late.patch``) was applied
+to a freshly built copy and every run was made in the four-state simulator
+(``make eco-bench-sim``) and in sign-off's bench check (run folder
+``build/signoff/eco_probe``). Eleven runs pass and ``review_cases`` fails in
+both, with three errors on its new held interval, shown below. The copy was
+then rebuilt from its patches and all twelve runs pass again.
+
+.. table:: review_cases with the probe
+
+   ================  =========  ==========
+   Register          Expected   Read
+   ================  =========  ==========
+   ``TAP_SCALE``     9          6
+   ``PEAK_MAG``      2,478      19,817
+   ``PEAK_PHASE``    0x7CF6     0x7CF2
+   ================  =========  ==========
+
+In the simulation of the probe the gated word register kept its old value
+at the first word of each tap job and took every later word on time. Only
+the first word of the first pass was lost, replaced by the last word of the
+previous job, so the probe changed nothing but the largest magnitude ``M``.
+In the release 1.2 runs the first word is never the largest average, and
+the word it was replaced by never changed the shift, which is why they
+passed. The new case makes I of tap 0 the largest average (2,000 x
+4,800 samples, 24 bits), and the generator checks that a first word of 0,
+or of any average of the clean code, would give another shift.
+
+7.4 Results
+-----------
+
+Sign-off's function checks of the copy (run folder ``build/signoff/eco_fn``)
+pass: design 14 of 14 items, bench 17 of 17 (twelve runs), coverage 6 of 6
+with 1,116 of 1,116 lines and 471 of 471 branches of the copy's RTL, and the
+four points that the configuration excludes. The times of the runs in that
+bench check are shown below, 10.2 s of simulation together, against the
+limit of 40 s.
+
+.. table:: Run times in the bench check of build/signoff/eco_fn
+
+   ==================  ======  ==================  ======
+   Run                 s       Run                 s
+   ==================  ======  ==================  ======
+   ``workload``        0.39    ``divider_phase``   0.93
+   ``alarm_tap``       0.74    ``meeting``         0.80
+   ``alarm_spec``      0.39    ``dumps``           0.79
+   ``reset_core``      0.59    ``review_cases``    1.51
+   ``reset_axi``       0.22    ``saturation``      1.10
+   ``reset_min``       0.22    ``busy_reset``      2.53
+   ==================  ======  ==================  ======
+
+The mutant check of the copy (run folder ``build/signoff/eco_mut``) catches
+27 of the 30 mutants drawn over all modules (90%, bar 85%) and 19 of the 20
+drawn in control logic (95%, bar 70%), one more of the latter proved
+equivalent. Both mutants drawn in the alarm logic of the register file were
+caught, one by ``alarm_spec`` and one by ``alarm_tap``. The survivors,
+numbered 1, 11, 16 and 102 in that run, are the four of release 1.2
+(section 4.1): the reset of
+peak_work_mag, the spectrum averager's busy term, the holding-bank clock
+gate of tap 6 with its clock inverted and the twiddle issue of the FFT. No
+new test was tried on them for this release, and the tests of section 4.1
+stand.
+
+All twelve runs also pass in the four-state simulator (``make
+eco-bench-sim``), the copy's model tests pass (``make eco-model-test``, 34
+tests), and the copy's generator writes exactly the copy's cases (``make
+eco-cases-check``).
+
+7.5 Weaknesses
+--------------
+
+* A clear of a log bit written in the cycle of a set can be placed only
+  while the alarm stands on that verdict, where every cycle sets the bit.
+  There a clear that won over the set would be undone by the next cycle's
+  set, and only a clear in the last set cycle before the alarm falls would
+  show the difference. The bench cannot place a write in a chosen clk cycle,
+  so a design in which the clear wins would pass.
+* The log race and the alarm writes bound each change by a transfer a few
+  clk cycles wide. A log bit set one or two clk cycles after the alarm would
+  pass unless a read sampled it in that gap.
+* The 32 clk cycles in which the alarm stays clear after the enabling write
+  are not seen at the ports, because the same write clears both verdicts.
+* The word-gate case of ``review_cases`` assumes that the first pass starts
+  at word 0 of the set, because the specification does not give the order
+  of the reads. A fault of any other single word of the first pass is caught
+  only where that word holds the largest magnitude.
+* The log across capture mode is shown cleared by the entry's reset. No log
+  bit can be set in capture mode, because monitoring is not defined there.

@@ -1,2 +1,6 @@
 design.patch
 rtl.patch
+model.patch
+make_cases.patch
+cases.patch
+bench.patch
