@@ -816,7 +816,7 @@ runs stay, and the new cases are added to their scripts.
 
 The model gains the alarm flop, the mask and the log, stepped one clk cycle
 at a time, and the generator tracks them through each script to write the
-expected values. The bench gains the two operations below.
+expected values. The bench gains the three operations below.
 
 .. table:: Operations added for release 1.3
 
@@ -830,15 +830,33 @@ expected values. The bench gains the two operations below.
                              reads after it. A read accepted after the rise must show the bit, a
                              read answered before it must not, and a read across it may show
                              either. At least one read must come before the rise
+   Log train           0x28  Two ``ALARM_MASK`` writes that take the standing alarm down and up,
+                             then pairs of an ``ALARM_LOG`` clear and a read, from a set number of
+                             clk cycles after the alarm's rise until two pairs after its fall. A
+                             read must show the bits exactly when its clear landed at or before
+                             the last clk edge at which the alarm loaded 1. The run fails if no
+                             clear of its trains landed in that edge
    ==================  ====  ======================================================================
 
 The slave's clk cycle for a register access is not specified in functional
-mode, so these rules bound each change by the transfer that causes or
-observes it, a few clk cycles wide, rather than naming one clk cycle. Every
-rule of both operations was seen to fail once on a script edited to expect
+mode, so the alarm write and the log race bound each change by the transfer
+that causes or observes it, a few clk cycles wide, rather than naming one clk
+cycle. Every rule of these two operations was seen to fail once on a script edited to expect
 the wrong value (a mask write expecting the alarm to stay high, a race on
 the spectrum bit in place of the tap bit, and a race whose log was not
 cleared before it).
+
+The log train needs the clk edge at which each clear lands, because a clear
+that loses to the set differs from one that wins only in the last edge that
+sets the bit. The specification gives no clk cycle for a register write, so
+the train takes a write of ``ALARM_LOG`` to land one edge before the edge at
+which a write of ``ALARM_MASK`` accepted in the same aclk edge would reach
+the alarm flop. That distance is measured on the port with the two mask
+writes before each train, and both must give the same figure. The expected
+value of every read then follows from the specification's rule, and the
+generator only places the trains. The check that a clear reached the last
+set edge was seen to fail on a script in which every train started at the
+same distance from the rise.
 
 7.2 New cases
 -------------
@@ -868,7 +886,10 @@ new ``ID``.
                        set to fail), each bit masked and cleared. Capture mode entered with log
                        and mask set, where both read 0, the mask is written and read back, a
                        write with strobe 0x7 is refused and the log is written, and both read 0
-                       after the exit.
+                       after the exit. Twenty log trains on the tap bit (section 7.4), one
+                       across each fall of the alarm in a section of distorted and clean code
+                       in turn, with the run's watchdog raised from 150,000 to 400,000 clk
+                       cycles.
    ``alarm_spec``      After the failing spectrum verdict of interval 1, while monitoring runs:
                        a like sequence on the spectrum bit, with the tap bit masked first
                        (alarm unchanged). After the held interval, mask 0x3, then rst_n alone
@@ -938,28 +959,70 @@ passed. The new case makes I of tap 0 the largest average (2,000 x
 4,800 samples, 24 bits), and the generator checks that a first word of 0,
 or of any average of the clean code, would give another shift.
 
-7.4 Results
+7.4 Probe of the log clear
+--------------------------
+
+In a section of ``alarm_tap`` the tap verdict fails in every odd interval and
+passes in every even one, so the alarm rises and falls twenty times. Each
+train starts 5,092 clk cycles after a rise, two cycles later every second
+train, because the fall comes at one of two distances from the rise. The
+clears come about every 20 clk cycles, so the starting points sweep every even
+distance between the last clear before the fall and the last set edge.
+
+The probe ``tests/cases/eco_log_clear_wins.patch``, in which a clear of
+``ALARM_LOG`` wins over a set of the same cycle, was applied to a freshly
+built copy, and sign-off's bench check was run on it (run folder
+``build/signoff/eco_probe2``). Eleven runs pass and ``alarm_tap`` fails with
+three errors, one for each train whose clear landed in the last set edge
+(trains 2, 6 and 7). The first is shown below. The copy was then rebuilt
+from its patches.
+
+.. code-block:: text
+
+   ERROR 1111000 ns, op 920 of alarm_tap: ALARM_LOG reads 0x00000000 after a
+   clear landing 0 edges after the last set, expected 0x00000002
+
+In the copy as patched, the same three trains reach the last set edge and
+read the bit. In every train of ``build/signoff/eco_fn2`` the clears land 3
+clk edges after their acceptance. The results of the sign-off faults check
+before and after the case are shown below.
+
+.. table:: Faults check of the copy
+
+   ================================  ===============================  ===============================
+   Fault                             ``build/signoff/eco_faults1``    ``build/signoff/eco_faults2``
+   ================================  ===============================  ===============================
+   ``eco_tap_gate_late``             Caught (``workload``)            Caught (``workload``)
+   ``eco_spec_gate_late``            Caught (``workload``)            Caught (``workload``)
+   ``eco_tap_word_late``             Caught (``review_cases``)        Caught (``review_cases``)
+   ``eco_log_clear_wins``            Not caught                       Caught (``alarm_tap``)
+   ================================  ===============================  ===============================
+
+7.5 Results
 -----------
 
-Sign-off's function checks of the copy (run folder ``build/signoff/eco_fn``)
-pass: design 14 of 14 items, bench 17 of 17 (twelve runs), coverage 6 of 6
-with 1,116 of 1,116 lines and 471 of 471 branches of the copy's RTL, and the
-four points that the configuration excludes. The times of the runs in that
-bench check are shown below, 10.2 s of simulation together, against the
-limit of 40 s.
+Sign-off's function checks of the copy with the log trains (run folder
+``build/signoff/eco_fn2``) pass: design 14 of 14 items, bench 17 of 17
+(twelve runs), and coverage 6 of 6 with 100% of the lines and branches of
+the copy's RTL, and the four points that the configuration excludes. The
+times of the runs in that bench check are shown below, 10.7 s of simulation
+together, against the limit of 40 s.
 
-.. table:: Run times in the bench check of build/signoff/eco_fn
+.. table:: Run times in the bench check of build/signoff/eco_fn2
 
    ==================  ======  ==================  ======
    Run                 s       Run                 s
    ==================  ======  ==================  ======
-   ``workload``        0.39    ``divider_phase``   0.93
-   ``alarm_tap``       0.74    ``meeting``         0.80
-   ``alarm_spec``      0.39    ``dumps``           0.79
-   ``reset_core``      0.59    ``review_cases``    1.51
-   ``reset_axi``       0.22    ``saturation``      1.10
-   ``reset_min``       0.22    ``busy_reset``      2.53
+   ``workload``        0.45    ``divider_phase``   0.83
+   ``alarm_tap``       1.93    ``meeting``         0.80
+   ``alarm_spec``      0.39    ``dumps``           0.81
+   ``reset_core``      0.41    ``review_cases``    0.91
+   ``reset_axi``       0.21    ``saturation``      1.15
+   ``reset_min``       0.22    ``busy_reset``      2.62
    ==================  ======  ==================  ======
+
+The faults check (run folder ``build/signoff/eco_faults2``) catches all four
+faults of the configuration (section 7.4).
 
 The mutant check of the copy (run folder ``build/signoff/eco_mut``) catches
 27 of the 30 mutants drawn over all modules (90%, bar 85%) and 19 of the 20
@@ -971,22 +1034,29 @@ numbered 1, 11, 16 and 102 in that run, are the four of release 1.2
 peak_work_mag, the spectrum averager's busy term, the holding-bank clock
 gate of tap 6 with its clock inverted and the twiddle issue of the FFT. No
 new test was tried on them for this release, and the tests of section 4.1
-stand.
+stand. The mutant check was run before the log trains were added and has not
+been run again since.
 
-All twelve runs also pass in the four-state simulator (``make
-eco-bench-sim``), the copy's model tests pass (``make eco-model-test``, 34
-tests), and the copy's generator writes exactly the copy's cases (``make
-eco-cases-check``).
+With the log trains, all twelve runs also pass in the four-state simulator
+(``make eco-bench-sim``), the copy's model tests pass (``make
+eco-model-test``, 34 tests), and the copy's generator writes exactly the
+copy's cases (``make eco-cases-check``).
 
-7.5 Weaknesses
+7.6 Weaknesses
 --------------
 
-* A clear of a log bit written in the cycle of a set can be placed only
-  while the alarm stands on that verdict, where every cycle sets the bit.
-  There a clear that won over the set would be undone by the next cycle's
-  set, and only a clear in the last set cycle before the alarm falls would
-  show the difference. The bench cannot place a write in a chosen clk cycle,
-  so a design in which the clear wins would pass.
+* The log trains rest on a landing edge that the specification does not
+  give. At the ports, a design in which the clear wins behaves as one in
+  which the set wins and the write of ``ALARM_LOG`` lands one clk cycle
+  later. The trains tell them apart only by taking the log's write to land
+  as the mask's does, measured on the alarm. A correct design whose log
+  write landed one cycle after its mask write would fail them, and a design
+  in which the clear wins and the log write lands one cycle before its mask
+  write would pass.
+* The trains reach the last set edge only at the phase of clk_div4 to aclk
+  that the power-on reset of ``alarm_tap`` leaves, where the alarm's falls
+  and the clears both come between aclk edges. The other phase was not
+  tried.
 * The log race and the alarm writes bound each change by a transfer a few
   clk cycles wide. A log bit set one or two clk cycles after the alarm would
   pass unless a read sampled it in that gap.

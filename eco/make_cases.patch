@@ -40,16 +40,17 @@
  
  # =============================================================================
  # Script operations, as decoded by tb/sqm_tb.sv
-@@ -90,6 +99,8 @@
+@@ -90,6 +99,9 @@
  OP_TRACE       = 0x23
  OP_ALARM_STAY  = 0x24
  OP_WATCH       = 0x25
 +OP_ALARM_WRITE = 0x26
 +OP_LOG_RACE    = 0x27
++OP_LOG_TRAIN   = 0x28
  OP_RESET       = 0x30
  OP_FLIGHT      = 0x31
  OP_SWEEP       = 0x32
-@@ -229,6 +240,22 @@
+@@ -229,6 +241,22 @@
      return words
  
  
@@ -72,7 +73,7 @@
  def short_table():
      """100-sample code period with an epoch strobe on its first sample."""
      words = []
-@@ -242,7 +269,7 @@
+@@ -242,7 +270,7 @@
  class Tables:
      """Every table that the runs play, stored once."""
  
@@ -81,7 +82,7 @@
          self.words = []
          self.names = []
          self.clean = self.add("clean code", code_table())
-@@ -251,6 +278,7 @@
+@@ -251,6 +279,7 @@
          self.short = self.add("100-sample code period", short_table())
          self.negative = self.add("-2048 with negating chips", [pack(-2048, -2048, 1, 1, 0)])
          self.tone = self.add("full-scale tone near bin 64", tone_table(733))
@@ -89,7 +90,7 @@
  
      def add(self, name, words):
          entry = (len(self.words), len(words))
-@@ -396,6 +424,15 @@
+@@ -396,6 +425,20 @@
      def leave(self, note=""):
          self.op(OP_LEAVE, note=note)
  
@@ -102,10 +103,41 @@
 +        self.cursor += limit
 +        self.op(OP_LOG_RACE, addr=ALARM_LOG, data=bits, mask=limit, arg=after, note=note)
 +
++    def log_train(self, bits, start, limit, end, last=False, note=""):
++        """ALARM_LOG cleared and read in turn, from start clk cycles after alarm rose until it has fallen."""
++        self.cursor = max(self.cursor, end)
++        self.op(OP_LOG_TRAIN, flags=int(last), addr=ALARM_LOG, data=bits, mask=start, arg=limit, note=note)
++
      def poll(self, addr, value, mask, timeout, note=""):
          self.cursor += timeout
          self.op(OP_POLL, addr=addr, data=value, mask=mask, arg=timeout, note=note)
-@@ -768,6 +805,8 @@
+@@ -457,14 +500,14 @@
+ # =============================================================================
+ 
+ class Monitor:
+-    def __init__(self, script, m0, snaps, epochs, masks, spectra=0, taps=0, code_b=False):
++    def __init__(self, script, m0, snaps, epochs, masks, spectra=0, taps=0, code_b=False, length=0):
+         self.script = script
+         self.m0 = m0
+         self.snaps = snaps or 1
+         self.epochs = epochs or 1
+         self.masks = masks
+         n_taps = script.n_taps
+-        length = m0 + model.SNAPSHOT_PERIOD * self.snaps * max(spectra, 1) + 40000
++        length = max(length, m0 + model.SNAPSHOT_PERIOD * self.snaps * max(spectra, 1) + 40000)
+         length = max([length] + [s + 2000 for s in script.section.forced])
+         samples, chips_a, chips_b, strobes = script.section.render(length)
+         twiddles = model.twiddle_table()
+@@ -748,7 +791,7 @@
+ 
+ 
+ def run_alarm_tap(tables, n_taps, masks):
+-    script = Script("alarm_tap", tables, n_taps, 150000)
++    script = Script("alarm_tap", tables, n_taps, 400000)
+     script.power_on()
+     script.identify()
+     script.load_twiddles()
+@@ -768,6 +811,8 @@
      expect(verdicts == [False, True, False, True], f"alarm_tap: tap verdicts {verdicts}")
      expect(not any(r["fail"] for r in monitor.spectrum_results), "alarm_tap: spectrum fails")
  
@@ -114,7 +146,7 @@
      monitor.check_running(monitor.close(0) + TAP_LATE + 20)
      for j in (1, 2):
          script.wait(monitor.close(j) - 200)
-@@ -775,6 +814,13 @@
+@@ -775,6 +820,13 @@
                    note=f"alarm after tap close {j}")
          script.cursor = monitor.close(j) + TAP_LATE
          monitor.check_running(monitor.close(j) + TAP_LATE + 20)
@@ -128,7 +160,7 @@
      spectrum, tap, hold = monitor.hold_point(monitor.close(2) + 400)
      expect(tap == 3, f"alarm_tap: HOLD lands in tap interval {tap}")
      script.wait(hold)
-@@ -784,20 +830,172 @@
+@@ -784,20 +836,212 @@
      script.cursor = monitor.close(3) + TAP_LATE
      monitor.held(spectrum, tap, bins=False)
      script.op(OP_FIGURES, flags=1)
@@ -252,6 +284,8 @@
 +    script.write(CTRL, 0)
 +    script.poll(STATUS, 0, BUSY, 20000)
 +
++    log_clear_trains(script, tables, local, alarm)
++
 +    # Both verdicts fail, with a spectrum mask word that bins 0 and 1 cannot meet
 +    both = [model.spectrum_mask_word(255, 255, 255, 255)] + local[1:]
 +    script.write(MASK_WINDOW, both[0], note="spectrum mask word 0 set to fail")
@@ -298,10 +332,48 @@
 +    script.alarm(0)
 +
 +
++LOG_TRAINS = 20
++LOG_TRAIN_START = 5092
++
++
++def log_clear_trains(script, tables, local, alarm):
++    """Clears of the tap bit back to back across each fall of the alarm.
++
++    A train starts a set number of clk cycles after the rise of the alarm,
++    two cycles later every second train, because the fall comes at one of two
++    distances from the rise. The clears of some trains then land in the last
++    clk cycle that sets the bit.
++    """
++    mask_write(script, alarm, 0)
++    script.new_section(note="distorted and clean code in turn, log clears across each fall of the alarm")
++    script.play(0, tables.clean)
++    m0 = script.enable(ENABLE, 100, 30000)
++    alarm.enable()
++    intervals = 2 * LOG_TRAINS + 1
++    for j in range(1, intervals):
++        script.play(m0 + j * TABLE_PERIOD, tables.distorted if j % 2 else tables.clean)
++    monitor = Monitor(script, m0, 1, 2, local, taps=intervals, length=m0 + (intervals + 1) * TABLE_PERIOD)
++    verdicts = [r["fail"] for r in monitor.tap_results]
++    expect(verdicts == [j % 2 == 1 for j in range(intervals)], f"alarm_tap: tap verdicts {verdicts}")
++    for train in range(LOG_TRAINS):
++        script.wait(monitor.close(2 * train + 1) + TAP_LATE)
++        alarm.verdicts(tap=True)
++        alarm.step()
++        script.log_train(LOG_TAP, LOG_TRAIN_START + 2 * (train // 2), TAP_LATE + 1000,
++                         monitor.close(2 * train + 2) + TAP_LATE, last=train == LOG_TRAINS - 1,
++                         note=f"log train {train}")
++        alarm.verdicts(tap=False)
++        alarm.step()
++        alarm.step(clear=LOG_TAP)
++    script.read(ALARM_LOG, alarm.log)
++    script.write(CTRL, 0)
++    script.poll(STATUS, 0, BUSY, 20000)
++
++
  def run_alarm_spec(tables, n_taps, masks):
      script = Script("alarm_spec", tables, n_taps, 150000)
      script.power_on()
-@@ -813,16 +1011,47 @@
+@@ -813,16 +1057,47 @@
      verdicts = [r["fail"] for r in monitor.spectrum_results]
      expect(verdicts == [False, True, False, False], f"alarm_spec: spectrum verdicts {verdicts}")
      expect(not any(r["fail"] for r in monitor.tap_results), "alarm_spec: tap fails")
@@ -349,7 +421,7 @@
  def short_operation(script, tables, masks, note, ctrl=ENABLE | HOLD, epochs=1):
      """Reload, one held spectrum and tap interval, every result compared."""
      script.load_twiddles()
-@@ -901,9 +1130,11 @@
+@@ -901,9 +1176,11 @@
      # Configuration survives aresetn while idle
      script.write(CTRL, 0)
      script.poll(STATUS, 0, BUSY, 2000)
@@ -361,7 +433,7 @@
      script.read(EPOCHS, 2)
      script.read(TWIDDLE_WINDOW + 4 * 17, model.twiddle_table()[17])
      script.read(MASK_WINDOW + 4 * 256, masks[256])
-@@ -998,7 +1229,7 @@
+@@ -998,7 +1275,7 @@
      script.timed_write(ID, 0, REGISTER_LATENCY, resp=SLVERR, note="refused transfers")
      script.timed_write(SNAPS, 0x21, REGISTER_LATENCY, resp=SLVERR, strobe=0x3)
      script.timed_read(ID, ID_VALUE, REGISTER_LATENCY)
@@ -370,7 +442,7 @@
      script.timed_read(SNAPS, 0xA7, REGISTER_LATENCY)
      script.timed_read(CTRL, 0, REGISTER_LATENCY)
      script.leave(note="capture mode left into reset")
-@@ -1027,6 +1258,12 @@
+@@ -1027,6 +1304,12 @@
      script.write(EPOCHS, 9, resp=SLVERR, note="EPOCHS while busy")
      script.read(SNAPS, 4)
      script.read(EPOCHS, 1)
@@ -383,7 +455,7 @@
      script.write(CTRL, 0, note="stop")
      script.poll(STATUS, 0, BUSY, 30000)
      script.read(twiddle, 0x12345678, note="memories untouched by the refused accesses")
-@@ -1043,10 +1280,15 @@
+@@ -1043,10 +1326,15 @@
      # Error responses change nothing
      script.write(SNAPS, 0x21, strobe=0x1, resp=SLVERR, note="partial strobes")
      script.write(twiddle, 0, strobe=0xE, resp=SLVERR)
@@ -401,7 +473,7 @@
      script.read(0x1400, 0, resp=SLVERR)
      script.read(0x2800, 0, resp=SLVERR)
      script.read(0x4800, 0, resp=SLVERR)
-@@ -1063,6 +1305,12 @@
+@@ -1063,6 +1351,12 @@
      script.read(SNAPS, 0xFE)
      script.write(CTRL, 0xFFFFFFF8)
      script.read(CTRL, 0)
@@ -414,7 +486,7 @@
  
      # Requests that meet at the slave
      script.op(OP_PAIR, flags=PAIR_SAME_CYCLE, addr=SNAPS, data=0x11, mask=0x11,
-@@ -1086,6 +1334,7 @@
+@@ -1086,6 +1380,7 @@
      script.load_masks(local)
      script.write(SNAPS, 1)
      script.write(EPOCHS, 1)
@@ -422,7 +494,7 @@
      script.new_section(note="100-sample epochs, restarts after a close into set 1")
      script.play(0, tables.short)
      script.write(CTRL, ENABLE)
-@@ -1096,6 +1345,8 @@
+@@ -1096,6 +1391,8 @@
          script.write(CTRL, ENABLE | HOLD | CODE_B, resp=SLVERR, note="enabling write refused while busy")
          script.read(STATUS, BUSY, BUSY | HELD | SPEC_FAIL | TAP_FAIL | ALARM)
          script.read(CTRL, 0, note="no field changed by the refused write")
@@ -431,7 +503,7 @@
  
          # The tap job takes at least 24 * N_TAPS clk cycles from its close
          # (one add pass and two read passes), so a second refusal about 50
-@@ -1109,6 +1360,8 @@
+@@ -1109,6 +1406,8 @@
          script.poll(STATUS, 0, BUSY, 15000, note="the earlier work ends")
          script.write(CTRL, ENABLE, note="restart once BUSY reads 0")
          script.read(CTRL, ENABLE)
@@ -440,7 +512,7 @@
          script.op(OP_ALARM_STAY, data=0, arg=1500, note="every verdict passes")
      script.write(CTRL, 0)
      script.poll(STATUS, 0, BUSY, 40000, note="the earlier work ends")
-@@ -1271,10 +1524,48 @@
+@@ -1271,10 +1570,48 @@
      script.read(STATUS, BUSY, 0xFF)
      script.alarm(0)
      script.poll(TAP_COUNT, 1, 0xFFFF, 20000, note="monitoring again")
@@ -489,7 +561,7 @@
  SATURATION_SNAPS = 18
  
  
-@@ -1392,7 +1683,7 @@
+@@ -1392,7 +1729,7 @@
      parser.add_argument("--output", default=OUTPUT)
      options = parser.parse_args()
      os.makedirs(options.output, exist_ok=True)
