@@ -10,6 +10,34 @@ PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
 TOP     = manakin_sqm
 
+# VARIANT=eco builds and judges the release 1.3 ECO on the release 1.2
+# layout (eco/eco.mk), in folders of its own.
+VARIANT ?= frozen
+ifeq ($(VARIANT),eco)
+CONFIG_NAME   = $(TOP)_eco
+FINAL_DIR     = $(BUILD)/eco/final
+HANDOFF_DIR   = $(BUILD)/eco/handoff
+VIEWS_DIR     = views/eco
+REPORT_SUFFIX = _eco
+else ifeq ($(VARIANT),frozen)
+CONFIG_NAME   = $(TOP)
+FINAL_DIR     = $(BUILD)/final
+HANDOFF_DIR   = $(BUILD)/handoff
+VIEWS_DIR     = views
+REPORT_SUFFIX =
+else
+$(error VARIANT is frozen or eco, not $(VARIANT))
+endif
+CONFIG = signoff/$(CONFIG_NAME).toml
+FINAL_ODB = $(FINAL_DIR)/$(TOP).odb
+
+# Records name the commit that the run started from, read once before any
+# step writes into the checkout.
+ifndef COMMIT
+COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+export COMMIT
+endif
+
 BUILD     = build
 STAMPS    = $(BUILD)/stamps
 SYNTH_DIR = $(BUILD)/synth
@@ -55,6 +83,10 @@ $(STAMPS)/$(1).sha256: FORCE
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
+
+# The release 1.2 design is built only as the frozen variant; the ECO
+# takes its routed database as a finished input.
+ifeq ($(VARIANT),frozen)
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) design.json $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk))
 $(eval $(call content_stamp,flow,$(NETLIST) $(FLOW_FILES)))
@@ -152,8 +184,6 @@ $(REPORTS)/route_timing.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl
 
 # The ECO stage runs on the routed database and writes the views that sign-off
 # and the chip take: DEF, GDS and the final netlist.
-FINAL_DIR = $(BUILD)/final
-FINAL_ODB = $(FINAL_DIR)/$(TOP).odb
 
 final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v \
     $(REPORTS)/cts_timing.txt $(REPORTS)/grt_timing.txt $(REPORTS)/route_timing.txt
@@ -169,10 +199,6 @@ $(FINAL_ODB): $(FINAL_DIR)/eco_func.odb
 	    2>&1 | tee $(FINAL_DIR)/eco_shift.log
 	cat $(FINAL_DIR)/eco_func.txt $(FINAL_DIR)/eco_shift.txt
 
-$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_ODB) flow/write_final.tcl
-	ODB_FILE=$< DEF_FILE=$(FINAL_DIR)/$(TOP).def NETLIST_FILE=$(FINAL_DIR)/$(TOP).v \
-	    $(call pnr_run,flow/write_final.tcl)
-
 # The GDS is streamed from the final DEF in the flow's own results folder,
 # because the layer file finds its LEFs relative to the DEF. The kit draws pin
 # shapes on the drawing datatype as well, so they need no copy for the DRC.
@@ -180,6 +206,12 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 	cp $< $(RESULTS)/6_final.def
 	$(FLOW) do-gds
 	cp $(RESULTS)/6_final.gds $@
+
+endif
+
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_ODB) flow/write_final.tcl
+	ODB_FILE=$< DEF_FILE=$(FINAL_DIR)/$(TOP).def NETLIST_FILE=$(FINAL_DIR)/$(TOP).v \
+	    $(call pnr_run,flow/write_final.tcl)
 
 # Picture of the routed layout, full size and for the README
 doc/figures/routed.png: $(FINAL_DIR)/$(TOP).def flow/layout_image.tcl
@@ -314,7 +346,7 @@ reset-xcheck: $(NETLIST)
 	XCHECK_DIR=$(BUILD)/xcheck $(XCHECK) netlist $(NETLIST)
 
 reset-xcheck-final: $(FINAL_DIR)/$(TOP).v
-	XCHECK_DIR=$(BUILD)/xcheck/final $(XCHECK) netlist $<
+	XCHECK_DIR=$(FINAL_DIR)/xcheck $(XCHECK) netlist $<
 
 reset-xcheck-fails: $(NETLIST)
 	! XCHECK_DIR=$(BUILD)/xcheck/bad $(XCHECK) netlist $(NETLIST) +late_reset=4
@@ -333,7 +365,8 @@ function-signoff:
 # Continuous integration
 # =============================================================================
 
-ci: model-test cases-check bench-sim divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout
+ci: model-test cases-check bench-sim divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout \
+    eco-ci
 
 .PHONY: model-test divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-final reset-xcheck-fails function-signoff ci
 
@@ -341,8 +374,8 @@ ci: model-test cases-check bench-sim divider-phase divider-phase-fails crossing-
 # Scan shift through every chain
 # =============================================================================
 
-SCAN_DIR    = $(BUILD)/scan
-SCAN_CHAINS = $(RESULTS)/scan_chains.txt
+SCAN_DIR    = $(FINAL_DIR)/scan
+SCAN_CHAINS = $(if $(filter eco,$(VARIANT)),$(FINAL_DIR),$(RESULTS))/scan_chains.txt
 SCAN_SHIFT  = SIM_EXE="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" tests/scan_shift.sh
 
 # The shift runs on the final netlist, with the ECO's buffers in the chains.
@@ -368,10 +401,10 @@ scan-stitch-fails: $(RESULTS)/3_3_place_gp.odb
 # TopMetal2 stays free, and wide TopMetal2 lines keep their spacing
 # =============================================================================
 
-FINAL_GDS = $(BUILD)/final/$(TOP).gds
+FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
 
 check-topmetal2: $(FINAL_GDS)
-	$(PYTHON_EXE) scripts/check_topmetal2.py $< | tee $(BUILD)/final/topmetal2.txt
+	$(PYTHON_EXE) scripts/check_topmetal2.py $< | tee $(FINAL_DIR)/topmetal2.txt
 
 check-topmetal2-fails:
 	mkdir -p $(BUILD)/topmetal2
@@ -407,7 +440,7 @@ cases-check:
 RUN ?= local
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)/timing $(RUN) \
-	    $$(git rev-parse --short HEAD) runs/reports/worst_paths.rst
+	    $(COMMIT) runs/reports/worst_paths$(REPORT_SUFFIX).rst
 
 .PHONY: worst-paths
 
@@ -471,33 +504,46 @@ bench-sim: $(BUILD)/bench/files.f
 # Whole sign-off from a clean checkout
 # =============================================================================
 
-# The command judges the final layout; the project's own scripts then cover
-# what it does not measure. Every step runs, and the target fails if any did.
-# The hand-off views are built ahead of the run, which compares the committed
+# Both configurations are signed off: the frozen release 1.2 design, then the
+# ECO, which starts from the frozen design's routed database. In each, the
+# command judges the final layout and the project's own scripts cover what it
+# does not measure. Every step runs, and the target fails if any did. The
+# hand-off views are built ahead of the run, which compares the committed
 # views with them.
-SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT = $(BUILD)/signoff/$(CONFIG_NAME)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+SIGNOFF_CHECKS_frozen = clock-table clock-table-fails scan-shift scan-shift-fails reset-xcheck \
+    reset-xcheck-final divider-phase crossing-order crossing-order-fails check-floorplan-final \
+    check-topmetal2 check-topmetal2-fails bench-sim handoff-fails cell-breakdown power-groups worst-paths
+SIGNOFF_CHECKS_eco = clock-table clock-table-fails scan-shift scan-shift-fails eco-reset-xcheck \
+    reset-xcheck-final divider-phase crossing-order check-floorplan-final check-topmetal2 \
+    eco-model-test eco-cases-check eco-bench-sim handoff-fails cell-breakdown power-groups worst-paths \
+    eco-timing
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-one VARIANT=frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-one VARIANT=eco || status=1; \
+	exit $$status
+
+signoff-one: final
 	status=0; \
 	$(MAKE) --no-print-directory handoff || { echo "FAIL handoff"; status=1; }; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	for check in clock-table clock-table-fails scan-shift scan-shift-fails reset-xcheck \
-	             reset-xcheck-final divider-phase crossing-order crossing-order-fails check-floorplan-final \
-	             check-topmetal2 check-topmetal2-fails bench-sim handoff-fails cell-breakdown power-groups worst-paths; do \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS_$(VARIANT)); do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-one
 
 # =============================================================================
 # Hand-off views
 # =============================================================================
 
-HANDOFF_DIR     = $(BUILD)/handoff
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
 HANDOFF_MODES   = func shift
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -508,8 +554,7 @@ HANDOFF_TEXT    = $(HANDOFF_DIR)/$(TOP).lef \
 HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_TEXT)
 HANDOFF_READS   = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/$(case).read)
 HANDOFF_CHECK   = $(PYTHON_EXE) scripts/check_handoff.py --top $(TOP) --rtl rtl/$(TOP).sv \
-    --config signoff/$(TOP).toml --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
-VIEWS_DIR       = views
+    --config $(CONFIG) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
 
 # Name and corner of a case such as func_slow_1p08V_125C
 case_mode   = $(firstword $(subst _, ,$(1)))
@@ -520,8 +565,9 @@ case_corner = $(patsubst $(call case_mode,$(1))_%,%,$(1))
 HANDOFF_INPUTS = $(FINAL_ODB) $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds \
     $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_spef.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl \
     flow/handoff_lef.tcl scripts/check_handoff_sdc.tcl
-$(eval $(call content_stamp,handoff,$(HANDOFF_INPUTS)))
-$(STAMPS)/handoff.sha256: $(HANDOFF_INPUTS)
+HANDOFF_STAMP = $(STAMPS)/handoff$(REPORT_SUFFIX).sha256
+$(eval $(call content_stamp,handoff$(REPORT_SUFFIX),$(HANDOFF_INPUTS)))
+$(HANDOFF_STAMP): $(HANDOFF_INPUTS)
 LAYOUT_DIGEST = $(shell sha256sum $(FINAL_DIR)/$(TOP).def | cut -c1-12)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_READS)
@@ -532,19 +578,19 @@ views: handoff
 	mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF_TEXT) $(VIEWS_DIR)/
 
-$(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff.sha256
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_STAMP)
 	mkdir -p $(@D) && cp $(FINAL_DIR)/$(TOP).gds $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(STAMPS)/handoff.sha256
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_STAMP)
 	mkdir -p $(@D) && cp $(FINAL_DIR)/$(TOP).v $@
 
-$(HANDOFF_DIR)/$(TOP).lef: $(STAMPS)/handoff.sha256
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_WORK)
 	ODB_FILE=$(FINAL_ODB) LEF_FILE=$@ LAYOUT_DIGEST=$(LAYOUT_DIGEST) \
 	    $(call pnr_run,flow/handoff_lef.tcl) 2>&1 | tee $(HANDOFF_WORK)/lef.log
 
 # Parasitics of every corner, extracted once from the routed database
-$(HANDOFF_SPEF) &: $(STAMPS)/handoff.sha256
+$(HANDOFF_SPEF) &: $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_WORK)
 	ODB_FILE=$(FINAL_ODB) SPEF_DIR=$(HANDOFF_DIR) TOP=$(TOP) \
 	    $(call pnr_run,flow/handoff_spef.tcl) 2>&1 | tee $(HANDOFF_WORK)/spef.log
@@ -553,7 +599,7 @@ $(HANDOFF_SPEF) &: $(STAMPS)/handoff.sha256
 # sign-off reads it, with the port paths that they give for the comparison.
 # The timer of sign-off measures them, because the layout tool counts the
 # SRAMs among the registers that set the mean clock arrival.
-$(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_WORK)/%.record &: $(STAMPS)/handoff.sha256 $(HANDOFF_SPEF)
+$(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_WORK)/%.record &: $(HANDOFF_STAMP) $(HANDOFF_SPEF)
 	mkdir -p $(HANDOFF_WORK)
 	MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) TOP=$(TOP) \
 	    DEF_FILE=$(FINAL_DIR)/$(TOP).def SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(call case_corner,$*).spef \
@@ -662,18 +708,19 @@ handoff-density: $(HANDOFF_DIR)/$(TOP).gds
 # The table reads the routed database of the final layout with the hand-off
 # extraction of each corner, and its report is kept in runs/reports with the
 # layout's digest, the run (RUN=name) and the commit.
-CLOCK_TABLE_DIR = $(BUILD)/clocktable
+CLOCK_TABLE_DIR = $(FINAL_DIR)/clocktable
 
 clock-table: $(FINAL_ODB) $(HANDOFF_SPEF) scripts/clock_table.tcl
 	mkdir -p $(CLOCK_TABLE_DIR) runs/reports
 	status=0; \
 	ODB_FILE=$(FINAL_ODB) SPEF_SLOW=$(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C.spef \
 	    SPEF_FAST=$(HANDOFF_DIR)/$(TOP)_fast_1p32V_m40C.spef REPORT_DIR=$(CLOCK_TABLE_DIR)/table \
-	    LAYOUT_DIGEST=$(LAYOUT_DIGEST) RUN_NAME=$(RUN) COMMIT=$$(git describe --always --dirty) \
+	    LAYOUT_DIGEST=$(LAYOUT_DIGEST) RUN_NAME=$(RUN) COMMIT=$(COMMIT) \
 	    $(call pnr_run,scripts/clock_table.tcl) > $(CLOCK_TABLE_DIR)/table.txt 2>&1 || status=1; \
 	cat $(CLOCK_TABLE_DIR)/table.txt; \
 	grep -q "^clock_table: " $(CLOCK_TABLE_DIR)/table.txt || status=1; \
-	test -s $(CLOCK_TABLE_DIR)/table/clock_table.rst && cp $(CLOCK_TABLE_DIR)/table/clock_table.rst runs/reports/; \
+	test -s $(CLOCK_TABLE_DIR)/table/clock_table.rst \
+	    && cp $(CLOCK_TABLE_DIR)/table/clock_table.rst runs/reports/clock_table$(REPORT_SUFFIX).rst; \
 	exit $$status
 
 # The table must reject aclk delivered 3 ns after clk.

@@ -37,7 +37,13 @@ ECO_RTL_FILES = $(shell test -f $(ECO_SRC)/design.json && $(PYTHON) -c \
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST   = $(ECO_SYNTH_DIR)/$(TOP).v
 
-$(ECO_NETLIST): $(ECO_STAMPS)/eco_src.sha256 $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
+# Synthesis is redone when the copy's RTL changes in content, not for a new
+# case or model.
+$(ECO_STAMPS)/eco_rtl.sha256: $(ECO_STAMPS)/eco_src.sha256
+	cd $(ECO_SRC) && sha256sum rtl/*.sv > $(CURDIR)/$@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(ECO_STAMPS)/eco_rtl.sha256 $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
 	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
 	$(call synth_run,$(ECO_SYNTH_DIR),$(SDC_FUNC),$(ECO_RTL_FILES)) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 	test -s $@
@@ -45,3 +51,94 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_src.sha256 $(SYNTH_SCRIPT) $(SDC_FUNC) tools/t
 eco-synth: $(ECO_NETLIST)
 
 .PHONY: eco-src eco-synth
+
+# =============================================================================
+# Layout: the change list on the routed release 1.2 database
+# =============================================================================
+
+# The ECO starts only from the release 1.2 layout, byte for byte.
+FROZEN_DIR        = $(BUILD)/final
+FROZEN_DEF_SHA256 = 9cf89d34486c57b651845852b26698c132db8f8f29780372d0b1967095255dcf
+FROZEN_CHAINS     = $(RESULTS)/scan_chains.txt
+ECO_LAYOUT_FILES  = eco/apply.tcl eco/change_list.tcl eco/obstructions.py constraints/func.sdc tools/tools.mk
+ECO_RESULTS       = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco
+
+$(eval $(call content_stamp,eco_layout,$(ECO_LAYOUT_FILES)))
+
+ifeq ($(VARIANT),eco)
+
+$(FINAL_ODB): $(FROZEN_DIR)/$(TOP).odb $(FROZEN_DIR)/$(TOP).def $(FROZEN_CHAINS) $(STAMPS)/eco_layout.sha256
+	echo "$(FROZEN_DEF_SHA256)  $(FROZEN_DIR)/$(TOP).def" | sha256sum --check --quiet \
+	    || { echo "ECO: $(FROZEN_DIR)/$(TOP).def is not the release 1.2 layout"; exit 1; }
+	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	$(PYTHON) eco/obstructions.py $(FROZEN_DIR)/$(TOP).def $(FINAL_DIR)/obstructions.txt
+	ODB_IN=$(FROZEN_DIR)/$(TOP).odb ODB_OUT=$(FINAL_DIR)/apply.odb REPORT_DIR=$(FINAL_DIR) \
+	    OBSTRUCTIONS=$(FINAL_DIR)/obstructions.txt CHAINS_IN=$(FROZEN_CHAINS) \
+	    CHAINS_OUT=$(FINAL_DIR)/scan_chains.txt $(call pnr_run,eco/apply.tcl) 2>&1 | tee $(FINAL_DIR)/apply.log
+	test -s $(FINAL_DIR)/apply.odb
+	mv $(FINAL_DIR)/apply.odb $@
+
+$(FINAL_DIR)/scan_chains.txt: $(FINAL_ODB)
+
+# The GDS is streamed by the flow from a variant of its own, so that the
+# release 1.2 results stay as they are.
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
+	mkdir -p $(ECO_RESULTS) $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS))
+	cp $< $(ECO_RESULTS)/6_final.def
+	$(FLOW) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v
+
+endif
+
+# =============================================================================
+# Timing before and after the change
+# =============================================================================
+
+# Worst slack of each clock group, and of every path into and out of the
+# sinks of the clk leaves that took a new flop, in both modes at both corners.
+ECO_TIMING_DIR = $(ECO_DIR)/timing
+
+eco-timing:
+	mkdir -p $(ECO_TIMING_DIR)
+	for mode in func shift; do \
+	    for stage in before after; do \
+	        if [ $$stage = before ]; then odb=$(FROZEN_DIR)/$(TOP).odb; else odb=$(ECO_DIR)/final/$(TOP).odb; fi; \
+	        MODE=$$mode ODB_FILE=$$odb LEAVES=$(ECO_DIR)/final/change.txt \
+	            REPORT_FILE=$(ECO_TIMING_DIR)/$${stage}_$$mode.txt \
+	            $(call pnr_run,eco/timing.tcl) > $(ECO_TIMING_DIR)/$${stage}_$$mode.log 2>&1 || exit 1; \
+	        test -s $(ECO_TIMING_DIR)/$${stage}_$$mode.txt || exit 1; \
+	    done; \
+	done
+	cat $(ECO_TIMING_DIR)/*.txt
+
+.PHONY: final eco-timing
+
+# =============================================================================
+# Reset X check of the copy's RTL and synthesis
+# =============================================================================
+
+eco-reset-xcheck: $(ECO_NETLIST)
+	XCHECK_DIR=$(ECO_DIR)/xcheck $(XCHECK) rtl $(ECO_RTL_FILES)
+	XCHECK_DIR=$(ECO_DIR)/xcheck $(XCHECK) netlist $(ECO_NETLIST)
+
+.PHONY: eco-reset-xcheck
+
+# =============================================================================
+# Sign-off checks of function on the patched copy
+# =============================================================================
+
+eco-function-signoff: eco-src
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/eco_function
+
+.PHONY: eco-function-signoff
+
+include eco/function.mk
+
+# Continuous integration of the ECO: the copy's model, cases, simulator runs
+# and function checks
+eco-ci: eco-model-test eco-cases-check eco-bench-sim eco-function-signoff
+
+.PHONY: eco-ci

@@ -22,6 +22,20 @@ gds   = "build/eco/final/manakin_sqm.gds"
 [frozen]
 start  = "build/final/manakin_sqm.def"
 keep   = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+# The check counts no fill or decap, so the 71 fill cells that gave way to
+# the new cells are named in the ECO's change record and not here (an
+# exception that matches no change fails the check).
+except = [
+    # removed by the change list: the alarm's next-state gate, which the
+    # masked verdict terms replace
+    "_29002_",
+    # new sinks of clk: the ALARM_MASK and ALARM_LOG flops, each on a leaf
+    # with room for one more load
+    "u_regs.alarm_mask[0]$_DFFE_PP0P_",
+    "u_regs.alarm_mask[1]$_DFFE_PP0P_",
+    "u_regs.alarm_log[0]$_DFF_PP0_",
+    "u_regs.alarm_log[1]$_DFF_PP0_",
+]
 reason = "release 1.3 is an ECO on the routed release 1.2 layout"
 
 # =============================================================================
@@ -174,3 +188,27 @@ max    = 40000
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# =============================================================================
+# Faults
+# =============================================================================
+
+# The gate faults of release 1.2, planted in the patched copy
+[[fault]]
+patch = "tests/cases/eco_tap_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_spec_gate_late.patch"
+fails = "bench"
+
+# The tap job's words one place late, with the gate assertion removed: the
+# release 1.3 bench must catch it from the tap results alone.
+[[fault]]
+patch = "tests/cases/eco_tap_word_late.patch"
+fails = "bench"
+
+# A clear of ALARM_LOG that wins over a set in the same cycle
+[[fault]]
+patch = "tests/cases/eco_log_clear_wins.patch"
+fails = "bench"
