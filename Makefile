@@ -19,12 +19,14 @@ FINAL_DIR     = $(BUILD)/eco/final
 HANDOFF_DIR   = $(BUILD)/eco/handoff
 VIEWS_DIR     = views/eco
 REPORT_SUFFIX = _eco
+XCHECK_ROOT   = $(BUILD)/eco/src/
 else ifeq ($(VARIANT),frozen)
 CONFIG_NAME   = $(TOP)
 FINAL_DIR     = $(BUILD)/final
 HANDOFF_DIR   = $(BUILD)/handoff
 VIEWS_DIR     = views
 REPORT_SUFFIX =
+XCHECK_ROOT   =
 else
 $(error VARIANT is frozen or eco, not $(VARIANT))
 endif
@@ -338,7 +340,7 @@ crossing-order-fails:
 	grep -q "^ORDER clk_div2 register took" $(BUILD)/order/bad.log
 	grep -q "^ORDER clk_div4 register took" $(BUILD)/order/bad.log
 
-XCHECK = SIM_EXE="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" tests/reset_xcheck.sh
+XCHECK = SIM_EXE="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" $(XCHECK_ROOT)tests/reset_xcheck.sh
 
 # No control output is unknown after reset, on the RTL and the netlist.
 reset-xcheck: $(NETLIST)

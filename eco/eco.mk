@@ -6,7 +6,8 @@ ECO_DIR     = $(BUILD)/eco
 ECO_SRC     = $(ECO_DIR)/src
 ECO_STAMPS  = $(ECO_DIR)/stamps
 ECO_PATCHES = $(addprefix eco/,$(shell grep -v '^\#' eco/series))
-ECO_COPIED  = design.json rtl tb model tests/make_cases.py tests/cases/bench
+ECO_COPIED  = design.json rtl tb model tests/make_cases.py tests/cases/bench \
+    tests/reset_xcheck.sh tests/reset_xcheck_tb.sv
 
 # =============================================================================
 # Patched copy of the sources
@@ -15,7 +16,8 @@ ECO_COPIED  = design.json rtl tb model tests/make_cases.py tests/cases/bench
 # The frozen sources stay as they are; the copy in the build folder takes
 # every patch of eco/series in order.
 $(eval $(call content_stamp,eco_src,eco/series $(ECO_PATCHES) design.json $(RTL_FILES) \
-    $(wildcard tb/* model/*.py tests/cases/bench/*) tests/make_cases.py))
+    $(wildcard tb/* model/*.py tests/cases/bench/*) tests/make_cases.py tests/reset_xcheck.sh \
+    tests/reset_xcheck_tb.sv))
 $(ECO_STAMPS)/eco_src.sha256: $(STAMPS)/eco_src.sha256
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_STAMPS)
 	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
@@ -88,7 +90,9 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 	$(FLOW) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
 
-final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v
+# The copy and its synthesis are part of the ECO's result: sign-off reads
+# them as its design and files.synth.
+final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(ECO_NETLIST)
 
 endif
 
@@ -119,6 +123,9 @@ eco-timing:
 # Reset X check of the copy's RTL and synthesis
 # =============================================================================
 
+# The copy's reset X check expects the new ID and reads an unmapped offset
+# that is still unmapped (eco/xcheck.patch).
+eco-reset-xcheck: XCHECK_ROOT = $(ECO_SRC)/
 eco-reset-xcheck: $(ECO_NETLIST)
 	XCHECK_DIR=$(ECO_DIR)/xcheck $(XCHECK) rtl $(ECO_RTL_FILES)
 	XCHECK_DIR=$(ECO_DIR)/xcheck $(XCHECK) netlist $(ECO_NETLIST)

@@ -4,3 +4,4 @@ model.patch
 make_cases.patch
 cases.patch
 bench.patch
+xcheck.patch

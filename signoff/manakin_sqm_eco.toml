@@ -22,9 +22,9 @@ gds   = "build/eco/final/manakin_sqm.gds"
 [frozen]
 start  = "build/final/manakin_sqm.def"
 keep   = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-# The check counts no fill or decap, so the 71 fill cells that gave way to
-# the new cells are named in the ECO's change record and not here (an
-# exception that matches no change fails the check).
+# The check counts no fill or decap, so the 70 fill and 3 decap cells that
+# gave way to the new cells are named in the ECO's change record and not
+# here (an exception that matches no change fails the check).
 except = [
     # removed by the change list: the alarm's next-state gate, which the
     # masked verdict terms replace
