@@ -12,7 +12,7 @@ before the RTL was written. The tables give the failing case, its severity,
 the fix and the test or run that covers it. The phase column says whether that
 coverage belongs to the trial netlist (T), to the first full pass with
 routing and sign-off (F), to the closure of the routed block (C), to
-release 1.1 (R), or to release 1.2 (D).
+release 1.1 (R), to release 1.2 (D), or to release 1.3 (E, section 2).
 
 The findings of the first review are listed below.
 
@@ -275,3 +275,68 @@ each.
      - The specification's capture section says that a gated register takes the next state of the gated design and holds while its enable is 0, as the holding banks do (section 4.4); the interface specification says the same for capture mode.
      - The locked capture-mode run ``divider_phase`` on the RTL and both netlists, and the scan shift through every chain of the final netlist.
      - D
+
+2 Release 1.3
+=============
+
+Release 1.3 adds ``ALARM_MASK`` and ``ALARM_LOG`` to the register file as an
+ECO on the routed release 1.2 layout, with the RTL and test changes as
+patches to a copy of the sources. Its plan was reviewed before the work in
+the same way as that of release 1.2, from the requirements, the plan, the
+change and the release 1.2 layout and records. Cases E-1 to E-5 come from
+that review. S-1 and S-2 come from the review of what release 1.2 delivered
+and are fixed in the same release. The cases are listed below with the test
+or run that covers each.
+
+.. list-table:: Review of release 1.3
+   :header-rows: 1
+   :widths: 6 8 30 28 28 5
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Phase
+   * - E-1
+     - high
+     - A change list taken as the difference between the release 1.2 netlist and a fresh synthesis lists thousands of gates, because synthesis numbers its gates afresh and the layout has added about 7,350 cells since. They cannot be placed in a filled layout without moving others.
+     - The change list (``eco/change_list.tcl``) is written from the changed logic alone, in the database's own instance and net names: 4 new flops, 31 new gates, one gate removed (``_29002_``, the alarm's next-state gate) and the inputs of 3 flops moved (``regs_rdata[0]``, ``regs_rdata[1]``, ``regs_error``).
+     - ``equiv`` and ``rtl`` of the ECO configuration, both passing (runs ``eco_equiv1`` and ``eco_rtl1``). The frozen check's figures in the ECO's run record: 35 cells added, 1 removed, none resized or moved.
+     - E
+   * - E-2
+     - high
+     - The frozen placement item lets no cell of the start layout move or go, yet the change removes the alarm's next-state gate, and fill cells give way to the new cells.
+     - The ECO configuration's frozen exceptions name the removed gate and the four new flops, which the clock tree item counts as new sinks, each with its reason. The check counts no fill or decap, and an exception that matches no change fails it, so the 70 fill and 3 decap cells that gave way are listed in the ECO's run record instead. No moved cell (``cells_moved`` 0) is a goal.
+     - ``frozen`` and ``goals`` of the ECO configuration.
+     - E
+   * - E-3
+     - medium
+     - Four flops on one clk leaf driven by a buf_2 add about 31 fF to it, about 75 ps derated at every sink of the leaf. On a leaf that holds one of the latest clk sinks, skew would rise from 0.526 to about 0.60 ns, and hold at the fast corner would fall on paths that the change does not touch.
+     - Each new flop is placed on a clk leaf of its own that has room (4 to 6 sinks before, fanout limit 8) and an arrival inside the window with 50 ps to spare. The paths into and out of every sink of those leaves are timed before and after the change in both modes at both corners.
+     - The clock table before and after the change at both corners, ``slack`` of the ECO configuration, and the chosen leaves and their loads in the ECO's run record.
+     - E
+   * - E-4
+     - medium
+     - A thirteenth bench run fails the design check, which allows twelve at most.
+     - The new cases go into the case files of existing runs (``alarm_tap``, ``alarm_spec``, ``meeting``, ``reset_axi``, and the reset values in every run). The bench keeps its twelve runs, 10.7 s of simulation together in sign-off's bench check.
+     - ``design`` and ``bench`` of the ECO configuration (run folder ``build/signoff/eco_fn2``, verification, section 7.5).
+     - E
+   * - E-5
+     - medium
+     - The bench opens its cases at a fixed path, so a copy patched only in its expectations still reads the frozen cases.
+     - The copy's bench reads ``build/eco/src/tests/cases/bench/`` (``eco/bench.patch``).
+     - ``bench`` of both configurations.
+     - E
+   * - S-1
+     - low
+     - The hand-off view check's fall tolerance for clk had been widened from 5% to 6% to fit the release 1.2 layout.
+     - The view writer counted the registers of the divided clocks under clk. A divided clock falls on a rising edge of clk, so the writer's latest fall was a clk_div4 register that follows clk's rise at the divider flop (``u_metric.x_hold[10]``, equal to the last digit). With those registers counted from their own clocks' edges, the writer's tables match the registers within 0.006 ps, and both edges of every clock tree path table, the writer's and the shipped ones, are held to the rise tolerance (0.5 ps up to 0.65 ns input slew, 2% at the two largest slews).
+     - ``make handoff-fails``, which plants four clk fall values 0.01 ps inside and past the bounds. The two past them must fail.
+     - E
+   * - S-2
+     - low
+     - The clock table of the release 1.2 run named commit ``2e6de80-dirty``, because ``--record`` had written ``runs/signoff.csv`` before the table was made.
+     - make reads the commit once, before any step writes into the checkout, and passes it to every record (clock table, worst paths).
+     - The records of the release 1.3 run, which name its commit.
+     - E

@@ -41,7 +41,7 @@ AXI signals on aclk's rising edge.
    ``s_axi_rresp``         out  2      N     aclk      OKAY (0) or SLVERR (2)
    ``s_axi_rvalid``        out  1      N     aclk
    ``s_axi_rready``        in   1      N     aclk
-   ``alarm``               out  1      N     clk       Registered alarm
+   ``alarm``               out  1      N     clk       Registered alarm (specification, section 2.9)
    ``scan_clk``            in   1      S     -         Scan clock, 25 MHz, shift and capture modes
    ``scan_mode``           in   1      S     static    0 in functional mode, 1 in shift and capture modes
    ``scan_en``             in   1      S     static    Scan enable, 1 in shift mode, else 0
@@ -120,14 +120,18 @@ at most four aclk cycles later.
 ===========
 
 The registers are 32 bits wide. Unlisted bits read as 0 and are ignored on
-writes. Reset values apply after rst_n.
+writes. Reset values apply after rst_n. A bit of type RW1C is cleared by
+writing 1 to it and kept by writing 0. The map below is that of release 1.3,
+whose ``ID`` gives version 2, and ``ALARM_MASK`` and ``ALARM_LOG`` were added
+in that release. Offsets 0x0048 to 0x0FFC are not mapped, and every access to
+them gets SLVERR (section 2).
 
 .. table:: Register map
 
    ======  ===============  ====  ==========  ===============================================================
    Offset  Name             Type  Reset       Fields
    ======  ===============  ====  ==========  ===============================================================
-   0x0000  ``ID``           RO    0x53514D01  Block identifier and version
+   0x0000  ``ID``           RO    0x53514D02  Block identifier, [7:0] version (2)
    0x0004  ``CTRL``         RW    0           [0] ENABLE, [1] HOLD, [2] CODE (0: chip A, 1: chip B)
    0x0008  ``STATUS``       RO    0           [0] BUSY, [1] HELD, [2] SPEC_FAIL, [3] TAP_FAIL, [4] ALARM,
                                               [5] TAP_SET, [6] TAP_VALID, [7] SPEC_VALID
@@ -146,6 +150,10 @@ writes. Reset values apply after rst_n.
    0x0038  ``LATENCY``      RO    0           [15:0] largest clk_div4 cycles from a close notice to the
                                               verdict since enable (specification, section 6)
    0x003C  ``N_TAPS``       RO    N_TAPS      [7:0] number of complex taps
+   0x0040  ``ALARM_MASK``   RW    0           [0] SPEC, [1] TAP: a 1 keeps that verdict off the alarm,
+                                              added in release 1.3
+   0x0044  ``ALARM_LOG``    RW1C  0           [0] SPEC, [1] TAP: that verdict has driven the alarm to 1
+                                              since the bit was last cleared, added in release 1.3
    ======  ===============  ====  ==========  ===============================================================
 
 ``STATUS`` fields are defined as follows.
@@ -157,8 +165,8 @@ writes. Reset values apply after rst_n.
    ==========  ======================================================================================
    BUSY        1 while ENABLE is 1 and HELD is 0, or while an FFT, an add pass or a job still runs
    HELD        1 once HOLD has stopped both paths and both verdicts are formed, until ENABLE is cleared
-   SPEC_FAIL   Latest spectrum verdict
-   TAP_FAIL    Latest tap verdict
+   SPEC_FAIL   Latest spectrum verdict, whatever ``ALARM_MASK`` holds
+   TAP_FAIL    Latest tap verdict, whatever ``ALARM_MASK`` holds
    ALARM       Value of the ``alarm`` port
    TAP_SET     Set (0 or 1) that holds the last closed tap interval
    TAP_VALID   1 once a tap interval has closed since enable
@@ -171,6 +179,36 @@ write gets SLVERR and changes no field, so software restarts by clearing
 ``ENABLE``, waiting for ``BUSY`` to read 0, and setting it. ``HOLD`` and ``CODE`` must not change
 while ``ENABLE`` is 1, other than in the write that sets ``ENABLE``; a change
 of ``HOLD`` alone while enabled takes effect at the next interval boundary.
+
+``ALARM_MASK`` and ``ALARM_LOG`` act on the alarm as the specification
+describes in section 2.9. Their fields are shown below.
+
+.. table:: ALARM_MASK and ALARM_LOG fields
+
+   ========  ==========================================  ===========================================
+   Bit       ``ALARM_MASK``                              ``ALARM_LOG``
+   ========  ==========================================  ===========================================
+   [0] SPEC  1 keeps the spectrum verdict off ``alarm``  1 once the spectrum verdict has driven
+             and out of the log                          ``alarm`` to 1 since the bit was cleared
+   [1] TAP   1 keeps the tap verdict off ``alarm``       1 once the tap verdict has driven
+             and out of the log                          ``alarm`` to 1 since the bit was cleared
+   ========  ==========================================  ===========================================
+
+Both registers accept a write at any time, whether monitoring is enabled,
+held or stopped and whatever ``BUSY`` reads, under the rules of section 2 for
+every register. A write to ``ALARM_MASK`` acts at the alarm's next load. With
+the verdicts steady, ``alarm`` keeps its old value until the write is
+presented, changes at most once, and shows the new value when the write's
+response is presented.
+
+A clear log bit is set in the clk cycle in which the alarm flop first loads
+1 with that verdict's term at 1, which is a rise of ``alarm`` when the other
+term is 0. A read of ``ALARM_LOG`` accepted after such a rise shows the bit,
+a read answered before it does not, and a read that spans it may show either.
+A write of 1 that meets a set of the same bit in one clk cycle leaves the bit
+at 1, so no rise is lost. While ``alarm`` stands on a verdict, its log bit
+reads 1 again after a clear. The enabling write leaves both registers as
+they are, and only rst_n clears them.
 
 4 Memory windows
 ================
@@ -229,6 +267,8 @@ shown below.
    Averager and spectrum job on u_spec port A       Cannot meet: stage 9 is at least 4,608 clk_div2 cycles away
    AXI access during rst_n                          Not accepted; an accepted one completes with SLVERR
    AXI access during aresetn alone                  Dropped whole or completed whole in the core, no response
+   Clear and set of one ALARM_LOG bit in one cycle  The set wins and the bit stays 1
+   ALARM_MASK write and a new verdict in one cycle  The alarm's next load takes the new mask and the new verdict
    ===============================================  ==================================================================
 
 6 Scan capture

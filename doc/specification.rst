@@ -18,6 +18,8 @@ reference, and holds about 31,000 placed instances and eight SRAM macros. The
 port, register and memory-window definitions are in the interface
 specification (Manakin-SQM interface specification). This document is the
 plan: function, arithmetic, clocks, resets, budgets, floorplan and clocking.
+It describes release 1.3, which adds an alarm mask and an alarm log to the
+function of release 1.2 (section 2.9) and leaves the rest of it unchanged.
 
 The units below are one SystemVerilog module each (or a small group).
 
@@ -75,26 +77,29 @@ captured before ``ENABLE`` was cleared therefore still closes and gets its
 verdict, which can change ``alarm`` after monitoring has stopped. The open tap
 interval, and a spectrum interval whose last snapshot was not captured, are
 abandoned. Results of closed intervals, verdicts and ``alarm`` then keep their
-values until the next enable.
+values until the next enable, except that ``alarm`` still follows writes to
+``ALARM_MASK`` (section 2.9).
 
 Setting ``ENABLE`` (0 to 1) clears the verdicts, the alarm, the interval
 counters and the figures of ``SNAP_CYCLES`` and ``LATENCY``, and starts new
-intervals with tap set 0 and a fresh spectrum.
+intervals with tap set 0 and a fresh spectrum. It leaves ``ALARM_MASK`` and
+``ALARM_LOG`` as they are.
 
 With ``CTRL.HOLD`` set, the capture takes no snapshot after the last snapshot
 of the current spectrum interval, and the correlator opens no new tap interval
 after the next tap close. The capture samples ``HOLD`` when it writes the last
 sample of an interval's last snapshot, and the correlator samples it at the
 closing strobe. A ``HOLD`` written after that sample, while the last snapshot
-is still being transformed, holds the next interval instead. Once both paths have stopped and both verdicts are
-formed, ``STATUS.HELD`` rises and every result stays unchanged until software
-clears ``ENABLE``. This gives software unlimited time to read the spectrum and
-the averages of one interval pair. To restart, software writes ``ENABLE`` = 0,
-waits for ``STATUS.BUSY`` to read 0, and writes ``ENABLE`` = 1. A write that
-sets ``ENABLE`` while the work of the last enable still runs gets SLVERR and
-changes nothing, because its first snapshot could otherwise overtake a snapshot
-that the FFT has not yet taken and overwrite a capture bank that it still
-reads.
+is still being transformed, holds the next interval instead. Once both paths
+have stopped and both verdicts are formed, ``STATUS.HELD`` rises and every
+result stays unchanged until software clears ``ENABLE``. The alarm still
+follows writes to ``ALARM_MASK``. This gives software unlimited time to read
+the spectrum and the averages of one interval pair. To restart, software
+writes ``ENABLE`` = 0, waits for ``STATUS.BUSY`` to read 0, and writes
+``ENABLE`` = 1. A write that sets ``ENABLE`` while the work of the last enable
+still runs gets SLVERR and changes nothing, because its first snapshot could
+otherwise overtake a snapshot that the FFT has not yet taken and overwrite a
+capture bank that it still reads.
 
 2.3 Correlator
 --------------
@@ -347,10 +352,44 @@ enabling clears them whatever the gates do.
 2.9 Alarm
 ---------
 
-``alarm`` is a flop on clk, set to the OR of the latest spectrum verdict and
-the latest tap verdict. Each verdict is replaced when its job ends. The alarm
-is cleared by rst_n, and by the write that sets ``ENABLE`` before that write's
-response.
+``alarm`` is a flop on clk. Each verdict is replaced when its job ends, and
+the alarm flop loads the OR of the latest spectrum verdict and the latest tap
+verdict, less those that ``ALARM_MASK`` keeps off:
+
+.. code-block:: text
+
+   spec_term = spec_fail & ~ALARM_MASK.SPEC
+   tap_term  = tap_fail  & ~ALARM_MASK.TAP
+   alarm     <= spec_term | tap_term
+
+The alarm is cleared by rst_n, and by the write that sets ``ENABLE`` before
+that write's response. It then stays clear for 32 clk cycles, while the units
+in the divided domains clear their results, and loads as above after that.
+``STATUS.SPEC_FAIL`` and ``STATUS.TAP_FAIL`` give the verdicts themselves
+whatever the mask holds, and ``STATUS.ALARM`` gives the port.
+
+An interval that fails once drives the alarm until the next verdict of its
+kind, so software that polls ``STATUS`` between verdicts can miss it.
+``ALARM_LOG`` keeps one bit for each verdict. A log bit is set in every clk
+cycle in which the alarm flop loads 1 with that verdict's term at 1, so a
+clear bit rises in the same cycle as an alarm that its verdict raises, and a
+masked verdict sets nothing. Writing 1 to a log bit clears it. In a cycle in
+which the bit is also set, the set wins, so no rise is lost. While the alarm
+stands on that verdict the bit is set in every cycle, so it reads 1 again
+after a clear.
+
+``ALARM_MASK`` keeps one kind of verdict off the alarm and out of the log,
+for example while software refits that kind's masks. It can be written at
+any time, enabled or not and busy or not, and acts at the alarm flop's next
+load. Setting a mask bit therefore lowers an alarm that stands on that
+verdict alone, and clearing it raises the alarm again if the latest verdict
+of that kind still fails.
+
+Both registers were added in release 1.3. They are on clk beside ``CTRL``
+(interface specification, section 3) and are cleared by rst_n alone. The
+enabling write, ``HOLD`` and aresetn leave them as they are, so the log
+survives a restart. Capture mode is entered and left through rst_n
+(section 4.4), which clears them as it clears every register.
 
 3 Memories
 ==========
@@ -445,8 +484,8 @@ own two-stage synchronizers once their clocks run.
    Reset      Synchronized on  Clears                                   Effect alone
    =========  ===============  =======================================  =======================================================
    rst_n      clk              Divider, clk, clk_div2, clk_div4 logic,  Monitoring stops. The AXI slave stays alive, completes
-                               configuration, verdicts, alarm           accepted transfers with SLVERR and accepts none while
-                                                                        the core is in reset. SRAM contents become undefined.
+                               configuration, verdicts, alarm, alarm    accepted transfers with SLVERR and accepts none while
+                               mask and log                             the core is in reset. SRAM contents become undefined.
    aresetn    aclk             AXI slave only                           Configuration and monitoring continue. A transfer in
                                                                         flight is dropped whole or completed whole in the core
    =========  ===============  =======================================  =======================================================
@@ -588,8 +627,9 @@ below.
    Total, against 5,120                                 4,752 (7% margin)
    ===================================================  =================
 
-The alarm is asserted at most 600 clk_div4 cycles after an interval closes.
-The budget at 48 taps, in clk_div4 cycles from the close, is shown below.
+The alarm is asserted at most 600 clk_div4 cycles after an interval closes,
+when the interval's verdict fails and ``ALARM_MASK`` lets it through. The
+budget at 48 taps, in clk_div4 cycles from the close, is shown below.
 
 .. table:: Alarm latency budget
 
@@ -778,6 +818,9 @@ verdict of every job. It does not time refused closes, HOLD, the counters or
 the figures, so the testbench keeps every tap interval at 2,400 samples or
 more and checks those itself. The generator in ``tests/`` uses the model to
 write the testbench's stimulus and expected values into ``tests/cases/``.
+For release 1.3 the model also steps the alarm flop, ``ALARM_MASK`` and
+``ALARM_LOG`` one clk cycle at a time, from the verdicts, the enabling writes
+and the writes to the two registers.
 
 The model takes the largest magnitude ``M`` of the tap job as the largest
 absolute value of the ``2 * N_TAPS`` signed averages, so an average of -32,768
@@ -790,4 +833,6 @@ The size is set by ``N_TAPS`` at the first synthesis and reported against
 31,000 instances. The limit of 62,000 cells is a ceiling only, because
 synthesis settings alone move the count by half. Release 1.2 holds the placed
 standard cells, decap and fill not counted, to at most 40,000, and the power
-on sign-off's workload run at the typical corner to at most 29.0 mW.
+on sign-off's workload run at the typical corner to at most 29.0 mW. Release
+1.3 is made on the routed release 1.2 layout in place. It keeps both limits,
+and no cell of that layout may move.

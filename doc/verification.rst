@@ -924,7 +924,14 @@ expectation of release 1.2 was changed. The alarm latency figures stay at
    ``meeting``, unmapped read        0x0040, SLVERR                       0x0048, SLVERR
    ``meeting``, unmapped write       0x0044, SLVERR                       0x0FFC, SLVERR
    ``divider_phase``, capture mode   Read of 0x0040, SLVERR in 4 cycles   Read of 0x0FFC, SLVERR in 4 cycles
+   Reset X check, ``ID`` read        0x53514D01                           0x53514D02
+   Reset X check, unmapped read      0x0040, SLVERR                       0x0048, SLVERR
    ================================  ===================================  ===================================
+
+The two reset X check expectations belong to ``tests/reset_xcheck_tb.sv``,
+which the copy takes with ``eco/xcheck.patch``; the copy's check runs on its
+RTL and synthesis (``make eco-reset-xcheck``) and on the ECO's final netlist
+(``make reset-xcheck-final VARIANT=eco``).
 
 Section 1.5 still names 0x0040 as the refused read of capture mode, which
 holds for release 1.2 only.
