@@ -149,3 +149,11 @@ include eco/function.mk
 eco-ci: eco-model-test eco-cases-check eco-bench-sim eco-function-signoff
 
 .PHONY: eco-ci
+
+# =============================================================================
+# Picture of the ECO's area
+# =============================================================================
+
+# Placed cells round the change: new gates red, new flops orange
+doc/figures/eco_area.png: $(ECO_DIR)/final/$(TOP).def eco/area_plot.py
+	$(PYTHON) eco/area_plot.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $@ 1470 980 1690 1260
