@@ -40,3 +40,6 @@ cR,uncommitted,"final, power check",,,,,,,27.066,39694,power_and_area.rst
 v1,uncommitted,"sign-off slack (ties shared, dropped)",1.400,0.000,0.001,,,,27.035,39555,power_and_area.rst
 cand,uncommitted,"sign-off (whole, in a copy; views and record not renewed yet)",1.306,0.000,0.048,,,,27.063,39687,power_and_area.rst
 release_1_2,2e6de80,sign-off (clean checkout),1.306,0.000,0.048,0,0,1629076,27.06,39687,release_1_2.rst
+eco_check,a24629c,"sign-off of the ECO configuration (copy of an earlier patch, record not written)",1.308,0.000,0.048,,0,1629684,27.09,39721,release_1_3.rst
+release_1_3_frozen,2f9a669,sign-off of release 1.2 design (clean checkout),1.306,0.000,0.048,0,0,1629076,27.06,39687,release_1_3.rst
+release_1_3,2f9a669,sign-off of the ECO (clean checkout),1.308,0.000,0.048,0,0,1629684,27.09,39721,release_1_3.rst
