@@ -13,19 +13,27 @@ drives a registered ``alarm``. The block is 2,148.40 x 1,438.84 um, holds
 eight SRAM macros, and uses Metal1 to TopMetal1. TopMetal2 is left to the
 chip.
 
-The figures below that come from the layout were taken from the release run
-release_1_2, which built commit 2e6de80 from a clean checkout (run record
-"Release 1.2"). Its final DEF has the sha256 digest 9cf89d34486c, and the
-figures are marked "(release_1_2, layout 9cf89d34486c)". Every view names the
-digest of the layout it was built from in its header. Releases 1.0 and 1.1
-(runs release_1_0 and release_1_1, commits e805021 and 4e0e686) had one
-layout, with the digest f88999db260e, which release 1.2 replaces. The
-sign-off result of release 1.2 is given in section 12.
+Release 1.3 is an ECO on the routed layout of release 1.2. It adds the
+registers ``ALARM_MASK`` and ``ALARM_LOG`` (section 10) as four scan flops
+and 31 gates, removes one gate, and moves no cell. The figures below that
+come from the layout were taken from the release run release_1_3, which
+built commit 2f9a669 from a clean checkout (run record "Release
+1.3"). Its final DEF has the sha256 digest 2dd2215f4676, and the figures are
+marked "(release_1_3, layout 2dd2215f4676)". Every view names the digest of
+the layout it was built from in its header. The ECO starts from the release
+1.2 layout, with the digest 9cf89d34486c (run release_1_2, commit 2e6de80).
+Releases 1.0 and 1.1 (runs release_1_0 and release_1_1, commits e805021 and
+4e0e686) had one layout, with the digest f88999db260e, which release 1.2
+replaced. The sign-off result of release 1.3 is given in section 12.
 
-The release 1.2 layout holds 39,687 placed standard cells, decap and fill
-not counted (32,274 from synthesis), and draws 27.06 mW on the sign-off
-workload at the typical corner, against 43,566 cells and 33.65 mW before
-(release_1_2, layout 9cf89d34486c).
+The release 1.3 layout holds 39,721 placed standard cells, decap and fill
+not counted, and draws 27.09 mW on the sign-off workload at the typical
+corner (release_1_3, layout 2dd2215f4676). It also holds 29,146 decap and
+73,811 fill cells. Release 1.2 held 39,687 cells and drew 27.06 mW, and
+releases 1.0 and 1.1 held 43,566 cells and drew 33.65 mW. Synthesis of the
+release 1.3 RTL gives 32,205 cells, against 32,274 for release 1.2, but the
+layout was not synthesized again. It keeps the release 1.2 netlist with the
+ECO's changes.
 
 2 Ports
 =======
@@ -97,9 +105,10 @@ and aclk. Every such crossing is a timed synchronous path.
 Each Liberty view carries the clock tree path of its clock pins as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, without derates and as a
 function of the input slew. The figures at zero input slew are shown below
-(release_1_2, layout 9cf89d34486c, ``make handoff``). They cover every
-register and SRAM clock pin of the clock, except the two divider flops
-(section 3.3).
+(release_1_3, layout 2dd2215f4676, ``make handoff VARIANT=eco``). They cover
+every register and SRAM clock pin of the clock, except the two divider flops
+(section 3.3). No clock tree path moved by more than 0.2 ps from release 1.2,
+so the table reads as it did there.
 
 .. table:: Clock tree paths of the views at zero input slew (ns)
 
@@ -120,8 +129,8 @@ register and SRAM clock pin of the clock, except the two divider flops
 The port budgets count from the rising arrival at the register that is
 nearest the mean arrival of its clock's registers, chosen at each corner
 apart. Each hand-off SDC file gives that arrival as two figures, early and
-late, with the 5% derates applied. They are shown below (release_1_2, layout
-9cf89d34486c). Note that they come from the timer that sign-off runs, while
+late, with the 5% derates applied. They are shown below (release_1_3, layout
+2dd2215f4676). Note that they come from the timer that sign-off runs, while
 the Liberty views come from the layout tool's timer, and the two read the same
 clock path about 1% apart on the release 1.0 layout (not measured again).
 
@@ -130,12 +139,12 @@ clock path about 1% apart on the release 1.0 layout (not measured again).
    ========  =========  ==============================================  =====  =====
    Clock     Corner     Reference register                              Early  Late
    ========  =========  ==============================================  =====  =====
-   clk       slow       ``u_corr.g_tap[19].u_tap.hold0_i[14]``          2.211  2.552
-   clk       typical    ``u_corr.g_tap[17].u_tap.hold0_q[9]``           1.369  1.591
-   clk       fast       ``u_corr.g_tap[21].u_tap.hold1_i[6]``           0.908  1.054
-   aclk      slow       ``u_axi.w_data[0]``                             2.241  2.541
-   aclk      typical    ``u_axi.w_data[12]``                            1.407  1.602
-   aclk      fast       ``u_axi.aw_addr[9]``                            0.954  1.086
+   clk       slow       ``u_corr.g_tap[19].u_tap.hold0_q[16]``          2.211  2.553
+   clk       typical    ``u_corr.g_tap[4].u_tap.hold0_q[23]``           1.371  1.590
+   clk       fast       ``u_corr.g_tap[3].u_tap.hold0_i[12]``           0.907  1.055
+   aclk      slow       ``u_axi.aw_full``                               2.241  2.541
+   aclk      typical    ``u_axi.aw_addr[11]``                           1.407  1.602
+   aclk      fast       ``u_axi.aw_addr[2]``                            0.954  1.086
    scan_clk  slow       ``scan_chain0_lockup0``                         2.980  3.356
    scan_clk  typical    ``scan_chain0_lockup0``                         1.836  2.074
    scan_clk  fast       ``scan_chain0_lockup0``                         1.233  1.394
@@ -143,11 +152,13 @@ clock path about 1% apart on the release 1.0 layout (not measured again).
 
 In shift mode the sink nearest the mean arrival of scan_clk is the lockup
 latch of chain 0 at every corner, and its gate pin gives the reference.
+Against release 1.2 the ECO changed the reference register of clk and aclk
+at every corner, and moved no figure by more than 2 ps.
 
 The clock table of the routed database gives the insertion delay and skew at
 every sink, with the 5% derates, as shown below for the slow corner (``make
-clock-table``, release_1_2, layout 9cf89d34486c, hand-off extraction). The
-divided clocks count from the clk pin.
+clock-table VARIANT=eco``, release_1_3, layout 2dd2215f4676, hand-off
+extraction). The divided clocks count from the clk pin.
 
 .. table:: Insertion delay at the slow corner, derated (ns)
 
@@ -156,12 +167,15 @@ divided clocks count from the clk pin.
    ========  ========  ======  =====  ================
    clk       2.063     2.589   0.526  2.7
    clk_div2  2.120     2.514   0.394  3.2
-   clk_div4  2.129     2.519   0.390  3.2
+   clk_div4  2.128     2.518   0.390  3.2
    aclk      2.259     2.507   0.248  none
    ========  ========  ======  =====  ================
 
 The worst crossing skew is 0.353 ns (clk to clk_div2), and 0.327 ns between
-clk and aclk (aclk to clk), against 0.6 ns.
+clk and aclk (aclk to clk), against 0.6 ns. Against release 1.2, clk has four
+more sinks, the new flops of ``ALARM_MASK`` and ``ALARM_LOG``. Of the figures
+above only the arrivals of clk_div4 moved, by 1 ps, and every skew is that of
+release 1.2.
 
 3.3 Balancing at the top
 ------------------------
@@ -187,8 +201,8 @@ The two divider flops ``u_clkrst.div2_q`` and ``u_clkrst.div4_q`` stand
 beside the clk pin and drive only the clock muxes of clk_div2 and clk_div4.
 Their clock pins are reached long before every other sink, so the views leave
 them out of the clock tree paths and the top must not balance to them. Their
-latency from the clk pin is shown below (release_1_2, layout 9cf89d34486c,
-zero input slew, no derates).
+latency from the clk pin is shown below (release_1_3, layout 2dd2215f4676,
+zero input slew, no derates), unchanged from release 1.2.
 
 .. table:: Latency of the divider flops from the clk pin (ns)
 
@@ -288,19 +302,19 @@ so clk must run while rst_n is low and aclk while aresetn is low.
 ======
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on scan_clk, with the
-lengths and lockup latches shown below (release_1_2, layout 9cf89d34486c,
-from the chain list of the stitching step). Each ``scan_out`` is driven by
-the last flop of its chain through an AND gate with ``scan_mode``.
+lengths and lockup latches shown below (release_1_3, layout 2dd2215f4676,
+from the chain list of the ECO). Each ``scan_out`` is driven by the last flop
+of its chain through an AND gate with ``scan_mode``.
 
 .. table:: Scan chains
 
    =====  =====  ===========================  ========================  ===============
    Chain  Flops  Functional domains in order  Lockup latch              Position
    =====  =====  ===========================  ========================  ===============
-   0      887    aclk, clk                    ``scan_chain0_lockup0``   before flop 159
-   1      887    clk                          none
-   2      887    clk                          none
-   3      887    clk                          none
+   0      888    aclk, clk                    ``scan_chain0_lockup0``   before flop 159
+   1      888    clk                          none
+   2      888    clk                          none
+   3      888    clk                          none
    4      887    clk, clk_div4                ``scan_chain4_lockup0``   before flop 842
    5      887    clk_div4                     none
    6      887    clk_div4, clk_div2           ``scan_chain6_lockup0``   before flop 653
@@ -310,17 +324,20 @@ the last flop of its chain through an AND gate with ``scan_mode``.
 Each lockup latch is an sg13g2_dllrq_1 and stands where the chain passes from
 one functional tree to the next, so flop 0 is the first behind ``scan_in``.
 
-A full load therefore takes 887 scan_clk cycles. The two divider flops and
-the first stage of each reset synchronizer are in no chain. The chains are
-ordered by placement, so their order changes with the layout.
+A full load therefore takes 888 scan_clk cycles, against 887 at release 1.2.
+The two divider flops and the first stage of each reset synchronizer are in
+no chain. The chains are ordered by placement, so their order changes with
+the layout. The ECO kept the order of release 1.2 and put each of its four
+flops into one of chains 0 to 3, between the two clk flops that cost the
+least added wire. The lockup latches kept their places.
 
 7 Power and layers
 ==================
 
 The block's supply pins are its vertical TopMetal1 straps of VDD and VSS,
-which the LEF gives as pins on TopMetal1, as shown below (release_1_2,
-layout 9cf89d34486c). They are the same as in the layout of releases 1.0
-and 1.1.
+which the LEF gives as pins on TopMetal1, as shown below (release_1_3,
+layout 2dd2215f4676). They are the same as in the layouts of releases 1.0 to
+1.2.
 
 .. table:: Supply straps of the LEF
 
@@ -343,9 +360,9 @@ over the block too.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add. The block's own static drop, fed from every TopMetal1 strap,
-is 0.05% (0.59 mV) on VDD and 0.03% (0.41 mV) on VSS at 27.06 mW, the power
-of the sign-off workload at the typical corner (release_1_2, layout
-9cf89d34486c).
+is 0.05% (0.59 mV) on VDD and 0.03% (0.41 mV) on VSS at 27.09 mW, the power
+of the sign-off workload at the typical corner (release_1_3, layout
+2dd2215f4676). Both drops are those of release 1.2.
 
 The LEF blocks Metal1 to TopMetal1 over the whole block, so the top routes
 over it on TopMetal2 alone and reaches only the pins, which lie on Metal2
@@ -357,8 +374,9 @@ over it on TopMetal2 alone and reaches only the pins, which lie on Metal2
 The LEF gives each pin the antenna figures of its net inside the block: the
 partial metal and cut areas on each layer, the gate and diffusion areas that
 the net reaches, and its cumulative ratios, which take no diode credit. The
-ranges over the bits of each port are shown below (release_1_2, layout
-9cf89d34486c).
+ranges over the bits of each port are shown below (release_1_3, layout
+2dd2215f4676). The ECO left every pin of the LEF as it was at release 1.2,
+antenna figures included.
 
 .. table:: Antenna figures of the LEF
 
@@ -382,7 +400,7 @@ for ``alarm``. In the first routed layout, where placement had pulled the
 registers away from the pins, ``tap_epoch`` had 167.86 um2 on Metal3 to
 Metal5 and a ratio of 1,389.8 on Metal5 (run record "Pins and decoupling").
 
-The block's own antenna check passes on its routed wires (release_1_2). The
+The block's own antenna check passes on its routed wires (release_1_3). The
 top's antenna check must read these figures from the LEF and add its own wire
 to each pin.
 
@@ -390,8 +408,12 @@ to each pin.
 ===============
 
 The block carries no metal fill. The kit's density deck (``make
-handoff-density``) gives the densities below over the block's area
-(release_1_2, layout 9cf89d34486c), against the kit's global limits.
+handoff-density``) gives the densities below over the block's area, against
+the kit's global limits. They are the figures of release 1.2 (release_1_2,
+layout 9cf89d34486c). The deck was not run on the release 1.3 layout, so the
+densities were not measured again. The ECO lengthened the routed wire by
+0.36% in all and by at most 0.60% on one layer (Metal4), from sign-off's
+routing figures of the two layouts.
 
 .. table:: Density of the block
 
@@ -409,13 +431,13 @@ handoff-density``) gives the densities below over the block's area
    TopMetal2  0%       25% to 70%
    =========  =======  =============
 
-The deck also finds windows of 800 x 800 um below the local minimum of 25% on
-each of Metal2 to Metal5 (15 windows each), and one on Metal1, at 22.9% in
-the south-east corner of the block. The top must therefore fill Activ and
-Metal1 to TopMetal2 over the block's area in the chip's GDS, with the kit's
-fill rules and clear of the block's shapes, and run the density deck on the
-chip. The fill goes into the merged GDS after routing, so the obstructions
-of the LEF do not stand in its way.
+The same run of the deck finds windows of 800 x 800 um below the local
+minimum of 25% on each of Metal2 to Metal5 (15 windows each), and one on
+Metal1, at 22.9% in the south-east corner of the block. The top must
+therefore fill Activ and Metal1 to TopMetal2 over the block's area in the
+chip's GDS, with the kit's fill rules and clear of the block's shapes, and
+run the density deck on the chip. The fill goes into the merged GDS after
+routing, so the obstructions of the LEF do not stand in its way.
 
 10 Software sequence
 ====================
@@ -432,13 +454,33 @@ windows answer SLVERR while ``STATUS.BUSY`` is 1, and the SRAM contents are
 undefined after every rst_n, so twiddles and masks must be loaded again after
 each one. N_TAPS reads 24 from the ``N_TAPS`` register.
 
+Release 1.3 adds ``ALARM_MASK`` (0x0040, RW) and ``ALARM_LOG`` (0x0044,
+RW1C), and its ``ID`` reads 0x53514D02 (version 2). Release 1.2 read
+0x53514D01 and answered SLVERR at both new offsets, so software that serves
+both releases reads ``ID`` first. The full register map is given in the
+interface specification (Manakin-SQM interface specification, section 3).
+
+A failing interval drives ``alarm`` only until the next verdict of its kind,
+so software that polls ``STATUS`` can miss it. ``ALARM_LOG`` keeps one bit for
+each verdict, set whenever that verdict drives ``alarm`` to 1 and cleared by
+writing 1 to it. A bit of ``ALARM_MASK`` keeps its verdict off ``alarm`` and
+out of the log. A write to it is accepted at any time, enabled or not, and
+acts at the alarm's next load, so setting a mask bit lowers an alarm that
+stands on that verdict alone. Both registers are cleared by rst_n only, and
+the enabling write and aresetn leave them as they are (Manakin-SQM signal
+quality monitor, section 2.9).
+
 11 Hand-off views
 =================
 
-``make handoff`` builds the views from the final layout in ``build/final``
-into ``build/handoff`` and checks them, and ``make views`` copies the text
-views into ``views/`` of the repository, where sign-off compares them with a
-fresh build. The views are shown below.
+The views of release 1.3 are those of the ECO. ``make handoff VARIANT=eco``
+builds them from the ECO's final layout in ``build/eco/final`` into
+``build/eco/handoff`` and checks them, and ``make views VARIANT=eco`` copies
+the text views into ``views/eco/`` of the repository, where the sign-off of
+the ECO compares them with a fresh build. The release 1.2 views stay in
+``views/`` for the frozen release 1.2 configuration, which ``make handoff``
+builds from ``build/final`` into ``build/handoff``. The views are shown
+below.
 
 .. table:: Hand-off views
 
@@ -482,10 +524,11 @@ the fast views take their -55 C one.
 
 The following limits and open items stand at this layout.
 
-* The block is signed off at release 1.2: the sign-off of release_1_2,
-  on this layout, ends in SIGNOFF PASS, and so does its run at the release
-  bars. Release 1.1 was signed off on the earlier layout, and the sign-off
-  of release_1_0 ended in SIGNOFF OPEN with the mutant score open.
+* The sign-off of release 1.3 runs the ECO's own configuration on this
+  layout: SIGNOFF PASS with 32 checks (release_1_3), and its whole result is
+  given in the README and in the run record "Release 1.3". Release 1.2 was signed off on the layout that the ECO
+  starts from, release 1.1 on the earlier layout, and the sign-off of
+  release_1_0 ended in SIGNOFF OPEN with the mutant score open.
 * Only the functional and shift modes are timed. A capture cycle of a scan
   test, with ``scan_mode`` at 1 and ``scan_en`` at 0, is specified and
   tested at the ports (section 4) but not constrained.
@@ -497,4 +540,4 @@ The following limits and open items stand at this layout.
   the reference register. The block's own timing gives none on port paths
   either.
 * The block has no metal fill and is under the kit's density minimums on every
-  metal layer (section 9).
+  metal layer, as measured on the release 1.2 layout (section 9).

@@ -21,8 +21,9 @@ was not signed off: its sign-off ended in SIGNOFF OPEN, with the mutant
 score as its only open item (section 5). Release 1.1 (section 7) changes
 tests and documents only, keeps the same layout and every figure of
 sections 2 and 3, and is signed off. Release 1.2 (section 8) lowers the
-power and the cell count on a new layout and is signed off; its figures are
-given there and in the README.
+power and the cell count on a new layout and is signed off. Release 1.3
+(section 9) adds the alarm mask and log as an ECO on the release 1.2
+layout; its figures are given there and in the README.
 
 2 Deliverables
 ==============
@@ -268,3 +269,72 @@ with the survivors of release 1.1. The weaknesses of sections 6 and 7
 stand. One more is known: the locked testbench does not notice the tap
 job's words arriving one place late, which only the gate assertion catches.
 
+9 Release 1.3
+=============
+
+Release 1.3 is built from commit 2f9a669, and its design starts from that
+of release 1.2 (commit 2e6de80), which stays frozen. Its release run,
+``make signoff`` on a clean checkout with an empty build folder (run record
+"Release 1.3"), rebuilt the release 1.2 layout byte for byte (DEF sha256
+9cf89d34486c) and signed it off again, then made the ECO's layout (DEF
+sha256 2dd2215f4676) from its routed database and signed that off with the
+ECO configuration. Both whole sign-offs end in SIGNOFF PASS, with 31 and 32
+checks passed and empty pending lists (the record check is not compared in
+the run that writes the record), and ``signoff run --release`` on the ECO's
+build ends in SIGNOFF PASS with 33.
+
+.. table:: Commits of the releases
+
+   =======  =======  ===================  ==================
+   Release  Commit   Layout (DEF sha256)  Sign-off
+   =======  =======  ===================  ==================
+   1.0      e805021  f88999db260e         SIGNOFF OPEN
+   1.1      4e0e686  f88999db260e         SIGNOFF PASS
+   1.2      2e6de80  9cf89d34486c         SIGNOFF PASS
+   1.3      2f9a669  2dd2215f4676         SIGNOFF PASS
+   =======  =======  ===================  ==================
+
+The function gains two registers beside CTRL, ALARM_MASK at 0x0040 and
+ALARM_LOG at 0x0044, and the ID reads 0x53514D02. Software that reads the ID
+can tell the releases apart, since release 1.2 answers SLVERR at both new
+offsets. Every other register, window, port, figure and timing of the
+function is that of release 1.2. The goals of the ECO are met, as shown
+below.
+
+.. table:: Goals of release 1.3
+
+   ======================  ========  ===========  ===========
+   Figure                  Goal      Release 1.2  Release 1.3
+   ======================  ========  ===========  ===========
+   Power, workload run     29.0 mW   27.06 mW     27.09 mW
+   Placed standard cells   40,000    39,687       39,721
+   Cells of 1.2 moved      0         -            0
+   ======================  ========  ===========  ===========
+
+The changes are listed below.
+
+.. list-table:: Changes in release 1.3
+   :header-rows: 1
+
+   * - Area
+     - Change
+   * - RTL (``eco/rtl.patch``)
+     - ALARM_MASK and ALARM_LOG in the register file, the masked alarm terms, the log's set and clear, their decode, read data and response, and ID version 2.
+   * - Layout (``eco/change_list.tcl``, ``eco/apply.tcl``)
+     - 4 scan flops and 31 gates in free sites where fill and decap gave way, the alarm's next-state gate removed, no cell moved, 74 nets routed again. The new flops are on four clk leaves with room and in chains 0 to 3, which now hold 888 flops.
+   * - Specification
+     - The alarm (section 2.9) and the register map (interface specification, section 3), with the new registers marked as added in release 1.3.
+   * - Model, cases, testbench
+     - Patches in ``eco/`` applied to the copy. New cases in the runs ``alarm_tap``, ``alarm_spec``, ``meeting`` and ``reset_axi``; the moved expectations are listed in the verification document, section 7.2.
+   * - Sign-off configurations
+     - ``signoff/manakin_sqm_eco.toml`` includes the locked limits of level ``manakin_sqm_eco``, freezes the release 1.2 layout with its exceptions, and has the goals above and four faults. ``make signoff`` signs off both configurations.
+   * - Hand-off views
+     - Written from the ECO's database into ``views/eco/``. The check of the views holds every clock tree path table to the rise tolerance on both edges, with the cause of the writer's late fall found (review S-1).
+   * - Records
+     - Every record names the commit that its run started from (review S-2). Run record "Release 1.3", clock table ``runs/reports/clock_table_eco.rst``.
+
+The mutant score of the copy is 27 of 30 over all modules and 19 of 20 in
+control logic, with the survivors of release 1.2. The copy's testbench also
+catches the tap job's words one place late, which release 1.2 listed as a
+weakness, and a clear of ALARM_LOG that wins over a set, under an assumption
+listed in the verification document (section 7.6).
