@@ -172,7 +172,7 @@ lock,design,bench,coverage,mutants`, and the layout through global placement
 with its constraint, floorplan, equivalence and early sign-off checks. It
 then does the same for the release 1.3 copy: its model tests, case check,
 simulator runs and `signoff run signoff/manakin_sqm_eco.toml --only
-lock,design,bench,coverage,mutants`. It took 8 minutes on a clean checkout
+lock,design,bench,coverage,mutants`. It took 7 minutes on a clean checkout
 here (15 cores).
 
 `make signoff` signs off both configurations. It rebuilds the release 1.2
