@@ -735,3 +735,6 @@ clock-table-fails: $(RESULTS)/4_cts.odb scripts/clock_table.tcl tests/cases/cloc
 
 .PHONY: clock-table clock-table-fails
 include eco/eco.mk
+
+# Release 1.4, the 143.22 MHz grade
+include grade/grade.mk

@@ -43,3 +43,4 @@ release_1_2,2e6de80,sign-off (clean checkout),1.306,0.000,0.048,0,0,1629076,27.0
 eco_check,a24629c,"sign-off of the ECO configuration (copy of an earlier patch, record not written)",1.308,0.000,0.048,,0,1629684,27.09,39721,release_1_3.rst
 release_1_3_frozen,2f9a669,sign-off of release 1.2 design (clean checkout),1.306,0.000,0.048,0,0,1629076,27.06,39687,release_1_3.rst
 release_1_3,2f9a669,sign-off of the ECO (clean checkout),1.308,0.000,0.048,0,0,1629684,27.09,39721,release_1_3.rst
+grade_baseline,uncommitted,"timing of the release 1.3 layout at the grade's periods, sign-off's library (kit library: -0.494, 67 endpoints)",-0.102,-0.453,0.014,,,,,,release_1_4_baseline.rst
