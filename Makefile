@@ -11,7 +11,9 @@ PYTHON_EXE ?= $(PYTHON)
 TOP     = manakin_sqm
 
 # VARIANT=eco builds and judges the release 1.3 ECO on the release 1.2
-# layout (eco/eco.mk), in folders of its own.
+# layout (eco/eco.mk), in folders of its own. VARIANT=143 builds and judges
+# the 143.22 MHz grade of release 1.4 (grade/grade.mk) through the whole
+# flow, in folders of its own.
 VARIANT ?= frozen
 ifeq ($(VARIANT),eco)
 CONFIG_NAME   = $(TOP)_eco
@@ -20,6 +22,13 @@ HANDOFF_DIR   = $(BUILD)/eco/handoff
 VIEWS_DIR     = views/eco
 REPORT_SUFFIX = _eco
 XCHECK_ROOT   = $(BUILD)/eco/src/
+else ifeq ($(VARIANT),143)
+CONFIG_NAME   = $(TOP)_143
+FINAL_DIR     = $(BUILD)/143/final
+HANDOFF_DIR   = $(BUILD)/143/handoff
+VIEWS_DIR     = views/143
+REPORT_SUFFIX = _143
+XCHECK_ROOT   = $(BUILD)/143/src/
 else ifeq ($(VARIANT),frozen)
 CONFIG_NAME   = $(TOP)
 FINAL_DIR     = $(BUILD)/final
@@ -28,7 +37,7 @@ VIEWS_DIR     = views
 REPORT_SUFFIX =
 XCHECK_ROOT   =
 else
-$(error VARIANT is frozen or eco, not $(VARIANT))
+$(error VARIANT is frozen, eco or 143, not $(VARIANT))
 endif
 CONFIG = signoff/$(CONFIG_NAME).toml
 FINAL_ODB = $(FINAL_DIR)/$(TOP).odb
@@ -47,10 +56,25 @@ FLOW_DIR  = $(BUILD)/flow
 RESULTS   = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
 REPORTS   = $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/base
 
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FROZEN_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(FROZEN_RTL_FILES)
 SDC_FUNC   = constraints/func.sdc
+RELEASE_SDC_FUNC = constraints/func.sdc
 SDC_SHIFT  = constraints/shift.sdc
 NETLIST    = $(SYNTH_DIR)/$(TOP).v
+FLOW_CONFIG = flow/config.mk
+
+# The grade runs the same stages from its own synthesis, constraints and flow
+# settings, in its own folders.
+ifeq ($(VARIANT),143)
+STAMPS      = $(BUILD)/143/stamps
+SYNTH_DIR   = $(BUILD)/143/synth
+FLOW_DIR    = $(BUILD)/143/flow
+SDC_FUNC    = constraints/func_143.sdc
+FLOW_CONFIG = flow/config_143.mk
+RTL_FILES   = $(GRADE_RTL_FILES)
+export FUNC_SDC = $(SDC_FUNC)
+endif
 
 # Hooks of the stages after placement have their own stamps, so that an edit
 # there restarts the flow from that stage.
@@ -61,10 +85,10 @@ FINAL_FILES = flow/eco.tcl
 TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
     flow/report_timing.tcl flow/layout_image.tcl flow/handoff_lef.tcl flow/handoff_lib.tcl \
     flow/handoff_sdc.tcl flow/handoff_spef.tcl
-FLOW_FILES  = flow/config.mk $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
+FLOW_FILES  = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
     $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(DETAIL_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+    DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
     SYNTH_NETLIST=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
     -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
@@ -87,10 +111,14 @@ $(STAMPS)/$(1).sha256: FORCE
 endef
 
 # The release 1.2 design is built only as the frozen variant; the ECO
-# takes its routed database as a finished input.
-ifeq ($(VARIANT),frozen)
+# takes its routed database as a finished input. The grade runs every stage
+# after synthesis as the frozen variant does, and synthesizes its own copy
+# (grade/grade.mk).
+ifneq ($(filter frozen 143,$(VARIANT)),)
 
+ifeq ($(VARIANT),frozen)
 $(eval $(call content_stamp,synth,$(RTL_FILES) design.json $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk))
+endif
 $(eval $(call content_stamp,flow,$(NETLIST) $(FLOW_FILES)))
 $(STAMPS)/flow.sha256: $(NETLIST)
 $(eval $(call content_stamp,cts,$(CTS_FILES)))
@@ -104,10 +132,12 @@ $(eval $(call content_stamp,final,$(FINAL_FILES)))
 
 synth: $(NETLIST)
 
+ifeq ($(VARIANT),frozen)
 $(NETLIST): $(STAMPS)/synth.sha256
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synth_run,$(SYNTH_DIR),$(SDC_FUNC),$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	test -s $@
+endif
 
 # =============================================================================
 # Layout through placement
@@ -234,14 +264,15 @@ $(FLOW_DIR)/3_3_place_gp.def: $(RESULTS)/3_3_place_gp.odb flow/write_def.tcl
 
 ci-flow: $(FLOW_DIR)/3_3_place_gp.def
 	for mode in func shift; do \
-	    MODE=$$mode ODB_FILE=$(RESULTS)/3_3_place_gp.odb REPORT_DIR=$(REPORTS) \
+	    if [ $$mode = func ]; then sdc=$(SDC_FUNC); else sdc=$(SDC_SHIFT); fi; \
+	    MODE=$$mode SDC=$$sdc ODB_FILE=$(RESULTS)/3_3_place_gp.odb REPORT_DIR=$(REPORTS) \
 	        $(call pnr_run,scripts/check_constraints.tcl) || exit 1; \
 	done
 	$(MAKE) --no-print-directory check-floorplan DEF=$(FLOW_DIR)/3_3_place_gp.def
 
 # Constraints and taps of the CI layout against the locked limits
 early-signoff: $(FLOW_DIR)/3_3_place_gp.def
-	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early$(REPORT_SUFFIX)
 
 # Layout part of continuous integration, with the checks seen to fail
 ci-layout: ci-flow equivalence check-constraints-fails check-floorplan-fails early-signoff
@@ -285,7 +316,7 @@ check-floorplan-fails: $(FLOW_DIR)/floorplan_bad.def
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down. The scan
 # outputs are taken off both sides and the scan enable is held off.
-EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_DIR = $(realpath $(BUILD))/equiv$(REPORT_SUFFIX)
 
 equivalence: $(RESULTS)/3_3_place_gp.odb $(NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -368,7 +399,7 @@ function-signoff:
 # =============================================================================
 
 ci: model-test cases-check bench-sim divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout \
-    eco-ci
+    eco-ci grade-ci
 
 .PHONY: model-test divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-final reset-xcheck-fails function-signoff ci
 
@@ -506,8 +537,9 @@ bench-sim: $(BUILD)/bench/files.f
 # Whole sign-off from a clean checkout
 # =============================================================================
 
-# Both configurations are signed off: the frozen release 1.2 design, then the
-# ECO, which starts from the frozen design's routed database. In each, the
+# Three configurations are signed off: the frozen release 1.2 design, the
+# ECO, which starts from the frozen design's routed database, and the
+# 143.22 MHz grade, whose frozen slot is the ECO's layout. In each, the
 # command judges the final layout and the project's own scripts cover what it
 # does not measure. Every step runs, and the target fails if any did. The
 # hand-off views are built ahead of the run, which compares the committed
@@ -524,11 +556,18 @@ SIGNOFF_CHECKS_eco = clock-table clock-table-fails scan-shift scan-shift-fails e
     reset-xcheck-final divider-phase crossing-order check-floorplan-final check-topmetal2 \
     eco-model-test eco-cases-check eco-bench-sim handoff-fails cell-breakdown power-groups worst-paths \
     eco-timing
+SIGNOFF_CHECKS_143 = clock-table clock-table-fails scan-shift scan-shift-fails grade-reset-xcheck \
+    reset-xcheck-final divider-phase crossing-order grade-check-floorplan check-floorplan-final \
+    check-topmetal2 handoff-fails cell-breakdown power-groups worst-paths
+
+# SIGNOFF_VARIANTS=143 signs off one configuration alone.
+SIGNOFF_VARIANTS ?= frozen eco 143
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-one VARIANT=frozen || status=1; \
-	$(MAKE) --no-print-directory signoff-one VARIANT=eco || status=1; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	    $(MAKE) --no-print-directory signoff-one VARIANT=$$variant || status=1; \
+	done; \
 	exit $$status
 
 signoff-one: final
@@ -605,7 +644,7 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_WORK)/%.record &: $(HANDOFF_STAMP) $(HANDO
 	mkdir -p $(HANDOFF_WORK)
 	MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) TOP=$(TOP) \
 	    DEF_FILE=$(FINAL_DIR)/$(TOP).def SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(call case_corner,$*).spef \
-	    SDC_IN=constraints/$(call case_mode,$*).sdc SDC_OUT=$(HANDOFF_DIR)/$(TOP)_$*.sdc \
+	    SDC_IN=$(if $(filter func,$(call case_mode,$*)),$(SDC_FUNC),$(SDC_SHIFT)) SDC_OUT=$(HANDOFF_DIR)/$(TOP)_$*.sdc \
 	    RECORD_FILE=$(HANDOFF_WORK)/$*.record LAYOUT_DIGEST=$(LAYOUT_DIGEST) \
 	    openroad -exit -no_init -threads $(THREADS) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$*.sdc.log 2>&1
 	test -s $(HANDOFF_WORK)/$*.record
@@ -715,7 +754,7 @@ CLOCK_TABLE_DIR = $(FINAL_DIR)/clocktable
 clock-table: $(FINAL_ODB) $(HANDOFF_SPEF) scripts/clock_table.tcl
 	mkdir -p $(CLOCK_TABLE_DIR) runs/reports
 	status=0; \
-	ODB_FILE=$(FINAL_ODB) SPEF_SLOW=$(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C.spef \
+	ODB_FILE=$(FINAL_ODB) SDC=$(SDC_FUNC) SPEF_SLOW=$(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C.spef \
 	    SPEF_FAST=$(HANDOFF_DIR)/$(TOP)_fast_1p32V_m40C.spef REPORT_DIR=$(CLOCK_TABLE_DIR)/table \
 	    LAYOUT_DIGEST=$(LAYOUT_DIGEST) RUN_NAME=$(RUN) COMMIT=$(COMMIT) \
 	    $(call pnr_run,scripts/clock_table.tcl) > $(CLOCK_TABLE_DIR)/table.txt 2>&1 || status=1; \
@@ -735,6 +774,4 @@ clock-table-fails: $(RESULTS)/4_cts.odb scripts/clock_table.tcl tests/cases/cloc
 
 .PHONY: clock-table clock-table-fails
 include eco/eco.mk
-
-# Release 1.4, the 143.22 MHz grade
 include grade/grade.mk

@@ -15,7 +15,7 @@ ECO_COPIED  = design.json rtl tb model tests/make_cases.py tests/cases/bench \
 
 # The frozen sources stay as they are; the copy in the build folder takes
 # every patch of eco/series in order.
-$(eval $(call content_stamp,eco_src,eco/series $(ECO_PATCHES) design.json $(RTL_FILES) \
+$(eval $(call content_stamp,eco_src,eco/series $(ECO_PATCHES) design.json $(FROZEN_RTL_FILES) \
     $(wildcard tb/* model/*.py tests/cases/bench/*) tests/make_cases.py tests/reset_xcheck.sh \
     tests/reset_xcheck_tb.sv))
 $(ECO_STAMPS)/eco_src.sha256: $(STAMPS)/eco_src.sha256
@@ -45,9 +45,9 @@ $(ECO_STAMPS)/eco_rtl.sha256: $(ECO_STAMPS)/eco_src.sha256
 	cd $(ECO_SRC) && sha256sum rtl/*.sv > $(CURDIR)/$@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_NETLIST): $(ECO_STAMPS)/eco_rtl.sha256 $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
+$(ECO_NETLIST): $(ECO_STAMPS)/eco_rtl.sha256 $(SYNTH_SCRIPT) $(RELEASE_SDC_FUNC) tools/tools.mk
 	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
-	$(call synth_run,$(ECO_SYNTH_DIR),$(SDC_FUNC),$(ECO_RTL_FILES)) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	$(call synth_run,$(ECO_SYNTH_DIR),$(RELEASE_SDC_FUNC),$(ECO_RTL_FILES)) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 	test -s $@
 
 eco-synth: $(ECO_NETLIST)

@@ -37,7 +37,12 @@ foreach sram $srams {
 }
 read_db $::env(ODB_IN)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# FUNC_SDC names another functional mode file, such as a speed grade's.
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)]} {
+    read_sdc $::env(FUNC_SDC)
+} else {
+    read_sdc constraints/$mode.sdc
+}
 
 # Sign-off judges hold with its own extraction and timer, which read a few ps
 # off this round's, so the round adds a guard of 20 ps to the constraints'

@@ -23,7 +23,8 @@ read_db $::env(ODB_FILE)
 
 set parasitics $::env(PARASITICS)
 set ::clock_tree_built [expr {$parasitics ne "placement" || [info exists ::env(CLOCK_TREE_BUILT)]}]
-read_sdc constraints/func.sdc
+# FUNC_SDC names another functional mode file, such as a speed grade's.
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 source $platform/setRC.tcl
 if {$parasitics eq "extracted"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

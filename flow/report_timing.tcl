@@ -31,7 +31,8 @@ if {[info exists ::env(PARASITICS)]} {
     set parasitics $::env(PARASITICS)
     set ::clock_tree_built 1
 }
-read_sdc constraints/func.sdc
+# FUNC_SDC names another functional mode file, such as a speed grade's.
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 source $platform/setRC.tcl
 if {$parasitics eq "extracted"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

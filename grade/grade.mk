@@ -47,3 +47,76 @@ grade-baseline: $(BUILD)/eco/final/$(TOP).odb grade/endpoints.tcl grade/endpoint
 	cat $(BASELINE_DIR)/endpoints.rst
 
 .PHONY: grade-baseline
+
+# =============================================================================
+# The grade's copy of the sources
+# =============================================================================
+
+# The release 1.3 copy (eco/series on the frozen sources), then every patch
+# of grade/series in order. With no patch listed, the grade's RTL is release
+# 1.3's.
+GRADE_SRC     = $(GRADE_DIR)/src
+GRADE_STAMPS  = $(GRADE_DIR)/src_stamps
+GRADE_PATCHES = $(addprefix grade/,$(shell grep -v '^\#' grade/series))
+
+$(eval $(call content_stamp,grade_src,grade/series $(GRADE_PATCHES)))
+$(GRADE_STAMPS)/grade_src.sha256: $(ECO_STAMPS)/eco_src.sha256 $(STAMPS)/grade_src.sha256
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC) $(GRADE_STAMPS)
+	cp -r $(ECO_SRC)/. $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	    patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cat $^ > $@
+
+grade-src: $(GRADE_STAMPS)/grade_src.sha256
+
+GRADE_RTL_FILES = $(shell test -f $(GRADE_SRC)/design.json && $(PYTHON) -c \
+    'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))')
+
+# =============================================================================
+# Synthesis at the grade's periods
+# =============================================================================
+
+GRADE_SYNTH_DIR = $(GRADE_DIR)/synth
+GRADE_NETLIST   = $(GRADE_SYNTH_DIR)/$(TOP).v
+
+$(GRADE_STAMPS)/grade_rtl.sha256: $(GRADE_STAMPS)/grade_src.sha256
+	cd $(GRADE_SRC) && sha256sum rtl/*.sv > $(CURDIR)/$@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_NETLIST): $(GRADE_STAMPS)/grade_rtl.sha256 $(SYNTH_SCRIPT) $(GRADE_SDC) tools/tools.mk
+	rm -rf $(GRADE_SYNTH_DIR) && mkdir -p $(GRADE_SYNTH_DIR)
+	$(call synth_run,$(GRADE_SYNTH_DIR),$(GRADE_SDC),$(GRADE_RTL_FILES)) 2>&1 | tee $(GRADE_SYNTH_DIR)/synth.log
+	test -s $@
+
+grade-synth: $(GRADE_NETLIST)
+
+.PHONY: grade-src grade-synth
+
+# =============================================================================
+# Reset X check of the grade's RTL and synthesis
+# =============================================================================
+
+grade-reset-xcheck: XCHECK_ROOT = $(GRADE_SRC)/
+grade-reset-xcheck: $(GRADE_NETLIST)
+	XCHECK_DIR=$(GRADE_DIR)/xcheck $(XCHECK) rtl $(GRADE_RTL_FILES)
+	XCHECK_DIR=$(GRADE_DIR)/xcheck $(XCHECK) netlist $(GRADE_NETLIST)
+
+# The starting utilization of the grade's global placement, with every other
+# floorplan rule, as continuous integration judges it
+grade-check-floorplan:
+	$(MAKE) --no-print-directory VARIANT=143 check-floorplan DEF=$(GRADE_DIR)/flow/3_3_place_gp.def
+
+.PHONY: grade-reset-xcheck grade-check-floorplan
+
+# =============================================================================
+# Continuous integration of the grade
+# =============================================================================
+
+# Synthesis at the grade's periods through global placement, with the
+# constraint and floorplan checks, equivalence of the placed netlist to the
+# grade's RTL, and sign-off's early run on the placement
+grade-ci:
+	$(MAKE) --no-print-directory VARIANT=143 ci-flow equivalence early-signoff
+
+.PHONY: grade-ci

@@ -499,7 +499,8 @@ verdict [expr {$unconnected == 0}] supply_connections "$unconnected supply pins 
 # No timing path between aclk and the divided clocks
 # =============================================================================
 
-read_sdc constraints/func.sdc
+# FUNC_SDC names another functional mode file, such as a speed grade's.
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 set joined 0
 foreach {from to} {aclk clk_div2 aclk clk_div4 clk_div2 aclk clk_div4 aclk} {
     set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
