@@ -556,7 +556,7 @@ SIGNOFF_CHECKS_eco = clock-table clock-table-fails scan-shift scan-shift-fails e
     reset-xcheck-final divider-phase crossing-order check-floorplan-final check-topmetal2 \
     eco-model-test eco-cases-check eco-bench-sim handoff-fails cell-breakdown power-groups worst-paths \
     eco-timing
-SIGNOFF_CHECKS_143 = clock-table clock-table-fails scan-shift scan-shift-fails grade-reset-xcheck \
+SIGNOFF_CHECKS_143 = clock-table clock-table-fails clock-slew clock-slew-fails scan-shift scan-shift-fails grade-reset-xcheck \
     reset-xcheck-final divider-phase crossing-order grade-check-floorplan check-floorplan-final \
     check-topmetal2 handoff-fails cell-breakdown power-groups worst-paths
 
@@ -773,5 +773,49 @@ clock-table-fails: $(RESULTS)/4_cts.odb scripts/clock_table.tcl tests/cases/cloc
 	grep -q "^FAIL crossing aclk to clk slow" $(BUILD)/clocktable/bad.txt
 
 .PHONY: clock-table clock-table-fails
+
+# =============================================================================
+# Clock slew
+# =============================================================================
+
+# Slew at every pin of the clock network of the final layout, both modes at
+# both corners, one corner a session, with the hand-off extraction. The limit
+# is 3% of the shortest period of the mode's clocks (specification,
+# section 8).
+CLOCK_SLEW_DIR     = $(FINAL_DIR)/clockslew
+CLOCK_SLEW_SPEF_slow = $(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C.spef
+CLOCK_SLEW_SPEF_fast = $(HANDOFF_DIR)/$(TOP)_fast_1p32V_m40C.spef
+
+# $(call clock_slew_run,MODE,CORNER,LIMIT,REPORT): with a limit of its own
+clock_slew_run = MODE=$(1) CORNER=$(2) CLOCK_SLEW_LIMIT=$(3) ODB_FILE=$(FINAL_ODB) \
+    SPEF_FILE=$(CLOCK_SLEW_SPEF_$(2)) SDC_FILE=$(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT)) \
+    REPORT_FILE=$(4) $(call pnr_run,scripts/clock_slew.tcl) > $(4:.txt=.log) 2>&1
+
+clock-slew: $(FINAL_ODB) $(HANDOFF_SPEF) scripts/clock_slew.tcl
+	mkdir -p $(CLOCK_SLEW_DIR)
+	status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        report=$(CLOCK_SLEW_DIR)/$${mode}_$$corner.txt; \
+	        rm -f $$report; \
+	        MODE=$$mode CORNER=$$corner ODB_FILE=$(FINAL_ODB) \
+	            SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef \
+	            SDC_FILE=$$(if [ $$mode = func ]; then echo $(SDC_FUNC); else echo $(SDC_SHIFT); fi) \
+	            REPORT_FILE=$$report $(call pnr_run,scripts/clock_slew.tcl) \
+	            > $(CLOCK_SLEW_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	        tail -2 $$report 2>/dev/null || echo "no report for $$mode $$corner"; \
+	        grep -qx "CLOCK SLEW PASS" $$report 2>/dev/null || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# The check must fail where a limit of 100 ps is under the trees' slews.
+clock-slew-fails: $(FINAL_ODB) $(HANDOFF_SPEF) scripts/clock_slew.tcl
+	mkdir -p $(CLOCK_SLEW_DIR)
+	$(call clock_slew_run,func,slow,0.100,$(CLOCK_SLEW_DIR)/bad.txt)
+	grep -qx "CLOCK SLEW FAIL" $(CLOCK_SLEW_DIR)/bad.txt
+	grep -q "^FAIL .* ns$$" $(CLOCK_SLEW_DIR)/bad.txt
+
+.PHONY: clock-slew clock-slew-fails
 include eco/eco.mk
 include grade/grade.mk
