@@ -340,3 +340,58 @@ or run that covers each.
      - make reads the commit once, before any step writes into the checkout, and passes it to every record (clock table, worst paths).
      - The records of the release 1.3 run, which name its commit.
      - E
+
+Release 1.4 adds a 143.22 MHz speed grade of the release 1.3 function in the
+same slot of the chip, with its own synthesis, layout and sign-off
+configuration, while releases 1.2 and 1.3 stay frozen. Its plan was reviewed
+before the work from the requirements, the plan and the released project.
+Cases G-1 to G-4 come from that review, and T-1 and T-2 from the review of
+what release 1.3 delivered. The cases are listed below with the test or run
+that covers each.
+
+.. list-table:: Review of release 1.4
+   :header-rows: 1
+   :widths: 6 8 30 28 28 5
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Phase
+   * - G-1
+     - medium
+     - The outline stays and the floorplan check holds the starting utilization to 52.0 +- 0.5% (release 1.3: 51.9%), which leaves about 18,000 um2. A carry select on the upper 12 bits of all 48 accumulators needs 576 mux2 and 576 xor2 cells, about 18,800 um2, before its carry chains, and synthesis at tighter periods grows every near-critical path.
+     - The accumulate loop's fixes go in order of area: synthesis and layout at the grade's periods first, a register copy of the addend per group of taps only if a report shows that they miss, a carry select last. Synthesis at the grade's periods added 2,613 um2 (1,431,206 against 1,428,593 um2, 32,378 cells against 32,213), and the layout met the loop with it, so no RTL change was made.
+     - The grade's first synthesis and the floorplan check on its global placement (51.89%), ``placed_cells`` of the grade (run record "Release 1.4 grade").
+     - G
+   * - G-2
+     - low
+     - A locked uncertainty rounded up to 0.210 ns fails the sdc check against the SDC's 0.03 x 6.982 = 0.20946 ns (1e-5 ns tolerance), on every landing through the early sign-off.
+     - The locked values are exactly 3%, and ``constraints/func_143.sdc`` writes the setup uncertainty as 0.03 times each period.
+     - ``sdc`` of the grade's configuration and its early sign-off in continuous integration.
+     - G
+   * - G-3
+     - low
+     - Port budgets count from the mean arrival, not the period: with clk's reference at 2.211 ns and sinks from 2.063 to 2.589 ns, the alarm has about 2.1 ns and ``tap_*`` about 2.2 ns, not 2.47 and 2.97.
+     - The specification (section 11.2) states the budgets from the reference arrivals.
+     - ``slack`` of the grade's configuration and the port paths in its worst-path report.
+     - G
+   * - G-4
+     - low
+     - A clean signal at tap C+-6 gives 61/128 of the peak at 11.5 samples a chip and 73/128 at 14, and the bin width goes from 229.7 to 279.7 kHz, so a mask bounded at 69 there fails every clean interval on the grade, and the unchanged ID cannot tell software which masks to load.
+     - The specification (section 11.3) and the integration notes state that the taps are one sample apart, that the correlation shape and the bins scale with the sample rate, that masks are loaded for each grade, and that software takes the grade from the payload's configuration. The ID stays.
+     - The release 1.4 specification and integration notes (documents, not a test).
+     - G
+   * - T-1
+     - low
+     - The README's ECO picture stood between two bullets of the status list and split it in two.
+     - The picture stands after the list.
+     - The README as rendered.
+     - G
+   * - T-2
+     - low
+     - Metal density was measured on the release 1.2 layout only, and the integration notes carried it for release 1.3.
+     - ``make handoff-density`` is run on every released layout, and the integration notes give each with its run.
+     - Density of the release 1.3 and grade layouts in the integration notes, section 9.
+     - G

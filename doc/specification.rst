@@ -19,7 +19,9 @@ port, register and memory-window definitions are in the interface
 specification (Manakin-SQM interface specification). This document is the
 plan: function, arithmetic, clocks, resets, budgets, floorplan and clocking.
 It describes release 1.3, which adds an alarm mask and an alarm log to the
-function of release 1.2 (section 2.9) and leaves the rest of it unchanged.
+function of release 1.2 (section 2.9) and leaves the rest of it unchanged,
+and release 1.4, which adds a second speed grade of the release 1.3 function
+at 143.22 MHz (clk, 6.982 ns) for the same slot of the chip (section 11).
 
 The units below are one SystemVerilog module each (or a small group).
 
@@ -807,6 +809,17 @@ cells at its root, except that a tree whose spread would carry its last sink
 past 2.55 ns aims lower by its half spread and a 30 ps guard; the crossing
 skew that this leaves is judged with the rest by the clock table.
 
+The slew at every pin of the clock network (root and tree buffers, delay
+cells, clock muxes and gates, and the clock pins of the registers and SRAMs)
+is at most 3% of the shortest period among the mode's clocks, at both
+corners: in functional mode 0.255 ns on the 117.6 MHz grade and 0.209 ns on
+the 143.22 MHz grade (section 11), and in shift mode 1.2 ns (scan_clk). It is
+the share of the cycle that the setup uncertainty also takes, so a slower
+edge would eat into a margin already spent. The 75 ps and 130 ps above are
+what the trees are built for with the layout tool's estimates; the limit is
+judged on the final layout with the hand-off extraction (``make
+clock-slew``, a check of the 143.22 MHz grade's sign-off).
+
 9 Reference model
 =================
 
@@ -836,3 +849,88 @@ standard cells, decap and fill not counted, to at most 40,000, and the power
 on sign-off's workload run at the typical corner to at most 29.0 mW. Release
 1.3 is made on the routed release 1.2 layout in place. It keeps both limits,
 and no cell of that layout may move.
+
+11 Speed grades
+===============
+
+11.1 Grades
+-----------
+
+Release 1.4 builds the release 1.3 function at two clock rates. Both grades
+fit the same slot of the chip: the outline, the pins and their order are
+those of release 1.3, and every port budget is in nanoseconds, because the
+sample generator, the top's AXI interconnect and the alarm's receiver are the
+same cells and wires at both rates.
+
+.. table:: Speed grades
+
+   =================  ==========================  ==========================================
+   Item               117.6 MHz grade             143.22 MHz grade
+   =================  ==========================  ==========================================
+   Level              ``manakin_sqm_eco``         ``manakin_sqm_143``
+   clk                8.500 ns (11.5 x 10.23)     6.982 ns (14 x 10.23 MHz, rounded down)
+   clk_div2, aclk     17.000 ns                   13.964 ns
+   clk_div4           34.000 ns                   27.928 ns
+   scan_clk           40 ns                       40 ns
+   Setup uncertainty  3% of each period           3% of each period (0.20946 ns on clk)
+   Hold uncertainty   50 ps                       50 ps
+   Layout             release 1.3 ECO             its own, from the grade's synthesis
+   RTL                release 1.3                 release 1.3 (no change for the grade)
+   ID                 0x53514D02                  0x53514D02
+   =================  ==========================  ==========================================
+
+Every other target stands at both grades: the port budgets of section 7.3
+and the interface specification (``tap_*`` input 3.8 ns after clk, alarm
+output 4.3 ns before clk, AXI input 8.0 ns and output 8.5 ns against aclk),
+the insertion limits (2.7 ns for clk at every flop and macro, 3.2 ns for
+clk_div2 and clk_div4), skew at most 0.6 ns within each domain and on every
+crossing, the outline, layers, grid, IR drop, scan chains, the throughput and
+latency budgets in cycles (section 6), the divider phase and the mutant bars.
+The grade's own goals are at most 35.3 mW on sign-off's workload run at the
+typical corner (the 29.0 mW goal of release 1.2 scaled by the clock ratio
+14/11.5) and at most 42,000 placed standard cells, decap and fill not
+counted. Its starting utilization stays at 52.0 +- 0.5% of the unchanged
+core, which leaves about 18,000 um2 of synthesized and scan area over
+release 1.3.
+
+The function is the same cycle for cycle, so every figure in cycles is the
+same at both grades and every figure in time scales with the period: a
+snapshot every 5,120 clk_div2 cycles is 87.0 us at 117.6 MHz and 71.5 us at
+143.22 MHz, and the 600 clk_div4 cycles allowed for the alarm are 20.4 us
+and 16.8 us.
+
+11.2 Port budgets from the reference arrivals
+---------------------------------------------
+
+The port budgets count from the mean arrival of each clock at its registers
+(the reference that the constraints take), not from the clock edge at the
+port. The time left to the paths inside the block is therefore the period,
+less the budget and the setup uncertainty, shifted by the difference between
+the reference and the arrival at the port register. With clk's reference at
+2.211 ns (slow corner) and its sinks from 2.063 to 2.589 ns in release 1.3,
+that leaves about 2.1 ns from the alarm register's clock pin to the port and
+about 2.2 ns from the ``tap_*`` ports to their registers, less their setup
+time, at the grade, and not the 2.47 ns and 2.97 ns that period less budget
+and uncertainty gives. The run record of the grade gives the port paths and
+their slack.
+
+11.3 Correlation shape and spectrum bins
+----------------------------------------
+
+The taps are one sample apart, and a sample is one clk cycle. The
+correlation shape and the spectrum bins therefore scale with the sample
+rate, not with the code:
+
+* A clean signal of rectangular chips gives, at tap ``C +- d``, a fraction
+  ``1 - d / S`` of the peak, with ``S`` samples a chip: ``S = 11.5`` at
+  117.6 MHz and ``S = 14`` at 143.22 MHz. At ``C +- 6`` that is 61/128 of the
+  peak on the 117.6 MHz grade and 73/128 on the 143.22 MHz grade.
+* The 512-point FFT's bin is the sample rate over 512: 229.7 kHz on the
+  117.6 MHz grade and 279.7 kHz on the 143.22 MHz grade.
+
+The chip and spectrum masks are therefore loaded for each grade: a mask
+bounded at 69/128 at tap ``C +- 6`` passes clean intervals at 117.6 MHz and
+fails every one at 143.22 MHz. The ID register is the same on both grades,
+so software takes the grade from the payload's configuration, not from the
+block.
+

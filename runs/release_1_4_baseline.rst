@@ -34,15 +34,15 @@ column below is what sign-off would report at the grade's periods.
 
 .. table:: Failing endpoints of the release 1.3 layout at the grade's periods
 
-   ======  ======  ==============  ===========  =========================  ===========  ============  ===========
-   Mode    Corner  Check           Clock group  Unit                       Sign-off lib  Kit lib       Worst (kit)
-   ======  ======  ==============  ===========  =========================  ===========  ============  ===========
-   func    slow    setup           clk to clk   u_corr.g_tap[*].u_tap      7, -0.102    67, -0.494    acc_*[20..23]
-   func    slow    hold            all          all                        0            0
-   func    fast    setup and hold  all          all                        0            0
-   shift   slow    setup and hold  scan_clk     all                        0            0
-   shift   fast    setup and hold  scan_clk     all                        0            0
-   ======  ======  ==============  ===========  =========================  ===========  ============  ===========
+   ======  ======  ==============  ===========  =====================  ============  ============  =============
+   Mode    Corner  Check           Clock group  Unit                   Sign-off lib  Kit lib       Worst (kit)
+   ======  ======  ==============  ===========  =====================  ============  ============  =============
+   func    slow    setup           clk to clk   u_corr.g_tap[*].u_tap  7, -0.102     67, -0.494    acc_*[20..23]
+   func    slow    hold            all          all                    0             0
+   func    fast    setup and hold  all          all                    0             0
+   shift   slow    setup and hold  scan_clk     all                    0             0
+   shift   fast    setup and hold  scan_clk     all                    0             0
+   ======  ======  ==============  ===========  =====================  ============  ============  =============
 
 Each cell gives the number of failing endpoints and the worst slack in ns.
 The only class that fails is the correlator's accumulate loop: the top four

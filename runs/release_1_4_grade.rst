@@ -1,0 +1,138 @@
+..
+   ----------------------------------------------------------------------------
+   release_1_4_grade.rst  Synthesis, layout and closure of the 143.22 MHz grade
+   ----------------------------------------------------------------------------
+
+===============================================
+Run record: Release 1.4, the 143.22 MHz grade
+===============================================
+
+The grade is the release 1.3 function (``build/143/src``: the release 1.3
+copy with ``grade/design.patch``, which gives the grade's clocks and
+constraints and changes no RTL), synthesized at the grade's periods
+(``constraints/func_143.sdc``) and laid out with the release flow and
+``flow/config_143.mk`` in ``build/143``. The plan of the fixes by class
+comes from the run record "Release 1.3 layout timed at the grade's
+periods". Every layout figure below was taken at 8 threads.
+
+1. First synthesis against the area budget (run ``grade_synth1``)
+=================================================================
+
+.. table:: Synthesis of the release 1.3 RTL at both grades
+
+   ============================  =================  =================  ===========
+   Figure                        8.500 ns           6.982 ns           Difference
+   ============================  =================  =================  ===========
+   Cells                         32,213             32,378             +165
+   Registers                     7,108              7,108              0
+   Area, um2 (SRAMs included)    1,428,593.5        1,431,206.0        +2,612.5
+   Estimated spare, clk          +0.02 ns           +0.01 ns
+   ============================  =================  =================  ===========
+
+Synthesis's latest path by its layout estimate runs into the accumulators at
+both periods: from ``u_tap.bank_chips[22]`` to ``acc_i[23]`` of tap 21 at
+8.5 ns, and from the shared addend ``u_corr.add_i[0]`` to ``acc_i[20]`` of
+tap 0 at 6.982 ns.
+
+Synthesis at 8.5 ns had traded its spare time for area; at the grade's period
+it spends 2,613 um2 of the about 18,000 um2 that the floorplan check's
+utilization band leaves (review G-1). The registers are the same, so scan
+replacement adds the same area as in release 1.3. The floorplan check on the
+grade's global placement reads 51.89% starting utilization (52.0 +- 0.5).
+
+2. First layout (run ``grade_first``)
+=====================================
+
+The flow ran unchanged apart from the constraints. The accumulate loop, the
+only class that failed on the release 1.3 layout, met at every stage with
+the grade's synthesis, so no RTL change was needed and the register copy and
+the carry select of the plan were not made.
+
+.. table:: Worst slack of clk at each stage (kit's library, layout tool's parasitics)
+
+   ==============================  ========  ========  ====================
+   Stage                           Setup     Hold      Failing endpoints
+   ==============================  ========  ========  ====================
+   Placement, ideal clocks         -0.356    -0.227    13 (accumulators)
+   Clock trees and repair          +0.288    +0.010    0
+   Global route                    +0.446    +0.021    0, no overflow
+   Detailed route                  +0.435    +0.035    0
+   ==============================  ========  ========  ====================
+
+Sign-off of that layout (``make signoff SIGNOFF_VARIANTS=143``): setup
++0.666 ns, hold +0.041 ns, 32.63 mW, 39,543 placed cells, mutants 90% and
+95%, DRC and LVS clean; SIGNOFF FAIL on two checks. ``record`` failed because
+``runs/signoff.csv`` had no row for the grade yet. ``frozen`` failed on
+``pins`` and ``pin_order``: 146 pins and the order of 137 differed from
+release 1.3 (``aclk`` at x = 1663.1 um against 1759.1 um, for instance).
+
+Cause: the pin placer chose the pins afresh for the grade's netlist inside
+the same side windows. Fix: ``flow/slot_pins.tcl``, run before the pin
+placer, fixes every pin at its layer and shape in release 1.3's abstract
+(``views/eco/manakin_sqm.lef``), and the placer leaves fixed pins. It stops
+on an abstract that lacks a port (tried with ``aclk`` removed: "port aclk has
+no shape in the slot's abstract"). A first try ran it after the pin placer,
+where the flow had already saved the database; it changed nothing.
+
+3. Layout in release 1.3's slot (run ``grade_check``)
+=====================================================
+
+.. table:: Worst slack of each clock at each stage (kit's library, layout tool's parasitics)
+
+   ======================  ================  ================  ================  ================
+   Stage                   clk               clk_div2          clk_div4          aclk
+   ======================  ================  ================  ================  ================
+   Clock trees and repair  +0.259 / +0.036   +1.195 / +0.060   +0.540 / +0.057   +3.039 / +0.026
+   Global route            +0.427 / +0.057   +1.934 / +0.064   +1.041 / +0.107   +3.120 / +0.024
+   Detailed route          +0.407 / +0.067   +1.783 / +0.090   +0.762 / +0.086   +3.149 / +0.022
+   ======================  ================  ================  ================  ================
+
+Each cell gives setup / hold in ns. The clock tree step made 407 of 437 clk
+leaf buffers smaller, brought the four trees into the window (after repair:
+clk 2.254 to 2.499 ns, clk_div2 2.426 to 2.582, clk_div4 2.390 to 2.544,
+aclk 2.537 to 2.553, slow corner, underated), resized 675 cells for 64
+setup ends and inserted 630 hold buffers. Global routing had no overflow
+(14.1% of the tracks used). The final ECO stage found nothing to repair in
+functional mode and padded shift-mode hold from -0.154 to +0.015 ns at its
+own margin. The frozen check of the slot then passes (4 of 4).
+
+4. Closure by class
+===================
+
+.. table:: Classes of the release 1.3 timing at the grade's periods, and their end
+
+   ============================================  ================================  ===========================================
+   Class                                         Release 1.3 layout at 6.982 ns    Grade's layout, sign-off
+   ============================================  ================================  ===========================================
+   Correlator accumulate loop (clk)              7 ends, -0.102 ns                 met by synthesis at the grade's periods
+   clk to clk_div4 (scan data into lockups)      +0.753 ns                         see the worst-path report
+   clk_div4 and aclk to clk (register reads)     +0.915 / +1.072 ns                see the worst-path report
+   clk_div2, clk_div4, aclk                      +1.475 / +11.1 / +3.26 ns         see the worst-path report
+   Hold, both modes and corners                  +0.014 ns (shift, fast)           repaired by the flow and the final stage
+   ============================================  ================================  ===========================================
+
+5. Clock slew
+=============
+
+``make clock-slew`` (a check of the grade's sign-off) reads the slew at every
+pin of the clock network of the final layout, both modes at both corners,
+against 3% of the shortest period of the mode's clocks (specification,
+section 8). The same script, run once by hand on the release 1.3 layout for
+comparison, gives the figures beside it.
+
+.. table:: Worst clock slew (ns), hand-off extraction
+
+   ======  ======  ======================  ===============================  ===============================
+   Mode    Corner  Limit                   Release 1.3                      Grade
+   ======  ======  ======================  ===============================  ===============================
+   func    slow    0.255 / 0.209           0.151 (a clk leaf's input)       0.151 (a clk leaf's input)
+   func    fast    0.255 / 0.209           0.062                            0.066
+   shift   slow    1.200                   0.922 (scan_clk into the muxes)  0.784 (scan_clk into the muxes)
+   shift   fast    1.200                   0.480                            0.391
+   ======  ======  ======================  ===============================  ===============================
+
+The trees are built for 75 ps with the layout tool's estimates, but the
+trunk nets into the leaf buffers reach 151 ps on both layouts once
+extracted, and the scan clock's port buffer drives the four clock muxes
+over about 700 um. Both are within the limit; the check fails at a limit of
+100 ps (``make clock-slew-fails``).

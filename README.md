@@ -117,12 +117,6 @@ signed-off release 1.2 layout:
   clk leaf with room and an arrival inside the window, adds one flop to each
   of chains 0 to 3, and routes only the 74 changed nets. The run record
   gives the leaves, the chains and the timing before and after.
-
-The picture below shows the placed cells round the change, new gates in red
-and new flops in orange (`make doc/figures/eco_area.png`, from the layout of
-run release_1_3).
-
-![Placed cells round the ECO](doc/figures/eco_area.png)
 * `signoff/manakin_sqm_eco.toml` includes the locked limits of level
   `manakin_sqm_eco`, judges the copy's RTL and synthesis and the ECO's
   layout, freezes the release 1.2 layout (ports, placement, pins, pin order,
@@ -135,6 +129,12 @@ run release_1_3).
   check holds every clock tree path table to one tolerance, with the cause of
   the writer's late fall found, and every record names the commit that its
   run started from.
+
+The picture below shows the placed cells round the change, new gates in red
+and new flops in orange (`make doc/figures/eco_area.png`, from the layout of
+run release_1_3).
+
+![Placed cells round the ECO](doc/figures/eco_area.png)
 
 The pending lists are empty. The surviving mutants of the copy are those of
 releases 1.1 and 1.2: peak_work_mag's reset, the averager's busy term, the
