@@ -10,7 +10,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SDC_FILE = $(PROJECT_DIR)/constraints/func_143.sdc
 export MODE_SDC = $(PROJECT_DIR)/constraints/func_143.sdc
 
-# The grade fills release 1.3's slot: after the pins are placed, each moves
-# to its shape in release 1.3's abstract.
-export POST_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slot_pins.tcl
-export SLOT_LEF              = $(PROJECT_DIR)/views/eco/manakin_sqm.lef
+# The grade fills release 1.3's slot: before pin placement every pin is fixed
+# at its shape in release 1.3's abstract, so the pin placer leaves them all.
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slot_pins.tcl
+export SLOT_LEF             = $(PROJECT_DIR)/views/eco/manakin_sqm.lef

@@ -3,10 +3,11 @@
 # -----------------------------------------------------------------------------
 
 # A layout for a slot that another release already fills keeps that release's
-# pins: after the pins are placed, each one is moved to the layer and shape
-# that the slot's LEF abstract (SLOT_LEF) gives it. Every port must have
-# exactly one shape there, and the abstract no signal port that the block
-# lacks. The supply pins are the grid's and are left to it.
+# pins: before the pin placer runs, each one is fixed at the layer and shape
+# that the slot's LEF abstract (SLOT_LEF) gives it, and the placer leaves it
+# there. Every port must have exactly one shape there, and the abstract no
+# signal port that the block lacks. The supply pins are the grid's and are
+# left to it.
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -58,7 +59,7 @@ foreach bterm [$block getBTerms] {
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer [expr {round($llx * $dbu)}] [expr {round($lly * $dbu)}] \
         [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
-    $bpin setPlacementStatus PLACED
+    $bpin setPlacementStatus FIRM
     dict unset shapes $name
     incr moved
 }
