@@ -558,7 +558,7 @@ SIGNOFF_CHECKS_eco = clock-table clock-table-fails scan-shift scan-shift-fails e
     eco-timing
 SIGNOFF_CHECKS_143 = clock-table clock-table-fails clock-slew clock-slew-fails scan-shift scan-shift-fails grade-reset-xcheck \
     reset-xcheck-final divider-phase crossing-order grade-check-floorplan check-floorplan-final \
-    check-topmetal2 handoff-fails cell-breakdown power-groups worst-paths
+    check-topmetal2 handoff-fails cell-breakdown power-groups worst-paths grade-endpoints
 
 # SIGNOFF_VARIANTS=143 signs off one configuration alone.
 SIGNOFF_VARIANTS ?= frozen eco 143

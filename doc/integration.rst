@@ -26,6 +26,12 @@ Releases 1.0 and 1.1 (runs release_1_0 and release_1_1, commits e805021 and
 4e0e686) had one layout, with the digest f88999db260e, which release 1.2
 replaced. The sign-off result of release 1.3 is given in section 12.
 
+Release 1.4 adds a second speed grade of the release 1.3 function, at
+143.22 MHz (clk, 6.982 ns), for the same slot: same outline, pins and pin
+order, with its own synthesis, layout and views (section 13). Release 1.3
+stays the 117.6 MHz grade. Sections 2 to 12 describe the 117.6 MHz grade
+unless they say otherwise.
+
 The release 1.3 layout holds 39,721 placed standard cells, decap and fill
 not counted, and draws 27.09 mW on the sign-off workload at the typical
 corner (release_1_3, layout 2dd2215f4676). It also holds 29,146 decap and
@@ -408,32 +414,32 @@ to each pin.
 ===============
 
 The block carries no metal fill. The kit's density deck (``make
-handoff-density``) gives the densities below over the block's area, against
-the kit's global limits. They are the figures of release 1.2 (release_1_2,
-layout 9cf89d34486c). The deck was not run on the release 1.3 layout, so the
-densities were not measured again. The ECO lengthened the routed wire by
-0.36% in all and by at most 0.60% on one layer (Metal4), from sign-off's
-routing figures of the two layouts.
+handoff-density``, with ``VARIANT=eco`` or ``VARIANT=143``) gives the
+densities below over the block's area, against the kit's global limits, for
+every released layout: release 1.2 (run release_1_2, layout 9cf89d34486c),
+release 1.3 (run density_1_3 on the release 1.3 layout 2dd2215f4676) and
+the 143.22 MHz grade (run grade_check, layout 224192ae15d6).
 
 .. table:: Density of the block
 
-   =========  =======  =============
-   Layer      Density  Kit's limits
-   =========  =======  =============
-   Activ      33.9%    35% to 55%
-   GatPoly    23.6%    15% at least
-   Metal1     29.4%    35% to 60%
-   Metal2     14.6%    35% to 60%
-   Metal3     16.1%    35% to 60%
-   Metal4     16.9%    35% to 60%
-   Metal5     6.7%     35% to 60%
-   TopMetal1  8.4%     25% to 70%
-   TopMetal2  0%       25% to 70%
-   =========  =======  =============
+   =========  ===========  ===========  ===========  =============
+   Layer      Release 1.2  Release 1.3  143.22 MHz   Kit's limits
+   =========  ===========  ===========  ===========  =============
+   Activ      33.9%        33.95%       33.94%       35% to 55%
+   GatPoly    23.6%        23.55%       23.56%       15% at least
+   Metal1     29.4%        29.41%       29.40%       35% to 60%
+   Metal2     14.6%        14.62%       14.49%       35% to 60%
+   Metal3     16.1%        16.14%       16.16%       35% to 60%
+   Metal4     16.9%        16.94%       16.87%       35% to 60%
+   Metal5     6.7%         6.69%        6.69%        35% to 60%
+   TopMetal1  8.4%         8.42%        8.42%        25% to 70%
+   TopMetal2  0%           0%           0%           25% to 70%
+   =========  ===========  ===========  ===========  =============
 
-The same run of the deck finds windows of 800 x 800 um below the local
-minimum of 25% on each of Metal2 to Metal5 (15 windows each), and one on
-Metal1, at 22.9% in the south-east corner of the block. The top must
+The deck finds windows of 800 x 800 um below the local minimum of 25% on
+each of Metal2 to Metal5 (15 windows each) on every layout, and on Metal1
+one window on release 1.2 (22.9%, in the south-east corner of the block)
+and release 1.3, and two on the grade. The top must
 therefore fill Activ and Metal1 to TopMetal2 over the block's area in the
 chip's GDS, with the kit's fill rules and clear of the block's shapes, and
 run the density deck on the chip. The fill goes into the merged GDS after
@@ -473,6 +479,8 @@ quality monitor, section 2.9).
 11 Hand-off views
 =================
 
+The views of the 143.22 MHz grade are built by ``make handoff VARIANT=143``
+into ``build/143/handoff`` and committed in ``views/143/`` (section 13).
 The views of release 1.3 are those of the ECO. ``make handoff VARIANT=eco``
 builds them from the ECO's final layout in ``build/eco/final`` into
 ``build/eco/handoff`` and checks them, and ``make views VARIANT=eco`` copies
@@ -540,4 +548,110 @@ The following limits and open items stand at this layout.
   the reference register. The block's own timing gives none on port paths
   either.
 * The block has no metal fill and is under the kit's density minimums on every
-  metal layer, as measured on the release 1.2 layout (section 9).
+  metal layer, as measured on the release 1.2, release 1.3 and 143.22 MHz
+  layouts (section 9).
+
+13 The 143.22 MHz grade
+=======================
+
+13.1 Slot, views and figures
+----------------------------
+
+The 143.22 MHz grade (level ``manakin_sqm_143``) is the release 1.3 function
+at clk = 6.982 ns (14 x 10.23 MHz, rounded down) for a payload whose chip
+clock is 143.22 MHz. It goes into the slot of release 1.3: the outline
+(2,148.40 x 1,438.84 um), the pins, their layers and their order are those
+of the release 1.3 LEF, which the grade's flow takes as its pin placement
+and sign-off holds as a frozen slot. The top's routes to the block stay. The
+RTL is that of release 1.3, and ``ID`` reads 0x53514D02 on both grades.
+
+``make VARIANT=143 final`` builds the grade's layout into ``build/143/final``
+and ``make handoff VARIANT=143`` its views into ``build/143/handoff``; the text
+views are committed in ``views/143/`` with the same names, modes and corners
+as those of section 11. The figures below come from the layout with the
+digest 224192ae15d6 (run grade_check). The grade's layout holds 39,695
+placed standard cells (29,105 decap and 74,159 fill cells besides), against
+the goal of 42,000, and draws 32.93 mW on sign-off's workload at the typical
+corner, against the goal of 35.3 mW, or the release 1.3 figure scaled by the
+clock ratio.
+
+13.2 Clocks and port budgets
+----------------------------
+
+.. table:: Clocks of the 143.22 MHz grade
+
+   ==========  ======================  =========  ======================================================
+   Clock       Source                  Period     Requirement at the top
+   ==========  ======================  =========  ======================================================
+   clk         chip clock tree         6.982 ns   Balanced by the top at 2.7 ns, as for the other grade
+   aclk        top's divider of the    13.964 ns  Rising edges on clk's rising edges (section 3.4)
+               same source
+   scan_clk    test pin                40 ns      As for the other grade
+   clk_div2    block's divider of clk  13.964 ns  None, made inside the block
+   clk_div4    block's divider of clk  27.928 ns  None, made inside the block
+   ==========  ======================  =========  ======================================================
+
+The port budgets are the same in nanoseconds as those of section 2, since the
+generator, the top's AXI interconnect and the alarm's receiver are the same
+cells and wires. They count from the clock's reference arrival at the
+block's registers, which the grade's SDC files give as figures of each
+corner: clk 2.2504 / 2.5587 ns (early / late) at the slow corner and
+0.9004 / 1.0336 ns at the fast one, aclk 2.3648 / 2.6714 ns and
+1.0084 / 1.1435 ns. The time left inside the block is therefore about
+2.1 ns for ``alarm`` and 2.2 ns for ``tap_*`` (Manakin-SQM signal quality
+monitor, section 11.2).
+
+13.3 Latency at the block pins
+------------------------------
+
+The clock tree paths of the grade's views at zero input slew are shown
+below (grade_check, layout 224192ae15d6), with the same coverage as in
+section 3.2.
+
+.. table:: Clock tree paths of the grade's views at zero input slew (ns)
+
+   ========  =========  ==========  ==========  ==========  ==========
+   Clock     Corner     Min rise    Max rise    Min fall    Max fall
+   ========  =========  ==========  ==========  ==========  ==========
+   clk       slow       2.157       2.482       2.220       2.505
+   clk       typical    1.325       1.539       1.378       1.556
+   clk       fast       0.860       1.004       0.895       1.016
+   aclk      slow       2.436       2.501       2.633       2.696
+   aclk      typical    1.533       1.578       1.655       1.697
+   aclk      fast       1.040       1.073       1.104       1.134
+   ========  =========  ==========  ==========  ==========  ==========
+
+aclk reaches its registers about 0.13 ns later than on the release 1.3
+layout at the slow corner, inside the same window; the top balances to the
+view of the grade it builds. The divider flops are reached 0.254 to 0.257 ns
+(rise) and 0.306 to 0.311 ns (fall) after the clk pin at the slow corner,
+and the views leave them out as in section 3.3.
+
+13.4 Function, throughput and software
+--------------------------------------
+
+The function is the same cycle for cycle, so every figure in cycles holds:
+a snapshot every 5,120 clk_div2 cycles (71.5 us at this grade, 87.0 us at
+117.6 MHz) and the alarm within 600 clk_div4 cycles of an interval's close
+(16.8 us, against 20.4 us). Both sign-offs read 4,657 and 271 cycles on the
+testbench.
+
+The taps are one sample apart and a sample is one clk cycle, so the
+correlation shape and the spectrum bins scale with the sample rate: a clean
+signal gives 73/128 of the peak at tap C +- 6 here against 61/128 at
+117.6 MHz, and a spectrum bin is 279.7 kHz wide against 229.7 kHz. The chip
+and spectrum masks are therefore loaded for each grade. ``ID`` is the same
+on both, so software takes the grade from the payload's configuration and
+loads the masks that belong to it (Manakin-SQM signal quality monitor,
+section 11.3). Every other step of section 10 is the same.
+
+13.5 Sign-off of the grade
+--------------------------
+
+``signoff/manakin_sqm_143.toml`` includes the grade's locked limits, judges
+the grade's copy of the sources, its synthesis and its layout, and keeps the
+ports, pins, pin order and outline of the release 1.3 layout. ``make
+signoff`` signs it off after releases 1.2 and 1.3, with the project's own
+checks of section 12 and the clock slew check. The figures of the release
+run are in the README and the run record "Release 1.4".
+

@@ -9,7 +9,9 @@
 # so a divided clock's latency is that corner's alone.
 #
 # Environment: ODB_FILE (or DEF_FILE), SPEF_FILE, SDC_FILE, CORNER (slow or fast),
-# REPORT_FILE.
+# MODE_NAME (func or shift), REPORT_FILE. In functional mode the worst path
+# through each group of ports is written too, and a group without one stops
+# the script.
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {
@@ -86,5 +88,25 @@ foreach {check delay} {setup max hold min} {
         puts $report [format "worst %s %.3f %s %s" $check [lindex $value 0] $key [lindex $value 1]]
     }
     puts $report "endpoints $check [llength $paths]"
+    # Worst path of each group of ports, through the port's budget
+    foreach {group from to} {
+        tap_in    {tap_i* tap_q* tap_chip_a tap_chip_b tap_epoch} {}
+        alarm_out {} {alarm}
+        axi_in    {s_axi_aw* s_axi_w* s_axi_ar* s_axi_bready s_axi_rready} {}
+        axi_out   {} {s_axi_awready s_axi_wready s_axi_b* s_axi_arready s_axi_r*}
+    } {
+        if {[llength $from]} {
+            set path [find_timing_paths -path_delay $delay -from [get_ports $from] -group_path_count 1]
+        } else {
+            set path [find_timing_paths -path_delay $delay -to [get_ports $to] -group_path_count 1]
+        }
+        if {[llength $path]} {
+            set path [lindex $path 0]
+            puts $report [format "port %s %s %.3f %s %s" $check $group [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        } elseif {$::env(MODE_NAME) eq "func"} {
+            error "no $check path through the $group ports"
+        }
+    }
 }
 close $report
