@@ -1075,3 +1075,31 @@ copy's cases (``make eco-cases-check``).
   only where that word holds the largest magnitude.
 * The log across capture mode is shown cleared by the entry's reset. No log
   bit can be set in capture mode, because monitoring is not defined there.
+
+8 Release 1.4, the 143.22 MHz grade
+===================================
+
+The grade's RTL, testbench, cases and model are those of release 1.3: the
+grade's copy (``build/143/src``) is the release 1.3 copy with a
+``design.json`` of its own (the grade's clocks, constraints and folder), and
+its bench reads the release 1.3 copy's cases, as the locked bench text says.
+The testbench is locked with the release 1.3 patches, and nothing in it was
+changed for the grade. The function is the same cycle for cycle, so every
+expectation of section 7 stands.
+
+The grade's sign-off runs its function checks on the grade's copy: design,
+bench (twelve runs), coverage, gate-level simulation of the grade's final
+netlist and mutants. In the run grade_check they passed, with mutants 27 of
+30 over all modules and 19 of 20 in control logic, the survivors of release
+1.3's copy. The grade has no fault of its own, because its RTL and bench
+are release 1.3's, whose configuration plants the four faults of section
+7.4. The reset X check runs on the grade's RTL, synthesis and final
+netlist (``make grade-reset-xcheck reset-xcheck-final VARIANT=143``), and the
+scan shift through every chain on its final netlist.
+
+What was not done for the grade: no new case was written, since the
+function did not change; the throughput and latency figures of the bench
+are in cycles and were not measured in time; and the correlation shape at
+the grade's sample rate (73/128 of the peak at tap C +- 6, section 11.3 of
+the specification) is a computation from the chip shape, not a bench
+result.

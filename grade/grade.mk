@@ -125,3 +125,11 @@ grade-ci:
 	$(MAKE) --no-print-directory VARIANT=143 ci-flow equivalence early-signoff
 
 .PHONY: grade-ci
+
+# =============================================================================
+# Picture of the grade's routed layout
+# =============================================================================
+
+doc/figures/routed_143.png: $(GRADE_DIR)/final/$(TOP).def flow/layout_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/layout_image.tcl

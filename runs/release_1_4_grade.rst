@@ -136,3 +136,40 @@ trunk nets into the leaf buffers reach 151 ps on both layouts once
 extracted, and the scan clock's port buffer drives the four clock muxes
 over about 700 um. Both are within the limit; the check fails at a limit of
 100 ps (``make clock-slew-fails``).
+
+6. Sign-off in the slot (run ``grade_check``)
+=============================================
+
+``make signoff SIGNOFF_VARIANTS=143 RUN=grade_check`` on layout
+224192ae15d6: 31 checks passed, among them frozen (4 of 4), slack (39 of
+39), DRC (main and extra rules) and LVS; ``record`` failed only because
+``runs/signoff.csv`` had no row for the grade yet. Every project check of
+the grade passed: clock table, clock slew, scan shift through the eight
+chains (4 of 888, 4 of 887 flops), reset X check on the RTL, synthesis and
+final netlist, floorplan checks, hand-off check, TopMetal2 check, and each
+of the failing cases that they must see fail.
+
+.. table:: Sign-off figures of the grade (run grade_check)
+
+   ===================================  =============================================
+   Figure                               Value
+   ===================================  =============================================
+   Setup, func, slow                    +0.638 ns (clk, ``u_corr.g_tap[3].u_tap.acc_i[23]``)
+   Setup, clk_div2 / clk_div4 / aclk    +1.456 / +0.705 / +3.165 ns
+   Hold, worst                          +0.028 ns (shift, fast); func fast +0.075 ns
+   Port paths, slow, setup              alarm +1.677, tap_* +1.878, AXI in +3.414, out +3.775 ns
+   Power, workload, typical             32.93 mW (flops 19.67, clock trees 8.45, logic 2.35, SRAMs 1.66)
+   Placed standard cells                39,695
+   IR drop                              0.15%
+   Mutants                              27 of 30, 19 of 20 (the survivors of release 1.3)
+   Insertion clk / clk_div2 / clk_div4  2.617 / 2.686 / 2.567 ns (limits 2.7, 3.2, 3.2)
+   Skew, domain / crossing              0.511 / 0.450 ns (limit 0.6)
+   ===================================  =============================================
+
+The port paths come from ``make grade-endpoints`` with sign-off's
+parasitics and library (``runs/reports/endpoints_143.rst``): every endpoint
+of the grade meets setup and hold in both modes at both corners with
+sign-off's library. With the kit's library, which the flow reads, the
+worst setup slack of clk is positive as well. The clock table is
+``runs/reports/clock_table_143.rst`` and the worst paths
+``runs/reports/worst_paths_143.rst``; the release run renews them.
