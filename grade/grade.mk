@@ -110,6 +110,7 @@ grade-reset-xcheck: $(GRADE_NETLIST)
 # The starting utilization of the grade's global placement, with every other
 # floorplan rule, as continuous integration judges it
 grade-check-floorplan:
+	$(MAKE) --no-print-directory VARIANT=143 $(GRADE_DIR)/flow/3_3_place_gp.def
 	$(MAKE) --no-print-directory VARIANT=143 check-floorplan DEF=$(GRADE_DIR)/flow/3_3_place_gp.def
 
 .PHONY: grade-reset-xcheck grade-check-floorplan
