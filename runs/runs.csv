@@ -48,3 +48,7 @@ grade_synth1,uncommitted,synthesis of the grade's copy at 6.982 ns,,,,,,1431206,
 grade_first,uncommitted,"sign-off of the grade's first layout (pins placed afresh: frozen failed; record not written)",0.666,0.000,0.041,0,0,1625859,32.63,39543,release_1_4_grade.rst
 grade_check,ea4603a-dirty,"sign-off of the grade in release 1.3's slot (record not written)",0.638,0.000,0.028,0,0,1627011,32.93,39695,release_1_4_grade.rst
 density_1_3,uncommitted,density deck on the release 1.3 layout 2dd2215f4676,,,,,,,,,release_1_4_grade.rst
+release_1_4_frozen,368936c,sign-off of release 1.2 design (clean checkout),1.306,0.000,0.048,0,0,1629076,27.06,39687,release_1_4.rst
+release_1_4_eco,368936c,sign-off of the release 1.3 ECO (clean checkout),1.308,0.000,0.048,0,0,1629684,27.09,39721,release_1_4.rst
+release_1_4,368936c,"sign-off of the 143.22 MHz grade (clean checkout; floorplan check from cfae40e, same build)",0.638,0.000,0.028,0,0,1627011,32.93,39695,release_1_4.rst
+grade_release,cfae40e,signoff run --release of the grade on the release_1_4 build,0.638,0.000,0.028,0,0,1627011,32.93,39695,release_1_4.rst

@@ -14,6 +14,21 @@ manakin_sqm,setup_slack_ns,1.30608
 manakin_sqm,synth_cells,32274
 manakin_sqm,timed_endpoints,35824
 manakin_sqm,wire_length_um,2.1915e+06
+manakin_sqm_143,bench_alarm_latency_cycles,268
+manakin_sqm_143,bench_snapshot_cycles,4657
+manakin_sqm_143,cell_area_um2,793232
+manakin_sqm_143,core_area_um2,3.01689e+06
+manakin_sqm_143,die_area_um2,3.0912e+06
+manakin_sqm_143,excepted_endpoints,46
+manakin_sqm_143,exceptions,12
+manakin_sqm_143,hold_slack_ns,0.027673
+manakin_sqm_143,max_delays_ns,15.482
+manakin_sqm_143,period_ns,6.982
+manakin_sqm_143,power_mw,32.9297
+manakin_sqm_143,setup_slack_ns,0.63798
+manakin_sqm_143,synth_cells,32370
+manakin_sqm_143,timed_endpoints,35844
+manakin_sqm_143,wire_length_um,2.1712e+06
 manakin_sqm_eco,bench_alarm_latency_cycles,268
 manakin_sqm_eco,bench_snapshot_cycles,4657
 manakin_sqm_eco,cell_area_um2,795905

@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl (make clock-table) from the final layout (DEF sha256 9cf89d34486c) of run release_1_3 at commit 2f9a669. Do not edit.
+.. Written by scripts/clock_table.tcl (make clock-table) from the final layout (DEF sha256 9cf89d34486c) of run release_1_4 at commit 368936c. Do not edit.
 
 Clock insertion delay and skew
 ==============================
