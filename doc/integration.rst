@@ -569,7 +569,8 @@ RTL is that of release 1.3, and ``ID`` reads 0x53514D02 on both grades.
 and ``make handoff VARIANT=143`` its views into ``build/143/handoff``; the text
 views are committed in ``views/143/`` with the same names, modes and corners
 as those of section 11. The figures below come from the layout with the
-digest 224192ae15d6 (run grade_check). The grade's layout holds 39,695
+digest 224192ae15d6, built by run grade_check and again, byte for byte, by
+the release run release_1_4 (commit 368936c). The grade's layout holds 39,695
 placed standard cells (29,105 decap and 74,159 fill cells besides), against
 the goal of 42,000, and draws 32.93 mW on sign-off's workload at the typical
 corner, against the goal of 35.3 mW, or the release 1.3 figure scaled by the
@@ -652,6 +653,7 @@ section 11.3). Every other step of section 10 is the same.
 the grade's copy of the sources, its synthesis and its layout, and keeps the
 ports, pins, pin order and outline of the release 1.3 layout. ``make
 signoff`` signs it off after releases 1.2 and 1.3, with the project's own
-checks of section 12 and the clock slew check. The figures of the release
-run are in the README and the run record "Release 1.4".
+checks of section 12 and the clock slew check. In the release run
+release_1_4 it ended in SIGNOFF PASS with 31 checks and every goal met;
+the README and the run record "Release 1.4" give the figures.
 

@@ -338,3 +338,72 @@ control logic, with the survivors of release 1.2. The copy's testbench also
 catches the tap job's words one place late, which release 1.2 listed as a
 weakness, and a clear of ALARM_LOG that wins over a set, under an assumption
 listed in the verification document (section 7.6).
+
+10 Release 1.4
+==============
+
+Release 1.4 is built from commit 368936c. It adds the 143.22 MHz
+speed grade (level ``manakin_sqm_143``, clk 6.982 ns) of the release 1.3
+function for the same slot of the chip, and keeps releases 1.2 and 1.3 as
+they were. Its release run, ``make signoff`` on a clean checkout with an
+empty build folder (run record "Release 1.4"), rebuilt the release 1.2 and
+1.3 layouts byte for byte and signed them off again (SIGNOFF PASS with 31
+and 32 checks), then built the grade's layout (DEF sha256 224192ae15d6) and
+signed it off (SIGNOFF PASS with 31 checks, every goal met). One project
+check of the grade, the floorplan check, stopped at a DEF that only the CI
+target writes; commit cfae40e makes the target build it, and the check then
+passed on the same build folder. ``signoff run --release`` on the grade's
+configuration, on the same build with its own output folder, ends in
+SIGNOFF PASS with 32 checks.
+
+.. table:: Commits of the releases
+
+   =======  ==============  ===================  ==================
+   Release  Commit          Layout (DEF sha256)  Sign-off
+   =======  ==============  ===================  ==================
+   1.0      e805021         f88999db260e         SIGNOFF OPEN
+   1.1      4e0e686         f88999db260e         SIGNOFF PASS
+   1.2      2e6de80         9cf89d34486c         SIGNOFF PASS
+   1.3      2f9a669         2dd2215f4676         SIGNOFF PASS
+   1.4      368936c         224192ae15d6         SIGNOFF PASS
+   =======  ==============  ===================  ==================
+
+Release 1.4's row is the 143.22 MHz grade; the 117.6 MHz grade of release
+1.4 is the release 1.3 layout, rebuilt byte for byte. The function, the
+register map and the ID (0x53514D02) are those of release 1.3 on both
+grades, so software takes the grade from the payload's configuration and
+loads the masks of that grade: the correlation shape and the spectrum bins
+scale with the sample rate (specification, section 11.3). The goals of the
+grade are met, as shown below.
+
+.. table:: Goals of the 143.22 MHz grade
+
+   ======================  ========  ===========  ===========
+   Figure                  Goal      Release 1.3  Grade
+   ======================  ========  ===========  ===========
+   Power, workload run     35.3 mW   27.09 mW     32.93 mW
+   Placed standard cells   42,000    39,721       39,695
+   Starting utilization    52 +-0.5  51.9%        51.89%
+   ======================  ========  ===========  ===========
+
+The changes are listed below.
+
+.. list-table:: Changes in release 1.4
+   :header-rows: 1
+
+   * - Area
+     - Change
+   * - Constraints
+     - ``constraints/func_143.sdc``: the functional mode at the grade's periods, setup uncertainty written as 3% of each period. Shift mode unchanged.
+   * - Sources
+     - The grade's copy (``grade/series``) is the release 1.3 copy with its own ``design.json``; no RTL change. The accumulate loop, which failed by 0.102 ns when the release 1.3 layout was timed at the grade's periods, met with synthesis at those periods (+2,613 um2).
+   * - Layout
+     - The release flow with ``flow/config_143.mk``: the same outline, macros, grid and settings, the pins fixed at release 1.3's before the pin placer (``flow/slot_pins.tcl``), the trees built again for the grade to the same window.
+   * - Sign-off configuration
+     - ``signoff/manakin_sqm_143.toml`` includes the grade's locked limits, keeps release 1.3's ports, pins, pin order and outline, and has the goals above. ``make signoff`` signs off all three configurations; ``make ci`` adds the grade's flow through global placement.
+   * - Own checks
+     - Clock slew at every pin of the clock network (``make clock-slew``) and every endpoint with the port paths (``make grade-endpoints``) join the grade's checks, with the clock table, scan shift, reset X check, floorplan, hand-off and TopMetal2 checks.
+   * - Hand-off views
+     - ``views/143/``: LEF, Liberty of both modes at three corners and SDC of both modes, for the grade.
+   * - Documents
+     - Specification section 11 (the grades) and section 8 (clock slew limit), integration notes section 13 and density of every released layout (section 9), review table G-1 to G-4, T-1, T-2, run records "Release 1.3 layout timed at the grade's periods", "Release 1.4, the 143.22 MHz grade" and "Release 1.4".

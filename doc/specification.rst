@@ -893,6 +893,16 @@ counted. Its starting utilization stays at 52.0 +- 0.5% of the unchanged
 core, which leaves about 18,000 um2 of synthesized and scan area over
 release 1.3.
 
+The clock trees of the grade are built again from its own placement, to
+the same limits. The insertion window of section 8 (2.20 to 2.55 ns before
+derating) comes from the insertion limit of clk (2.7 ns, late-derated) and
+the skew limit (0.6 ns), neither of which depends on the period, so it
+stays. The trees' slew targets (75 ps, and 130 ps at the leaves) lie under
+the clock slew limit of both grades, which scales with the period (3% of
+clk: 0.255 ns and 0.209 ns), so they and the leaf sizing that follows from
+them stay as well. Only the setup uncertainty and the clock slew limit,
+which are fractions of the period, change with the grade.
+
 The function is the same cycle for cycle, so every figure in cycles is the
 same at both grades and every figure in time scales with the period: a
 snapshot every 5,120 clk_div2 cycles is 87.0 us at 117.6 MHz and 71.5 us at

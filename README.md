@@ -5,11 +5,131 @@ ASIC. It correlates the payload's own transmitted baseband against a delayed
 replica of the code at 24 complex taps, transforms 512-sample snapshots into
 an averaged power spectrum, and raises a registered alarm when the chip shape
 or the spectrum leaves the masks that software loads over AXI4-Lite. The
-block is one flat level, `manakin_sqm`, in IHP SG13G2 at 117.6 MHz
-(8.500 ns), with eight SRAM macros, four synchronous clocks and a scan shift
-mode.
+block is one flat level, `manakin_sqm`, in IHP SG13G2, with eight SRAM
+macros, four synchronous clocks and a scan shift mode. It comes in two speed
+grades for the same slot of the chip: 117.6 MHz (clk 8.500 ns, release 1.3)
+and 143.22 MHz (clk 6.982 ns, release 1.4).
 
 ![Routed layout](doc/figures/routed_small.png)
+
+## Release 1.4
+
+Release 1.4 adds the 143.22 MHz speed grade (14 x 10.23 MHz, level
+`manakin_sqm_143`) of the release 1.3 function, for the same slot: the
+outline, pins and pin order of release 1.3, every port budget in
+nanoseconds as before. The grade has its own synthesis at its periods, its
+own layout and views (`views/143/`) and its own sign-off configuration
+(`signoff/manakin_sqm_143.toml`). Its RTL is release 1.3's: the only class
+that failed when the release 1.3 layout was timed at the grade's periods,
+the correlator's accumulate loop (7 endpoints, -0.102 ns), met with
+synthesis at the grade's periods, so no RTL change was made (run records
+`runs/release_1_4_baseline.rst` and `runs/release_1_4_grade.rst`). Releases
+1.2 and 1.3 stay frozen and are rebuilt and signed off from the same
+checkout. `make signoff` signs off all three configurations.
+
+All three configurations were signed off from one clean checkout of commit
+368936c with an empty build folder by one `make signoff` (run record
+`runs/release_1_4.rst`): release 1.2 rebuilt byte for byte (DEF sha256
+9cf89d34486c), SIGNOFF PASS with 31 checks; the release 1.3 ECO rebuilt byte
+for byte (2dd2215f4676), SIGNOFF PASS with 32; the 143.22 MHz grade
+(224192ae15d6), SIGNOFF PASS with 31, every goal met. Every project check
+passed but one: the grade's floorplan check stopped at a DEF that only CI
+had written; commit cfae40e makes the target build it, and the check then
+passed on the same build folder (run record, section 2).
+`signoff run signoff/manakin_sqm_143.toml --release` on the same build, with
+its own output folder, ends in SIGNOFF PASS with 32 checks (record 17 of 17
+compared).
+
+![Routed layout of the 143.22 MHz grade](doc/figures/routed_143.png)
+
+The two grades side by side; the 117.6 MHz figures are those of run
+release_1_3 (commit 2f9a669), the 143.22 MHz figures those of run
+release_1_4 (commit 368936c).
+
+| Target | 117.6 MHz grade (release 1.3) | 143.22 MHz grade (release 1.4) | Source |
+|---|---|---|---|
+| Clock periods, clk / clk_div2, aclk / clk_div4 | 8.500 / 17.000 / 34.000 ns | 6.982 / 13.964 / 27.928 ns | locked limits |
+| Setup slack, slow corner, 5% OCV | +1.308 ns | +0.638 ns (clk, accumulate loop) | sign-off slack |
+| Hold slack, every mode and corner | +0.048 ns | +0.028 ns (shift mode, fast corner) | sign-off slack |
+| Alarm output, 4.3 ns before clk | met | +1.677 ns (slow, sign-off's library) | sign-off slack, `make grade-endpoints` |
+| Sample tap input, 3.8 ns after clk | met | +1.878 ns | sign-off slack, `make grade-endpoints` |
+| AXI input / output, 8.0 / 8.5 ns, aclk | met | +3.414 / +3.775 ns | sign-off slack, `make grade-endpoints` |
+| Insertion clk, limit 2.7 ns | 2.59 ns | 2.617 ns | `make clock-table` |
+| Insertion clk_div2, clk_div4, limit 3.2 ns | 2.51, 2.52 ns | 2.686, 2.567 ns | `make clock-table` |
+| Skew within a domain, limit 0.6 ns | 0.53 ns | 0.511 ns (clk) | `make clock-table` |
+| Skew on every crossing, limit 0.6 ns | 0.35 ns | 0.450 ns (clk_div2 to clk) | `make clock-table` |
+| Clock slew, 3% of the mode's shortest period | 0.151 ns func, 0.922 ns shift, measured once on this layout (grade run record, section 5) | 0.151 ns func (limit 0.209), 0.784 ns shift (limit 1.2) | `make clock-slew` |
+| Outline and pins | die 3,091,204 um2, 1.50:1 | the same, frozen to release 1.3's | sign-off frozen and goals |
+| Starting utilization, 52.0 +- 0.5% | 51.9% | 51.89% | floorplan check, CI |
+| Synthesized cells and area | 32,205 cells (release 1.3 RTL) | 32,378 cells, +2,613 um2 | synthesis, run grade_synth1 |
+| Power on the workload run, typical corner | 27.09 mW (goal 29.0) | 32.93 mW (goal 35.3) | sign-off power and goals |
+| Placed standard cells | 39,721 (goal 40,000) | 39,695 (goal 42,000) | sign-off placement and goals |
+| Static IR drop per rail, limit 3% | 0.05% | 0.15% | sign-off ir |
+| Mutants caught, bars 85% and 70% | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| Snapshot, limit 5,120 clk_div2 cycles | 4,657 | 4,657 (71.5 us budget at this grade) | testbench |
+| Alarm latency, limit 600 clk_div4 cycles | 271 | 271 (16.8 us budget) | testbench |
+| Scan chains | 4 of 888 and 4 of 887 flops | 4 of 888 and 4 of 887 flops | `make scan-shift` |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+| Metal density, no fill | below the kit's minimums | below the kit's minimums | `make handoff-density`, integration notes section 9 |
+| Clock table | `runs/reports/clock_table_eco.rst` | `runs/reports/clock_table_143.rst` | `make clock-table` |
+
+The grade's layout holds 39,695 standard cells: 32,421 of synthesized
+logic, 1,452 of the clock trees, 717 hold, 1,417 slew and load and 1,578
+fanout buffers, 1,935 in the scan enable and reset trees, 159 port buffers,
+15 of scan and one antenna diode (`make cell-breakdown VARIANT=143`). Its
+32.93 mW are 19.67 mW in the flops, 8.45 mW in the clock trees, 2.35 mW in
+logic and 1.66 mW in the SRAMs (`make power-groups VARIANT=143`), the
+release 1.3 figures scaled by the clock ratio within 0.2%.
+
+Closed at release 1.4:
+
+* The grade's locked limits (`signoff/manakin_sqm_143.limits.toml`) and its
+  constraints (`constraints/func_143.sdc`, setup uncertainty written as 3%
+  of each period, review G-2).
+* The release 1.3 layout timed at the grade's periods, every failing
+  endpoint listed by unit and clock group before synthesis or RTL was
+  touched (`make grade-baseline`).
+* Synthesis at the grade's periods against the area budget (G-1), the
+  layout with the release flow in release 1.3's slot (`flow/slot_pins.tcl`
+  fixes the pins from release 1.3's LEF), the final ECO stage for hold in
+  shift mode, and the grade's views.
+* The grade's sign-off configuration with the frozen slot (ports, pins, pin
+  order, outline) and its goals; its project checks in `make signoff`:
+  clock table at both corners, clock slew, scan shift through every chain,
+  reset X check on the final netlist, floorplan check with the starting
+  utilization, hand-off check, TopMetal2 check and every endpoint with the
+  port paths; and the grade's flow through global placement in CI.
+* The specification (section 11) and the integration notes (section 13)
+  give the grade's clocks, budgets from the reference arrivals (G-3), the
+  correlation shape and bins that scale with the sample rate, and masks
+  loaded for each grade (G-4). The review table holds G-1 to G-4, T-1 and
+  T-2; the ECO picture stands after the status list (T-1), and density is
+  measured on every released layout (T-2).
+
+Open: nothing on the pending lists. The figures of release 1.4 come from
+run release_1_4 on commit 368936c, apart from the grade's floorplan check
+(commit cfae40e, same build). Noticed and left alone:
+
+* The layout flow, synthesis and the project's timing scripts read the kit's
+  own cell library (revision 0.1.4); sign-off reads the flow platform's copy
+  (revision 0.1.3), which is faster on long paths: the grade's clk slack is
+  +0.34 ns with the first and +0.64 ns with the second. The flow was left
+  on the kit's library, the more pessimistic of the two.
+* The trees are built for 75 ps of slew with the layout tool's estimates,
+  but the trunk nets into the leaf buffers reach 151 ps once extracted, on
+  both grades; in shift mode scan_clk reaches the clock muxes with up to
+  0.78 ns (grade) and 0.92 ns (release 1.3). All are within the clock slew
+  limit; the limit was first stated in this release.
+* The grade's pins are fixed (FIXED in the DEF), release 1.3's placed; the
+  frozen slot check compares their shapes and order, which are equal.
+* The grade's aclk tree reaches its registers about 0.13 ns later than
+  release 1.3's at the slow corner, so the top balances aclk to the views of
+  the grade that it builds.
+* The final ECO stage times both corners in one session, so a divided
+  clock's fast-corner hold can be repaired against mixed latencies; sign-off
+  times one corner a session and passes.
+
+## Release 1.3
 
 Release 1.3 adds two registers to the alarm, ALARM_MASK and ALARM_LOG
 (ID version 2), as an ECO on the routed release 1.2 layout: 4 flops and 31
@@ -25,7 +145,7 @@ SIGNOFF PASS with 33. The figures below are those of the ECO's run, beside
 release 1.2's where they differ. The release notes, with the commit of each
 release, are in `doc/release_notes.rst`.
 
-## Targets and results
+### Targets and results of release 1.3
 
 The table gives each target of the specification against the figure of the
 release run's whole sign-off or of the project's own check named in the last
@@ -98,7 +218,7 @@ the change removed. The release 1.3 layout also holds 29,146 decap cells and
 | Buffers and inverters | 0.55 mW | 0.55 mW |
 | Clock gates | 0.09 mW (51) | 0.09 mW (51) |
 
-## Status
+### Status of release 1.3
 
 Closed at release 1.3 is the alarm mask and log, made as an ECO on the
 signed-off release 1.2 layout:
@@ -172,10 +292,14 @@ lock,design,bench,coverage,mutants`, and the layout through global placement
 with its constraint, floorplan, equivalence and early sign-off checks. It
 then does the same for the release 1.3 copy: its model tests, case check,
 simulator runs and `signoff run signoff/manakin_sqm_eco.toml --only
-lock,design,bench,coverage,mutants`. It took 7 minutes on a clean checkout
-here (15 cores).
+lock,design,bench,coverage,mutants`, and finally the 143.22 MHz grade's
+synthesis and layout through global placement with its constraint,
+floorplan, equivalence and early sign-off checks (`make grade-ci`). It took
+CI_TIME minutes on a clean checkout here (15 cores).
 
-`make signoff` signs off both configurations. It rebuilds the release 1.2
+`make signoff` signs off all three configurations, release 1.2, the
+release 1.3 ECO and the 143.22 MHz grade, in that order
+(`SIGNOFF_VARIANTS=143` signs off one alone). It rebuilds the release 1.2
 design from a clean checkout to GDS, ECO rounds included, builds its
 hand-off views, runs its whole sign-off (`signoff/manakin_sqm.toml`) and
 then the project's own checks. It then builds the release 1.3 copy and its
@@ -183,9 +307,11 @@ synthesis, applies the change list to the routed release 1.2 database
 (`make final VARIANT=eco`, which stops unless that layout is byte for byte
 release 1.2's), builds the ECO's views and runs the whole sign-off of
 `signoff/manakin_sqm_eco.toml` and its own checks, among them `make
-eco-timing`, the timing before and after the change. It took 61 minutes on
-15 cores here, most of it the kit's DRC. `make signoff-one VARIANT=eco`
-signs off the ECO alone. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
+eco-timing`, the timing before and after the change. Last it builds the
+grade (`make final VARIANT=143`: the grade's copy, synthesis at its
+periods, the whole flow with `flow/config_143.mk`, GDS), its views, the
+whole sign-off of `signoff/manakin_sqm_143.toml` and the grade's own checks.
+It took 93 minutes on 15 cores here (run release_1_4), most of it the kit's DRC. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`, which the sign-off's record check compares, and `RUN=name`
 names the run in the reports that it writes to `runs/reports`. `make
 handoff` writes and checks the views for chip integration in `build/handoff`,
@@ -193,8 +319,9 @@ and `make views` copies the LEF, Liberty and SDC views into `views/`, which
 sign-off compares with a fresh build. The views of release 1.3, which the
 chip takes, are the ECO's: `make handoff VARIANT=eco` writes them to
 `build/eco/handoff` and `make views VARIANT=eco` copies them to
-`views/eco/`. The views committed in `views/` (release 1.2) and `views/eco/`
-are the LEF, the Liberty views and the SDC files of both modes at the slow,
+`views/eco/`; those of the 143.22 MHz grade come the same way with
+`VARIANT=143` into `build/143/handoff` and `views/143/`. The views committed
+in `views/` (release 1.2), `views/eco/` and `views/143/` are the LEF, the Liberty views and the SDC files of both modes at the slow,
 typical and fast corners. The GDS, the final netlist and the SPEF of each corner are
 built by `make handoff` and never committed. `doc/integration.rst` describes
 them.
@@ -218,11 +345,12 @@ OpenROAD-flow-scripts with the project's own hooks in `flow/`.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Bit-accurate reference model in Python and its self-tests |
 | `tb/`, `tests/` | Testbench, case generator and generated cases, own test benches and scripts |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` and `shift` modes, and of the `func` mode at 143.22 MHz |
 | `flow/` | Floorplan, macros, pins, power grid, scan, clock tree, routing and ECO scripts |
 | `scripts/` | Own checks and reports: floorplan, constraints, clock table, TopMetal2, hand-off views, worst paths, cell counts, power groups |
 | `eco/` | Release 1.3 patches of the copy, change list and ECO scripts |
-| `signoff/` | Sign-off configurations of release 1.2 and of the ECO, locked limits, pending list |
+| `grade/` | Release 1.4: the 143.22 MHz grade's make include, copy patches and endpoint timing scripts |
+| `signoff/` | Sign-off configurations of release 1.2, of the ECO and of the 143.22 MHz grade, locked limits, pending list |
 | `runs/` | Table of runs and the record of each run that decided something |
 | `tools/` | Tool include, synthesis script and tool notes |
-| `views/` | Hand-off LEF, Liberty and SDC views of release 1.2 (`views/`) and 1.3 (`views/eco/`), written by `make handoff` |
+| `views/` | Hand-off LEF, Liberty and SDC views of release 1.2 (`views/`), 1.3 (`views/eco/`) and the 143.22 MHz grade (`views/143/`), written by `make handoff` |
