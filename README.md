@@ -295,7 +295,7 @@ simulator runs and `signoff run signoff/manakin_sqm_eco.toml --only
 lock,design,bench,coverage,mutants`, and finally the 143.22 MHz grade's
 synthesis and layout through global placement with its constraint,
 floorplan, equivalence and early sign-off checks (`make grade-ci`). It took
-CI_TIME minutes on a clean checkout here (15 cores).
+8 minutes on a clean checkout here (15 cores).
 
 `make signoff` signs off all three configurations, release 1.2, the
 release 1.3 ECO and the 143.22 MHz grade, in that order
