@@ -10,7 +10,7 @@ macros, four synchronous clocks and a scan shift mode. It comes in two speed
 grades for the same slot of the chip: 117.6 MHz (clk 8.500 ns, release 1.3)
 and 143.22 MHz (clk 6.982 ns, release 1.4).
 
-![Routed layout](doc/figures/routed_small.png)
+![Routed layout of the 117.6 MHz grade (release 1.3)](doc/figures/routed_small.png)
 
 ## Release 1.4
 
