@@ -13,7 +13,8 @@ TOP     = manakin_sqm
 # VARIANT=eco builds and judges the release 1.3 ECO on the release 1.2
 # layout (eco/eco.mk), in folders of its own. VARIANT=143 builds and judges
 # the 143.22 MHz grade of release 1.4 (grade/grade.mk) through the whole
-# flow, in folders of its own.
+# flow, in folders of its own. VARIANT=compact builds and judges the compact
+# derivative of release 1.5 (compact/compact.mk) in its own square slot.
 VARIANT ?= frozen
 ifeq ($(VARIANT),eco)
 CONFIG_NAME   = $(TOP)_eco
@@ -29,6 +30,13 @@ HANDOFF_DIR   = $(BUILD)/143/handoff
 VIEWS_DIR     = views/143
 REPORT_SUFFIX = _143
 XCHECK_ROOT   = $(BUILD)/143/src/
+else ifeq ($(VARIANT),compact)
+CONFIG_NAME   = $(TOP)_compact
+FINAL_DIR     = $(BUILD)/compact/final
+HANDOFF_DIR   = $(BUILD)/compact/handoff
+VIEWS_DIR     = views/compact
+REPORT_SUFFIX = _compact
+XCHECK_ROOT   = $(BUILD)/compact/src/
 else ifeq ($(VARIANT),frozen)
 CONFIG_NAME   = $(TOP)
 FINAL_DIR     = $(BUILD)/final
@@ -37,7 +45,7 @@ VIEWS_DIR     = views
 REPORT_SUFFIX =
 XCHECK_ROOT   =
 else
-$(error VARIANT is frozen, eco or 143, not $(VARIANT))
+$(error VARIANT is frozen, eco, 143 or compact, not $(VARIANT))
 endif
 CONFIG = signoff/$(CONFIG_NAME).toml
 FINAL_ODB = $(FINAL_DIR)/$(TOP).odb
@@ -76,6 +84,19 @@ RTL_FILES   = $(GRADE_RTL_FILES)
 export FUNC_SDC = $(SDC_FUNC)
 endif
 
+# The derivative runs the same stages from its own synthesis and flow
+# settings, in its own folders, with the release constraints. Its own hooks
+# stand in flow/compact, and the floorplan check takes its targets.
+ifeq ($(VARIANT),compact)
+STAMPS      = $(BUILD)/compact/stamps
+SYNTH_DIR   = $(BUILD)/compact/synth
+FLOW_DIR    = $(BUILD)/compact/flow
+FLOW_CONFIG = flow/config_compact.mk
+RTL_FILES   = $(COMPACT_RTL_FILES)
+FLOORPLAN_TARGETS = $(COMPACT_FLOORPLAN_TARGETS)
+export FUNC_SDC = $(SDC_FUNC)
+endif
+
 # Hooks of the stages after placement have their own stamps, so that an edit
 # there restarts the flow from that stage.
 CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl
@@ -86,7 +107,8 @@ TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
     flow/report_timing.tcl flow/layout_image.tcl flow/handoff_lef.tcl flow/handoff_lib.tcl \
     flow/handoff_sdc.tcl flow/handoff_spef.tcl
 FLOW_FILES  = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
-    $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(DETAIL_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl))
+    $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(DETAIL_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl)) \
+    $(if $(filter compact,$(VARIANT)),$(wildcard flow/compact/*.tcl))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
     SYNTH_NETLIST=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
@@ -114,7 +136,7 @@ endef
 # takes its routed database as a finished input. The grade runs every stage
 # after synthesis as the frozen variant does, and synthesizes its own copy
 # (grade/grade.mk).
-ifneq ($(filter frozen 143,$(VARIANT)),)
+ifneq ($(filter frozen 143 compact,$(VARIANT)),)
 
 ifeq ($(VARIANT),frozen)
 $(eval $(call content_stamp,synth,$(RTL_FILES) design.json $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk))
@@ -280,7 +302,7 @@ ci-layout: ci-flow equivalence check-constraints-fails check-floorplan-fails ear
 LAYOUT_STAGE ?= placed
 
 check-floorplan:
-	DEF_FILE=$(DEF) FLOW_CONFIG=flow/config.mk LAYOUT_STAGE=$(LAYOUT_STAGE) \
+	DEF_FILE=$(DEF) FLOW_CONFIG=flow/config.mk LAYOUT_STAGE=$(LAYOUT_STAGE) $(FLOORPLAN_TARGETS) \
 	    openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
 	    2>&1 | tee $(basename $(DEF))_check.txt
 
@@ -399,7 +421,7 @@ function-signoff:
 # =============================================================================
 
 ci: model-test cases-check bench-sim divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout \
-    eco-ci grade-ci
+    eco-ci grade-ci compact-ci
 
 .PHONY: model-test divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-final reset-xcheck-fails function-signoff ci
 
@@ -537,9 +559,9 @@ bench-sim: $(BUILD)/bench/files.f
 # Whole sign-off from a clean checkout
 # =============================================================================
 
-# Three configurations are signed off: the frozen release 1.2 design, the
-# ECO, which starts from the frozen design's routed database, and the
-# 143.22 MHz grade, whose frozen slot is the ECO's layout. In each, the
+# Four configurations are signed off: the frozen release 1.2 design, the
+# ECO, which starts from the frozen design's routed database, the 143.22 MHz
+# grade, whose frozen slot is the ECO's layout, and the compact derivative. In each, the
 # command judges the final layout and the project's own scripts cover what it
 # does not measure. Every step runs, and the target fails if any did. The
 # hand-off views are built ahead of the run, which compares the committed
@@ -559,9 +581,13 @@ SIGNOFF_CHECKS_eco = clock-table clock-table-fails scan-shift scan-shift-fails e
 SIGNOFF_CHECKS_143 = clock-table clock-table-fails clock-slew clock-slew-fails scan-shift scan-shift-fails grade-reset-xcheck \
     reset-xcheck-final divider-phase crossing-order grade-check-floorplan check-floorplan-final \
     check-topmetal2 handoff-fails cell-breakdown power-groups worst-paths grade-endpoints
+SIGNOFF_CHECKS_compact = clock-table clock-table-fails clock-slew clock-slew-fails scan-shift scan-shift-fails \
+    compact-reset-xcheck reset-xcheck-final divider-phase crossing-order compact-check-floorplan \
+    check-floorplan-final check-topmetal2 handoff-fails cell-breakdown power-groups worst-paths \
+    compact-endpoints tree-levels tree-levels-fails
 
-# SIGNOFF_VARIANTS=143 signs off one configuration alone.
-SIGNOFF_VARIANTS ?= frozen eco 143
+# SIGNOFF_VARIANTS=compact signs off one configuration alone.
+SIGNOFF_VARIANTS ?= frozen eco 143 compact
 
 signoff:
 	status=0; \
@@ -819,3 +845,4 @@ clock-slew-fails: $(FINAL_ODB) $(HANDOFF_SPEF) scripts/clock_slew.tcl
 .PHONY: clock-slew clock-slew-fails
 include eco/eco.mk
 include grade/grade.mk
+include compact/compact.mk

@@ -9,8 +9,8 @@ set decap_cells {
     sg13g2_decap_4 0.0179
 }
 
-# Total decoupling, pF
-set target_cap 1000.0
+# Total decoupling, pF. A derivative names its own total (DECAP_TARGET_PF).
+set target_cap [expr {[info exists ::env(DECAP_TARGET_PF)] ? double($::env(DECAP_TARGET_PF)) : 1000.0}]
 
 # The cells go in before the router, which then keeps its Metal1 clear of
 # theirs. The drop of VDD, fed from the TopMetal1 straps, decides where.

@@ -2,9 +2,10 @@
 # floorplan.tcl  Fixed outline of the core and die
 # -----------------------------------------------------------------------------
 
-# Outline fixed at RTL freeze, 1.50:1 at 52% starting utilization
-set core_sites  4434
-set core_rows   375
+# Outline fixed at RTL freeze, 1.50:1 at 52% starting utilization. A
+# derivative names its own core in sites and rows (CORE_SITES, CORE_ROWS).
+set core_sites  [expr {[info exists ::env(CORE_SITES)] ? $::env(CORE_SITES) : 4434}]
+set core_rows   [expr {[info exists ::env(CORE_ROWS)] ? $::env(CORE_ROWS) : 375}]
 set core_margin $::env(CORE_MARGIN)
 
 set db    [ord::get_db]

@@ -19,14 +19,15 @@ ENDPOINT_LIBS = signoff kit
 LIB_DIR_signoff = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 LIB_DIR_kit     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
-# $(call endpoint_runs,ODB,SPEF_DIR,OUT_DIR,TITLE)
+# $(call endpoint_runs,ODB,SPEF_DIR,OUT_DIR,TITLE[,FUNC_SDC]): the grade's
+# functional constraints unless another file is named
 define endpoint_runs
 	mkdir -p $(3)
 	for lib in $(ENDPOINT_LIBS); do \
 	    for mode in func shift; do \
 	        for corner in slow fast; do \
 	            case $$corner in slow) spef=$(2)/slow_1p08V_125C.spef;; fast) spef=$(2)/fast_1p32V_m40C.spef;; esac; \
-	            case $$mode in func) sdc=$(GRADE_SDC);; shift) sdc=$(SDC_SHIFT);; esac; \
+	            case $$mode in func) sdc=$(or $(5),$(GRADE_SDC));; shift) sdc=$(SDC_SHIFT);; esac; \
 	            case $$lib in signoff) dir=$(LIB_DIR_signoff);; kit) dir=$(LIB_DIR_kit);; esac; \
 	            test -s $$spef || { echo "no parasitics $$spef: run make signoff first"; exit 1; }; \
 	            LIB_DIR=$$dir LIB_NAME=$$lib MODE_NAME=$$mode ODB_FILE=$(1) SPEF_FILE=$$spef SDC_FILE=$$sdc \
