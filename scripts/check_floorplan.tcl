@@ -12,8 +12,9 @@ set srams {
 }
 
 # Targets. The strip kept clear in front of each pin edge is as deep as the
-# channels between the middle-row macros.
-set target_utilization 52.0
+# channels between the middle-row macros. A derivative names its own starting
+# utilization and aspect ratio (FLOORPLAN_UTILIZATION, FLOORPLAN_ASPECT).
+set target_utilization [expr {[info exists ::env(FLOORPLAN_UTILIZATION)] ? $::env(FLOORPLAN_UTILIZATION) : 52.0}]
 set halo               20.0
 set strip_depth        60.0
 set signal_layers      {Metal2 Metal3 Metal4 Metal5}
@@ -32,7 +33,7 @@ set port_sides {
 # removes, move it by up to 0.4 point, so 0.5 point either way is allowed.
 # A routed layout has its utilization reported but not judged.
 set utilization_tolerance 0.5
-set aspect_ratio          1.5
+set aspect_ratio          [expr {[info exists ::env(FLOORPLAN_ASPECT)] ? $::env(FLOORPLAN_ASPECT) : 1.5}]
 set aspect_tolerance      0.01
 
 set stage placed
@@ -144,6 +145,21 @@ if {$stage eq "placed"} {
 } else {
     puts "NOTE utilization: [format %.2f%% $utilization] of the core, judged only at the start"
 }
+
+# Rows left by the macros and their halos, with the standard cells in them
+set row_area 0.0
+foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] llx lly urx ury
+    set row_area [expr {$row_area + ($urx - $llx) * ($ury - $lly)}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "NOTE row_density: %.0f um2 of cells in %.0f um2 of rows, %.2f%%" \
+    $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
 
 # Only the divider flops and the first stages of the reset synchronizers stay
 # plain flops.
@@ -263,6 +279,82 @@ foreach bterm [$block getBTerms] {
     }
 }
 verdict 1 ports "every signal port checked against its side and layers"
+
+# =============================================================================
+# Pin windows
+# =============================================================================
+
+# A macro within the pin strip's depth of an edge closes that edge along its
+# length and halos. Each side's pins must stand in stretches left open that
+# are wide enough for the pins, their port buffers and registers.
+set pin_window_min 200.0
+
+proc edge_windows {side} {
+    upvar #0 macros macros halo halo strip_depth depth
+    upvar #0 core_llx core_llx core_lly core_lly core_urx core_urx core_ury core_ury
+    if {$side eq "west"} {
+        set low $core_lly
+        set high $core_ury
+    } else {
+        set low $core_llx
+        set high $core_urx
+    }
+    set closed {}
+    foreach macro $macros {
+        lassign [box_um [$macro getBBox]] llx lly urx ury
+        switch $side {
+            west  { set near [expr {$llx - $core_llx < $depth}]; set span [list $lly $ury] }
+            north { set near [expr {$core_ury - $ury < $depth}]; set span [list $llx $urx] }
+            south { set near [expr {$lly - $core_lly < $depth}]; set span [list $llx $urx] }
+        }
+        if {$near} {
+            lappend closed [list [expr {[lindex $span 0] - $halo}] [expr {[lindex $span 1] + $halo}]]
+        }
+    }
+    set windows {}
+    set from $low
+    foreach span [lsort -real -index 0 $closed] {
+        lassign $span start end
+        if {$start > $from} { lappend windows [list $from $start] }
+        set from [expr {max($from, $end)}]
+    }
+    if {$from < $high} { lappend windows [list $from $high] }
+    return $windows
+}
+
+dict for {side patterns} $port_sides {
+    set windows [edge_windows $side]
+    set used {}
+    set outside {}
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern $port]} { set match 1 }
+        }
+        if {!$match || ![llength [$bterm getBPins]]} continue
+        lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] llx lly urx ury
+        set at [expr {$side eq "west" ? ($lly + $ury) / 2 : ($llx + $urx) / 2}]
+        set found ""
+        foreach window $windows {
+            if {$at >= [lindex $window 0] && $at <= [lindex $window 1]} { set found $window }
+        }
+        if {$found eq ""} {
+            lappend outside $port
+        } elseif {[lsearch -exact $used $found] < 0} {
+            lappend used $found
+        }
+    }
+    set least 1e9
+    set text {}
+    foreach window $used {
+        lassign $window from to
+        set least [expr {min($least, $to - $from)}]
+        lappend text [format "%.1f to %.1f (%.1f um)" $from $to [expr {$to - $from}]]
+    }
+    verdict [expr {[llength $used] > 0 && ![llength $outside] && $least >= $pin_window_min}] pin_window/$side \
+        "pins in [join $text {, }], at least [format %.0f $pin_window_min] um; outside: [lrange $outside 0 5]"
+}
 
 # =============================================================================
 # Sample tap and alarm registers at their pins

@@ -1,0 +1,58 @@
+# -----------------------------------------------------------------------------
+# floorplan_bad_compact.tcl  Derivative's CI layout broken against its rules
+# -----------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef [glob $sram_lef/RM_IHPSG13_{1P_256x32,1P_256x64,1P_512x32,2P_512x32}_c2_bm_bist.lef] {
+    read_lef $lef
+}
+read_def $::env(DEF_IN)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# Core cut to its lowest 360 rows
+set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row [[$row getBBox] yMin]}]]
+foreach entry [lrange $rows 360 end] {
+    odb::dbRow_destroy [lindex $entry 0]
+}
+
+# Twiddle bank moved east with its pins turned south, leaving the scan pins
+# a window of about 22 um at the south-east corner
+set twid [$block findInst u_twid.u_macro]
+set twid_width [[$twid getMaster] getWidth]
+set twid_x [expr {[$core xMax] - round(41.6 * $dbu) - $twid_width}]
+set twid_x [expr {$twid_x - $twid_x % 5}]
+$twid setPlacementStatus PLACED
+$twid setOrient R0
+$twid setLocation $twid_x [$core yMin]
+
+# Averager bank lowered to 40 um above the twiddle bank's blank edge
+set avg [$block findInst u_avg.u_macro]
+set twid_top [expr {[$core yMin] + [[$twid getMaster] getHeight]}]
+$avg setPlacementStatus PLACED
+$avg setLocation [[$avg getBBox] xMin] [expr {$twid_top + 40 * $dbu}]
+
+# Mask bank turned a quarter where it stands
+set mask [$block findInst u_mask.u_macro]
+$mask setPlacementStatus PLACED
+$mask setOrient R90
+
+# Register of tap_i[3] moved 300 um east of its pin, behind its port buffer
+proc only_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getInst] }
+    }
+}
+set port_buffer [only_load [[$block findBTerm {tap_i[3]}] getNet]]
+set tap_register [only_load [[$port_buffer findITerm X] getNet]]
+set location [$tap_register getLocation]
+$tap_register setPlacementStatus PLACED
+$tap_register setLocation [expr {[lindex $location 0] + 300 * $dbu}] [lindex $location 1]
+
+write_def $::env(DEF_OUT)
