@@ -80,9 +80,9 @@ compact-check-floorplan:
 
 # The check must reject the derivative's CI layout broken against its rules:
 # a core cut to 360 rows (aspect and utilization), the twiddle bank moved to
-# the south-east corner, which leaves the scan pins a 22 um window (C-1), with
-# its blank edge 40 um in front of the averager's pins (C-2), the mask bank
-# turned a quarter and a tap register moved away from its pin.
+# the south-east corner, which leaves the scan pins a 22 um window (C-1),
+# working bank 1's pins 40 um in front of bank 0's blank edge (C-2), the mask
+# bank turned a quarter and a tap register moved away from its pin.
 COMPACT_BAD_DEF = $(COMPACT_DIR)/flow/floorplan_bad.def
 
 $(COMPACT_BAD_DEF): $(COMPACT_DIR)/flow/3_3_place_gp.def tests/cases/floorplan_bad_compact.tcl
@@ -91,7 +91,7 @@ $(COMPACT_BAD_DEF): $(COMPACT_DIR)/flow/3_3_place_gp.def tests/cases/floorplan_b
 compact-check-floorplan-fails:
 	$(MAKE) --no-print-directory VARIANT=compact $(COMPACT_BAD_DEF)
 	! $(MAKE) --no-print-directory VARIANT=compact check-floorplan DEF=$(COMPACT_BAD_DEF)
-	for item in outline utilization pin_window/south pin_strip/u_avg.u_macro \
+	for item in outline utilization pin_window/south pin_strip/u_work1.u_macro \
 	            orientation/u_mask.u_macro 'port_wire/tap_i\[3\]'; do \
 	    grep -q "^FAIL $$item" $(COMPACT_DIR)/flow/floorplan_bad_check.txt \
 	        || { echo "no FAIL $$item"; exit 1; }; \

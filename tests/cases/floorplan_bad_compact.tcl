@@ -32,11 +32,15 @@ $twid setPlacementStatus PLACED
 $twid setOrient R0
 $twid setLocation $twid_x [$core yMin]
 
-# Averager bank lowered to 40 um above the twiddle bank's blank edge
-set avg [$block findInst u_avg.u_macro]
-set twid_top [expr {[$core yMin] + [[$twid getMaster] getHeight]}]
-$avg setPlacementStatus PLACED
-$avg setLocation [[$avg getBBox] xMin] [expr {$twid_top + 40 * $dbu}]
+# Working bank 0 turned with its pins south, and working bank 1 lowered, so
+# that bank 1's pins face bank 0's blank edge 40 um away
+set work0 [$block findInst u_work0.u_macro]
+set work1 [$block findInst u_work1.u_macro]
+$work0 setPlacementStatus PLACED
+$work0 setOrient R0
+set work0_top [[$work0 getBBox] yMax]
+$work1 setPlacementStatus PLACED
+$work1 setLocation [[$work1 getBBox] xMin] [expr {$work0_top + 40 * $dbu}]
 
 # Mask bank turned a quarter where it stands
 set mask [$block findInst u_mask.u_macro]
