@@ -499,6 +499,15 @@ worst-paths:
 
 .PHONY: worst-paths
 
+# Every endpoint of a released layout in both modes at both corners, with
+# sign-off's cell library and the kit's, from the parasitics of the last
+# whole sign-off run, for the integration notes
+release-endpoints: $(FINAL_ODB) grade/endpoints.tcl grade/endpoint_table.py
+	$(call endpoint_runs,$<,$(SIGNOFF_OUT)/parasitics,$(FINAL_DIR)/endpoints,Final layout of $(CONFIG_NAME),$(SDC_FUNC))
+	mkdir -p runs/reports && cp $(FINAL_DIR)/endpoints/endpoints.rst runs/reports/endpoints$(REPORT_SUFFIX).rst
+
+.PHONY: release-endpoints
+
 # Placed instances of the final layout by the step that added them
 cell-breakdown: $(FINAL_DIR)/$(TOP).def
 	$(PYTHON) scripts/cell_breakdown.py $< | tee $(FINAL_DIR)/cells.txt
@@ -573,18 +582,19 @@ SIGNOFF_FLAGS ?=
 
 SIGNOFF_CHECKS_frozen = clock-table clock-table-fails scan-shift scan-shift-fails reset-xcheck \
     reset-xcheck-final divider-phase crossing-order crossing-order-fails check-floorplan-final \
-    check-topmetal2 check-topmetal2-fails bench-sim handoff-fails cell-breakdown power-groups worst-paths
+    check-topmetal2 check-topmetal2-fails bench-sim handoff-fails cell-breakdown power-groups worst-paths \
+    release-endpoints
 SIGNOFF_CHECKS_eco = clock-table clock-table-fails scan-shift scan-shift-fails eco-reset-xcheck \
     reset-xcheck-final divider-phase crossing-order check-floorplan-final check-topmetal2 \
     eco-model-test eco-cases-check eco-bench-sim handoff-fails cell-breakdown power-groups worst-paths \
-    eco-timing
+    eco-timing release-endpoints
 SIGNOFF_CHECKS_143 = clock-table clock-table-fails clock-slew clock-slew-fails scan-shift scan-shift-fails grade-reset-xcheck \
     reset-xcheck-final divider-phase crossing-order grade-check-floorplan check-floorplan-final \
     check-topmetal2 handoff-fails cell-breakdown power-groups worst-paths grade-endpoints
 SIGNOFF_CHECKS_compact = clock-table clock-table-fails clock-slew clock-slew-fails scan-shift scan-shift-fails \
     compact-reset-xcheck reset-xcheck-final divider-phase crossing-order compact-check-floorplan \
     check-floorplan-final check-topmetal2 handoff-fails cell-breakdown power-groups worst-paths \
-    compact-endpoints tree-levels tree-levels-fails
+    compact-endpoints compact-first-tree tree-levels tree-levels-fails
 
 # SIGNOFF_VARIANTS=compact signs off one configuration alone.
 SIGNOFF_VARIANTS ?= frozen eco 143 compact
