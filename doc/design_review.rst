@@ -395,3 +395,57 @@ that covers each.
      - ``make handoff-density`` is run on every released layout, and the integration notes give each with its run.
      - Density of the release 1.3 and grade layouts in the integration notes, section 9.
      - G
+
+Release 1.5 is a compact derivative of the 117.6 MHz function for a smaller,
+square slot, with its own floorplan, trees and sign-off configuration, while
+releases 1.2, 1.3 and 1.4 stay frozen. Its plan was reviewed before the work
+from the requirements, the plan and the released project. Cases C-1 to C-3
+come from that review, and T-3 to T-5 from the review of what release 1.4
+delivered. The cases are listed below with the test or run that covers each.
+
+.. list-table:: Review of release 1.5
+   :header-rows: 1
+   :widths: 6 8 30 28 28 5
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Phase
+   * - C-1
+     - medium
+     - A south row of u_cap0 and u_avg ends at 1,509.97 um and leaves the scan pins a 21.9 um window (19 pins at 0.96 um pitch need 18.2 um) and their port buffers a pocket closed by halos, so scan_clk, scan_en and the chain heads leave only through a macro channel or the die margin.
+     - The south row is u_cap0 and u_twid, which leaves the scan pins a window of 389.4 um, and the floorplan check holds each side's pin window to at least 200 um (specification, section 12.3).
+     - ``pin_window`` of the derivative's floorplan check in CI and in sign-off, which fails on a layout with the twiddle bank moved to the south-east corner (``make compact-check-floorplan-fails``); ``placement`` and ``slack`` of the scan ports in sign-off.
+     - C
+   * - C-2
+     - medium
+     - With 40 um channels wherever pins do not face each other, u_avg's pin edge faces u_twid's blank edge 40 um away, and the pin strip check (60 um free of SRAMs in front of every pin edge) fails for u_avg, and for u_mask if it faces u_spec's blank edge.
+     - 60 um in front of every pin edge, 40 um only between two blank edges. The working banks and the spectrum and mask banks face each other across pin channels, and the averager's pins face the north band (specification, section 12.2).
+     - ``pin_strip`` of every macro in the derivative's floorplan check in CI and in sign-off, which fails on a layout with a pin edge 40 um from a blank edge; the layout picture in the run record.
+     - C
+   * - C-3
+     - low
+     - The plan's "25% smaller" is the wrong figure: the core is 20.3% smaller and 9% taller, so the vertical reach from a clk root at mid height on the west edge grows from 709 to 775 um while the horizontal reach falls from 2,128 to 1,552 um.
+     - The specification (section 12.5) estimates the trees from the distances to the roots: about 2,330 um to the farthest sinks against about 2,840 um, and about 1.67 ns for clk's tree before the delay cells at its root.
+     - The first tree's clock table at both corners (``make compact-first-tree``, its tree arrived at 1.40 to 1.66 ns before the root delay cells) and the clock table of the final layout.
+     - C
+   * - T-3
+     - medium
+     - The trees are built for 75 ps of slew (130 ps at the leaves) with the layout tool's estimates, but the extracted trunk nets into the leaf buffers reach 151 ps on both grades, so the trees seemed balanced on estimates that the routed trees do not keep.
+     - The tree levels were measured. The layout tool prices clock trunks by the layers on which they will be routed, and its estimate after the tree step already showed about 145 ps on those trunks: the 75 ps aim binds only at the register clock pins. The derivative keeps the layout tool's pricing, and the run record gives the estimated and extracted slew and arrival of every tree level.
+     - ``make tree-levels`` in the derivative's sign-off, with its failing case (``make tree-levels-fails``); the comparison table in ``runs/reports/tree_levels_compact.rst``.
+     - C
+   * - T-4
+     - low
+     - The layout flow, synthesis and the hand-off Liberty views read the kit's cell library (revision 0.1.4), while sign-off and the clock table read the platform's copy (revision 0.1.3), which is faster on long paths.
+     - The integration notes (section 15) give the library revision of each hand-off view and of each figure that the top uses, and the worst slack of each configuration with both libraries.
+     - ``make release-endpoints`` (releases 1.2 and 1.3), ``make grade-endpoints`` and ``make compact-endpoints`` in the whole sign-off, each with both libraries.
+     - C
+   * - T-5
+     - low
+     - The grade's run record closed four of its five classes with "see the worst-path report" instead of their figures.
+     - The closure tables of the grade's and the derivative's run records give each class's slack before and after.
+     - The run records "Release 1.4, the 143.22 MHz grade" (section 4) and "Release 1.5, the compact derivative".
+     - C

@@ -657,3 +657,81 @@ checks of section 12 and the clock slew check. In the release run
 release_1_4 it ended in SIGNOFF PASS with 31 checks and every goal met;
 the README and the run record "Release 1.4" give the figures.
 
+
+14 The compact derivative
+=========================
+
+14.1 Slot, pins and views
+-------------------------
+
+The compact derivative (level ``manakin_sqm_compact``, release 1.5) is the
+release 1.3 function at 117.6 MHz for a chip whose floorplan offers the
+monitor a square slot. Its ports, their directions and their edges are those
+of release 1.3, which sign-off holds as a frozen interface; its outline, pin
+positions and pin order are its own. ``ID`` reads 0x53514D02.
+
+.. table:: Slot of the derivative
+
+   ====================  ==============================================================
+   Item                  Value
+   ====================  ==============================================================
+   Die                   1,571.92 x 1,571.14 um (2,469,706 um2), origin at the lower left
+   Core                  1,551.84 x 1,549.80 um from 10.08, 11.34 um
+   West pins             ``tap_*``, clk and rst_n, from y = 251.1 to 1,318.1 um
+                         (clk at y = 784.6 um)
+   North pins            ``s_axi_*``, aclk, aresetn and alarm, from x = 715.6 to
+                         1,561.9 um (aclk at x = 1,441.4 um)
+   South pins            scan, from x = 1,172.5 to 1,561.9 um
+   Supply                VDD and VSS on the TopMetal1 straps, 75.6 um pitch
+   ====================  ==============================================================
+
+Pins are drawn on Metal2 (north and south edges) and Metal3 (west edge), as
+on the other layouts, and their exact shapes are given in the derivative's
+LEF. ``make VARIANT=compact final`` builds the layout into
+``build/compact/final`` and ``make handoff VARIANT=compact`` its views into
+``build/compact/handoff``; the text views are committed in
+``views/compact/`` with the same names, modes and corners as those of
+section 11.
+
+The clocks and port budgets are those of section 3.1 and section 2. The
+budgets count from the clock's reference arrival at the block's registers,
+which the derivative's SDC files give as figures of each corner: clk
+2.2223 / 2.5241 ns (early / late) and aclk 2.2271 / 2.5073 ns at the slow
+corner.
+
+14.2 Latency at the block pins
+------------------------------
+
+The clock tree paths of the derivative's views at zero input slew are shown
+below, from the layout with the digest 4b098c8538b2.
+
+.. table:: Clock tree paths of the derivative's views at zero input slew (ns)
+
+   ========  =========  ==========  ==========  ==========  ==========
+   Clock     Corner     Min rise    Max rise    Min fall    Max fall
+   ========  =========  ==========  ==========  ==========  ==========
+   clk       slow       2.114       2.432       2.236       2.532
+   clk       typical    1.308       1.515       1.394       1.585
+   clk       fast       0.867       1.010       0.916       1.048
+   aclk      slow       2.286       2.350       2.446       2.499
+   aclk      typical    1.424       1.467       1.529       1.563
+   aclk      fast       0.958       0.987       1.013       1.038
+   ========  =========  ==========  ==========  ==========  ==========
+
+The derivative's trees sit in the same window as those of release 1.3, so a
+top that balances clk and aclk for release 1.3 meets the derivative's
+latencies within about 0.1 ns. It balances to the views of the derivative
+that it builds.
+
+14.3 Sign-off of the derivative
+-------------------------------
+
+``signoff/manakin_sqm_compact.toml`` includes the derivative's locked limits
+(the 117.6 MHz limits with a die of at most 2,480,000 um2), judges the
+derivative's copy of the sources, its synthesis and its layout, and keeps
+the ports of the release 1.3 layout. ``make signoff`` signs it off after the
+other three configurations, with the project's own checks of section 12,
+the clock slew check, every endpoint with both cell libraries and the tree
+levels. Its goals are those of releases 1.2 and 1.3: at most 29.0 mW on
+sign-off's workload at the typical corner and at most 40,000 placed standard
+cells.

@@ -944,3 +944,155 @@ fails every one at 143.22 MHz. The ID register is the same on both grades,
 so software takes the grade from the payload's configuration, not from the
 block.
 
+
+12 Compact derivative
+=====================
+
+12.1 Slot and outline
+---------------------
+
+Release 1.5 is the release 1.3 function at the 117.6 MHz grade (level
+``manakin_sqm_compact``) for a second payload chip, whose floorplan offers
+the monitor a smaller, square slot. The interface is release 1.3's port for
+port, on the same edges (section 7.3), and the pin positions and their order
+are the derivative's own. Every target of the 117.6 MHz grade stands, with
+the clocks, uncertainties and port budgets of section 11.1, except the
+outline.
+
+The core is square within 1% and sized for 65.0 +- 0.5% starting
+utilization, measured as in section 7.1. The release 1.3 RTL gives 1.565 mm2
+at the start (synthesized cells with scan flops, port buffers and the eight
+macros), so the core is about 2.41 mm2. The die area must not exceed
+2,480,000 um2, which allows no less than about 64.8%. The figures of the
+derivative's outline are given below.
+
+.. table:: Outline of the derivative
+
+   ====================  ==================================================================
+   Item                  Value
+   ====================  ==================================================================
+   Core                  3,233 sites of 0.48 um by 410 rows of 3.78 um,
+                         1,551.84 x 1,549.80 um (1.001:1)
+   Core lower left       10.08, 11.34 um
+   Die                   1,571.92 x 1,571.14 um, 2,469,706 um2
+   Starting utilization  64.99%, allowed 65.0 +- 0.5
+   Rows                  1,372,294 um2 left by the macros and their halos, 53.1% filled
+                         at the start and 57.7% on the final layout
+   ====================  ==================================================================
+
+12.2 Macros and logic regions
+-----------------------------
+
+The three rows of section 7.2 do not fit: the south row of u_cap0, u_spec
+and u_twid needs 1,867 um, and a row of macros along the north edge would
+cover the AXI pin window. The macros therefore stand in two corners, a short
+south row and a column against the east edge, where no pins are. Every
+macro stays unrotated (R0 or MX) with a halo of 20 um. At least 60 um in
+front of every pin edge is free of SRAMs, and two macros stand 40 um apart
+only where both facing edges are blank (review C-2).
+
+.. table:: Macro placement of the derivative
+
+   =======  ===========================  ======  ========  ==============================================
+   Macro    Lower left (um)              Orient  Pin edge  Pins face
+   =======  ===========================  ======  ========  ==============================================
+   u_cap0   10.08, 11.34                 MX      North     West band, tap logic
+   u_cap1   10.08, 1,338.12              R0      South     West band, tap logic
+   u_twid   735.84, 11.34                MX      North     FFT region
+   u_work0  1,145.28, 192.78             MX      North     u_work1 across a 62 um channel
+   u_work1  1,145.28, 446.04             R0      South     u_work0
+   u_spec   876.00, 680.40               MX      North     u_mask across 60 um, FFT region to the west
+   u_mask   1,145.28, 963.90             R0      South     u_spec
+   u_avg    777.12, 1,198.26             MX      North     North band, metric engine and AXI slave
+   =======  ===========================  ======  ========  ==============================================
+
+The east column runs from 192.78 to 1,317.04 um and leaves 244 um under the
+north edge. The narrow working banks stand at its foot, so the scan window
+and the twiddle bank's pins open onto the FFT region, and the averager
+stands at its top with its pins toward the metric engine. The first
+arrangement of the plan put u_avg at the foot of the column with its pins
+facing u_twid across a dead-end channel, which the averager's 64-bit port
+could reach only through a 41 um neck beside u_cap0 or the die margin east
+of the column. Global routing overflowed by 145 tracks there (run record
+"Release 1.5, the compact derivative", section 2). The logic regions follow
+from the macros.
+
+.. table:: Logic regions of the derivative
+
+   ======================================  =================================================================
+   Region                                  Contents
+   ======================================  =================================================================
+   West band, between u_cap0 and u_cap1    Tap registers at the pins, correlator array, capture write logic
+   Middle, from u_twid to u_avg            FFT datapath beside its banks, spectrum averager beside u_spec
+   North band, east of u_cap1              Metric engine and CORDIC, AXI slave and registers, alarm
+   South-east corner, under u_work0        Scan port buffers and chain ends
+   ======================================  =================================================================
+
+12.3 Pin windows
+----------------
+
+The pins of each side stand in the stretch of the edge that no macro closes.
+A macro within 60 um of an edge closes it along its length and halos. The
+windows of the derivative are given below.
+
+.. table:: Pin windows of the derivative
+
+   =====  ==================  ======================  ====  ==============================
+   Side   Window (um)         Between                 Pins  Pins
+   =====  ==================  ======================  ====  ==============================
+   West   251.1 to 1,318.1    u_cap0 and u_cap1       29    ``tap_*``, clk, rst_n
+   North  715.6 to 1,561.9    u_cap1 and the corner   123   ``s_axi_*``, aclk, aresetn, alarm
+   South  1,172.5 to 1,561.9  u_twid and the corner   19    scan
+   =====  ==================  ======================  ====  ==============================
+
+A window only a little wider than its pins leaves their port buffers in a
+pocket closed by halos, and the scan enable and chain heads then leave
+through a macro channel or the die margin (review C-1). Each side's window
+must therefore be at least 200 um wide, about ten times the 18.2 um that the
+19 scan pins take at the pin placer's 0.96 um pitch, which leaves rows for
+the port buffers and port registers beside the pins. The floorplan check
+holds every layout to this.
+
+12.4 Power grid and decoupling
+------------------------------
+
+The grid is that of section 7.4 on the new outline: Metal1 followpins,
+vertical TopMetal1 straps at 75.6 um, and Metal5 straps over the SRAMs only.
+
+The decoupling total is derived again, because release 1.2's 1 nF takes
+about 352,000 um2. Over the derivative's rows, filled to 57% by the cells
+after global routing, it would bring them to 82% and leave too few free
+sites for the repair after detailed routing. Release 1.2 kept 43% of its
+rows free after decoupling. The derivative keeps 30%, which limits the
+decoupling cells to about 13% of the rows, about 178,000 um2 or 0.5 nF. At
+the 27.1 mW of the release 1.3 workload the block draws 192 pC from VDD in
+each clk cycle, and 0.5 nF supplies a quarter of that charge with the rail
+0.1 V (8%) down. The cells keep 20 um clear of the port registers as in
+section 7.4, and the layout holds 480.4 pF.
+
+12.5 Clock trees
+----------------
+
+The trees are built again from the derivative's placement, to the insertion
+window and slew targets of section 8, which follow from limits that do not
+depend on the outline. The clk root stays at mid height of the west window
+(y = 784.6 um), so the farthest sinks are estimated from the distances to
+the root (review C-3). The core is 20.3% smaller in area than release 1.3's
+but 9% taller, so the vertical reach from the root grows from 710 to 777 um
+while the horizontal reach falls from 2,128 to 1,552 um, and the farthest
+sinks lie about 2,330 um from the root against about 2,840 um.
+
+In release 1.2 the clk tree reached its latest sink 1.88 ns after the pin,
+before the delay cells at its root, and its buffered trunk adds about
+0.4 ns a millimetre at the slow corner. The shorter reach therefore gives
+about 1.67 ns, 0.2 ns less, and the delay cells at the root make up the
+difference to the window, as they do for the divided trees and aclk. The
+first tree's
+insertion and skew are reported at both corners before routing
+(``make compact-first-tree``).
+
+The layout tool prices the clock trunks by the layers on which they will be
+routed, not by the platform's single clock wire value, so the tree step's
+estimate already stands for the routed layers. The slew and arrival of each
+tree level, estimated after the tree step and extracted by sign-off on the
+final layout, are compared by ``make tree-levels`` (review T-3).

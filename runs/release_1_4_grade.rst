@@ -101,15 +101,29 @@ own margin. The frozen check of the slot then passes (4 of 4).
 
 .. table:: Classes of the release 1.3 timing at the grade's periods, and their end
 
-   ============================================  ================================  ===========================================
-   Class                                         Release 1.3 layout at 6.982 ns    Grade's layout, sign-off
-   ============================================  ================================  ===========================================
-   Correlator accumulate loop (clk)              7 ends, -0.102 ns                 met by synthesis at the grade's periods
-   clk to clk_div4 (scan data into lockups)      +0.753 ns                         see the worst-path report
-   clk_div4 and aclk to clk (register reads)     +0.915 / +1.072 ns                see the worst-path report
-   clk_div2, clk_div4, aclk                      +1.475 / +11.1 / +3.26 ns         see the worst-path report
-   Hold, both modes and corners                  +0.014 ns (shift, fast)           repaired by the flow and the final stage
-   ============================================  ================================  ===========================================
+   ============================================  ================================  ================================
+   Class                                         Release 1.3 layout at 6.982 ns    Grade's layout
+   ============================================  ================================  ================================
+   Correlator accumulate loop (clk)              7 ends, -0.102 ns                 +0.637 ns
+   clk to clk_div4 (scan data into lockups)      +0.753 ns                         +0.720 ns
+   clk_div4, clk_div2 and aclk to clk            +0.915 / +4.335 / +1.072 ns       over +1.281 / +1.281 / +1.376 ns
+   (register reads)
+   clk to clk_div2 (correlator dump)             +1.394 ns                         +1.473 ns
+   clk_div2, clk_div4, aclk                      +1.475 / +11.122 / +3.257 ns      +2.873 / +11.106 / +3.414 ns
+   Hold, both modes and corners                  +0.014 ns (shift, fast)           +0.041 ns (shift, fast)
+   ============================================  ================================  ================================
+
+Each figure is the worst setup slack of the class at the slow corner in
+functional mode (hold: the worst of both modes and corners), with sign-off's
+cell library and its parasitics, from the endpoint reports of the two
+layouts (``runs/reports/endpoints_1_3_at_143.rst`` and
+``runs/reports/endpoints_143.rst``, run release_1_4). An endpoint is counted
+under the launching clock of its worst path, so on the grade's layout no
+register read is led by clk_div4, and its clk_div4 reads have at least the
++1.281 ns of the clk_div2 reads. The accumulate loop met with synthesis at
+the grade's periods; the other classes met without a change aimed at them.
+Sign-off's own hold figure of the grade is +0.028 ns (shift, fast), since
+its timer and the endpoint script differ slightly on the scan paths.
 
 5. Clock slew
 =============
