@@ -414,32 +414,36 @@ to each pin.
 ===============
 
 The block carries no metal fill. The kit's density deck (``make
-handoff-density``, with ``VARIANT=eco`` or ``VARIANT=143``) gives the
-densities below over the block's area, against the kit's global limits, for
-every released layout: release 1.2 (run release_1_2, layout 9cf89d34486c),
-release 1.3 (run density_1_3 on the release 1.3 layout 2dd2215f4676) and
-the 143.22 MHz grade (run grade_check, layout 224192ae15d6).
+handoff-density``, with ``VARIANT=eco``, ``VARIANT=143`` or
+``VARIANT=compact``) gives the densities below over the block's area, against
+the kit's global limits, for every released layout: release 1.2 (run
+release_1_2, layout 9cf89d34486c), release 1.3 (run density_1_3 on the
+release 1.3 layout 2dd2215f4676), the 143.22 MHz grade (run grade_check,
+layout 224192ae15d6) and the compact derivative (run compact_1, layout
+4b098c8538b2).
 
 .. table:: Density of the block
 
-   =========  ===========  ===========  ===========  =============
-   Layer      Release 1.2  Release 1.3  143.22 MHz   Kit's limits
-   =========  ===========  ===========  ===========  =============
-   Activ      33.9%        33.95%       33.94%       35% to 55%
-   GatPoly    23.6%        23.55%       23.56%       15% at least
-   Metal1     29.4%        29.41%       29.40%       35% to 60%
-   Metal2     14.6%        14.62%       14.49%       35% to 60%
-   Metal3     16.1%        16.14%       16.16%       35% to 60%
-   Metal4     16.9%        16.94%       16.87%       35% to 60%
-   Metal5     6.7%         6.69%        6.69%        35% to 60%
-   TopMetal1  8.4%         8.42%        8.42%        25% to 70%
-   TopMetal2  0%           0%           0%           25% to 70%
-   =========  ===========  ===========  ===========  =============
+   =========  ===========  ===========  ===========  ===========  =============
+   Layer      Release 1.2  Release 1.3  143.22 MHz   Compact      Kit's limits
+   =========  ===========  ===========  ===========  ===========  =============
+   Activ      33.9%        33.95%       33.94%       34.26%       35% to 55%
+   GatPoly    23.6%        23.55%       23.56%       20.14%       15% at least
+   Metal1     29.4%        29.41%       29.40%       31.39%       35% to 60%
+   Metal2     14.6%        14.62%       14.49%       18.17%       35% to 60%
+   Metal3     16.1%        16.14%       16.16%       20.47%       35% to 60%
+   Metal4     16.9%        16.94%       16.87%       21.30%       35% to 60%
+   Metal5     6.7%         6.69%        6.69%        8.55%        35% to 60%
+   TopMetal1  8.4%         8.42%        8.42%        8.35%        25% to 70%
+   TopMetal2  0%           0%           0%           0%           25% to 70%
+   =========  ===========  ===========  ===========  ===========  =============
 
 The deck finds windows of 800 x 800 um below the local minimum of 25% on
 each of Metal2 to Metal5 (15 windows each) on every layout, and on Metal1
 one window on release 1.2 (22.9%, in the south-east corner of the block)
-and release 1.3, and two on the grade. The top must
+and release 1.3, and two on the grade. On the compact derivative the deck
+finds 8 or 9 such windows on each of Metal2 to Metal5 and none on Metal1.
+The top must
 therefore fill Activ and Metal1 to TopMetal2 over the block's area in the
 chip's GDS, with the kit's fill rules and clear of the block's shapes, and
 run the density deck on the chip. The fill goes into the merged GDS after
@@ -548,8 +552,8 @@ The following limits and open items stand at this layout.
   the reference register. The block's own timing gives none on port paths
   either.
 * The block has no metal fill and is under the kit's density minimums on every
-  metal layer, as measured on the release 1.2, release 1.3 and 143.22 MHz
-  layouts (section 9).
+  metal layer, as measured on the release 1.2, release 1.3, 143.22 MHz and
+  compact layouts (section 9).
 
 13 The 143.22 MHz grade
 =======================

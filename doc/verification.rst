@@ -1103,3 +1103,34 @@ are in cycles and were not measured in time; and the correlation shape at
 the grade's sample rate (73/128 of the peak at tap C +- 6, section 11.3 of
 the specification) is a computation from the chip shape, not a bench
 result.
+
+9 Release 1.5, the compact derivative
+=====================================
+
+The derivative's RTL, testbench, cases and model are those of release 1.3:
+its copy (``build/compact/src``) is the release 1.3 copy with a
+``design.json`` of its own (its folder and flow settings), and its bench
+reads the release 1.3 copy's cases, as the locked bench text says. Nothing
+in the testbench was changed. The function and the periods are those of
+release 1.3, so every expectation of section 7 stands, in cycles and in
+time.
+
+The derivative's sign-off runs its function checks on the derivative's
+copy: design, bench (twelve runs), coverage, gate-level simulation of the
+derivative's final netlist and mutants. The reset X check runs on its RTL,
+synthesis and final netlist (``make compact-reset-xcheck reset-xcheck-final
+VARIANT=compact``), and the scan shift through every chain on its final
+netlist. The derivative has no fault of its own, because its RTL and bench
+are release 1.3's, whose configuration plants the four faults of section
+7.4.
+
+The derivative adds checks of the layout, not of the function: the pin
+windows in the floorplan check, whose failing case closes the scan window
+and puts a pin edge 40 um from a blank edge
+(``make compact-check-floorplan-fails``), and the tree levels, whose
+comparison must refuse a report cut off in the middle of a line
+(``make tree-levels-fails``).
+
+What was not done for the derivative: no new case was written, since the
+function did not change, and the mutant draw is that of release 1.3's copy,
+so its survivors are the same.
