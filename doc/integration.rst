@@ -734,8 +734,63 @@ that it builds.
 (the 117.6 MHz limits with a die of at most 2,480,000 um2), judges the
 derivative's copy of the sources, its synthesis and its layout, and keeps
 the ports of the release 1.3 layout. ``make signoff`` signs it off after the
-other three configurations, with the project's own checks of section 12,
-the clock slew check, every endpoint with both cell libraries and the tree
+other three configurations, with the project's own checks: clock table,
+clock slew, scan shift, reset X check, both floorplan checks, hand-off and
+TopMetal2 checks, every endpoint with both cell libraries and the tree
 levels. Its goals are those of releases 1.2 and 1.3: at most 29.0 mW on
 sign-off's workload at the typical corner and at most 40,000 placed standard
 cells.
+
+15 Cell library revisions
+=========================
+
+The kit's standard-cell library (revision 0.1.4, in the kit's own folder)
+and the flow platform's copy of it (revision 0.1.3) differ in their delay
+tables, and the platform's copy is faster on long paths. The layout flow,
+synthesis, the final repair stage and the hand-off views read the kit's
+library, while sign-off, the clock table and the clock slew check read the
+platform's copy. The SRAM views are the kit's in every case. The revision
+behind each view and each figure that the top uses is given below.
+
+.. table:: Library revision of each view and figure
+
+   ===============================================  ============================  =================
+   View or figure                                   Made by                       Cell library
+   ===============================================  ============================  =================
+   Liberty views, clock tree paths (sections 3.2,   ``flow/handoff_lib.tcl``      kit's, 0.1.4
+   13.3, 14.2)
+   SDC views, reference arrivals and port paths     ``flow/handoff_sdc.tcl``      kit's, 0.1.4
+   SPEF views                                       ``flow/handoff_spef.tcl``     none (extraction)
+   LEF views, antenna figures                       ``flow/handoff_lef.tcl``      none
+   Clock table, insertion delay and skew            ``scripts/clock_table.tcl``   platform's, 0.1.3
+   Clock slew                                       ``scripts/clock_slew.tcl``    platform's, 0.1.3
+   Sign-off figures (slack, power, clocks)          sign-off                      platform's, 0.1.3
+   Layout, trees and repair                         the layout flow               kit's, 0.1.4
+   ===============================================  ============================  =================
+
+Every endpoint of each released layout was timed in both modes at both
+corners with each library, with sign-off's parasitics of the release run
+release_1_5 (``make release-endpoints``, ``make grade-endpoints`` and ``make
+compact-endpoints``; reports ``runs/reports/endpoints*.rst``). The worst
+slack of each configuration is given below, with sign-off's own figure.
+
+.. table:: Worst slack of each configuration with each cell library (ns)
+
+   ===================  ==========  ==========  ==========  ==========  ===============
+   Configuration        Setup,      Setup,      Hold,       Hold,       Sign-off,
+                        0.1.3       0.1.4       0.1.3       0.1.4       setup / hold
+   ===================  ==========  ==========  ==========  ==========  ===============
+   Release 1.2          +1.328      +0.979      +0.056      +0.019      +1.306 / +0.048
+   Release 1.3          +1.330      +0.979      +0.056      +0.014      +1.308 / +0.048
+   143.22 MHz grade     +0.637      +0.344      +0.041      +0.008      +0.638 / +0.028
+   Compact derivative   +1.004      +0.597      +0.046      +0.017      +1.003 / +0.045
+   ===================  ==========  ==========  ==========  ==========  ===============
+
+Setup is the worst of functional mode at the slow corner, in every case on
+the correlator's accumulate loop except release 1.2 and 1.3 with the
+platform's copy (clk to clk_div4, scan data into the lockup latches). Hold
+is the worst of both modes, in every case shift mode at the fast corner.
+Every configuration meets both with either library. The endpoint script and
+sign-off differ by up to 0.022 ns on setup and 0.013 ns on hold with the
+same library; the reason was not looked into, and sign-off's figures are
+the ones signed off.

@@ -366,10 +366,12 @@ SIGNOFF PASS with 32 checks.
    1.2      2e6de80         9cf89d34486c         SIGNOFF PASS
    1.3      2f9a669         2dd2215f4676         SIGNOFF PASS
    1.4      368936c         224192ae15d6         SIGNOFF PASS
+   1.5      cdb1bef         4b098c8538b2         SIGNOFF PASS
    =======  ==============  ===================  ==================
 
 Release 1.4's row is the 143.22 MHz grade; the 117.6 MHz grade of release
-1.4 is the release 1.3 layout, rebuilt byte for byte. The function, the
+1.4 is the release 1.3 layout, rebuilt byte for byte. Release 1.5's row is
+the compact derivative (section 11). The function, the
 register map and the ID (0x53514D02) are those of release 1.3 on both
 grades, so software takes the grade from the payload's configuration and
 loads the masks of that grade: the correlation shape and the spectrum bins
@@ -407,3 +409,52 @@ The changes are listed below.
      - ``views/143/``: LEF, Liberty of both modes at three corners and SDC of both modes, for the grade.
    * - Documents
      - Specification section 11 (the grades) and section 8 (clock slew limit), integration notes section 13 and density of every released layout (section 9), review table G-1 to G-4, T-1, T-2, run records "Release 1.3 layout timed at the grade's periods", "Release 1.4, the 143.22 MHz grade" and "Release 1.4".
+
+11 Release 1.5
+==============
+
+Release 1.5 is built from commit cdb1bef. It adds the compact derivative
+(level ``manakin_sqm_compact``) of the 117.6 MHz function for a smaller,
+square slot of a second chip, and keeps releases 1.2, 1.3 and 1.4 as they
+were. Its release run, ``make signoff`` on a clean checkout with an empty
+build folder (run record "Release 1.5"), rebuilt the release 1.2, 1.3 and 1.4 layouts byte for byte and signed them
+off again (SIGNOFF PASS with 31, 32 and 31 checks), then built the
+derivative's layout (DEF sha256 4b098c8538b2) and signed it off (SIGNOFF
+PASS with 31 checks, every goal met), with every project check passing.
+``signoff run --release`` on the derivative's configuration, on the same
+build with its own output folder, ends in SIGNOFF PASS with 32 checks.
+
+The derivative's function, register map and ID (0x53514D02) are those of
+release 1.3, at the same periods, so software and masks are those of the
+117.6 MHz grade. Its goals are met, as shown below.
+
+.. table:: Goals of the compact derivative
+
+   ======================  ==========  ===========  ===========
+   Figure                  Goal        Release 1.3  Derivative
+   ======================  ==========  ===========  ===========
+   Power, workload run     29.0 mW     27.09 mW     26.91 mW
+   Placed standard cells   40,000      39,721       39,567
+   Starting utilization    65 +- 0.5   51.9%        64.99%
+   Die area                2,480,000   3,091,204    2,469,706
+   ======================  ==========  ===========  ===========
+
+The changes are listed below.
+
+.. list-table:: Changes in release 1.5
+   :header-rows: 1
+
+   * - Area
+     - Change
+   * - Sources
+     - The derivative's copy (``compact/series``) is the release 1.3 copy with its own ``design.json``; no RTL change. Its synthesis at 8.5 ns is release 1.3's netlist byte for byte.
+   * - Layout
+     - ``flow/config_compact.mk``: a square core of 3,233 sites by 410 rows, the macros in two corners, a south row and an east column (``flow/compact/macros.tcl``), the release grid on the new outline, 0.5 nF of decoupling, and trees built for the derivative to the release window. The release layouts read the same scripts, whose outline and decoupling total now come from the flow settings with the release values as defaults; the release run rebuilt them byte for byte.
+   * - Sign-off configuration
+     - ``signoff/manakin_sqm_compact.toml`` includes the derivative's locked limits, keeps release 1.3's ports, and has the goals above. ``make signoff`` signs off all four configurations; ``make ci`` adds the derivative's flow through global placement.
+   * - Own checks
+     - The floorplan check holds the derivative's utilization and aspect ratio and every side's pin window (at least 200 um), and reports the density of the rows. ``make compact-first-tree`` reports the first tree at both corners, ``make tree-levels`` compares the estimated and extracted slew and arrival of every tree level, and ``make release-endpoints`` times every endpoint of the release 1.2 and 1.3 layouts with both cell libraries.
+   * - Hand-off views
+     - ``views/compact/``: LEF, Liberty of both modes at three corners and SDC of both modes, for the derivative.
+   * - Documents
+     - Specification section 12 (the derivative), integration notes sections 14 (the derivative) and 15 (cell library revisions), density of the derivative (section 9), review table C-1 to C-3 and T-3 to T-5, run records "Release 1.5, the compact derivative" and "Release 1.5", and the grade's closure table with each class's figures.

@@ -52,3 +52,11 @@ release_1_4_frozen,368936c,sign-off of release 1.2 design (clean checkout),1.306
 release_1_4_eco,368936c,sign-off of the release 1.3 ECO (clean checkout),1.308,0.000,0.048,0,0,1629684,27.09,39721,release_1_4.rst
 release_1_4,368936c,"sign-off of the 143.22 MHz grade (clean checkout; floorplan check from cfae40e, same build)",0.638,0.000,0.028,0,0,1627011,32.93,39695,release_1_4.rst
 grade_release,cfae40e,signoff run --release of the grade on the release_1_4 build,0.638,0.000,0.028,0,0,1627011,32.93,39695,release_1_4.rst
+compact_synth1,uncommitted,synthesis of the compact derivative's copy,,,,,,1428593,,,release_1_5_compact.rst
+compact_place_1,uncommitted,global route of the plan's macro arrangement (compact),0.669,0.000,0.043,145 tracks,,,,,release_1_5_compact.rst
+compact_place_2,uncommitted,global route of the final macro arrangement (compact),0.696,0.000,0.040,0,,,,,release_1_5_compact.rst
+compact_1,094d979,sign-off of the compact derivative's first layout,1.003,0.000,0.045,0,0,1625950,26.91,39567,release_1_5_compact.rst
+release_1_5_frozen,cdb1bef,sign-off of release 1.2 design (clean checkout),1.306,0.000,0.048,0,0,1629076,27.06,39687,release_1_5.rst
+release_1_5_eco,cdb1bef,sign-off of the release 1.3 ECO (clean checkout),1.308,0.000,0.048,0,0,1629684,27.09,39721,release_1_5.rst
+release_1_5_143,cdb1bef,sign-off of the 143.22 MHz grade (clean checkout),0.638,0.000,0.028,0,0,1627011,32.93,39695,release_1_5.rst
+release_1_5,cdb1bef,sign-off of the compact derivative (clean checkout),1.003,0.000,0.045,0,0,1625950,26.91,39567,release_1_5.rst

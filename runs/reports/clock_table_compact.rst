@@ -1,0 +1,99 @@
+.. Written by scripts/clock_table.tcl (make clock-table) from the final layout (DEF sha256 4b098c8538b2) of run release_1_5 at commit cdb1bef. Do not edit.
+
+Clock insertion delay and skew
+==============================
+
+The layout is read from ``manakin_sqm.odb`` with the constraints of ``constraints/func.sdc``. Parasitics are taken for the slow corner from manakin_sqm_slow_1p08V_125C.spef and the fast corner from manakin_sqm_fast_1p32V_m40C.spef. Clock arrivals carry a late derate of 1.05 and an early derate of 0.95, without common path pessimism removal. The limits apply at the slow corner, and the other corner is given for information. The 2 registers that drive the generated clocks are part of the tree and are not counted as sinks, and 0 register clock pins are reached by no functional clock.
+
+Insertion delay runs from the block pin of each clock (``clk`` for the divided clocks) to every flop and macro clock pin. Skew is the latest late arrival less the earliest early arrival, and is given in ns like all times below.
+
+.. table:: Insertion delay and skew of each clock
+
+   ========  ======  =====  ========  ======  ===============  =====  ==========  ======
+   Clock     Corner  Sinks  Earliest  Latest  Insertion limit  Skew   Skew limit  Result
+   ========  ======  =====  ========  ======  ===============  =====  ==========  ======
+   clk       slow    4239   2.061     2.574   2.700            0.513  0.600       pass
+   clk       fast    4239   0.845     1.061   2.700            0.215  0.600       info
+   clk_div2  slow    1130   2.105     2.551   3.200            0.446  0.600       pass
+   clk_div2  fast    1130   0.841     1.017   3.200            0.176  0.600       info
+   clk_div4  slow    1587   2.096     2.494   3.200            0.397  0.600       pass
+   clk_div4  fast    1587   0.863     1.028   3.200            0.164  0.600       info
+   aclk      slow    161    2.232     2.492   none             0.261  0.600       pass
+   aclk      fast    161    0.936     1.041   none             0.105  0.600       info
+   ========  ======  =====  ========  ======  ===============  =====  ==========  ======
+
+The following sinks give the latest and earliest arrival of each clock.
+
+.. table:: Latest and earliest sinks
+
+   ========  ======  ====================================================  =========================================
+   Clock     Corner  Latest sink                                           Earliest sink
+   ========  ======  ====================================================  =========================================
+   clk       slow    ``u_corr.g_tap[8].u_tap.dump_bank0_q$_DFF_PP0_/CLK``  ``u_cap0.u_macro/A_CLK``
+   clk       fast    ``u_corr.g_tap[8].u_tap.dump_bank0_q$_DFF_PP0_/CLK``  ``u_cap0.u_macro/A_CLK``
+   clk_div2  slow    ``u_corr.avg_wdata[14]$_DFF_PP0_/CLK``                ``u_twid.u_macro/A_CLK``
+   clk_div2  fast    ``u_corr.avg_wdata[14]$_DFF_PP0_/CLK``                ``u_twid.u_macro/A_CLK``
+   clk_div4  slow    ``u_metric.fail_work[6]$_DFFE_PP0P_/CLK``             ``u_mask.u_macro/A_CLK``
+   clk_div4  fast    ``u_metric.u_cordic.valid_stage[7]$_DFF_PP0_/CLK``    ``u_mask.u_macro/A_CLK``
+   aclk      slow    ``u_axi.s_axi_rresp[1]$_DFFE_PP0P_/CLK``              ``u_axi.aw_addr[13]$_DFFE_PP0P_/CLK``
+   aclk      fast    ``u_axi.ar_addr[11]$_DFFE_PP0P_/CLK``                 ``u_axi.s_axi_rdata[16]$_DFFE_PP0P_/CLK``
+   ========  ======  ====================================================  =========================================
+
+Crossing skew is the launch arrival less the capture arrival over every timed register pair between two clocks, with late against early in the direction of the larger magnitude. A positive value loses setup margin and a negative one hold margin. Pairs counts the register pairs examined.
+
+.. table:: Skew of each crossing
+
+   ========  ========  ======  =====  ======  =====  =======
+   Launch    Capture   Corner  Pairs  Skew    Limit  Result
+   ========  ========  ======  =====  ======  =====  =======
+   clk       clk_div2  slow    2449   +0.326  0.600  pass
+   clk       clk_div2  fast    2449   +0.158  0.600  info
+   clk       clk_div4  slow    91     +0.285  0.600  pass
+   clk       clk_div4  fast    91     +0.115  0.600  info
+   clk       aclk      slow    161    +0.328  0.600  pass
+   clk       aclk      fast    161    -0.120  0.600  info
+   clk_div2  clk       slow    709    -0.330  0.600  pass
+   clk_div2  clk       fast    709    -0.158  0.600  info
+   clk_div2  clk_div4  slow    132    +0.284  0.600  pass
+   clk_div2  clk_div4  fast    132    -0.126  0.600  info
+   clk_div2  aclk      slow    0      none    0.600  no path
+   clk_div2  aclk      fast    0      none    0.600  no path
+   clk_div4  clk       slow    535    -0.345  0.600  pass
+   clk_div4  clk       fast    535    -0.148  0.600  info
+   clk_div4  clk_div2  slow    5      -0.265  0.600  pass
+   clk_div4  clk_div2  fast    5      +0.107  0.600  info
+   clk_div4  aclk      slow    0      none    0.600  no path
+   clk_div4  aclk      fast    0      none    0.600  no path
+   aclk      clk       slow    1936   -0.328  0.600  pass
+   aclk      clk       fast    1936   -0.118  0.600  info
+   aclk      clk_div2  slow    0      none    0.600  no path
+   aclk      clk_div2  fast    0      none    0.600  no path
+   aclk      clk_div4  slow    0      none    0.600  no path
+   aclk      clk_div4  fast    0      none    0.600  no path
+   ========  ========  ======  =====  ======  =====  =======
+
+The following register pairs give the skew of each crossing.
+
+.. table:: Worst register pair of each crossing
+
+   ========  ========  ======  =======================================================  ====================================================
+   Launch    Capture   Corner  Launch register                                          Capture register
+   ========  ========  ======  =======================================================  ====================================================
+   clk       clk_div2  slow    ``u_corr.g_tap[7].u_tap.hold1_i[7]$_DFF_PP0_/CLK``       ``u_corr.hold_word_q[7]$_DFFE_PP0P_/CLK``
+   clk       clk_div2  fast    ``u_corr.g_tap[7].u_tap.hold1_i[23]$_DFF_PP0_/CLK``      ``u_corr.hold_word_q[23]$_DFFE_PP0P_/CLK``
+   clk       clk_div4  slow    ``u_corr.tap_close_set$_DFFE_PP0P_/CLK``                 ``u_metric.tap_set_q$_DFF_PP0_/CLK``
+   clk       clk_div4  fast    ``u_corr.tap_close_set$_DFFE_PP0P_/CLK``                 ``u_metric.tap_set_q$_DFF_PP0_/CLK``
+   clk       aclk      slow    ``u_regs.regs_rdata[18]$_DFFE_PP_/CLK``                  ``u_axi.s_axi_rdata[18]$_DFFE_PP0P_/CLK``
+   clk       aclk      fast    ``u_clkrst.core_ready$_DFFE_PP0P_/CLK``                  ``u_clkrst.u_ready_sync.stage1$_DFF_PN0_/CLK``
+   clk_div2  clk       slow    ``u_corr.pass_ack[1]$_DFFE_PP0P_/CLK``                   ``u_corr.g_tap[8].u_tap.dump_bank0_q$_DFF_PP0_/CLK``
+   clk_div2  clk       fast    ``u_corr.pass_ack[1]$_DFFE_PP0P_/CLK``                   ``u_corr.g_tap[8].u_tap.dump_bank0_q$_DFF_PP0_/CLK``
+   clk_div2  clk_div4  slow    ``u_metric.u_avg_reader.word_data[13]$_DFFE_PP0P_/CLK``  ``u_metric.word_q[13]$_DFF_PP0_/CLK``
+   clk_div2  clk_div4  fast    ``u_metric.u_avg_reader.word_data[4]$_DFFE_PP0P_/CLK``   ``u_metric.word_q[4]$_DFF_PP0_/CLK``
+   clk_div4  clk       slow    ``u_metric.tap_job_busy$_DFFE_PP0P_/CLK``                ``u_corr.g_tap[8].u_tap.dump_bank0_q$_DFF_PP0_/CLK``
+   clk_div4  clk       fast    ``u_metric.tap_job_busy$_DFFE_PP0P_/CLK``                ``u_corr.g_tap[8].u_tap.dump_bank0_q$_DFF_PP0_/CLK``
+   clk_div4  clk_div2  slow    ``u_metric.spec_toggle$_DFFE_PP0P_/CLK``                 ``u_metric.u_spec_reader.start_q$_DFF_PP0_/CLK``
+   clk_div4  clk_div2  fast    ``u_metric.tap_toggle$_DFFE_PP0P_/CLK``                  ``u_metric.u_avg_reader.start_q$_DFF_PP0_/CLK``
+   aclk      clk       slow    ``u_axi.request_addr[7]$_DFFE_PP_/CLK``                  ``u_regs.regs_rdata[12]$_DFFE_PP_/CLK``
+   aclk      clk       fast    ``u_axi.request_addr[11]$_DFFE_PP_/CLK``                 ``u_regs.regs_rdata[12]$_DFFE_PP_/CLK``
+   ========  ========  ======  =======================================================  ====================================================
+

@@ -8,9 +8,141 @@ or the spectrum leaves the masks that software loads over AXI4-Lite. The
 block is one flat level, `manakin_sqm`, in IHP SG13G2, with eight SRAM
 macros, four synchronous clocks and a scan shift mode. It comes in two speed
 grades for the same slot of the chip: 117.6 MHz (clk 8.500 ns, release 1.3)
-and 143.22 MHz (clk 6.982 ns, release 1.4).
+and 143.22 MHz (clk 6.982 ns, release 1.4), and as a compact derivative of
+the 117.6 MHz function for a smaller, square slot of a second chip
+(release 1.5).
 
 ![Routed layout of the 117.6 MHz grade (release 1.3)](doc/figures/routed_small.png)
+
+## Release 1.5
+
+Release 1.5 adds a compact derivative (level `manakin_sqm_compact`) of the
+117.6 MHz function for a second payload chip, whose floorplan offers the
+monitor a smaller, square slot. It is the release 1.3 function, RTL and
+interface port for port on the same edges, in a square core of
+1,551.84 x 1,549.80 um sized for 65% starting utilization (die
+2,469,706 um2, limit 2,480,000). Its floorplan (macro placement, pins, grid
+and decoupling) and its clock trees are its own (specification, section 12;
+integration notes, section 14), with its own synthesis, views
+(`views/compact/`) and sign-off configuration
+(`signoff/manakin_sqm_compact.toml`). No RTL change was needed. Releases
+1.2, 1.3 and 1.4 stay frozen and are rebuilt and signed off from the same
+checkout. `make signoff` signs off all four configurations, and
+`SIGNOFF_VARIANTS=compact` one alone.
+
+All four configurations were signed off from one clean checkout of commit
+cdb1bef with an empty build folder by one `make signoff` (run record
+`runs/release_1_5.rst`): release 1.2 rebuilt byte for byte (DEF sha256 9cf89d34486c), SIGNOFF PASS
+with 31 checks; the release 1.3 ECO rebuilt byte for byte (2dd2215f4676),
+SIGNOFF PASS with 32; the 143.22 MHz grade rebuilt byte for byte
+(224192ae15d6), SIGNOFF PASS with 31; the compact derivative
+(4b098c8538b2), SIGNOFF PASS with 31, every goal met. Every project check
+of the four configurations passed, all in one run of one commit.
+`signoff run signoff/manakin_sqm_compact.toml --release` on the same build,
+with its own output folder, ends in SIGNOFF PASS with 32 checks (record 17
+of 17 compared).
+
+![Routed layout of the compact derivative](doc/figures/routed_compact.png)
+
+The derivative beside release 1.3; the release 1.3 figures are those of run
+release_1_3 (commit 2f9a669), the derivative's those of run release_1_5
+(commit cdb1bef) unless the row names another run.
+
+| Target | Release 1.3 (117.6 MHz) | Compact derivative (release 1.5) | Source |
+|---|---|---|---|
+| Outline | 2,128.32 x 1,417.50 um core (1.501:1), die 3,091,204 um2 | 1,551.84 x 1,549.80 um core (1.001:1), die 2,469,706 um2 (limit 2,480,000) | sign-off size, floorplan check |
+| Starting utilization | 51.9% (52.0 +- 0.5) | 64.99% (65.0 +- 0.5), rows 53.1% filled at the start, 57.7% at the end | floorplan check, CI and sign-off |
+| Pin windows, at least 200 um | west 934.7, north 598.1, south 240.2 um | west 1,067.0, north 846.4, south 389.4 um | floorplan check |
+| Setup slack, slow corner, 5% OCV | +1.308 ns | +1.003 ns | sign-off slack |
+| Hold slack, every mode and corner | +0.048 ns | +0.045 ns (shift mode, fast corner) | sign-off slack |
+| Sample tap input, 3.8 ns after clk | met | +3.168 ns | `make compact-endpoints` |
+| Alarm output, 4.3 ns before clk | met | +3.055 ns | `make compact-endpoints` |
+| AXI input / output, 8.0 / 8.5 ns, aclk | met | +6.396 / +6.060 ns | `make compact-endpoints` |
+| Insertion clk, limit 2.7 ns | 2.59 ns | 2.574 ns | `make clock-table` |
+| Insertion clk_div2, clk_div4, limit 3.2 ns | 2.51, 2.52 ns | 2.551, 2.494 ns | `make clock-table` |
+| Skew within a domain, limit 0.6 ns | 0.53 ns | 0.513 ns (clk) | `make clock-table` |
+| Skew on every crossing, limit 0.6 ns | 0.35 ns | 0.345 ns (clk_div4 to clk) | `make clock-table` |
+| Clock slew, 3% of the mode's shortest period | 0.151 ns func, 0.922 ns shift | 0.154 ns func (limit 0.255), 0.732 ns shift (limit 1.2) | `make clock-slew` |
+| Tree levels, estimate against extraction | not measured | arrivals within 2.0%, slews within 15% but five levels (up to 19.1%), see below | `make tree-levels` |
+| Power on the workload run, typical corner, goal 29.0 mW | 27.09 mW | 26.91 mW | sign-off power and goals |
+| Placed standard cells, goal 40,000 | 39,721 | 39,567 | sign-off placement and goals |
+| Decoupling | 1 nF | 480.4 pF of a 0.5 nF target | layout log, specification 12.4 |
+| Static IR drop per rail, limit 3% | 0.05% | 0.14% | sign-off ir |
+| Mutants caught, bars 85% and 70% | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| Snapshot, limit 5,120 clk_div2 cycles | 4,657 | 4,657 | testbench |
+| Alarm latency, limit 600 clk_div4 cycles | 271 | 271 | testbench |
+| Scan chains | 4 of 888 and 4 of 887 flops | 4 of 888 and 4 of 887 flops | `make scan-shift` |
+| Port registers at their pins, 60 um | met | met, placed and final | floorplan checks |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+| Metal density, no fill | below the kit's minimums | below the kit's minimums (Metal2 18.2%) | `make handoff-density`, run compact_1 |
+| Clock table | `runs/reports/clock_table_eco.rst` | `runs/reports/clock_table_compact.rst`, first tree `runs/reports/clock_table_compact_first_tree.rst` | `make clock-table`, `make compact-first-tree` |
+
+The derivative's layout holds 39,567 standard cells: 32,233 of synthesized
+logic, 1,342 of the clock trees, 723 hold, 1,592 slew and load and 1,563
+fanout buffers, 1,935 in the scan enable and reset trees, 159 port buffers,
+15 of scan and 5 antenna diodes (`make cell-breakdown VARIANT=compact`). Its
+26.91 mW are 16.13 mW in the flops, 6.84 mW in the clock trees, 1.96 mW in
+logic and 1.36 mW in the SRAMs (`make power-groups VARIANT=compact`). The
+estimated and extracted tree levels agree within 2% in arrival at every
+level, and within 15% in slew at every level of clk and aclk; five levels
+of the divided trees differ by 15.5% to 19.1% in their worst slew
+(`runs/reports/tree_levels_compact.rst`). The tree builder's aim of 75 ps
+binds only at the register clock pins, so the trunks' 0.15 to 0.16 ns were
+built in, not lost by routing (review T-3).
+
+Closed at release 1.5:
+
+* The derivative's locked limits (`signoff/manakin_sqm_compact.limits.toml`)
+  and its sign-off configuration, which keeps release 1.3's ports and has
+  the goals of releases 1.2 and 1.3.
+* Its copy of the release 1.3 sources and synthesis at 8.5 ns, the square
+  core (`flow/config_compact.mk`), the macro placement
+  (`flow/compact/macros.tcl`), refined from the plan's arrangement after
+  its global route overflowed by 145 tracks (run record
+  `runs/release_1_5_compact.rst`), the grid on the new outline, 0.5 nF of
+  decoupling derived again, trees built for the derivative to the same
+  window, and its views.
+* The floorplan check with the derivative's targets, pin windows of every
+  side (C-1) and the pin strips (C-2), each with a failing case; the first
+  tree at both corners before routing and the trees estimated from the
+  distances to the roots (C-3); the estimated and extracted slew and arrival
+  of every tree level (T-3); the library revision of every view and figure
+  and the worst slack of every configuration with both libraries (T-4); the
+  grade's closure table with each class's figures (T-5).
+* The derivative's project checks in `make signoff`: clock table at both
+  corners, clock slew, scan shift through every chain, reset X check on the
+  final netlist, floorplan check with the starting utilization, final
+  floorplan check, hand-off check, TopMetal2 check, every endpoint with the
+  port paths, and the tree levels; its flow through global placement in CI.
+
+Open: nothing on the pending lists. The figures of release 1.5 come from
+run release_1_5 on commit cdb1bef, apart from the metal density (run
+compact_1, same layout digest) and the global route of the plan's first
+macro arrangement (run compact_place_1), whose placement script was replaced
+before it was committed; the run record gives its coordinates and picture.
+Noticed and left alone:
+
+* Five levels of the divided trees differ by 15.5% to 19.1% between the
+  estimated and the extracted worst slew, beyond the review's "about 15%";
+  arrivals agree within 2% at every level, and the clock slew and insertion
+  are judged on the extraction and pass.
+* The tree builder's aim of 75 ps binds only at the register clock pins, so
+  the trunks into the leaf buffers reach 0.15 to 0.16 ns on every layout,
+  within the clock slew limit of 0.255 ns.
+* clk's latest sink is 2.574 ns from the pin at the slow corner, 0.126 ns
+  under the limit of 2.7 ns, the tightest clock figure of the derivative.
+* With the kit's cell library (revision 0.1.4, which the flow reads) the
+  derivative's setup slack is +0.597 ns and its hold slack +0.017 ns,
+  against sign-off's +1.003 and +0.045 ns with the platform's copy
+  (integration notes, section 15). The endpoint script and sign-off differ
+  by up to 0.022 ns with the same library; the reason was not looked into.
+* The layout holds 480.4 pF of the 0.5 nF target, since decoupling keeps
+  20 um clear of the port registers.
+* The least pin window of 200 um is a project rule (about ten times the
+  scan pins' span), not a figure measured from a failing layout.
+* The derivative's copy names `flow/config_compact.mk` in its
+  `design.json`, where the grade's copy kept `flow/config.mk` though its
+  flow reads `flow/config_143.mk`.
 
 ## Release 1.4
 
@@ -292,14 +424,16 @@ lock,design,bench,coverage,mutants`, and the layout through global placement
 with its constraint, floorplan, equivalence and early sign-off checks. It
 then does the same for the release 1.3 copy: its model tests, case check,
 simulator runs and `signoff run signoff/manakin_sqm_eco.toml --only
-lock,design,bench,coverage,mutants`, and finally the 143.22 MHz grade's
+lock,design,bench,coverage,mutants`, then the 143.22 MHz grade's
 synthesis and layout through global placement with its constraint,
-floorplan, equivalence and early sign-off checks (`make grade-ci`). It took
-8 minutes on a clean checkout here (15 cores).
+floorplan, equivalence and early sign-off checks (`make grade-ci`), and
+finally the same for the compact derivative with its floorplan check's
+failing case (`make compact-ci`). It took 11 minutes on a clean checkout
+here (15 cores).
 
-`make signoff` signs off all three configurations, release 1.2, the
-release 1.3 ECO and the 143.22 MHz grade, in that order
-(`SIGNOFF_VARIANTS=143` signs off one alone). It rebuilds the release 1.2
+`make signoff` signs off all four configurations, release 1.2, the
+release 1.3 ECO, the 143.22 MHz grade and the compact derivative, in that
+order (`SIGNOFF_VARIANTS=compact` signs off one alone). It rebuilds the release 1.2
 design from a clean checkout to GDS, ECO rounds included, builds its
 hand-off views, runs its whole sign-off (`signoff/manakin_sqm.toml`) and
 then the project's own checks. It then builds the release 1.3 copy and its
@@ -310,8 +444,11 @@ release 1.2's), builds the ECO's views and runs the whole sign-off of
 eco-timing`, the timing before and after the change. Last it builds the
 grade (`make final VARIANT=143`: the grade's copy, synthesis at its
 periods, the whole flow with `flow/config_143.mk`, GDS), its views, the
-whole sign-off of `signoff/manakin_sqm_143.toml` and the grade's own checks.
-It took 93 minutes on 15 cores here (run release_1_4), most of it the kit's DRC. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
+whole sign-off of `signoff/manakin_sqm_143.toml` and the grade's own checks,
+and then the compact derivative in the same way (`make final
+VARIANT=compact` with `flow/config_compact.mk`, and
+`signoff/manakin_sqm_compact.toml`). It took 121 minutes on 15 cores
+here (run release_1_5), most of it the kit's DRC. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`, which the sign-off's record check compares, and `RUN=name`
 names the run in the reports that it writes to `runs/reports`. `make
 handoff` writes and checks the views for chip integration in `build/handoff`,
@@ -319,9 +456,10 @@ and `make views` copies the LEF, Liberty and SDC views into `views/`, which
 sign-off compares with a fresh build. The views of release 1.3, which the
 chip takes, are the ECO's: `make handoff VARIANT=eco` writes them to
 `build/eco/handoff` and `make views VARIANT=eco` copies them to
-`views/eco/`; those of the 143.22 MHz grade come the same way with
-`VARIANT=143` into `build/143/handoff` and `views/143/`. The views committed
-in `views/` (release 1.2), `views/eco/` and `views/143/` are the LEF, the Liberty views and the SDC files of both modes at the slow,
+`views/eco/`; those of the 143.22 MHz grade and of the compact derivative
+come the same way with `VARIANT=143` and `VARIANT=compact`. The views
+committed in `views/` (release 1.2), `views/eco/`, `views/143/` and
+`views/compact/` are the LEF, the Liberty views and the SDC files of both modes at the slow,
 typical and fast corners. The GDS, the final netlist and the SPEF of each corner are
 built by `make handoff` and never committed. `doc/integration.rst` describes
 them.
@@ -346,11 +484,12 @@ OpenROAD-flow-scripts with the project's own hooks in `flow/`.
 | `model/` | Bit-accurate reference model in Python and its self-tests |
 | `tb/`, `tests/` | Testbench, case generator and generated cases, own test benches and scripts |
 | `constraints/` | SDC of the `func` and `shift` modes, and of the `func` mode at 143.22 MHz |
-| `flow/` | Floorplan, macros, pins, power grid, scan, clock tree, routing and ECO scripts |
-| `scripts/` | Own checks and reports: floorplan, constraints, clock table, TopMetal2, hand-off views, worst paths, cell counts, power groups |
+| `flow/` | Floorplan, macros, pins, power grid, scan, clock tree, routing and ECO scripts; the compact derivative's settings and macro placement (`flow/config_compact.mk`, `flow/compact/`) |
+| `scripts/` | Own checks and reports: floorplan, constraints, clock table, clock slew, tree levels, TopMetal2, hand-off views, worst paths, cell counts, power groups |
 | `eco/` | Release 1.3 patches of the copy, change list and ECO scripts |
 | `grade/` | Release 1.4: the 143.22 MHz grade's make include, copy patches and endpoint timing scripts |
-| `signoff/` | Sign-off configurations of release 1.2, of the ECO and of the 143.22 MHz grade, locked limits, pending list |
+| `compact/` | Release 1.5: the compact derivative's make include and copy patches |
+| `signoff/` | Sign-off configurations of release 1.2, of the ECO, of the 143.22 MHz grade and of the compact derivative, locked limits, pending list |
 | `runs/` | Table of runs and the record of each run that decided something |
 | `tools/` | Tool include, synthesis script and tool notes |
-| `views/` | Hand-off LEF, Liberty and SDC views of release 1.2 (`views/`), 1.3 (`views/eco/`) and the 143.22 MHz grade (`views/143/`), written by `make handoff` |
+| `views/` | Hand-off LEF, Liberty and SDC views of release 1.2 (`views/`), 1.3 (`views/eco/`), the 143.22 MHz grade (`views/143/`) and the compact derivative (`views/compact/`), written by `make handoff` |
