@@ -163,7 +163,7 @@ tree-levels: $(COMPACT_DIR)/flow/results/ihp-sg13g2/$(TOP)/base/4_cts.odb $(COMP
 	    REPORT_FILE=$(TREE_DIR)/extracted.txt \
 	    $(call pnr_run,scripts/tree_levels.tcl) > $(TREE_DIR)/extracted.log 2>&1 \
 	    || { tail -5 $(TREE_DIR)/extracted.log; exit 1; }
-	$(PYTHON) scripts/tree_compare.py $(TREE_DIR)/estimate.txt $(TREE_DIR)/extracted.txt \
+	RUN=$(RUN) $(PYTHON) scripts/tree_compare.py $(TREE_DIR)/estimate.txt $(TREE_DIR)/extracted.txt \
 	    runs/reports/tree_levels_compact.rst
 	cat runs/reports/tree_levels_compact.rst
 
