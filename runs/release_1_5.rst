@@ -80,6 +80,9 @@ The reports of the run: ``runs/reports/clock_table_compact.rst``,
 1.3 (``runs/reports/endpoints.rst``, ``runs/reports/endpoints_eco.rst``),
 and those of releases 1.2, 1.3 and the grade renewed under this run's name
 with unchanged content. ``runs/signoff.csv`` gains the derivative's rows.
+The tree level report was written once more after the run, by run
+tree_levels_2 (commit 5855c1c) on the same layout and sign-off parasitics,
+only to add its generator line; its figures are those of this run.
 
 3. Release sign-off of the derivative
 =====================================

@@ -153,7 +153,9 @@ slow), within 0.6 ns.
 ``make tree-levels`` reads the slew at the loads and the late arrival of
 every level of every functional tree, once from the tree step's database
 with the layout tool's estimate and once from the final layout with
-sign-off's extraction (slow corner, ``runs/reports/tree_levels_compact.rst``).
+sign-off's extraction (slow corner, ``runs/reports/tree_levels_compact.rst``,
+run release_1_5, written again by run tree_levels_2 with its generator line
+and the same figures).
 The layout tool prices clock trunks by the layers on which they will be
 routed (its log: "Clock trunks are priced by the layers on which they will
 be routed, not by set_wire_rc -clock"), so no clock wire value was changed.

@@ -60,3 +60,4 @@ release_1_5_frozen,cdb1bef,sign-off of release 1.2 design (clean checkout),1.306
 release_1_5_eco,cdb1bef,sign-off of the release 1.3 ECO (clean checkout),1.308,0.000,0.048,0,0,1629684,27.09,39721,release_1_5.rst
 release_1_5_143,cdb1bef,sign-off of the 143.22 MHz grade (clean checkout),0.638,0.000,0.028,0,0,1627011,32.93,39695,release_1_5.rst
 release_1_5,cdb1bef,sign-off of the compact derivative (clean checkout),1.003,0.000,0.045,0,0,1625950,26.91,39567,release_1_5.rst
+tree_levels_2,5855c1c,tree level report of the compact layout written again with its generator line,,,,,,,,,release_1_5.rst
