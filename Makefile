@@ -300,9 +300,10 @@ early-signoff: $(FLOW_DIR)/3_3_place_gp.def
 ci-layout: ci-flow equivalence check-constraints-fails check-floorplan-fails early-signoff
 
 LAYOUT_STAGE ?= placed
+CHECK_FLOW_CONFIG ?= flow/config.mk
 
 check-floorplan:
-	DEF_FILE=$(DEF) FLOW_CONFIG=flow/config.mk LAYOUT_STAGE=$(LAYOUT_STAGE) $(FLOORPLAN_TARGETS) \
+	DEF_FILE=$(DEF) FLOW_CONFIG=$(CHECK_FLOW_CONFIG) LAYOUT_STAGE=$(LAYOUT_STAGE) $(FLOORPLAN_TARGETS) \
 	    openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
 	    2>&1 | tee $(basename $(DEF))_check.txt
 

@@ -82,7 +82,9 @@ compact-check-floorplan:
 # a core cut to 360 rows (aspect and utilization), the twiddle bank moved to
 # the south-east corner, which leaves the scan pins a 22 um window (C-1),
 # working bank 1's pins 40 um in front of bank 0's blank edge (C-2), the mask
-# bank turned a quarter and a tap register moved away from its pin.
+# bank turned a quarter, a tap register moved away from its pin and a plain
+# flop added to the correlator. Flow settings that route signals on Metal1
+# and TopMetal2 must fail the layer item.
 COMPACT_BAD_DEF = $(COMPACT_DIR)/flow/floorplan_bad.def
 
 $(COMPACT_BAD_DEF): $(COMPACT_DIR)/flow/3_3_place_gp.def tests/cases/floorplan_bad_compact.tcl
@@ -92,10 +94,13 @@ compact-check-floorplan-fails:
 	$(MAKE) --no-print-directory VARIANT=compact $(COMPACT_BAD_DEF)
 	! $(MAKE) --no-print-directory VARIANT=compact check-floorplan DEF=$(COMPACT_BAD_DEF)
 	for item in outline utilization pin_window/south pin_strip/u_work1.u_macro \
-	            orientation/u_mask.u_macro 'port_wire/tap_i\[3\]'; do \
+	            orientation/u_mask.u_macro halo/u_twid.u_macro 'port_wire/tap_i\[3\]' scan_flops; do \
 	    grep -q "^FAIL $$item" $(COMPACT_DIR)/flow/floorplan_bad_check.txt \
 	        || { echo "no FAIL $$item"; exit 1; }; \
 	done
+	! $(MAKE) --no-print-directory VARIANT=compact check-floorplan DEF=$(COMPACT_DIR)/flow/3_3_place_gp.def \
+	    CHECK_FLOW_CONFIG=tests/cases/config_layers_bad.mk > $(COMPACT_DIR)/flow/layers_bad.log 2>&1
+	grep -q "^FAIL routing_layers: signals on Metal1 to TopMetal2" $(COMPACT_DIR)/flow/layers_bad.log
 
 .PHONY: compact-check-floorplan compact-check-floorplan-fails
 

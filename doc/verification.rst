@@ -1124,9 +1124,11 @@ netlist. The derivative has no fault of its own, because its RTL and bench
 are release 1.3's, whose configuration plants the four faults of section
 7.4.
 
-The derivative adds checks of the layout, not of the function: the pin
-windows in the floorplan check, whose failing case closes the scan window
-and puts a pin edge 40 um from a blank edge
+The derivative adds checks of the layout, not of the function: the
+derivative's targets and the pin windows in the floorplan check, whose
+failing case cuts the core, closes the scan window, puts a pin edge 40 um
+from a blank edge, turns a macro, moves a tap register, adds a plain flop
+and routes signals on Metal1 to TopMetal2, each of which must fail
 (``make compact-check-floorplan-fails``), and the tree levels, whose
 comparison must refuse a report cut off in the middle of a line
 (``make tree-levels-fails``).

@@ -59,4 +59,9 @@ set location [$tap_register getLocation]
 $tap_register setPlacementStatus PLACED
 $tap_register setLocation [expr {[lindex $location 0] + 300 * $dbu}] [lindex $location 1]
 
+# A plain flop outside the divider and the synchronizers
+set plain_flop [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] u_corr.plain_flop]
+$plain_flop setLocation [expr {[$core xMin] + 400 * $dbu}] [expr {[$core yMin] + 600 * $dbu}]
+$plain_flop setPlacementStatus PLACED
+
 write_def $::env(DEF_OUT)
