@@ -83,6 +83,9 @@ with unchanged content. ``runs/signoff.csv`` gains the derivative's rows.
 The tree level report was written once more after the run, by run
 tree_levels_2 (commit 5855c1c) on the same layout and sign-off parasitics,
 only to add its generator line; its figures are those of this run.
+Commit 0688ae2 then added a plain flop and signal layers out of range to the
+derivative's floorplan failing case, which CI runs; no layout input
+changed.
 
 3. Release sign-off of the derivative
 =====================================

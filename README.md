@@ -120,7 +120,11 @@ run release_1_5 on commit cdb1bef, apart from the metal density (run
 compact_1, same layout digest) and the global route of the plan's first
 macro arrangement (run compact_place_1), whose placement script was replaced
 before it was committed; the run record gives its coordinates and picture.
-Noticed and left alone:
+Two later commits changed checks only, no input of a layout: the tree level
+report names its generator (written again by run tree_levels_2 on the same
+layout and parasitics, same figures), and the derivative's floorplan
+failing case also adds a plain flop and signal layers out of range
+(commit 0688ae2, passed in CI). Noticed and left alone:
 
 * Five levels of the divided trees differ by 15.5% to 19.1% between the
   estimated and the extracted worst slew, beyond the review's "about 15%";
