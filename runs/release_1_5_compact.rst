@@ -196,7 +196,10 @@ by hand with the same scripts, gave 2 of its 49 levels over 15%.
    Detailed route          +0.654 / +0.046   +3.316 / +0.084   +1.922 / +0.058   +3.674 / +0.032
    ======================  ================  ================  ================  ================
 
-Each cell gives setup / hold in ns in functional mode. At the placement, with
+Each cell gives setup / hold in ns in functional mode, from the stage
+reports of run release_1_5; the placement row was reported afterwards from
+the placed database of the working build, which has the same layout. At the
+placement, with
 ideal clocks and before any timing repair, 19 clk endpoints (the
 correlator's accumulators) and 2 clk_div2 endpoints missed. After the tree,
 repair resized 972 cells for the 35 endpoints that still missed and inserted
