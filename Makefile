@@ -15,6 +15,8 @@ TOP     = manakin_sqm
 # the 143.22 MHz grade of release 1.4 (grade/grade.mk) through the whole
 # flow, in folders of its own. VARIANT=compact builds and judges the compact
 # derivative of release 1.5 (compact/compact.mk) in its own square slot.
+# VARIANT=1p builds and judges the derivative of release 1.6 with
+# single-port capture banks (1p/1p.mk) in its own 1.5:1 slot.
 VARIANT ?= frozen
 ifeq ($(VARIANT),eco)
 CONFIG_NAME   = $(TOP)_eco
@@ -37,6 +39,13 @@ HANDOFF_DIR   = $(BUILD)/compact/handoff
 VIEWS_DIR     = views/compact
 REPORT_SUFFIX = _compact
 XCHECK_ROOT   = $(BUILD)/compact/src/
+else ifeq ($(VARIANT),1p)
+CONFIG_NAME   = $(TOP)_1p
+FINAL_DIR     = $(BUILD)/1p/final
+HANDOFF_DIR   = $(BUILD)/1p/handoff
+VIEWS_DIR     = views/1p
+REPORT_SUFFIX = _1p
+XCHECK_ROOT   = $(BUILD)/1p/src/
 else ifeq ($(VARIANT),frozen)
 CONFIG_NAME   = $(TOP)
 FINAL_DIR     = $(BUILD)/final
@@ -45,7 +54,7 @@ VIEWS_DIR     = views
 REPORT_SUFFIX =
 XCHECK_ROOT   =
 else
-$(error VARIANT is frozen, eco, 143 or compact, not $(VARIANT))
+$(error VARIANT is frozen, eco, 143, compact or 1p, not $(VARIANT))
 endif
 CONFIG = signoff/$(CONFIG_NAME).toml
 FINAL_ODB = $(FINAL_DIR)/$(TOP).odb
@@ -97,6 +106,19 @@ FLOORPLAN_TARGETS = $(COMPACT_FLOORPLAN_TARGETS)
 export FUNC_SDC = $(SDC_FUNC)
 endif
 
+# The derivative with single-port capture banks synthesizes its own copy and
+# runs the same stages from its own flow settings, in its own folders, with
+# the release constraints. Its own hooks stand in flow/1p.
+ifeq ($(VARIANT),1p)
+STAMPS      = $(BUILD)/1p/stamps
+SYNTH_DIR   = $(BUILD)/1p/synth
+FLOW_DIR    = $(BUILD)/1p/flow
+FLOW_CONFIG = flow/config_1p.mk
+RTL_FILES   = $(SP_RTL_FILES)
+FLOORPLAN_TARGETS = $(SP_FLOORPLAN_TARGETS)
+export FUNC_SDC = $(SDC_FUNC)
+endif
+
 # Hooks of the stages after placement have their own stamps, so that an edit
 # there restarts the flow from that stage.
 CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl
@@ -108,7 +130,8 @@ TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
     flow/handoff_sdc.tcl flow/handoff_spef.tcl
 FLOW_FILES  = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
     $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(DETAIL_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl)) \
-    $(if $(filter compact,$(VARIANT)),$(wildcard flow/compact/*.tcl))
+    $(if $(filter compact,$(VARIANT)),$(wildcard flow/compact/*.tcl)) \
+    $(if $(filter 1p,$(VARIANT)),$(wildcard flow/1p/*.tcl))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
     SYNTH_NETLIST=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
@@ -136,7 +159,7 @@ endef
 # takes its routed database as a finished input. The grade runs every stage
 # after synthesis as the frozen variant does, and synthesizes its own copy
 # (grade/grade.mk).
-ifneq ($(filter frozen 143 compact,$(VARIANT)),)
+ifneq ($(filter frozen 143 compact 1p,$(VARIANT)),)
 
 ifeq ($(VARIANT),frozen)
 $(eval $(call content_stamp,synth,$(RTL_FILES) design.json $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk))
@@ -422,7 +445,7 @@ function-signoff:
 # =============================================================================
 
 ci: model-test cases-check bench-sim divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout \
-    eco-ci grade-ci compact-ci
+    eco-ci grade-ci compact-ci 1p-ci
 
 .PHONY: model-test divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-final reset-xcheck-fails function-signoff ci
 
@@ -569,9 +592,10 @@ bench-sim: $(BUILD)/bench/files.f
 # Whole sign-off from a clean checkout
 # =============================================================================
 
-# Four configurations are signed off: the frozen release 1.2 design, the
+# Five configurations are signed off: the frozen release 1.2 design, the
 # ECO, which starts from the frozen design's routed database, the 143.22 MHz
-# grade, whose frozen slot is the ECO's layout, and the compact derivative. In each, the
+# grade, whose frozen slot is the ECO's layout, the compact derivative and the
+# derivative with single-port capture banks. In each, the
 # command judges the final layout and the project's own scripts cover what it
 # does not measure. Every step runs, and the target fails if any did. The
 # hand-off views are built ahead of the run, which compares the committed
@@ -597,8 +621,14 @@ SIGNOFF_CHECKS_compact = clock-table clock-table-fails clock-slew clock-slew-fai
     check-floorplan-final check-topmetal2 handoff-fails cell-breakdown power-groups worst-paths \
     compact-endpoints compact-first-tree tree-levels tree-levels-fails
 
+SIGNOFF_CHECKS_1p = clock-table clock-table-fails clock-slew clock-slew-fails scan-shift scan-shift-fails \
+    1p-reset-xcheck reset-xcheck-final divider-phase crossing-order 1p-port-order 1p-port-order-fails \
+    1p-port-conflict-fails 1p-port-word-fails 1p-port-modes \
+    1p-check-floorplan check-floorplan-final check-topmetal2 handoff-fails cell-breakdown power-groups \
+    worst-paths 1p-endpoints 1p-first-tree 1p-tree-levels tree-levels-fails
+
 # SIGNOFF_VARIANTS=compact signs off one configuration alone.
-SIGNOFF_VARIANTS ?= frozen eco 143 compact
+SIGNOFF_VARIANTS ?= frozen eco 143 compact 1p
 
 signoff:
 	status=0; \
@@ -857,3 +887,4 @@ clock-slew-fails: $(FINAL_ODB) $(HANDOFF_SPEF) scripts/clock_slew.tcl
 include eco/eco.mk
 include grade/grade.mk
 include compact/compact.mk
+include 1p/1p.mk

@@ -1,0 +1,29 @@
+# -----------------------------------------------------------------------------
+# config_1p.mk  Layout flow settings of the single-port derivative
+# -----------------------------------------------------------------------------
+
+# The derivative keeps the release layout's macro rows, grid scheme, pin
+# sides, tree and repair settings, and has its own outline and decoupling.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Landscape core at 52% starting utilization: 4,230 sites by 357 rows,
+# 2,030.40 x 1,349.46 um (specification, section 13.3)
+export CORE_SITES = 4230
+export CORE_ROWS  = 357
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+# The capture banks' word registers stand at their output pins.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/1p/post_global_place.tcl
+
+# =============================================================================
+# Decoupling
+# =============================================================================
+
+export DECAP_TARGET_PF = 1000
