@@ -1,17 +1,23 @@
 # -----------------------------------------------------------------------------
-# endpoints.tcl  Every failing endpoint of a routed layout, one corner a session
+# endpoints.tcl  Slack of every endpoint of a routed layout
 # -----------------------------------------------------------------------------
-#
-# Reads a routed database with the extraction of one corner and a mode's
-# constraints, and writes one line for each endpoint that misses setup or hold:
-#   check slack launch_clock capture_clock endpoint
-# then the worst slack of each launch/capture pair. Only one corner is loaded,
-# so a divided clock's latency is that corner's alone.
-#
-# Environment: ODB_FILE (or DEF_FILE), SPEF_FILE, SDC_FILE, CORNER (slow or fast),
-# MODE_NAME (func or shift), REPORT_FILE. In functional mode the worst path
-# through each group of ports is written too, and a group without one stops
-# the script.
+
+# =============================================================================
+# Timer
+# =============================================================================
+
+# The layout tool's timer reads other slacks than sign-off's. It leaves pins
+# held by case analysis out of output slews (the scan clock muxes), times the
+# inputs of a gate that carry one signal as switching together, and refers
+# port budgets to another register with a common path credit. The script
+# therefore runs only in OpenROAD's own timer, on the layout's DEF.
+if {[info commands ::sta::set_input_delay_cmd] eq ""} {
+    error "this timer is not sign-off's: run the script in openroad, with DEF_FILE"
+}
+
+# =============================================================================
+# Libraries
+# =============================================================================
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {
@@ -25,6 +31,7 @@ switch $::env(CORNER) {
     fast { set cell_corner fast_1p32V_m40C; set sram_corner fast_1p32V_m55C }
     default { error "CORNER is slow or fast, not $::env(CORNER)" }
 }
+
 # LIB_DIR names the cell library's folder: the kit's (the flow's) by default,
 # or the flow platform's copy, which sign-off reads.
 if {[info exists ::env(LIB_DIR)]} {
@@ -36,6 +43,11 @@ read_liberty $cell_lib_dir/sg13g2_stdcell_$cell_corner.lib
 foreach sram $srams {
     read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
+
+# =============================================================================
+# Layout, parasitics and constraints
+# =============================================================================
+
 if {[info exists ::env(DEF_FILE)]} {
     set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
     read_lef $platform/lef/sg13g2_tech.lef
@@ -49,9 +61,17 @@ if {[info exists ::env(DEF_FILE)]} {
     read_db $::env(ODB_FILE)
     set layout $::env(ODB_FILE)
 }
+
+# The parasitics go in ahead of the constraints, as in sign-off, because the
+# constraints pick the reference register of the port budgets from the
+# arrivals that they find.
+read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF_FILE)
+
+# =============================================================================
+# Report
+# =============================================================================
 
 proc clock_of {clock} {
     if {$clock eq "NULL" || $clock eq ""} {
@@ -63,7 +83,7 @@ proc clock_of {clock} {
 set report [open $::env(REPORT_FILE) w]
 puts $report "# corner $::env(CORNER) cells [expr {[info exists ::env(LIB_NAME)] ? $::env(LIB_NAME) : $cell_lib_dir}] sdc [file tail $::env(SDC_FILE)] layout [file tail $layout]"
 foreach {check delay} {setup max hold min} {
-    # The worst path to every endpoint, failing or not
+    # Worst path to every endpoint
     set paths [find_timing_paths -path_delay $delay -group_path_count 10000000 \
                    -endpoint_path_count 1 -unique_paths_to_endpoint]
     if {![llength $paths]} {
@@ -83,12 +103,15 @@ foreach {check delay} {setup max hold min} {
             dict set worst $key [list $slack $pin]
         }
     }
-    # Worst slack of every launch/capture pair, and the number of endpoints
+
+    # Worst of each clock pair
     dict for {key value} $worst {
         puts $report [format "worst %s %.3f %s %s" $check [lindex $value 0] $key [lindex $value 1]]
     }
     puts $report "endpoints $check [llength $paths]"
-    # Worst path of each group of ports, through the port's budget
+
+    # Worst path of each port group
+    # A functional group without a path stops the script.
     foreach {group from to} {
         tap_in    {tap_i* tap_q* tap_chip_a tap_chip_b tap_epoch} {}
         alarm_out {} {alarm}

@@ -30,9 +30,9 @@ define endpoint_runs
 	            case $$mode in func) sdc=$(or $(5),$(GRADE_SDC));; shift) sdc=$(SDC_SHIFT);; esac; \
 	            case $$lib in signoff) dir=$(LIB_DIR_signoff);; kit) dir=$(LIB_DIR_kit);; esac; \
 	            test -s $$spef || { echo "no parasitics $$spef: run make signoff first"; exit 1; }; \
-	            LIB_DIR=$$dir LIB_NAME=$$lib MODE_NAME=$$mode ODB_FILE=$(1) SPEF_FILE=$$spef SDC_FILE=$$sdc \
+	            LIB_DIR=$$dir LIB_NAME=$$lib MODE_NAME=$$mode DEF_FILE=$(1:.odb=.def) SPEF_FILE=$$spef SDC_FILE=$$sdc \
 	                CORNER=$$corner REPORT_FILE=$(3)/$${lib}_$${mode}_$$corner.txt \
-	                $(call pnr_run,grade/endpoints.tcl) > $(3)/$${lib}_$${mode}_$$corner.log 2>&1 \
+	                openroad -exit -no_init -threads $(THREADS) grade/endpoints.tcl > $(3)/$${lib}_$${mode}_$$corner.log 2>&1 \
 	                || { tail -5 $(3)/$${lib}_$${mode}_$$corner.log; exit 1; }; \
 	        done; \
 	    done; \
