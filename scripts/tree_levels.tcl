@@ -30,8 +30,8 @@ set srams {
     RM_IHPSG13_2P_512x32_c2_bm_bist
 }
 switch $::env(CORNER) {
-    slow { set cell_corner slow_1p08V_125C; set sram_corner slow_1p08V_125C }
-    fast { set cell_corner fast_1p32V_m40C; set sram_corner fast_1p32V_m55C }
+    slow { set cell_corner slow_1p08V_125C; set sram_corner slow_1p08V_125C; set rc_factor 1.12 }
+    fast { set cell_corner fast_1p32V_m40C; set sram_corner fast_1p32V_m55C; set rc_factor 0.88 }
     default { error "CORNER is slow or fast, not $::env(CORNER)" }
 }
 read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
@@ -61,8 +61,66 @@ if {$::env(PARASITICS) eq "estimate"} {
         error "wire values $wire_rc cannot be read"
     }
     source $wire_rc
+
+    # Clock wires as sign-off extracts them
+    # The platform's values price Metal5 at 0.086 fF/um, the leaf nets of a
+    # tree at the signal wire's 0.173 fF/um and a via at 2 ohm, where sign-off
+    # extracts 0.10 to 0.13 fF/um on every layer and 20 ohm a via. The values
+    # below are fitted by layer to the clock nets of the release 1.3 layout
+    # (2dd2215f4676, typical corner), and each corner scales them as sign-off
+    # does.
+    set clock_wire_capacitance {
+        Metal2 0.104
+        Metal3 0.130
+        Metal4 0.117
+        Metal5 0.101
+        leaf   0.116
+    }
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        set femtofarads [dict get $clock_wire_capacitance $layer]
+        set_layer_rc -layer $layer -capacitance [expr {$femtofarads * $rc_factor * 1e-3}]
+    }
+
+    # Vias and leaf wire resistance from the technology LEF
+    # The flow's values have replaced the LEF's in the database, so the LEF
+    # itself is read. Resistance is in kohm.
+    set channel [open $platform/lef/sg13g2_tech.lef]
+    set lef [read $channel]
+    close $channel
+    set vias  0
+    set layer ""
+    set type  ""
+    foreach line [split $lef \n] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            LAYER { set layer [lindex $words 1] }
+            TYPE  { set type [lindex $words 1] }
+            END   { set layer ""; set type "" }
+            RESISTANCE {
+                if {$type eq "CUT"} {
+                    set_layer_rc -via $layer -resistance [expr {[lindex $words 1] * 1e-3}]
+                    incr vias
+                } elseif {$layer eq "Metal2" && [lindex $words 1] eq "RPERSQ"} {
+                    set sheet [lindex $words 2]
+                }
+            }
+            WIDTH {
+                if {$layer eq "Metal2" && [llength $words] == 3} {
+                    set width [lindex $words 1]
+                }
+            }
+        }
+    }
+    if {!$vias || ![info exists sheet] || ![info exists width]} {
+        error "no via or Metal2 resistance in $platform/lef/sg13g2_tech.lef"
+    }
+    set leaf_resistance  [expr {$sheet / $width * 1e-3}]
+    set leaf_capacitance [expr {[dict get $clock_wire_capacitance leaf] * $rc_factor * 1e-3}]
+    set_wire_rc -signal -resistance $leaf_resistance -capacitance $leaf_capacitance
+    set_wire_rc -clock  -resistance $leaf_resistance -capacitance $leaf_capacitance
+
     estimate_parasitics -placement
-    set parasitics "placement estimate with [file tail $wire_rc]"
+    set parasitics "placement estimate with [file tail $wire_rc] and sign-off's clock wire values"
 } else {
     if {![file readable $::env(PARASITICS)]} {
         error "PARASITICS names $::env(PARASITICS), which cannot be read"
@@ -128,6 +186,7 @@ proc mean {values} {
 # (buffer, delay cell, mux, clock gate) starts the next level, and a level
 # ends at the flop and SRAM clock pins that it reaches.
 set levels {}
+set net_rows {}
 foreach clock $clocks {
 
     # Level 0 nets
@@ -172,6 +231,7 @@ foreach clock $clocks {
             # Loads and the next level
             set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
             set pins  [get_pins -quiet -of_objects $net -filter "direction == input"]
+            set net_slew 0.0
             foreach load [concat $ports $pins] {
                 set slew [get_property $load slew_max]
                 if {![string is double -strict $slew]} {
@@ -179,7 +239,26 @@ foreach clock $clocks {
                 }
                 lappend slews $slew
                 lappend arrivals [rise_arrival $load $clock]
+                set net_slew [expr {max($net_slew, $slew)}]
             }
+
+            # Driver and load of the net
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $drivers] != 1} {
+                error "clock net $name has [llength $drivers] drivers"
+            }
+            set driver [get_cells -of_objects [lindex $drivers 0]]
+            set input_slew 0.0
+            foreach input [get_pins -quiet -of_objects $driver -filter "direction == input"] {
+                if {$clock in [lmap pin_clock [get_property $input clocks] { get_name $pin_clock }]} {
+                    set input_slew [expr {max($input_slew, [get_property $input slew_max])}]
+                }
+            }
+            dict set net_rows $name [list [get_property $driver ref_name] \
+                                         [llength [concat $ports $pins]] \
+                                         [$net pin_capacitance [sta::cmd_scene] max] \
+                                         [$net wire_capacitance [sta::cmd_scene] max] \
+                                         $input_slew $net_slew]
             foreach load $pins {
                 set outputs [clock_outputs [get_cells -of_objects $load] $clock]
                 if {[llength $outputs]} {
@@ -215,26 +294,31 @@ foreach db_net [$block getNets] {
     }
 }
 
-# Routed length by layer: the long side of each segment less its width
-proc routed_lengths {db_net} {
+# Routed length by layer, the long side of each segment less its width, and
+# the number of vias
+proc routed_wire {db_net} {
     set lengths {}
+    set vias    0
     set wire [$db_net getWire]
     if {$wire eq "NULL"} {
-        return $lengths
+        return [list $lengths $vias]
     }
     set dbu    [[$db_net getBlock] getDbUnitsPerMicron]
     set shape  [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
     while {[$shapes next $shape]} {
-        if {[$shape isVia]} continue
+        if {[$shape isVia]} {
+            incr vias
+            continue
+        }
         set layer [[$shape getTechLayer] getName]
         set long  [expr {max([$shape getDX], [$shape getDY])}]
         set short [expr {min([$shape getDX], [$shape getDY])}]
         dict set lengths $layer [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0)
                                        + double($long - $short) / $dbu}]
     }
-    return $lengths
+    return [list $lengths $vias]
 }
 
 # Without wires, the length of the routes that the estimate draws. The
@@ -263,17 +347,34 @@ foreach level $levels {
     lassign $level clock number names loads sinks slew_max slew_mean arrival_max arrival_mean
     set wire   0.0
     set layers {}
+    set nets   {}
     foreach name $names {
         set net [get_nets $name]
+        set net_layers {}
+        set net_vias   0
         if {$routed} {
-            dict for {layer length} [routed_lengths [sta::sta_to_db_net $net]] {
+            lassign [routed_wire [sta::sta_to_db_net $net]] net_layers net_vias
+            set net_wire [tcl::mathop::+ 0.0 {*}[dict values $net_layers]]
+            dict for {layer length} $net_layers {
                 dict set layers $layer [expr {([dict exists $layers $layer] ? [dict get $layers $layer] : 0.0)
                                               + $length}]
-                set wire [expr {$wire + $length}]
             }
         } else {
-            set wire [expr {$wire + [$net wire_capacitance [sta::cmd_scene] max] / $farads_per_um}]
+            set net_wire [expr {[$net wire_capacitance [sta::cmd_scene] max] / $farads_per_um}]
         }
+        set wire [expr {$wire + $net_wire}]
+
+        # One line a net, after its level
+        lassign [dict get $net_rows $name] driver_cell fanout pin_load wire_load input_slew net_slew
+        set net_row [format "NET %s %d %s %s fanout %d pin_ff %.2f wire_ff %.2f wire_um %.1f\
+                             input_slew %.4f slew_max %.4f vias %d" \
+                         $clock $number $name $driver_cell $fanout \
+                         [expr {$pin_load * 1e15}] [expr {$wire_load * 1e15}] $net_wire \
+                         $input_slew $net_slew $net_vias]
+        foreach layer [lsort [dict keys $net_layers]] {
+            append net_row [format " %s_um %.1f" $layer [dict get $net_layers $layer]]
+        }
+        lappend nets $net_row
     }
     set row [format "LEVEL %s %d nets %d loads %d sinks %d slew_max %.4f slew_mean %.4f\
                      arrival_max %.4f arrival_mean %.4f wire_um %.1f" \
@@ -282,7 +383,7 @@ foreach level $levels {
     foreach layer [lsort [dict keys $layers]] {
         append row [format " %s_um %.1f" $layer [dict get $layers $layer]]
     }
-    lappend rows $row
+    lappend rows $row {*}$nets
     incr total_nets  [llength $names]
     incr total_sinks $sinks
 }
@@ -300,7 +401,7 @@ foreach row $rows {
     puts $report $row
 }
 puts $report [format "TOTAL clocks %d levels %d nets %d sinks %d wire %s" \
-                  [llength $clocks] [llength $rows] $total_nets $total_sinks \
+                  [llength $clocks] [llength $levels] $total_nets $total_sinks \
                   [expr {$routed ? "routed" : "estimated"}]]
 close $report
 
