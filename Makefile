@@ -121,7 +121,7 @@ endif
 
 # Hooks of the stages after placement have their own stamps, so that an edit
 # there restarts the flow from that stage.
-CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl
+CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl $(if $(filter 1p,$(VARIANT)),flow/1p/clock_balance.tcl)
 ROUTE_FILES = flow/global_route.tcl
 DETAIL_FILES = flow/decap.tcl
 FINAL_FILES = flow/eco.tcl
@@ -131,7 +131,7 @@ TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
 FLOW_FILES  = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
     $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(DETAIL_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl)) \
     $(if $(filter compact,$(VARIANT)),$(wildcard flow/compact/*.tcl)) \
-    $(if $(filter 1p,$(VARIANT)),$(wildcard flow/1p/*.tcl))
+    $(if $(filter 1p,$(VARIANT)),$(filter-out $(CTS_FILES),$(wildcard flow/1p/*.tcl)))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
     SYNTH_NETLIST=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
@@ -625,7 +625,7 @@ SIGNOFF_CHECKS_1p = clock-table clock-table-fails clock-slew clock-slew-fails sc
     1p-reset-xcheck reset-xcheck-final divider-phase crossing-order 1p-port-order 1p-port-order-fails \
     1p-port-conflict-fails 1p-port-word-fails 1p-port-modes \
     1p-check-floorplan check-floorplan-final check-topmetal2 handoff-fails cell-breakdown power-groups \
-    worst-paths 1p-endpoints 1p-first-tree 1p-tree-levels tree-levels-fails
+    worst-paths 1p-endpoints 1p-first-tree 1p-tree-levels 1p-tree-levels-fails
 
 # SIGNOFF_VARIANTS=compact signs off one configuration alone.
 SIGNOFF_VARIANTS ?= frozen eco 143 compact 1p

@@ -173,6 +173,16 @@ doc/figures/placed_1p.png: $(SP_DIR)/flow/3_place.def scripts/placed_image.tcl
 	DEF_FILE=$< IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/placed_image.tcl
 
+# Guides by grid cell of the global routes, drawn as a map of where the
+# routes crowd
+SP_GRT_ODB = $(SP_DIR)/flow/results/ihp-sg13g2/$(TOP)/base/5_1_grt.odb
+
+doc/figures/usage_1p.png: $(SP_GRT_ODB) scripts/route_usage.tcl scripts/usage_map.py
+	mkdir -p $(SP_DIR)/congestion
+	ODB_FILE=$< REPORT_FILE=$(SP_DIR)/congestion/usage.txt $(call pnr_run,scripts/route_usage.tcl) \
+	    > $(SP_DIR)/congestion/usage.log 2>&1 || { tail -5 $(SP_DIR)/congestion/usage.log; exit 1; }
+	$(PYTHON) scripts/usage_map.py $(SP_DIR)/congestion/usage.txt $@
+
 doc/figures/routed_1p.png: $(SP_DIR)/final/$(TOP).def flow/layout_image.tcl
 	DEF_FILE=$< IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/layout_image.tcl
@@ -211,6 +221,12 @@ SP_TREE_DIR = $(SP_DIR)/treelevels
 	    runs/reports/tree_levels_1p.rst
 	cat runs/reports/tree_levels_1p.rst
 
-.PHONY: 1p-first-tree 1p-tree-levels
+# The comparison must refuse a report cut off in the middle of a line.
+1p-tree-levels-fails: $(SP_TREE_DIR)/estimate.txt
+	! $(PYTHON) scripts/tree_compare.py $< tests/cases/tree_levels_bad.txt $(SP_TREE_DIR)/bad.rst \
+	    > $(SP_TREE_DIR)/bad.txt 2>&1
+	grep -q "^FAIL tests/cases/tree_levels_bad.txt" $(SP_TREE_DIR)/bad.txt
+
+.PHONY: 1p-first-tree 1p-tree-levels 1p-tree-levels-fails
 
 include 1p/tests.mk

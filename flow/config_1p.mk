@@ -23,6 +23,13 @@ export CORE_ROWS  = 357
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/1p/post_global_place.tcl
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+
+# The release trees, then a later clock at the capture banks
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/1p/clock_balance.tcl
+
+# =============================================================================
 # Decoupling
 # =============================================================================
 
