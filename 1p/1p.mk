@@ -149,11 +149,21 @@ $(SP_BAD_DEF): $(SP_DIR)/flow/3_3_place_gp.def tests/cases/floorplan_bad_1p.tcl
 # port tests, and synthesis through global placement with the constraint and
 # floorplan checks and their failing case, equivalence of the placed netlist
 # to the derivative's RTL, and sign-off's early run on the placement
-1p-ci: 1p-function-signoff 1p-port-order 1p-port-order-fails 1p-port-conflict-fails 1p-port-word-fails \
-    1p-port-modes
-	$(MAKE) --no-print-directory VARIANT=1p ci-flow equivalence early-signoff 1p-check-floorplan-fails
+# The function checks and the layout run side by side. The copy is made
+# first under both variants' stamps, so that neither side makes it again
+# while the other reads it.
+1p-ci:
+	$(MAKE) --no-print-directory 1p-src
+	$(MAKE) --no-print-directory VARIANT=1p 1p-src
+	$(MAKE) --no-print-directory -j2 1p-ci-function 1p-ci-layout
 
-.PHONY: 1p-ci
+1p-ci-function: 1p-function-signoff 1p-port-order 1p-port-order-fails 1p-port-conflict-fails \
+    1p-port-word-fails 1p-port-modes
+
+1p-ci-layout:
+	$(MAKE) --no-print-directory -j1 VARIANT=1p ci-flow equivalence early-signoff 1p-check-floorplan-fails
+
+.PHONY: 1p-ci 1p-ci-function 1p-ci-layout
 
 # =============================================================================
 # Every endpoint of the derivative's final layout
