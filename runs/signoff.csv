@@ -29,6 +29,21 @@ manakin_sqm_143,setup_slack_ns,0.63798
 manakin_sqm_143,synth_cells,32370
 manakin_sqm_143,timed_endpoints,35844
 manakin_sqm_143,wire_length_um,2.1712e+06
+manakin_sqm_1p,bench_alarm_latency_cycles,268
+manakin_sqm_1p,bench_snapshot_cycles,4657
+manakin_sqm_1p,cell_area_um2,789748
+manakin_sqm_1p,core_area_um2,2.73994e+06
+manakin_sqm_1p,die_area_um2,2.8108e+06
+manakin_sqm_1p,excepted_endpoints,46
+manakin_sqm_1p,exceptions,12
+manakin_sqm_1p,hold_slack_ns,0.025418
+manakin_sqm_1p,max_delays_ns,8.5
+manakin_sqm_1p,period_ns,8.5
+manakin_sqm_1p,power_mw,26.7447
+manakin_sqm_1p,setup_slack_ns,0.780706
+manakin_sqm_1p,synth_cells,32441
+manakin_sqm_1p,timed_endpoints,36075
+manakin_sqm_1p,wire_length_um,2.1281e+06
 manakin_sqm_compact,bench_alarm_latency_cycles,268
 manakin_sqm_compact,bench_snapshot_cycles,4657
 manakin_sqm_compact,cell_area_um2,792171
