@@ -182,6 +182,15 @@ pins, so the 151 ps of release 1.4 was built in, not lost by routing
 (review T-3). A comparison against the release 1.4 grade's layout, run once
 by hand with the same scripts, gave 2 of its 49 levels over 15%.
 
+Run release_1_6 compared the same layout again with the report of review
+T-7, which names the net, load, layers and cause of every level over 15%,
+and with the estimate's clock wires and vias priced as sign-off extracts
+them. Four of the five levels came from the estimate's wire model (Metal5
+at 0.086 fF/um, the tree leaves at the signal wire's 0.173 fF/um and vias at
+2 ohm) and are now within 15%. The fifth, clk_div2 level 6
+(``clknet_3_1_0__00392_``), was routed 595 um against 507 um estimated, and
+stays at -20.4% with that cause named (``runs/reports/tree_levels_compact.rst``).
+
 5. Closure by class
 ===================
 

@@ -61,3 +61,16 @@ release_1_5_eco,cdb1bef,sign-off of the release 1.3 ECO (clean checkout),1.308,0
 release_1_5_143,cdb1bef,sign-off of the 143.22 MHz grade (clean checkout),0.638,0.000,0.028,0,0,1627011,32.93,39695,release_1_5.rst
 release_1_5,cdb1bef,sign-off of the compact derivative (clean checkout),1.003,0.000,0.045,0,0,1625950,26.91,39567,release_1_5.rst
 tree_levels_2,5855c1c,tree level report of the compact layout written again with its generator line,,,,,,,,,release_1_5.rst
+p1_synth_1,uncommitted,first synthesis of the single-port derivative's copy (cell budget),,,,,,1291912,,,release_1_6_1p.rst
+p1_place_1,uncommitted,global placement of the 4230 x 358 site outline (floorplan check 51.88%),,,,,,,,,release_1_6_1p.rst
+p1_place_2,uncommitted,placement of the 4230 x 357 site outline (52.03%); word register read missed with ideal clocks,-0.007,-0.007,,,,,,,release_1_6_1p.rst
+p1_place_3,uncommitted,word registers at the banks' output pins; global route without overflow,0.458,0.000,0.039,0,,,,,release_1_6_1p.rst
+p1_final_1,uncommitted,first routed layout; first tree crossing clk_div2 to clk 0.601 ns,0.447,0.000,0.000,0,,,,,release_1_6_1p.rst
+p1_final_2,uncommitted,buffer before each capture bank clock pin; crossing 0.489 ns,0.453,0.000,0.006,0,0,,,,release_1_6_1p.rst
+p1_signoff_2,uncommitted,working sign-off of p1_final_2 (all but the record),0.781,0.000,0.025,0,0,1481667,26.74,39423,release_1_6_1p.rst
+p1_density_1,fed3532,metal density of the single-port derivative (layout cdc730118920),,,,,,,,,release_1_6_1p.rst
+release_1_6_frozen,fed3532,sign-off of release 1.2 design (clean checkout),1.306,0.000,0.048,0,0,1629076,27.06,39687,release_1_6.rst
+release_1_6_eco,fed3532,sign-off of the release 1.3 ECO (clean checkout),1.308,0.000,0.048,0,0,1629684,27.09,39721,release_1_6.rst
+release_1_6_143,fed3532,sign-off of the 143.22 MHz grade (clean checkout),0.638,0.000,0.028,0,0,1627011,32.93,39695,release_1_6.rst
+release_1_6_compact,fed3532,sign-off of the compact derivative (clean checkout),1.003,0.000,0.045,0,0,1625950,26.91,39567,release_1_6.rst
+release_1_6,fed3532,sign-off of the single-port derivative (clean checkout),0.781,0.000,0.025,0,0,1481667,26.74,39423,release_1_6.rst
