@@ -449,3 +449,52 @@ delivered. The cases are listed below with the test or run that covers each.
      - The closure tables of the grade's and the derivative's run records give each class's slack before and after.
      - The run records "Release 1.4, the 143.22 MHz grade" (section 4) and "Release 1.5, the compact derivative".
      - C
+
+Release 1.6 is a derivative of the 117.6 MHz function with single-port
+capture banks in a smaller 1.5:1 slot, while releases 1.2 to 1.5 stay
+frozen. Its plan was reviewed before the work from the requirements, the
+plan and the released project. Cases M-1 to M-3 come from that review, and
+T-6 and T-7 from the review of what release 1.5 delivered. The phase column
+gives S for this release. The cases are listed below with the test or run
+that covers each.
+
+.. list-table:: Review of release 1.6
+   :header-rows: 1
+   :widths: 6 8 30 28 28 5
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Phase
+   * - M-1
+     - high
+     - With the port read at the first clk edge after the request and the word registered on clk at the next clk edge, which is a clk_div2 edge, the word register loads again at the shared edge where the FFT takes it. Silicon and the RTL give word k, but the netlists, simulated without delays, and the mutant check's design give word k+1 in all 512 stage-1 reads, so the bench fails on both netlists while CI's RTL bench passes.
+     - The port reads only at the mid edge, registers the word at the next mid edge and holds it across the shared edge at which the FFT's read register takes it (specification, section 13.2). The read latency stays four clk cycles, so SNAP_CYCLES (4,657) and LATENCY (271) are release 1.3's.
+     - The locked bench on the derivative's RTL and on both netlists in sign-off (bench and gatesim); ``make 1p-port-order``, which checks every word in the RTL and the netlist order, and ``make 1p-port-order-fails``, which must fail on a port that loads its word at the shared edge (543 words of request k+1 in the netlist order); the derivative's mutants.
+     - S
+   * - M-2
+     - low
+     - Release 1.3 placed 39,721 cells against the 40,000 goal, and the change adds word flops, address multiplexers, phase gating, leaf buffers and hold cells.
+     - A budget of about 250 cells at synthesis, checked at the first synthesis.
+     - The first synthesis: 32,449 cells against release 1.3's 32,213, 236 more (226 without buffers). Sign-off's ``placed_cells`` goal on the final layout.
+     - S
+   * - M-3
+     - low
+     - The start area of release 1.3 is 1,565,466 um2, so the die limit leaves about 16,000 um2 for the change at 52.0%.
+     - The specification (section 13.3) states the derivative's measured start area, 1,425,573 um2, of which the change's own cells take 1,967 um2.
+     - The derivative's floorplan check in CI and in sign-off (52.03% of the core, 1.505:1).
+     - S
+   * - T-6
+     - low
+     - The endpoint script and sign-off differed by up to 0.022 ns of setup and 0.013 ns of hold on the same library and layout, without a known cause, while the integration notes gave the top the script's port paths.
+     - The script ran in the layout tool's timer, which leaves pins held by case analysis out of output slews (the scan clock muxes), times the inputs of a gate that carry one signal as switching together, and refers the port budgets to another register with a common path credit. It now runs in OpenROAD's timer, which sign-off runs, reads the layout's DEF, and reads the parasitics ahead of the constraints as sign-off does. The integration notes (section 15) give the cause and tell the top to use sign-off's figures, which the corrected reports equal.
+     - ``make release-endpoints``, ``grade-endpoints``, ``compact-endpoints`` and ``1p-endpoints`` in the release run; the script stops in the layout tool's timer. Worst slacks of every configuration equal sign-off's (integration notes, section 15).
+     - S
+   * - T-7
+     - low
+     - Five levels of the compact derivative's divided trees differed by 15.5 to 19.1% between estimated and extracted worst slew, listed without a cause.
+     - The tree level report names, for each level over 15%, the net with the worst slew, its driver, fanout, pin load, estimated and routed wire, routed layers and the cause worked out from the two reports. The causes were the estimate's wire model (Metal5 at 0.086 fF/um, tree leaves at the signal wire's 0.173 fF/um, vias at 2 ohm, where sign-off extracts 0.10 to 0.13 fF/um and 20 ohm) on four levels and a routing detour on the fifth. The estimate now prices clock wires and vias as sign-off extracts them, and the compact layout keeps one level over 15%, the detour.
+     - ``make tree-levels`` and ``make 1p-tree-levels`` with their failing cases; ``runs/reports/tree_levels_compact.rst`` and ``runs/reports/tree_levels_1p.rst`` (one level over 15% on the derivative, a Metal5 trunk, with its cause).
+     - S

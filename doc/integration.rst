@@ -415,35 +415,37 @@ to each pin.
 
 The block carries no metal fill. The kit's density deck (``make
 handoff-density``, with ``VARIANT=eco``, ``VARIANT=143`` or
-``VARIANT=compact``) gives the densities below over the block's area, against
-the kit's global limits, for every released layout: release 1.2 (run
-release_1_2, layout 9cf89d34486c), release 1.3 (run density_1_3 on the
-release 1.3 layout 2dd2215f4676), the 143.22 MHz grade (run grade_check,
-layout 224192ae15d6) and the compact derivative (run compact_1, layout
-4b098c8538b2).
+``VARIANT=compact`` or ``VARIANT=1p``) gives the densities below over the
+block's area, against the kit's global limits, for every released layout:
+release 1.2 (run release_1_2, layout 9cf89d34486c), release 1.3 (run
+density_1_3 on the release 1.3 layout 2dd2215f4676), the 143.22 MHz grade
+(run grade_check, layout 224192ae15d6), the compact derivative (run
+compact_1, layout 4b098c8538b2) and the single-port derivative (run
+p1_density_1, layout cdc730118920).
 
 .. table:: Density of the block
 
-   =========  ===========  ===========  ===========  ===========  =============
-   Layer      Release 1.2  Release 1.3  143.22 MHz   Compact      Kit's limits
-   =========  ===========  ===========  ===========  ===========  =============
-   Activ      33.9%        33.95%       33.94%       34.26%       35% to 55%
-   GatPoly    23.6%        23.55%       23.56%       20.14%       15% at least
-   Metal1     29.4%        29.41%       29.40%       31.39%       35% to 60%
-   Metal2     14.6%        14.62%       14.49%       18.17%       35% to 60%
-   Metal3     16.1%        16.14%       16.16%       20.47%       35% to 60%
-   Metal4     16.9%        16.94%       16.87%       21.30%       35% to 60%
-   Metal5     6.7%         6.69%        6.69%        8.55%        35% to 60%
-   TopMetal1  8.4%         8.42%        8.42%        8.35%        25% to 70%
-   TopMetal2  0%           0%           0%           0%           25% to 70%
-   =========  ===========  ===========  ===========  ===========  =============
+   =========  ===========  ===========  ===========  ===========  ===========  =============
+   Layer      Release 1.2  Release 1.3  143.22 MHz   Compact      Single-port  Kit's limits
+   =========  ===========  ===========  ===========  ===========  ===========  =============
+   Activ      33.9%        33.95%       33.94%       34.26%       33.74%       35% to 55%
+   GatPoly    23.6%        23.55%       23.56%       20.14%       23.46%       15% at least
+   Metal1     29.4%        29.41%       29.40%       31.39%       29.96%       35% to 60%
+   Metal2     14.6%        14.62%       14.49%       18.17%       13.60%       35% to 60%
+   Metal3     16.1%        16.14%       16.16%       20.47%       15.21%       35% to 60%
+   Metal4     16.9%        16.94%       16.87%       21.30%       15.97%       35% to 60%
+   Metal5     6.7%         6.69%        6.69%        8.55%        6.61%        35% to 60%
+   TopMetal1  8.4%         8.42%        8.42%        8.35%        8.48%        25% to 70%
+   TopMetal2  0%           0%           0%           0%           0%           25% to 70%
+   =========  ===========  ===========  ===========  ===========  ===========  =============
 
 The deck finds windows of 800 x 800 um below the local minimum of 25% on
 each of Metal2 to Metal5 (15 windows each) on every layout, and on Metal1
 one window on release 1.2 (22.9%, in the south-east corner of the block)
 and release 1.3, and two on the grade. On the compact derivative the deck
-finds 8 or 9 such windows on each of Metal2 to Metal5 and none on Metal1.
-The top must
+finds 8 or 9 such windows on each of Metal2 to Metal5 and none on Metal1,
+and on the single-port derivative 15 on each of Metal2 to Metal5 and two on
+Metal1. The top must
 therefore fill Activ and Metal1 to TopMetal2 over the block's area in the
 chip's GDS, with the kit's fill rules and clear of the block's shapes, and
 run the density deck on the chip. The fill goes into the merged GDS after
@@ -552,8 +554,13 @@ The following limits and open items stand at this layout.
   the reference register. The block's own timing gives none on port paths
   either.
 * The block has no metal fill and is under the kit's density minimums on every
-  metal layer, as measured on the release 1.2, release 1.3, 143.22 MHz and
-  compact layouts (section 9).
+  metal layer, as measured on the release 1.2, release 1.3, 143.22 MHz,
+  compact and single-port layouts (section 9).
+* Clearing ``HOLD`` while ``ENABLE`` is set, once both the capture and the
+  correlator have sampled it set, leaves ``BUSY`` at 1 and ``HELD`` at 0
+  until software clears ``ENABLE``, on every release of the 117.6 MHz
+  function (verification, section 10.3). Software that clears ``HOLD``
+  should clear ``ENABLE`` first, as section 10 does.
 
 13 The 143.22 MHz grade
 =======================
@@ -770,27 +777,140 @@ behind each view and each figure that the top uses is given below.
 
 Every endpoint of each released layout was timed in both modes at both
 corners with each library, with sign-off's parasitics of the release run
-release_1_5 (``make release-endpoints``, ``make grade-endpoints`` and ``make
-compact-endpoints``; reports ``runs/reports/endpoints*.rst``). The worst
-slack of each configuration is given below, with sign-off's own figure.
+release_1_6 (``make release-endpoints``, ``make grade-endpoints``, ``make
+compact-endpoints`` and ``make 1p-endpoints``; reports
+``runs/reports/endpoints*.rst``). The worst slack of each configuration is
+given below, with sign-off's own figure.
 
 .. table:: Worst slack of each configuration with each cell library (ns)
 
-   ===================  ==========  ==========  ==========  ==========  ===============
-   Configuration        Setup,      Setup,      Hold,       Hold,       Sign-off,
-                        0.1.3       0.1.4       0.1.3       0.1.4       setup / hold
-   ===================  ==========  ==========  ==========  ==========  ===============
-   Release 1.2          +1.328      +0.979      +0.056      +0.019      +1.306 / +0.048
-   Release 1.3          +1.330      +0.979      +0.056      +0.014      +1.308 / +0.048
-   143.22 MHz grade     +0.637      +0.344      +0.041      +0.008      +0.638 / +0.028
-   Compact derivative   +1.004      +0.597      +0.046      +0.017      +1.003 / +0.045
-   ===================  ==========  ==========  ==========  ==========  ===============
+   ======================  ==========  ==========  ==========  ==========  ===============
+   Configuration           Setup,      Setup,      Hold,       Hold,       Sign-off,
+                           0.1.3       0.1.4       0.1.3       0.1.4       setup / hold
+   ======================  ==========  ==========  ==========  ==========  ===============
+   Release 1.2             +1.306      +0.980      +0.048      +0.017      +1.306 / +0.048
+   Release 1.3             +1.308      +0.980      +0.048      +0.006      +1.308 / +0.048
+   143.22 MHz grade        +0.638      +0.344      +0.028      -0.006      +0.638 / +0.028
+   Compact derivative      +1.003      +0.597      +0.045      +0.011      +1.003 / +0.045
+   Single-port derivative  +0.781      +0.372      +0.025      -0.001      +0.781 / +0.025
+   ======================  ==========  ==========  ==========  ==========  ===============
 
 Setup is the worst of functional mode at the slow corner, in every case on
-the correlator's accumulate loop except release 1.2 and 1.3 with the
-platform's copy (clk to clk_div4, scan data into the lockup latches). Hold
-is the worst of both modes, in every case shift mode at the fast corner.
-Every configuration meets both with either library. The endpoint script and
-sign-off differ by up to 0.022 ns on setup and 0.013 ns on hold with the
-same library; the reason was not looked into, and sign-off's figures are
-the ones signed off.
+the correlator's accumulate loop. Hold is the worst of both modes, in every
+case shift mode at the fast corner. With the platform's copy, which
+sign-off reads, every configuration meets both. With the kit's library the
+143.22 MHz grade misses hold by up to 0.006 ns on 18 AXI input port paths
+in shift mode at the fast corner (for example ``s_axi_wdata[15]`` into
+``u_axi.w_data[15]``), and the single-port derivative by up to 0.001 ns at
+three AXI registers behind input ports (``u_axi.w_data[25]``,
+``u_axi.w_data[22]``, ``u_axi.s_axi_bvalid``), against scan_clk, where the
+flow's hold margin of -0.001 ns ends the repair. Sign-off's figures of
++0.028 and +0.025 ns are the ones signed off, and a top that times these
+layouts with the kit's library must give those inputs 0.006 ns (grade) or
+0.001 ns (derivative) more hold at the pins.
+
+The endpoint reports are timed in OpenROAD's own timer, the timer that
+sign-off runs, on the layout's DEF, with the parasitics read ahead of the
+constraints as sign-off reads them. Every endpoint then has sign-off's slack
+within 0.5 ps in both modes at both corners. Up to release 1.5 the reports
+were timed in the layout tool's timer, which differs from sign-off's in
+three terms. It leaves pins held by case analysis out of a cell's output
+slew, so the late slew at the scan clock muxes was 0.027 ns lower and paths
+between two clocks read up to 0.014 ns more setup slack and 0.032 ns more
+hold slack. It times the inputs of a gate that carry one signal as
+switching together, which changed the hold slack of some short paths by up
+to 0.146 ns. It also refers the port budgets to another register, with a
+common path credit that sign-off does not give, which moved the port paths
+by up to 0.15 ns in functional mode and 0.41 ns in shift mode. The worst
+slacks of release 1.5's reports were therefore up to 0.022 ns above
+sign-off's on setup and 0.013 ns on hold (review T-6). The top uses
+sign-off's figures and the port paths of the reports of release 1.6, which
+are the same, and the port paths of the earlier reports are withdrawn.
+
+16 The single-port derivative
+=============================
+
+16.1 Slot, pins and views
+-------------------------
+
+The single-port derivative (level ``manakin_sqm_1p``, release 1.6) is the
+release 1.3 function at 117.6 MHz with single-port capture banks, in a
+1.5:1 slot 9.1% smaller than release 1.3's. Its ports, their directions and
+their edges are those of release 1.3, which sign-off holds as a frozen
+interface; its outline, pin positions and pin order are its own. ``ID``
+reads 0x53514D02, and software is that of the 117.6 MHz grade.
+
+.. table:: Slot of the single-port derivative
+
+   ====================  ==============================================================
+   Item                  Value
+   ====================  ==============================================================
+   Die                   2,050.48 x 1,370.80 um (2,810,798 um2), origin at the lower left
+   Core                  2,030.40 x 1,349.46 um from 10.08, 11.34 um
+   West pins             ``tap_*``, clk and rst_n, from y = 222.7 to 1,148.0 um
+                         (clk at y = 685.4 um)
+   North pins            ``s_axi_*``, aclk, aresetn and alarm, from x = 1,271.5 to
+                         2,040.5 um (aclk at x = 1,381.9 um)
+   South pins            scan, from x = 1,629.4 to 2,040.5 um
+   Supply                VDD and VSS on the TopMetal1 straps, 75.6 um pitch
+   ====================  ==============================================================
+
+Pins are drawn on Metal2 (north and south edges) and Metal3 (west edge), and
+their exact shapes are given in the derivative's LEF. ``make VARIANT=1p
+final`` builds the layout into ``build/1p/final`` and ``make handoff
+VARIANT=1p`` its views into ``build/1p/handoff``; the text views are
+committed in ``views/1p/`` with the same names, modes and corners as those
+of section 11.
+
+The clocks and port budgets are those of section 3.1 and section 2. The
+budgets count from the clock's reference arrival at the block's registers,
+which the derivative's SDC files give as figures of each corner: clk
+2.2260 / 2.5233 ns (early / late) and aclk 2.3396 / 2.6334 ns at the slow
+corner.
+
+16.2 Latency at the block pins
+------------------------------
+
+The clock tree paths of the derivative's views at zero input slew are shown
+below.
+
+.. table:: Clock tree paths of the single-port derivative's views at zero input slew (ns)
+
+   ========  =========  ==========  ==========  ==========  ==========
+   Clock     Corner     Min rise    Max rise    Min fall    Max fall
+   ========  =========  ==========  ==========  ==========  ==========
+   clk       slow       2.193       2.449       2.293       2.484
+   clk       typical    1.366       1.538       1.440       1.565
+   clk       fast       0.915       1.030       0.953       1.043
+   aclk      slow       2.416       2.461       2.571       2.608
+   aclk      typical    1.515       1.546       1.618       1.644
+   aclk      fast       1.027       1.051       1.077       1.098
+   ========  =========  ==========  ==========  ==========  ==========
+
+16.3 Memory set
+---------------
+
+The block brings no memory test port out. Each wrapper ties its SRAM's BIST
+inputs low and its ``*_DLY`` pins to 1, so the chip's memory test plan must
+count the macros below as reached only through the block's function. The
+memory set of the derivative is given below, with the clock that runs each
+macro in operation. Every macro keeps the kit's pin names.
+
+.. table:: Memory set of the single-port derivative
+
+   ========  ===============================  =====  ========  =============================
+   Instance  SRAM                             Words  Clock     Use
+   ========  ===============================  =====  ========  =============================
+   u_cap0    RM_IHPSG13_1P_512x32_c2_bm_bist  512    clk       Capture bank 0
+   u_cap1    RM_IHPSG13_1P_512x32_c2_bm_bist  512    clk       Capture bank 1
+   u_work0   RM_IHPSG13_1P_512x32_c2_bm_bist  512    clk_div2  FFT working bank 0
+   u_work1   RM_IHPSG13_1P_512x32_c2_bm_bist  512    clk_div2  FFT working bank 1
+   u_twid    RM_IHPSG13_1P_256x32_c2_bm_bist  256    clk_div2  Twiddle table
+   u_spec    RM_IHPSG13_2P_512x32_c2_bm_bist  512    clk_div2  Spectrum, both ports
+   u_mask    RM_IHPSG13_1P_256x32_c2_bm_bist  256    clk_div4  Chip and spectrum masks
+   u_avg     RM_IHPSG13_1P_256x64_c2_bm_bist  256    clk_div2  Correlation averages
+   ========  ===============================  =====  ========  =============================
+
+Each macro name is the instance's path with ``.u_macro`` added (for example
+``u_cap0.u_macro``). A capture bank's clock pin is fed through its own
+buffer (``u_cap0_clock_delay``, ``u_cap1_clock_delay``).

@@ -458,3 +458,59 @@ The changes are listed below.
      - ``views/compact/``: LEF, Liberty of both modes at three corners and SDC of both modes, for the derivative.
    * - Documents
      - Specification section 12 (the derivative), integration notes sections 14 (the derivative) and 15 (cell library revisions), density of the derivative (section 9), review table C-1 to C-3 and T-3 to T-5, run records "Release 1.5, the compact derivative" and "Release 1.5", and the grade's closure table with each class's figures.
+
+
+12 Release 1.6
+==============
+
+Release 1.6 is built from commit fed3532. It adds the derivative with
+single-port capture banks (level ``manakin_sqm_1p``) of the 117.6 MHz
+function in a 1.5:1 slot 9.1% smaller than release 1.3's, and keeps
+releases 1.2, 1.3, 1.4 and 1.5 as they were. Its release run, ``make
+signoff`` on a clean checkout with an empty build folder (run record
+"Release 1.6"), rebuilt the release 1.2, 1.3, 1.4 and 1.5 layouts byte for
+byte and signed them off again (SIGNOFF PASS with 31, 32, 31 and 31
+checks), then built the derivative's layout (DEF sha256 cdc730118920) and
+signed it off (SIGNOFF PASS with 31 checks, every goal met), with every
+project check passing. ``signoff run --release`` on the derivative's
+configuration, on the same build with its own output folder, ends in
+SIGNOFF PASS with 32 checks.
+
+The derivative's function, register map and ID (0x53514D02) are those of
+release 1.3, at the same periods, so software and masks are those of the
+117.6 MHz grade. The capture banks are single-port 512x32 SRAMs, each behind
+a port unit that reads at the clk edge between two clk_div2 edges and holds
+its word across the next shared edge (specification, section 13.2). The
+read keeps its four clk cycles, so SNAP_CYCLES and LATENCY are release
+1.3's. Its goals are met, as shown below.
+
+.. table:: Goals of the single-port derivative
+
+   ======================  ==========  ===========  ===========
+   Figure                  Goal        Release 1.3  Derivative
+   ======================  ==========  ===========  ===========
+   Power, workload run     29.0 mW     27.09 mW     26.74 mW
+   Placed standard cells   40,000      39,721       39,423
+   Starting utilization    52 +- 0.5   51.9%        52.03%
+   Die area                2,840,000   3,091,204    2,810,798
+   ======================  ==========  ===========  ===========
+
+The changes are listed below.
+
+.. list-table:: Changes in release 1.6
+   :header-rows: 1
+
+   * - Area
+     - Change
+   * - Sources
+     - The derivative's copy (``1p/series``) is the release 1.3 copy with its own ``design.json`` and the capture port patch (``1p/rtl.patch``): the two capture banks on the single-port wrapper, a port unit for each (``sqm_cap_port``) with the mid-edge read, the word register, write priority and the conflict assertion, and the divider's phase bit brought out. The frozen ``rtl/`` is unchanged. The change adds 236 cells at synthesis.
+   * - Layout
+     - ``flow/config_1p.mk``: a core of 4,230 sites by 357 rows at 52.03% starting utilization, the release macro rows, the word registers placed at the banks' output pins (``flow/1p/post_global_place.tcl``), the release trees with a buffer before each bank's clock pin (``flow/1p/clock_balance.tcl``), the release grid on the new outline and 1 nF of decoupling.
+   * - Sign-off configuration
+     - ``signoff/manakin_sqm_1p.toml`` includes the derivative's locked limits, keeps release 1.3's ports, and has the goals above. ``make signoff`` signs off all five configurations; ``make ci`` adds the derivative's function checks with mutants, its port tests and its flow through global placement.
+   * - Own checks
+     - Capture port tests (``make 1p-port-order``, ``1p-port-order-fails``, ``1p-port-conflict-fails``, ``1p-port-word-fails``, ``1p-port-modes``), the derivative's floorplan check and failing case, its first tree at both corners and its tree levels. The endpoint script now runs in sign-off's own timer and equals sign-off's slacks (review T-6), and the tree level report names the net, load, layers and cause of every level over 15% (review T-7).
+   * - Hand-off views
+     - ``views/1p/``: LEF, Liberty of both modes at three corners and SDC of both modes, for the derivative.
+   * - Documents
+     - Specification section 13 (the derivative), integration notes section 16 (slot, pins, views, latencies and memory set) and the corrected endpoint figures (section 15), density of the derivative (section 9), verification section 10, review table M-1 to M-3, T-6 and T-7, run records "Release 1.6, the single-port derivative" and "Release 1.6".

@@ -1096,3 +1096,226 @@ routed, not by the platform's single clock wire value, so the tree step's
 estimate already stands for the routed layers. The slew and arrival of each
 tree level, estimated after the tree step and extracted by sign-off on the
 final layout, are compared by ``make tree-levels`` (review T-3).
+
+
+13 Derivative with single-port capture banks
+============================================
+
+13.1 Memories
+-------------
+
+Release 1.6 is the release 1.3 function at the 117.6 MHz grade (level
+``manakin_sqm_1p``) with another memory set. The two capture banks are
+single-port 512x32 SRAMs (``RM_IHPSG13_1P_512x32_c2_bm_bist``,
+416.64 x 191.34 um) in place of the two-port ones (685.49 x 219.77 um). The
+spectrum bank stays two-port, because the fused last stage of the FFT reads
+and writes it in every clk_div2 cycle, and the other macros are release
+1.3's. The register map, the ID (0x53514D02) and the interface are release
+1.3's port for port, on the same edges (section 7.3). Every target of the
+117.6 MHz grade stands, with the clocks, uncertainties and port budgets of
+section 11.1, except the outline.
+
+.. table:: Memory set of the derivative
+
+   =======  ===============================  =====  ================================
+   Macro    SRAM                             Port   Clock
+   =======  ===============================  =====  ================================
+   u_cap0   RM_IHPSG13_1P_512x32_c2_bm_bist  One    clk
+   u_cap1   RM_IHPSG13_1P_512x32_c2_bm_bist  One    clk
+   u_work0  RM_IHPSG13_1P_512x32_c2_bm_bist  One    clk_div2
+   u_work1  RM_IHPSG13_1P_512x32_c2_bm_bist  One    clk_div2
+   u_twid   RM_IHPSG13_1P_256x32_c2_bm_bist  One    clk_div2
+   u_spec   RM_IHPSG13_2P_512x32_c2_bm_bist  Two    clk_div2 (both)
+   u_mask   RM_IHPSG13_1P_256x32_c2_bm_bist  One    clk_div4
+   u_avg    RM_IHPSG13_1P_256x64_c2_bm_bist  One    clk_div2
+   =======  ===============================  =====  ================================
+
+One port is enough for a capture bank. Snapshot n is written into bank
+n mod 2 during its 512 clk cycles, stage 1 of the FFT reads it once it is
+complete (512 reads, one a clk_div2 cycle), and the bank is written again
+20,480 clk cycles after its snapshot began, so in operation a bank never has
+a write and a read in one cycle. The restart rule (section 2.2, SLVERR on an
+enabling write while the last enable's work runs) and ``HOLD`` keep that
+true across mode changes.
+
+13.2 Capture port
+-----------------
+
+Each capture bank has a port unit on clk (``sqm_cap_port``, instances
+u_cap0_port and u_cap1_port) between the macro and its two users.
+
+.. table:: Capture port signals
+
+   =========  =========  =====  =================================================================
+   Signal     Direction  Width  Function
+   =========  =========  =====  =================================================================
+   clk        In         1      clk root; the macro's clock
+   rst_n      In         1      clk reset, asynchronous, active low
+   mid        In         1      High in the clk cycle that ends at a mid edge (divider phase bit 0)
+   wr_en      In         1      Capture write, clk register
+   wr_addr    In         9      Write address
+   wr_data    In         32     Write word
+   rd_req     In         1      Stage-1 read request of this bank, clk_div2 register
+   rd_addr    In         9      Read address, clk_div2 register
+   rd_word    Out        32     Word read, clk register, changed only at mid edges
+   mem_*      Out/In     --     Macro pins: enable, write enable, address, write word, read word
+   =========  =========  =====  =================================================================
+
+A mid edge is a clk edge between two clk_div2 edges, at which clk_div2
+falls. Bit 0 of the divider's phase counter is 1 in the clk cycle before
+each mid edge. The FFT issues a read request from registers on clk_div2,
+which therefore hold it for two clk cycles, from a shared edge (where clk
+and clk_div2 rise together) to the next. The port reads only at the mid edge
+inside that interval, once for each request, and loads the word into its
+word register at the next mid edge. The word then holds across the following
+shared edge, at which the FFT's read register on clk_div2 takes it.
+
+.. table:: Read of a request issued at shared edge 2k
+
+   ==========  ======  ==================================================================
+   clk edge    Kind    Port
+   ==========  ======  ==================================================================
+   2k          Shared  FFT registers the request (rd_req, rd_addr)
+   2k+1        Mid     Macro reads rd_addr
+   2k+2        Shared  Nothing (the next request is registered)
+   2k+3        Mid     rd_word takes the word, and the macro reads the next request
+   2k+4        Shared  FFT's read register takes rd_word
+   ==========  ======  ==================================================================
+
+A write has priority at the port: with wr_en high the macro writes and a
+read at that edge is dropped. The simulation assertion ``a_port_conflict``
+flags any clk edge with wr_en and rd_req both high.
+
+The registers on clk_div2 never sample a value that changes at a shared
+edge. In silicon and in the RTL a divided-clock register takes the value
+that a clk register held before a shared edge, while the netlists, simulated
+without delays, give the value from after it (verification, section 3.5).
+A word register loaded at the shared edge would give word k in silicon and
+word k+1 in the netlists, so every bin of the spectrum would differ. Loaded
+only at mid edges, rd_word is the same on both sides of a shared edge, and
+the macro reads its request at an edge where the clk_div2 registers do not
+change. The latency of the read is four clk cycles from the request, as
+with the two-port banks, so the FFT's latency in clk_div2 cycles,
+SNAP_CYCLES (4,657 on the workload run) and LATENCY (271) are release
+1.3's.
+
+The request (clk_div2 to clk) and the word (clk to clk_div2) are timed as
+synchronous paths at one clk period, 8.5 ns. The macro's access time at the
+slow corner is 6.74 ns with the word register's load, so the read from a
+mid edge to the word register, which has two clk periods in operation, is
+timed at one period and keeps 0.89 ns of slack at sign-off. No multicycle
+path is set on it, and the constraints hold no exception for the port.
+
+13.3 Outline
+------------
+
+The core is a landscape rectangle of 1.50 +- 0.01, sized for 52.0 +- 0.5%
+starting utilization, measured as in section 7.1. Release 1.3 gives
+1,565,466 um2 at the start. The two banks take 141,860 um2 less, and the
+derivative measures 1,425,573 um2 at the start (691,919 um2 of macros and
+733,654 um2 of cells with scan flops and port buffers), so the change's own
+cells take 1,967 um2 of the about 16,000 um2 that the die limit leaves at
+52.0% (review M-3). The die area must not exceed 2,840,000 um2. The figures
+of the derivative's outline are given below.
+
+.. table:: Outline of the single-port derivative
+
+   ====================  ==================================================================
+   Item                  Value
+   ====================  ==================================================================
+   Core                  4,230 sites of 0.48 um by 357 rows of 3.78 um,
+                         2,030.40 x 1,349.46 um (1.505:1)
+   Core lower left       10.08, 11.34 um
+   Die                   2,050.48 x 1,370.80 um, 2,810,798 um2, 9.1% less than release 1.3's
+   Starting utilization  52.03%, allowed 52.0 +- 0.5
+   Rows                  1,874,264 um2 left by the macros and their halos, 39.1% filled at
+                         the start and 42.2% on the final layout, before decoupling
+   ====================  ==================================================================
+
+13.4 Macros and logic regions
+-----------------------------
+
+The macros stand in the three rows of section 7.2, placed by the release
+script, which sizes the rows from the macros it finds. Every macro stays
+unrotated (R0 or MX) with a halo of 20 um. At least 60 um in front of every
+pin edge is free of SRAMs, and two macros stand 40 um apart only where both
+facing edges are blank. The shorter capture banks leave the north row 1,251.5
+um long and the south row 1,608.8 um, so the AXI and scan windows open wider
+than the plan's 760 and 400 um.
+
+.. table:: Macro placement of the single-port derivative
+
+   =======  ===========================  ======  ========  ==================================
+   Macro    Lower left (um)              Orient  Pin edge  Pins face
+   =======  ===========================  ======  ========  ==================================
+   u_cap1   10.08, 1,168.02              R0      South     West band, tap and capture logic
+   u_avg    467.04, 1,239.84             R0      South     North band, metric engine
+   u_cap0   10.08, 11.34                 MX      North     West band, tap and capture logic
+   u_spec   467.04, 11.34                MX      North     South band, FFT and averager
+   u_twid   1,192.80, 11.34              MX      North     South band, FFT
+   u_work0  650.88, 567.00               R0      South     South band, FFT
+   u_work1  1,127.52, 567.00             R0      South     South band, FFT
+   u_mask   1,604.16, 567.00             MX      North     North band, metric engine
+   =======  ===========================  ======  ========  ==================================
+
+The logic regions are those of section 7.2. The FFT's stage-1 requests now
+run on clk from the south band to both capture banks, and the word register
+of each port stands in the first two rows in front of its bank's output
+pins, past the halo, with the two cells of its enable. Global placement had
+pulled those registers up to 700 um toward the FFT, and the read from the
+macro then missed setup by 0.007 ns before the tree (run record "Release
+1.6, the single-port derivative").
+
+13.5 Pin windows
+----------------
+
+The pins of each side stand in the stretch of the edge that no macro
+closes, as in section 12.3, and each window must be at least 200 um wide.
+
+.. table:: Pin windows of the single-port derivative
+
+   =====  ==================  ======================  ====  ==================================
+   Side   Window (um)         Between                 Pins  Pins
+   =====  ==================  ======================  ====  ==================================
+   West   222.7 to 1,148.0    u_cap0 and u_cap1       29    ``tap_*``, clk, rst_n
+   North  1,271.5 to 2,040.5  u_avg and the corner    123   ``s_axi_*``, aclk, aresetn, alarm
+   South  1,629.4 to 2,040.5  u_twid and the corner   19    scan
+   =====  ==================  ======================  ====  ==================================
+
+13.6 Power grid and decoupling
+------------------------------
+
+The grid is that of section 7.4 on the new outline. The decoupling total is
+release 1.2's 1 nF. After global routing the cells fill 42.1% of the rows,
+and 1 nF takes about 352,000 um2 (18.8% of the rows), so 39% of the rows
+stay free for the repair after detailed routing, against 43% in release 1.2
+and 30% in the compact derivative. At the 27 mW of the release 1.3 workload
+the block draws about 190 pC from VDD in each clk cycle, and 1 nF supplies
+half of that charge with the rail 0.1 V (8%) down. The cells keep 20 um
+clear of the port registers as in section 7.4, and the layout holds
+977.1 pF.
+
+13.7 Clock trees
+----------------
+
+The trees are built to the insertion window and slew targets of section 8.
+The clk root stays at mid height of the west window (y = 685.4 um). The core
+is 4.6% narrower and 4.8% lower than release 1.3's, so the farthest sinks
+lie about 2,705 um from the root (2,030 um across and 675 um up) against
+about 2,840 um. At the 0.4 ns a millimetre of the buffered trunk at the slow
+corner, the clk tree reaches its latest sink about 0.06 ns earlier than
+release 1.2's 1.88 ns, about 1.82 ns before the delay cells at its root. The
+capture banks' clock pins are now clk sinks only.
+
+The FFT's requests launch from the latest clk_div2 leaves and are taken by
+the capture banks, which the tree builder clocks among the earliest clk
+sinks. On the first tree that crossing had 0.601 ns of skew against the
+limit of 0.6 ns. A buffer in front of each bank's clock pin
+(``u_cap0_clock_delay``, ``u_cap1_clock_delay``) makes the bank about 0.1 ns
+later, which leaves 0.489 ns on that crossing. The read from the bank to its
+word register keeps 0.89 ns of setup slack, and the hold repair pads the
+bank's inputs back to their 0.1 ns margin. The first tree's insertion and skew are
+reported at both corners before routing (``make 1p-first-tree``), and the
+slew and arrival of each tree level, estimated after the tree step and
+extracted by sign-off on the final layout, are compared by
+``make 1p-tree-levels``.

@@ -1136,3 +1136,90 @@ comparison must refuse a report cut off in the middle of a line
 What was not done for the derivative: no new case was written, since the
 function did not change, and the mutant draw is that of release 1.3's copy,
 so its survivors are the same.
+
+
+10 Release 1.6, the single-port derivative
+==========================================
+
+10.1 Function checks
+--------------------
+
+The derivative's copy (``build/1p/src``) is the release 1.3 copy with the
+capture port patch (``1p/rtl.patch``), and its bench is the locked release
+1.3 bench with the release 1.3 cases, unchanged. Every expectation of
+section 7 stands, in cycles and in time: the read of a capture bank still
+takes four clk cycles from the FFT's request (specification, section 13.2),
+so the workload run gives SNAP_CYCLES 4,657 and the alarm latency of
+section 7 on the RTL, in the RTL's sampling order.
+
+The derivative's sign-off runs its function checks on its copy: design,
+bench (twelve runs), coverage, gate-level simulation of the synthesized and
+final netlists in the netlists' sampling order, and mutants drawn from its
+RTL. The reset X check runs on its RTL, synthesis and final netlist, and the
+scan shift through every chain on its final netlist.
+
+10.2 Capture port tests
+-----------------------
+
+The port is judged by its own tests, outside the locked bench, written from
+section 13.2 of the specification. ``make 1p-port-order`` extends the
+sampling order test of section 3.5 to the capture port's data path, with
+the same two clock units for the RTL's and the netlists' order, and the
+derivative's sign-off runs it beside ``make crossing-order``.
+
+.. table:: Tests of the capture port
+
+   ===========================  ==============================================================================
+   Target                       Check
+   ===========================  ==============================================================================
+   ``1p-port-order``            One port, one bank and the clock unit. After the bank is filled, 576 reads in
+                                stage-1 order and with gaps: the FFT's stand-in register must hold the word of
+                                request k after shared edge 2k+4, the word register must not change at a shared
+                                edge, and the macro must read once a request, only at a mid edge. Runs in the
+                                RTL's order and in the netlists' order (the clock unit of commit eb723e5).
+   ``1p-port-order-fails``      The port of review M-1, which loads its word at the shared edge, must fail in the
+                                netlists' order (543 words of request k+1) and in the RTL's (575 word changes at
+                                a shared edge), and the design's port fed the inverted phase bit must fail the
+                                mid-edge read check (576 reads at shared edges).
+   ``1p-port-conflict-fails``   A write forced at a shared edge while a request is held must fail the run
+                                through ``a_port_conflict``.
+   ``1p-port-word-fails``       The effect of sign-off's surviving mutant of the word register (bit 18 of every
+                                word inverted at the FFT) must fail the order test (576 errors).
+   ``1p-port-modes``            The whole derivative RTL, driven over AXI4-Lite through the mode changes that the
+                                locked runs leave out, with the conflict assertion and its own monitor of each
+                                bank's write and request: ENABLE cleared in every clk cycle across the capture's
+                                last write of a snapshot (SNAPS 1 and 2), restarts as soon as the slave allows
+                                (up to 1,038 refused enabling writes) and right after BUSY falls, HOLD set within
+                                40 clk cycles of the point where the capture samples it, and HOLD set and cleared
+                                around a tap close. A forced request during a capture must fail both checks.
+   ===========================  ==============================================================================
+
+No capture write and stage-1 read of one bank met in any run. The closest a
+capture write came to the last stage-1 read of its bank was 8,318 clk
+cycles, because BUSY stays set through the whole transform after a snapshot.
+
+10.3 Listed misses and weaknesses
+---------------------------------
+
+- Clearing HOLD while ENABLE is set, after both the capture and the
+  correlator have sampled it set, leaves the block with BUSY 1 and HELD 0
+  until ENABLE is cleared: both paths have stopped, but HELD never rises
+  (``make 1p-port-modes-holdclear``, which fails). Section 2.2 of the
+  specification says that HELD rises once both paths have stopped, and the
+  interface description both bars a change of HOLD while enabled and allows
+  one that takes effect at the next interval boundary. The release 1.3 RTL
+  behaves the same, so the derivative keeps release 1.3's function, and the
+  group stays outside ``make 1p-port-modes`` until the documents or the RTL
+  are decided.
+- Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+  logic from the derivative's RTL. The bench catches 26 of 30 and 19 of 20
+  (bars 26 and 14). A new survivor inverts bit 18 of capture port 0's word
+  register at its output: bit 2 of the real part of every sample of bank 0
+  reaches the FFT inverted, and the bench, which judges the spectrum within a
+  tolerance, does not see it. ``make 1p-port-word-fails`` shows that the
+  order test catches that effect. The other survivors are those of release
+  1.3 (section 4.1).
+- The capture port tests use the kit's behavioural SRAM model, whose read
+  word changes in the same update as the registers on the macro's clock.
+  The tests therefore check the order of the port's registers and not the
+  macro's access time, which sign-off's timing judges.
