@@ -1240,7 +1240,7 @@ script, which sizes the rows from the macros it finds. Every macro stays
 unrotated (R0 or MX) with a halo of 20 um. At least 60 um in front of every
 pin edge is free of SRAMs, and two macros stand 40 um apart only where both
 facing edges are blank. The shorter capture banks leave the north row 1,251.5
-um long and the south row 1,608.8 um, so the AXI and scan windows open wider
+um long and the south row 1,609.4 um, so the AXI and scan windows open wider
 than the plan's 760 and 400 um.
 
 .. table:: Macro placement of the single-port derivative

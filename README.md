@@ -10,9 +10,148 @@ macros, four synchronous clocks and a scan shift mode. It comes in two speed
 grades for the same slot of the chip: 117.6 MHz (clk 8.500 ns, release 1.3)
 and 143.22 MHz (clk 6.982 ns, release 1.4), and as a compact derivative of
 the 117.6 MHz function for a smaller, square slot of a second chip
-(release 1.5).
+(release 1.5), and as a derivative with single-port capture banks in a
+smaller 1.5:1 slot (release 1.6).
 
 ![Routed layout of the 117.6 MHz grade (release 1.3)](doc/figures/routed_small.png)
+
+## Release 1.6
+
+Release 1.6 adds a derivative of the 117.6 MHz function with single-port
+capture banks (level `manakin_sqm_1p`), a cost-down version for a smaller
+1.5:1 slot. The two capture banks are single-port 512x32 SRAMs in place of
+the two-port ones, 141,860 um2 less, and the core of 2,030.40 x 1,349.46 um
+is sized for 52% starting utilization (die 2,810,798 um2, limit 2,840,000,
+9.1% less than release 1.3's). Function, register map, ID (0x53514D02) and
+interface are release 1.3's, port for port on the same edges. Each capture
+bank sits behind a port unit that reads at the clk edge between two
+clk_div2 edges and holds its word across the next shared edge, so the
+netlists and silicon take the same word (specification, section 13;
+integration notes, section 16). The RTL change is a patch of the
+derivative's own copy (`1p/series`), with its own synthesis, flow settings
+(`flow/config_1p.mk`), views (`views/1p/`) and sign-off configuration
+(`signoff/manakin_sqm_1p.toml`). Releases 1.2 to 1.5 stay frozen and are
+rebuilt and signed off from the same checkout. `make signoff` signs off all
+five configurations, and `SIGNOFF_VARIANTS=1p` one alone.
+
+All five configurations were signed off from one clean checkout of commit
+fed3532 with an empty build folder by one `make signoff` (run record
+`runs/release_1_6.rst`, 175 minutes): release 1.2 rebuilt byte for byte (DEF
+sha256 9cf89d34486c), SIGNOFF PASS with 31 checks; the release 1.3 ECO
+rebuilt byte for byte (2dd2215f4676), SIGNOFF PASS with 32; the 143.22 MHz
+grade rebuilt byte for byte (224192ae15d6), SIGNOFF PASS with 31; the
+compact derivative rebuilt byte for byte (4b098c8538b2), SIGNOFF PASS with
+31; the single-port derivative (cdc730118920), SIGNOFF PASS with 31, every
+goal met. Every project check of the five configurations passed, all in one
+run of one commit. `signoff run signoff/manakin_sqm_1p.toml --release` on
+the same build, with its own output folder, ends in SIGNOFF PASS with 32 checks (record 17 of 17 compared).
+
+![Routed layout of the single-port derivative](doc/figures/routed_1p.png)
+
+The derivative beside release 1.3; the release 1.3 figures are those of run
+release_1_3 (commit 2f9a669), the derivative's those of run release_1_6
+(commit fed3532) unless the row names another run.
+
+| Target | Release 1.3 (117.6 MHz) | Single-port derivative (release 1.6) | Source |
+|---|---|---|---|
+| Capture banks | two-port 512x32, 685.49 x 219.77 um | single-port 512x32, 416.64 x 191.34 um | specification 13.1 |
+| Outline | 2,128.32 x 1,417.50 um core (1.501:1), die 3,091,204 um2 | 2,030.40 x 1,349.46 um core (1.505:1), die 2,810,798 um2 (limit 2,840,000) | sign-off size, floorplan check |
+| Starting utilization | 51.9% (52.0 +- 0.5) | 52.03% (52.0 +- 0.5), start area 1,425,573 um2, rows 39.1% filled at the start | floorplan check, CI and sign-off |
+| Cells added by the change, budget about 250 | -- | 236 at synthesis | run p1_synth_1 |
+| Pin windows, at least 200 um | west 934.7, north 598.1, south 240.2 um | west 925.3, north 769.0, south 411.0 um | floorplan check |
+| Setup slack, slow corner, 5% OCV | +1.308 ns | +0.781 ns (clk, correlator accumulate loop) | sign-off slack |
+| Hold slack, every mode and corner | +0.048 ns | +0.025 ns (shift mode, fast corner) | sign-off slack |
+| Capture read, bank to word register | -- | +0.890 ns at one clk period, no exception | sign-off slack |
+| Sample tap input, 3.8 ns after clk | met | +3.374 ns | `make 1p-endpoints` |
+| Alarm output, 4.3 ns before clk | met | +3.435 ns | `make 1p-endpoints` |
+| AXI input / output, 8.0 / 8.5 ns, aclk | met | +6.201 / +6.710 ns | `make 1p-endpoints` |
+| Insertion clk, limit 2.7 ns | 2.59 ns | 2.580 ns | `make clock-table` |
+| Insertion clk_div2, clk_div4, limit 3.2 ns | 2.51, 2.52 ns | 2.645, 2.597 ns | `make clock-table` |
+| Skew within a domain, limit 0.6 ns | 0.53 ns | 0.440 ns (clk) | `make clock-table` |
+| Skew on every crossing, limit 0.6 ns | 0.35 ns | 0.489 ns (clk_div2 to clk, the FFT's request into the banks); the word into the FFT -0.417 ns | `make clock-table` |
+| Clock slew, 3% of the mode's shortest period | 0.151 ns func, 0.922 ns shift | 0.154 ns func (limit 0.255), 0.727 ns shift (limit 1.2) | `make clock-slew` |
+| Tree levels, estimate against extraction | not measured | one level over 15% (a Metal5 trunk of clk_div2, +17.3% in worst slew), named with its cause; arrivals within 1.8% | `make 1p-tree-levels` |
+| Power on the workload run, typical corner, goal 29.0 mW | 27.09 mW | 26.74 mW | sign-off power and goals |
+| Placed standard cells, goal 40,000 | 39,721 | 39,423 | sign-off placement and goals |
+| Decoupling | 1 nF | 977.1 pF of a 1 nF target | layout log, specification 13.6 |
+| Static IR drop per rail, limit 3% | 0.05% | 0.07% | sign-off ir |
+| Mutants caught, bars 85% and 70% | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants |
+| Snapshot, limit 5,120 clk_div2 cycles | 4,657 | 4,657 | testbench |
+| Alarm latency, limit 600 clk_div4 cycles | 271 | 271 | testbench |
+| Scan chains | 4 of 888 and 4 of 887 flops | 7 of 896 and 1 of 895 flops | `make scan-shift` |
+| Port registers at their pins, 60 um | met | met, placed and final | floorplan checks |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+| Metal density, no fill | below the kit's minimums | below the kit's minimums (Metal2 13.6%) | `make handoff-density`, run p1_density_1 |
+| Clock table | `runs/reports/clock_table_eco.rst` | `runs/reports/clock_table_1p.rst`, first tree `runs/reports/clock_table_1p_first_tree.rst` | `make clock-table`, `make 1p-first-tree` |
+
+The derivative's layout holds 39,423 standard cells: 32,173 of synthesized
+logic, 1,401 of the clock trees, 737 hold, 1,404 slew and load and 1,588
+fanout buffers, 1,946 in the scan enable and reset trees, 159 port buffers
+and 15 of scan (`make cell-breakdown VARIANT=1p`). Its 26.74 mW are
+16.46 mW in the flops, 6.42 mW in the clock trees, 1.89 mW in logic and
+1.36 mW in the SRAMs (`make power-groups VARIANT=1p`,
+`runs/reports/power_groups_1p.txt`). Each single-port capture bank draws
+0.014 mW on the workload, as the two-port bank did in release 1.3, and each
+port unit with its word register 0.16 mW. The estimated and extracted tree
+levels agree within 1.8% in arrival at every level, and within 15% in slew
+at every level but one, a Metal5 trunk of clk_div2 that extracts to
+0.090 fF/um against the estimate's 0.109 (`runs/reports/tree_levels_1p.rst`).
+
+Closed at release 1.6:
+
+* The derivative's locked limits (`signoff/manakin_sqm_1p.limits.toml`) and
+  its sign-off configuration, which keeps release 1.3's ports and has the
+  goals of releases 1.2, 1.3 and 1.5.
+* The capture port (review M-1): the read only at the mid edge, the word
+  registered at the next mid edge and held across the shared edge, write
+  priority, the conflict assertion seen to fail on a forced conflict, the
+  sampling order test extended to the port in both orders with a faulty
+  port that must fail, and a directed test of the mode changes that the
+  locked runs leave out. The cell budget (M-2) and the start area (M-3).
+* The outline, the release macro rows with the word registers at the banks'
+  pins, the grid on the new outline, 1 nF of decoupling derived for the
+  derivative's rows, the trees estimated from the distances to the roots,
+  the first tree at both corners, and a later clock at the capture banks
+  that took the request crossing from 0.601 to 0.489 ns.
+* The endpoint script in sign-off's timer, equal to sign-off's slacks (T-6),
+  and the tree level report with the net, load, layers and cause of every
+  level over 15% and an estimate priced as sign-off extracts (T-7).
+* The derivative's project checks in `make signoff` and its function checks,
+  port tests and flow through global placement in CI.
+
+Open: nothing on the pending lists. The figures of release 1.6 come from
+run release_1_6 on commit fed3532, apart from the metal density (run
+p1_density_1, same layout digest) and the first synthesis and placements
+(runs p1_synth_1 to p1_final_2 in the run record). Later commits changed
+documents and the order of CI's steps only, no input of a layout. One test
+is a listed miss, and other items were noticed and left alone:
+
+* Clearing `HOLD` while `ENABLE` is set, once both paths have sampled it,
+  leaves `BUSY` at 1 and `HELD` at 0 until `ENABLE` is cleared, against
+  the specification (section 2.2). Release 1.3's RTL behaves the same, and
+  the interface description both bars a change of `HOLD` while enabled and
+  allows one. `make 1p-port-modes-holdclear` fails and stays outside CI and
+  sign-off until the documents or the RTL are decided (verification,
+  section 10.3).
+* A new mutant survivor, bit 18 of capture port 0's word register inverted,
+  passes the locked bench, whose spectrum checks allow it, and 26 of 30 is
+  the bar exactly. `make 1p-port-word-fails` shows that the port's order
+  test catches its effect.
+* With the kit's cell library (revision 0.1.4, which the flow reads) the
+  derivative misses hold by up to 0.001 ns at three AXI registers behind
+  input ports (`u_axi.w_data[25]`, `u_axi.w_data[22]`,
+  `u_axi.s_axi_bvalid`) in shift mode at the fast corner,
+  where the flow's hold margin of -0.001 ns ends the repair, and the
+  143.22 MHz grade by up to 0.006 ns on 18 AXI inputs; sign-off's library
+  gives +0.025 and +0.028 ns, which are signed off (integration notes,
+  section 15).
+* The derivative's tightest figures are the request crossing into the
+  capture banks (0.489 ns against 0.6), clk's latest sink (2.580 ns against
+  2.7) and the read from a bank to its word register (+0.890 ns).
+* The map of the global routes counts guides by grid cell, not the router's
+  own use of each edge, so it shows where routes crowd and no overflow.
+* The tree level estimate prices clock wires with values fitted to release
+  1.3's extraction; it is a report and changes no layout.
 
 ## Release 1.5
 
@@ -55,9 +194,9 @@ release_1_3 (commit 2f9a669), the derivative's those of run release_1_5
 | Pin windows, at least 200 um | west 934.7, north 598.1, south 240.2 um | west 1,067.0, north 846.4, south 389.4 um | floorplan check |
 | Setup slack, slow corner, 5% OCV | +1.308 ns | +1.003 ns | sign-off slack |
 | Hold slack, every mode and corner | +0.048 ns | +0.045 ns (shift mode, fast corner) | sign-off slack |
-| Sample tap input, 3.8 ns after clk | met | +3.168 ns | `make compact-endpoints` |
-| Alarm output, 4.3 ns before clk | met | +3.055 ns | `make compact-endpoints` |
-| AXI input / output, 8.0 / 8.5 ns, aclk | met | +6.396 / +6.060 ns | `make compact-endpoints` |
+| Sample tap input, 3.8 ns after clk | met | +3.147 ns (run release_1_6, sign-off's timer) | `make compact-endpoints` |
+| Alarm output, 4.3 ns before clk | met | +3.148 ns (run release_1_6, sign-off's timer) | `make compact-endpoints` |
+| AXI input / output, 8.0 / 8.5 ns, aclk | met | +6.374 / +6.096 ns (run release_1_6, sign-off's timer) | `make compact-endpoints` |
 | Insertion clk, limit 2.7 ns | 2.59 ns | 2.574 ns | `make clock-table` |
 | Insertion clk_div2, clk_div4, limit 3.2 ns | 2.51, 2.52 ns | 2.551, 2.494 ns | `make clock-table` |
 | Skew within a domain, limit 0.6 ns | 0.53 ns | 0.513 ns (clk) | `make clock-table` |
@@ -431,13 +570,17 @@ simulator runs and `signoff run signoff/manakin_sqm_eco.toml --only
 lock,design,bench,coverage,mutants`, then the 143.22 MHz grade's
 synthesis and layout through global placement with its constraint,
 floorplan, equivalence and early sign-off checks (`make grade-ci`), and
-finally the same for the compact derivative with its floorplan check's
-failing case (`make compact-ci`). It took 11 minutes on a clean checkout
-here (15 cores).
+the same for the compact derivative with its floorplan check's failing
+case (`make compact-ci`), and last the derivative with single-port capture
+banks (`make 1p-ci`): its function checks with mutants drawn from its RTL
+and its capture port tests, beside its synthesis and layout through global
+placement with the same checks. It took 14 minutes on a clean
+checkout here (15 cores).
 
-`make signoff` signs off all four configurations, release 1.2, the
-release 1.3 ECO, the 143.22 MHz grade and the compact derivative, in that
-order (`SIGNOFF_VARIANTS=compact` signs off one alone). It rebuilds the release 1.2
+`make signoff` signs off all five configurations, release 1.2, the
+release 1.3 ECO, the 143.22 MHz grade, the compact derivative and the
+single-port derivative, in that order (`SIGNOFF_VARIANTS=1p` signs off one
+alone). It rebuilds the release 1.2
 design from a clean checkout to GDS, ECO rounds included, builds its
 hand-off views, runs its whole sign-off (`signoff/manakin_sqm.toml`) and
 then the project's own checks. It then builds the release 1.3 copy and its
@@ -451,8 +594,10 @@ periods, the whole flow with `flow/config_143.mk`, GDS), its views, the
 whole sign-off of `signoff/manakin_sqm_143.toml` and the grade's own checks,
 and then the compact derivative in the same way (`make final
 VARIANT=compact` with `flow/config_compact.mk`, and
-`signoff/manakin_sqm_compact.toml`). It took 121 minutes on 15 cores
-here (run release_1_5), most of it the kit's DRC. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
+`signoff/manakin_sqm_compact.toml`), and the single-port derivative (`make
+final VARIANT=1p` with its own copy and synthesis, `flow/config_1p.mk`, and
+`signoff/manakin_sqm_1p.toml`). It took 175 minutes on 15 cores
+here (run release_1_6), most of it the kit's DRC. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`, which the sign-off's record check compares, and `RUN=name`
 names the run in the reports that it writes to `runs/reports`. `make
 handoff` writes and checks the views for chip integration in `build/handoff`,
@@ -460,10 +605,10 @@ and `make views` copies the LEF, Liberty and SDC views into `views/`, which
 sign-off compares with a fresh build. The views of release 1.3, which the
 chip takes, are the ECO's: `make handoff VARIANT=eco` writes them to
 `build/eco/handoff` and `make views VARIANT=eco` copies them to
-`views/eco/`; those of the 143.22 MHz grade and of the compact derivative
-come the same way with `VARIANT=143` and `VARIANT=compact`. The views
-committed in `views/` (release 1.2), `views/eco/`, `views/143/` and
-`views/compact/` are the LEF, the Liberty views and the SDC files of both modes at the slow,
+`views/eco/`; those of the 143.22 MHz grade and of the two derivatives
+come the same way with `VARIANT=143`, `VARIANT=compact` and `VARIANT=1p`.
+The views committed in `views/` (release 1.2), `views/eco/`, `views/143/`,
+`views/compact/` and `views/1p/` are the LEF, the Liberty views and the SDC files of both modes at the slow,
 typical and fast corners. The GDS, the final netlist and the SPEF of each corner are
 built by `make handoff` and never committed. `doc/integration.rst` describes
 them.
@@ -488,12 +633,13 @@ OpenROAD-flow-scripts with the project's own hooks in `flow/`.
 | `model/` | Bit-accurate reference model in Python and its self-tests |
 | `tb/`, `tests/` | Testbench, case generator and generated cases, own test benches and scripts |
 | `constraints/` | SDC of the `func` and `shift` modes, and of the `func` mode at 143.22 MHz |
-| `flow/` | Floorplan, macros, pins, power grid, scan, clock tree, routing and ECO scripts; the compact derivative's settings and macro placement (`flow/config_compact.mk`, `flow/compact/`) |
-| `scripts/` | Own checks and reports: floorplan, constraints, clock table, clock slew, tree levels, TopMetal2, hand-off views, worst paths, cell counts, power groups |
+| `flow/` | Floorplan, macros, pins, power grid, scan, clock tree, routing and ECO scripts; the compact derivative's settings and macro placement, the single-port derivative's settings and hooks (`flow/config_compact.mk`, `flow/compact/`) |
+| `scripts/` | Own checks and reports: floorplan, constraints, clock table, clock slew, tree levels, map of the global routes, TopMetal2, hand-off views, worst paths, cell counts, power groups |
 | `eco/` | Release 1.3 patches of the copy, change list and ECO scripts |
 | `grade/` | Release 1.4: the 143.22 MHz grade's make include, copy patches and endpoint timing scripts |
 | `compact/` | Release 1.5: the compact derivative's make include and copy patches |
-| `signoff/` | Sign-off configurations of release 1.2, of the ECO, of the 143.22 MHz grade and of the compact derivative, locked limits, pending list |
+| `1p/` | Release 1.6: the single-port derivative's make include, copy patches and capture port test targets |
+| `signoff/` | Sign-off configurations of release 1.2, of the ECO, of the 143.22 MHz grade, of the compact derivative and of the single-port derivative, locked limits, pending list |
 | `runs/` | Table of runs and the record of each run that decided something |
 | `tools/` | Tool include, synthesis script and tool notes |
-| `views/` | Hand-off LEF, Liberty and SDC views of release 1.2 (`views/`), 1.3 (`views/eco/`), the 143.22 MHz grade (`views/143/`) and the compact derivative (`views/compact/`), written by `make handoff` |
+| `views/` | Hand-off LEF, Liberty and SDC views of release 1.2 (`views/`), 1.3 (`views/eco/`), the 143.22 MHz grade (`views/143/`), the compact derivative (`views/compact/`) and the single-port derivative (`views/1p/`), written by `make handoff` |
