@@ -122,7 +122,9 @@ SP_FLOORPLAN_TARGETS = FLOORPLAN_UTILIZATION=52.0 FLOORPLAN_ASPECT=1.5
 # tap register moved away from its pin and a plain flop added to the
 # correlator. Flow settings that route signals on Metal1 and TopMetal2 must
 # fail the layer item.
-SP_BAD_DEF = $(SP_DIR)/flow/floorplan_bad.def
+# The file has a name of its own, since the Makefile's rule for
+# floorplan_bad.def in the flow folder serves the frozen design's case.
+SP_BAD_DEF = $(SP_DIR)/flow/floorplan_bad_1p.def
 
 $(SP_BAD_DEF): $(SP_DIR)/flow/3_3_place_gp.def tests/cases/floorplan_bad_1p.tcl
 	DEF_IN=$< DEF_OUT=$@ openroad -exit -no_init tests/cases/floorplan_bad_1p.tcl
@@ -132,7 +134,7 @@ $(SP_BAD_DEF): $(SP_DIR)/flow/3_3_place_gp.def tests/cases/floorplan_bad_1p.tcl
 	! $(MAKE) --no-print-directory VARIANT=1p check-floorplan DEF=$(SP_BAD_DEF)
 	for item in outline utilization pin_window/south pin_strip/u_work0.u_macro \
 	            orientation/u_mask.u_macro halo/u_twid.u_macro 'port_wire/tap_i\[3\]' scan_flops; do \
-	    grep -q "^FAIL $$item" $(SP_DIR)/flow/floorplan_bad_check.txt \
+	    grep -q "^FAIL $$item" $(SP_DIR)/flow/floorplan_bad_1p_check.txt \
 	        || { echo "no FAIL $$item"; exit 1; }; \
 	done
 	! $(MAKE) --no-print-directory VARIANT=1p check-floorplan DEF=$(SP_DIR)/flow/3_3_place_gp.def \

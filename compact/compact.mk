@@ -85,7 +85,9 @@ compact-check-floorplan:
 # bank turned a quarter, a tap register moved away from its pin and a plain
 # flop added to the correlator. Flow settings that route signals on Metal1
 # and TopMetal2 must fail the layer item.
-COMPACT_BAD_DEF = $(COMPACT_DIR)/flow/floorplan_bad.def
+# The file has a name of its own, since the Makefile's rule for
+# floorplan_bad.def in the flow folder serves the frozen design's case.
+COMPACT_BAD_DEF = $(COMPACT_DIR)/flow/floorplan_bad_compact.def
 
 $(COMPACT_BAD_DEF): $(COMPACT_DIR)/flow/3_3_place_gp.def tests/cases/floorplan_bad_compact.tcl
 	DEF_IN=$< DEF_OUT=$@ openroad -exit -no_init tests/cases/floorplan_bad_compact.tcl
@@ -95,7 +97,7 @@ compact-check-floorplan-fails:
 	! $(MAKE) --no-print-directory VARIANT=compact check-floorplan DEF=$(COMPACT_BAD_DEF)
 	for item in outline utilization pin_window/south pin_strip/u_work1.u_macro \
 	            orientation/u_mask.u_macro halo/u_twid.u_macro 'port_wire/tap_i\[3\]' scan_flops; do \
-	    grep -q "^FAIL $$item" $(COMPACT_DIR)/flow/floorplan_bad_check.txt \
+	    grep -q "^FAIL $$item" $(COMPACT_DIR)/flow/floorplan_bad_compact_check.txt \
 	        || { echo "no FAIL $$item"; exit 1; }; \
 	done
 	! $(MAKE) --no-print-directory VARIANT=compact check-floorplan DEF=$(COMPACT_DIR)/flow/3_3_place_gp.def \
