@@ -16,7 +16,9 @@ TOP     = manakin_sqm
 # flow, in folders of its own. VARIANT=compact builds and judges the compact
 # derivative of release 1.5 (compact/compact.mk) in its own square slot.
 # VARIANT=1p builds and judges the derivative of release 1.6 with
-# single-port capture banks (1p/1p.mk) in its own 1.5:1 slot.
+# single-port capture banks (1p/1p.mk) in its own 1.5:1 slot. VARIANT=1p_eco
+# builds and judges the release 1.7 ECO on the routed release 1.6 layout
+# (eco/1p/eco.mk), in folders of its own.
 VARIANT ?= frozen
 ifeq ($(VARIANT),eco)
 CONFIG_NAME   = $(TOP)_eco
@@ -46,6 +48,13 @@ HANDOFF_DIR   = $(BUILD)/1p/handoff
 VIEWS_DIR     = views/1p
 REPORT_SUFFIX = _1p
 XCHECK_ROOT   = $(BUILD)/1p/src/
+else ifeq ($(VARIANT),1p_eco)
+CONFIG_NAME   = $(TOP)_1p_eco
+FINAL_DIR     = $(BUILD)/1p_eco/final
+HANDOFF_DIR   = $(BUILD)/1p_eco/handoff
+VIEWS_DIR     = views/1p_eco
+REPORT_SUFFIX = _1p_eco
+XCHECK_ROOT   = $(BUILD)/1p_eco/src/
 else ifeq ($(VARIANT),frozen)
 CONFIG_NAME   = $(TOP)
 FINAL_DIR     = $(BUILD)/final
@@ -54,7 +63,7 @@ VIEWS_DIR     = views
 REPORT_SUFFIX =
 XCHECK_ROOT   =
 else
-$(error VARIANT is frozen, eco, 143, compact or 1p, not $(VARIANT))
+$(error VARIANT is frozen, eco, 143, compact, 1p or 1p_eco, not $(VARIANT))
 endif
 CONFIG = signoff/$(CONFIG_NAME).toml
 FINAL_ODB = $(FINAL_DIR)/$(TOP).odb
@@ -115,6 +124,17 @@ SYNTH_DIR   = $(BUILD)/1p/synth
 FLOW_DIR    = $(BUILD)/1p/flow
 FLOW_CONFIG = flow/config_1p.mk
 RTL_FILES   = $(SP_RTL_FILES)
+FLOORPLAN_TARGETS = $(SP_FLOORPLAN_TARGETS)
+export FUNC_SDC = $(SDC_FUNC)
+endif
+
+# The release 1.7 ECO streams its GDS and reads its scan chains through the
+# derivative's flow settings and folders; it runs no stage of its own there.
+ifeq ($(VARIANT),1p_eco)
+STAMPS      = $(BUILD)/1p_eco/stamps
+SYNTH_DIR   = $(BUILD)/1p/synth
+FLOW_DIR    = $(BUILD)/1p/flow
+FLOW_CONFIG = flow/config_1p.mk
 FLOORPLAN_TARGETS = $(SP_FLOORPLAN_TARGETS)
 export FUNC_SDC = $(SDC_FUNC)
 endif
@@ -454,7 +474,7 @@ ci: model-test cases-check bench-sim divider-phase divider-phase-fails crossing-
 # =============================================================================
 
 SCAN_DIR    = $(FINAL_DIR)/scan
-SCAN_CHAINS = $(if $(filter eco,$(VARIANT)),$(FINAL_DIR),$(RESULTS))/scan_chains.txt
+SCAN_CHAINS = $(if $(filter eco 1p_eco,$(VARIANT)),$(FINAL_DIR),$(RESULTS))/scan_chains.txt
 SCAN_SHIFT  = SIM_EXE="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" tests/scan_shift.sh
 
 # The shift runs on the final netlist, with the ECO's buffers in the chains.
@@ -627,8 +647,13 @@ SIGNOFF_CHECKS_1p = clock-table clock-table-fails clock-slew clock-slew-fails sc
     1p-check-floorplan check-floorplan-final check-topmetal2 handoff-fails cell-breakdown power-groups \
     worst-paths 1p-endpoints 1p-first-tree 1p-tree-levels 1p-tree-levels-fails
 
+SIGNOFF_CHECKS_1p_eco = clock-table clock-table-fails clock-slew clock-slew-fails scan-shift scan-shift-fails \
+    1p-eco-reset-xcheck reset-xcheck-final divider-phase crossing-order 1p-eco-port-order 1p-eco-port-modes \
+    1p-eco-model-test 1p-eco-cases-check 1p-eco-bench-sim check-floorplan-final check-topmetal2 handoff-fails \
+    cell-breakdown power-groups worst-paths 1p-eco-timing 1p-eco-endpoints
+
 # SIGNOFF_VARIANTS=compact signs off one configuration alone.
-SIGNOFF_VARIANTS ?= frozen eco 143 compact 1p
+SIGNOFF_VARIANTS ?= frozen eco 143 compact 1p 1p_eco
 
 signoff:
 	status=0; \
@@ -888,3 +913,4 @@ include eco/eco.mk
 include grade/grade.mk
 include compact/compact.mk
 include 1p/1p.mk
+include eco/1p/eco.mk

@@ -154,10 +154,12 @@ $(SP_BAD_DEF): $(SP_DIR)/flow/3_3_place_gp.def tests/cases/floorplan_bad_1p.tcl
 # The function checks and the layout run side by side. The copy is made
 # first under both variants' stamps, so that neither side makes it again
 # while the other reads it.
+# The release 1.7 copy's function checks run beside them.
 1p-ci:
 	$(MAKE) --no-print-directory 1p-src
 	$(MAKE) --no-print-directory VARIANT=1p 1p-src
-	$(MAKE) --no-print-directory -j2 1p-ci-function 1p-ci-layout
+	$(MAKE) --no-print-directory 1p-eco-src
+	$(MAKE) --no-print-directory -j3 1p-ci-function 1p-ci-layout 1p-eco-ci
 
 1p-ci-function: 1p-function-signoff 1p-port-order 1p-port-order-fails 1p-port-conflict-fails \
     1p-port-word-fails 1p-port-modes
