@@ -286,3 +286,7 @@ E17_SPEF_AFTER  = $(BUILD)/signoff/$(TOP)_1p_eco/parasitics
 doc/figures/routed_1p_eco.png: $(E17_DIR)/final/$(TOP).def flow/layout_image.tcl
 	DEF_FILE=$< IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/layout_image.tcl
+
+# Placed cells round the change: new gates red, hold cells orange
+doc/figures/eco_area_1p.png: $(E17_DIR)/final/$(TOP).def eco/1p/area_plot.py eco/area_plot.py
+	$(PYTHON) eco/1p/area_plot.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $@ 1150 900 1570 1340
