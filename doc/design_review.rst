@@ -498,3 +498,64 @@ that covers each.
      - The tree level report names, for each level over 15%, the net with the worst slew, its driver, fanout, pin load, estimated and routed wire, routed layers and the cause worked out from the two reports. The causes were the estimate's wire model (Metal5 at 0.086 fF/um, tree leaves at the signal wire's 0.173 fF/um, vias at 2 ohm, where sign-off extracts 0.10 to 0.13 fF/um and 20 ohm) on four levels and a routing detour on the fifth. The estimate now prices clock wires and vias as sign-off extracts them, and the compact layout keeps one level over 15%, the detour.
      - ``make tree-levels`` and ``make 1p-tree-levels`` with their failing cases; ``runs/reports/tree_levels_compact.rst`` and ``runs/reports/tree_levels_1p.rst`` (one level over 15% on the derivative, a Metal5 trunk, with its cause).
      - S
+
+Release 1.7 is the single-port derivative with ``HOLD`` committed at its
+first sample (specification, section 2.2), made as an ECO on the routed
+release 1.6 layout, while releases 1.2 to 1.6 stay frozen. Its plan was
+reviewed before the work from the requirements, the plan and the released
+project. Cases K-1 to K-5 come from that review, and V-1 and V-2 from the
+review of what release 1.6 delivered. The phase column gives E for this
+release. The cases are listed below with the test or run that covers each.
+
+.. list-table:: Review of release 1.7
+   :header-rows: 1
+   :widths: 6 8 30 28 28 5
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Phase
+   * - K-1
+     - medium
+     - Hold of zero or more with the flow's cell library cannot be reached by repairing the changed nets alone, because release 1.6 misses hold by 0.001 ns at three AXI registers behind input ports (``u_axi.w_data[25]``, ``u_axi.w_data[22]``, ``u_axi.s_axi_bvalid``) in shift mode at the fast corner, on nets that the change does not touch.
+     - The change list also places a delay cell before the D input of each of the three registers, in free sites next to it.
+     - The ECO's endpoint report with both libraries (``make 1p-eco-endpoints``), and ``slack`` and ``frozen`` of the ECO configuration.
+     - E
+   * - K-2
+     - low
+     - The reset X check's bench expects ID 0x53514D02 and fails on any other, so it fails on the ECO unless patched.
+     - ``eco/1p/xcheck.patch`` sets the expected ID to 0x53514D03 in the copy.
+     - The ECO's reset X check on the copy's RTL, synthesis and final netlist in ``make signoff`` (``1p-eco-reset-xcheck``, ``reset-xcheck-final``).
+     - E
+   * - K-3
+     - low
+     - The ECO level's limits must be in the lock, and the ECO's bench and case patches, which judge the new RTL, are compared by nothing until they are locked.
+     - The limits of ``manakin_sqm_1p_eco`` are copied from the lock unchanged. The bench and case patches are locked at release, as release 1.3's were.
+     - ``lock`` of the ECO configuration.
+     - E
+   * - K-4
+     - low
+     - A new flop adds a clock tree sink, which the ``clock_tree`` item counts, so an ``except`` of removed cells alone fails ``frozen`` with one new flop.
+     - ``except`` names exactly the cells that the change list removes and the clock pin of any new flop. The change needs no new flop, so it names one removed gate (``_49229_``).
+     - ``frozen`` of the ECO configuration (7 of 7 items).
+     - E
+   * - K-5
+     - low
+     - Releases 1.0 to 1.2 share the fault, so an erratum that named only releases 1.3 to 1.6 would give software that reads ID version 1 no workaround.
+     - The erratum covers every release before 1.7, ID versions 1 and 2.
+     - Release notes, section 13, and integration notes, section 17.
+     - E
+   * - V-1
+     - low
+     - ``1p/1p.mk`` defined a recipe for ``build/1p/flow/floorplan_bad.def``, which the Makefile's rule for the flow folder's ``floorplan_bad.def`` also made under ``VARIANT=1p``, so make warned of an overriding recipe 57 times in one ``make signoff`` and the include order chose the recipe. The compact derivative's case had the same conflict.
+     - The derivatives' failing cases have names of their own (``floorplan_bad_1p.def``, ``floorplan_bad_compact.def``), so every target has one rule.
+     - ``make signoff`` and ``make ci`` print no overriding recipe, and the frozen layouts rebuild byte for byte.
+     - E
+   * - V-2
+     - low
+     - Release 1.6's mutant score was exactly the bar (26 of 30), with a survivor on the capture port's word register (bit 18 of port 0's word inverted), which the spectrum checks allow.
+     - The release 1.7 copy's bench has a case that catches it at the ports (verification, section 11).
+     - ``mutants`` of the ECO configuration on the copy's RTL with the copy's bench.
+     - E

@@ -914,3 +914,86 @@ macro in operation. Every macro keeps the kit's pin names.
 Each macro name is the instance's path with ``.u_macro`` added (for example
 ``u_cap0.u_macro``). A capture bank's clock pin is fed through its own
 buffer (``u_cap0_clock_delay``, ``u_cap1_clock_delay``).
+
+
+17 Release 1.7
+==============
+
+17.1 Function and software
+--------------------------
+
+Release 1.7 (level ``manakin_sqm_1p_eco``) is the single-port derivative of
+section 16 with ``HOLD`` committed at its first sample. ``ID`` reads
+0x53514D03 (version 3). A write of ``HOLD`` while enabled takes effect at
+the next sample of either path, and the path that has not yet stopped stops
+at its own next boundary, whatever ``HOLD`` then reads. ``HELD`` rises once
+both paths have stopped and both verdicts are formed, and stays until
+``ENABLE`` is cleared (specification, section 2.2). ``CODE`` must still not
+change while enabled. Every other register, window, port, average and
+latency is that of release 1.6.
+
+Every earlier release (1.0 to 1.6, ``ID`` versions 1 and 2) carries an
+erratum. Each path stops only on its own sample of ``HOLD``, and ``HELD``
+is formed with ``HOLD``. ``HOLD`` cleared after both samples leaves both
+paths stopped with ``HELD`` 0 and ``BUSY`` 1 until ``ENABLE`` is cleared,
+and ``HOLD`` cleared between the two samples stops one path and lets the
+other run on, so ``HELD`` never rises. Software that reads version 1 or 2
+must not clear ``HOLD`` while ``ENABLE`` is set. To leave a hold it clears
+``ENABLE``, waits for ``BUSY`` to read 0, and sets ``ENABLE`` again.
+Software may tell the releases apart by the version in ``ID``.
+
+17.2 Slot, pins and views
+-------------------------
+
+The layout is the routed release 1.6 database with the change list applied
+(specification, section 14.2), so the slot, outline, pins, pin order, macro
+positions and clock trees of section 16.1 stand, and sign-off holds them as
+frozen. ``make VARIANT=1p_eco final`` builds the layout into
+``build/1p_eco/final`` from the release 1.6 layout, which it checks by its
+DEF sha256 (cdc730118920) before it starts, and ``make handoff
+VARIANT=1p_eco`` builds the views into ``build/1p_eco/handoff``. The text
+views are committed in ``views/1p_eco/`` with the names, modes and corners
+of section 11.
+
+The views' clock tree paths are those of release 1.6 (section 16.2) to the
+last of the three decimals in the table below, from the committed views.
+
+.. table:: Clock tree paths of the release 1.7 views at zero input slew (ns)
+
+   ========  =========  ==========  ==========  ==========  ==========
+   Clock     Corner     Min rise    Max rise    Min fall    Max fall
+   ========  =========  ==========  ==========  ==========  ==========
+   clk       slow       2.193       2.449       2.293       2.484
+   clk       typical    1.366       1.538       1.440       1.565
+   clk       fast       0.915       1.030       0.953       1.043
+   aclk      slow       2.416       2.461       2.571       2.608
+   aclk      typical    1.515       1.546       1.618       1.644
+   aclk      fast       1.027       1.051       1.077       1.098
+   ========  =========  ==========  ==========  ==========  ==========
+
+The change adds no flop, so the eight scan chains keep the flops, order and
+lockup latches of release 1.6: seven chains of 896 flops and one of 895
+(``make scan-shift VARIANT=1p_eco`` shifts them on the final netlist).
+
+17.3 Sign-off of release 1.7
+----------------------------
+
+The figures of release 1.7 against release 1.6 are given below.
+
+.. table:: Release 1.7 against release 1.6
+
+   ==============================  ===========  ===========
+   Figure                          Release 1.6  Release 1.7
+   ==============================  ===========  ===========
+   Placed standard cells           39,423       39,429
+   Power, workload run (typical)   26.74 mW     26.75 mW
+   Setup slack, func slow          +0.781 ns    +0.781 ns
+   Hold slack, worst of both modes +0.025 ns    +0.028 ns
+   Die area                        2,810,798    2,810,798
+   ==============================  ===========  ===========
+
+With the kit's cell library, which the flow reads, every endpoint now has
+hold slack of zero or more in both modes at both corners (section 15), since
+the delay cells before ``u_axi.w_data[25]``, ``u_axi.w_data[22]`` and
+``u_axi.s_axi_bvalid`` take their shift-mode hold at the fast corner from
+-0.001 ns to +0.117 ns or more.

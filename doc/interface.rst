@@ -121,17 +121,19 @@ at most four aclk cycles later.
 
 The registers are 32 bits wide. Unlisted bits read as 0 and are ignored on
 writes. Reset values apply after rst_n. A bit of type RW1C is cleared by
-writing 1 to it and kept by writing 0. The map below is that of release 1.3,
-whose ``ID`` gives version 2, and ``ALARM_MASK`` and ``ALARM_LOG`` were added
-in that release. Offsets 0x0048 to 0x0FFC are not mapped, and every access to
-them gets SLVERR (section 2).
+writing 1 to it and kept by writing 0. The map below is that of release 1.7,
+whose ``ID`` gives version 3. ``ALARM_MASK`` and ``ALARM_LOG`` were added in
+release 1.3 (version 2), and the rule by which ``HOLD`` is committed changed
+in release 1.7 (version 3). Releases 1.0 to 1.6 give versions 1 and 2 and
+carry the erratum of ``HOLD`` that the release notes describe. Offsets 0x0048
+to 0x0FFC are not mapped, and every access to them gets SLVERR (section 2).
 
 .. table:: Register map
 
    ======  ===============  ====  ==========  ===============================================================
    Offset  Name             Type  Reset       Fields
    ======  ===============  ====  ==========  ===============================================================
-   0x0000  ``ID``           RO    0x53514D02  Block identifier, [7:0] version (2)
+   0x0000  ``ID``           RO    0x53514D03  Block identifier, [7:0] version (3)
    0x0004  ``CTRL``         RW    0           [0] ENABLE, [1] HOLD, [2] CODE (0: chip A, 1: chip B)
    0x0008  ``STATUS``       RO    0           [0] BUSY, [1] HELD, [2] SPEC_FAIL, [3] TAP_FAIL, [4] ALARM,
                                               [5] TAP_SET, [6] TAP_VALID, [7] SPEC_VALID
@@ -164,7 +166,7 @@ them gets SLVERR (section 2).
    Field       Meaning
    ==========  ======================================================================================
    BUSY        1 while ENABLE is 1 and HELD is 0, or while an FFT, an add pass or a job still runs
-   HELD        1 once HOLD has stopped both paths and both verdicts are formed, until ENABLE is cleared
+   HELD        1 once both paths have stopped and both verdicts are formed, until ENABLE is cleared
    SPEC_FAIL   Latest spectrum verdict, whatever ``ALARM_MASK`` holds
    TAP_FAIL    Latest tap verdict, whatever ``ALARM_MASK`` holds
    ALARM       Value of the ``alarm`` port
@@ -176,9 +178,18 @@ them gets SLVERR (section 2).
 Writing ``CTRL`` is accepted, apart from a write that sets ``ENABLE`` while
 the work of the last enable still runs (``ENABLE`` 0 and ``BUSY`` 1). Such a
 write gets SLVERR and changes no field, so software restarts by clearing
-``ENABLE``, waiting for ``BUSY`` to read 0, and setting it. ``HOLD`` and ``CODE`` must not change
-while ``ENABLE`` is 1, other than in the write that sets ``ENABLE``; a change
-of ``HOLD`` alone while enabled takes effect at the next interval boundary.
+``ENABLE``, waiting for ``BUSY`` to read 0, and setting it.
+
+``CODE`` must not change while ``ENABLE`` is 1, other than in the write that
+sets ``ENABLE``. ``HOLD`` may be written at any time. While enabled, a write of
+``HOLD`` takes effect at the next sample of either path (section 2.2 of the
+specification). The first path that samples ``HOLD`` set stops, and the other
+stops at its own next boundary, whatever ``HOLD`` then reads. Once one path
+has stopped, writes of ``HOLD`` change nothing until ``ENABLE`` is cleared,
+and ``HELD`` rises once both paths have stopped and both verdicts are formed.
+These rules are those of release 1.7. In releases 1.0 to 1.6, ``HOLD``
+cleared while enabled can leave one or both paths stopped with ``HELD`` at 0,
+so software for those releases must not clear ``HOLD`` while enabled.
 
 ``ALARM_MASK`` and ``ALARM_LOG`` act on the alarm as the specification
 describes in section 2.9. Their fields are shown below.

@@ -91,10 +91,17 @@ With ``CTRL.HOLD`` set, the capture takes no snapshot after the last snapshot
 of the current spectrum interval, and the correlator opens no new tap interval
 after the next tap close. The capture samples ``HOLD`` when it writes the last
 sample of an interval's last snapshot, and the correlator samples it at the
-closing strobe. A ``HOLD`` written after that sample, while the last snapshot
-is still being transformed, holds the next interval instead. Once both paths
-have stopped and both verdicts are formed, ``STATUS.HELD`` rises and every
-result stays unchanged until software clears ``ENABLE``. The alarm still
+closing strobe. A ``HOLD`` written after the capture's sample, while the last
+snapshot is still being transformed, holds the next spectrum interval instead.
+The hold is committed by its first sample (changed in release 1.7). A path
+also stops at its boundary when the other path has already stopped, whatever
+``HOLD`` then reads, so a write of ``HOLD`` while enabled takes effect at the
+next sample of either path, and once one path has stopped, writes of ``HOLD``
+change nothing until ``ENABLE`` is cleared. Once both paths have stopped and
+both verdicts are formed, ``STATUS.HELD`` rises, whatever ``HOLD`` then reads,
+and every result stays unchanged until software clears ``ENABLE``. Releases
+1.0 to 1.6 stop each path only on its own sample of ``HOLD`` and form
+``HELD`` with ``HOLD``, which the release notes list as an erratum. The alarm still
 follows writes to ``ALARM_MASK``. This gives software unlimited time to read
 the spectrum and the averages of one interval pair. To restart, software
 writes ``ENABLE`` = 0, waits for ``STATUS.BUSY`` to read 0, and writes
@@ -1319,3 +1326,40 @@ reported at both corners before routing (``make 1p-first-tree``), and the
 slew and arrival of each tree level, estimated after the tree step and
 extracted by sign-off on the final layout, are compared by
 ``make 1p-tree-levels``.
+
+
+14 Release 1.7
+==============
+
+14.1 Function
+-------------
+
+Release 1.7 (level ``manakin_sqm_1p_eco``) is the single-port derivative of
+section 13 with ``HOLD`` committed at its first sample (section 2.2). ``ID``
+reads 0x53514D03 (version 3). Every other register, window, port, average,
+latency and timing of the function is that of release 1.6, so the targets,
+the outline of 2,050.48 x 1,370.80 um, the pins and the trees of section 13
+stand unchanged.
+
+In the RTL each path's stop condition also takes the other path's stop flag
+(``interval_last && (cfg_hold || corr_stopped)`` in the capture,
+``close && (cfg_hold || capture_stopped)`` in the correlator), and
+``cfg_hold`` is taken out of ``HELD``'s next state. The stop flags,
+``cfg_hold`` and both units are on clk, so the change adds no flop and no
+crossing.
+
+14.2 Layout
+-----------
+
+The change is made as an ECO on the routed release 1.6 database, which
+stays frozen. The change list edits the database in its own names: two OR
+gates feed the stop conditions, a three-input NAND without ``HOLD`` replaces
+the four-input one of ``HELD``'s next state, and a NAND with one inverted
+input adds the ID term to bit 0 of the read word. It also places a delay
+cell before the D input of three AXI registers behind input ports
+(``u_axi.w_data[25]``, ``u_axi.w_data[22]``, ``u_axi.s_axi_bvalid``), which
+release 1.6 leaves 0.001 ns short of hold with the kit's cell library in
+shift mode at the fast corner (integration notes, section 15). The seven new
+cells go into free sites next to their pins, where fill gives way, and no
+other cell moves. Only the changed nets are routed again, and decap and
+fill are put back into the sites left free.

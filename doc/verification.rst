@@ -1223,3 +1223,195 @@ cycles, because BUSY stays set through the whole transform after a snapshot.
   word changes in the same update as the registers on the macro's clock.
   The tests therefore check the order of the port's registers and not the
   macro's access time, which sign-off's timing judges.
+
+11 Release 1.7, HOLD on the single-port derivative
+==================================================
+
+11.1 Function and checks
+------------------------
+
+Release 1.7 changes only the HOLD control of release 1.6 and moves ``ID``
+to 0x53514D03. Each path still samples ``HOLD`` at its own boundary, and it
+also stops there when the other path has already stopped. ``HELD`` rises
+once both paths have stopped and every job has ended, whatever ``HOLD``
+then reads, and stays until ``ENABLE`` is cleared. Once one path has
+stopped, writes of ``HOLD`` change nothing until ``ENABLE`` is cleared.
+This closes the listed miss of section 10.3.
+
+The release's copy (``build/1p_eco/src``) is the release 1.6 copy with the
+RTL patch and five test patches, applied in this order after it:
+``eco/1p/model.patch``, ``eco/1p/make_cases.patch``, ``eco/1p/cases.patch``,
+``eco/1p/bench.patch`` and ``eco/1p/xcheck.patch``. The model gains
+``HoldControl`` and ``hold_stops``, which give the last interval of each
+path from the boundaries and the ``HOLD`` writes, and a first tap interval
+after an enable may be shorter than 2,400 samples, because no verdict is
+pending at its close. The generator places every ``HOLD`` write at least
+300 samples from every boundary, except in the sweeps, and takes the held
+intervals from the model. The twelve runs stay, and the new cases are
+added to ``review_cases``.
+
+The bench gains one operation, shown below.
+
+.. table:: Operation added for release 1.7
+
+   ==================  ====  ======================================================================
+   Operation           Code  Rule
+   ==================  ====  ======================================================================
+   HOLD pair           0x29  Waits for ``HELD``, then ``BUSY`` must read 0 and the pair of
+                             ``SPEC_COUNT`` and ``TAP_COUNT`` must equal one of two given pairs.
+                             On the last trial of a sweep both pairs must have been seen
+   ==================  ====  ======================================================================
+
+11.2 New cases
+--------------
+
+Every case below runs with ``SNAPS`` and ``EPOCHS`` at 1 on the clean code,
+with the epoch strobes placed by the script and m0 at sample 1,000 of its
+section. The capture samples ``HOLD`` at m0 + 10,240 i + 511 for spectrum
+interval i. Each case starts by clearing ``ENABLE`` and waiting for ``BUSY``
+to read 0, so every case also covers a restart from the state that the
+previous one left. Held results are compared in full (``STATUS``,
+``alarm``, both counts, ``SPEC_RESULT``, the tap job's registers and the
+averages of the held set), and the bins as noted.
+
+.. table:: HOLD cases of review_cases
+
+   ====================================  ===============================  ==========  ================================
+   Case                                  HOLD writes (samples from m0)    Closes at   Held spectrum and tap interval
+   ====================================  ===============================  ==========  ================================
+   Cleared after both samples, every     Set at enable, cleared at        3,000,      0 and 0, every bin of
+   bin compared                          3,400                            5,600       capture bank 0 compared
+   Written again after ``HELD``          Cleared, set and cleared         -           0 and 0, ``HELD`` stays
+   Cleared between the samples,          Set at enable, cleared at 900    3,000 to    0 and 0
+   capture first                                                          8,200
+   Cleared between the samples,          Set at 2,400, cleared at         every       1 and 0
+   correlator first                      3,400                            3,000
+   Set and cleared before either         Set at 900, cleared at 1,500,    every       1 and 3, with the running
+   sample                                set at 9,400                     3,000       state read after two closes
+   Set after the capture's sample        Set at 900                       every       1 and 0
+                                                                          3,000
+   ``ENABLE`` cleared before ``HELD``    Set at enable, cleared at        3,000,      An enabling write refused while
+   and a restart                         3,400, ``ENABLE`` cleared at     then from   the FFT runs, then 1 and 2 after
+                                         3,800, ``HOLD`` set at 6,400     the         a restart with ``HOLD`` clear
+                                         after the restart                restart
+   ====================================  ===============================  ==========  ================================
+
+Two sweeps clear ``HOLD`` in every clk cycle from the capture's last sample
+to 24 clk cycles after it, with the correlator's first close one sample
+after that sample in the first sweep and one sample before it in the
+second. ``HOLD`` is set at the enable and set again at m0 + 1,000 in every
+trial. A clear that lands before both samples lets both paths run on to
+spectrum interval 1 and tap interval 1 (both counts 2), and a clear that
+lands after either sample stops both at interval 0 (both counts 1). Any
+other pair fails, and each sweep must show both pairs. In the copy the
+first ten writes of each sweep land before both samples.
+
+Both sweeps were seen to fail. With writes at 0 to 4 clk cycles only, each
+sweep reports that it saw one outcome. With the release 1.6 RTL and with
+``e17_corr_alone``, the second sweep ends held at ``SPEC_COUNT`` 1 and
+``TAP_COUNT`` 2 in two trials (ops 2825 and 2839). The capture therefore
+samples first inside the block in both sweeps, and ``e17_capture_alone``
+passes them (section 11.6).
+
+The watchdog of ``review_cases`` is raised from 200,000 to 1,500,000 clk
+cycles for the 50 sweep trials.
+
+11.3 Moved expectations
+-----------------------
+
+The expectations that release 1.7 moves are shown below. No other
+expectation of release 1.6 was changed.
+
+.. table:: Moved expectations
+
+   ================================  ===================================  ===================================
+   Where                             Release 1.6                          Release 1.7
+   ================================  ===================================  ===================================
+   40 reads of ``ID`` in the         0x53514D02                           0x53514D03
+   cases, and the bench's own
+   reads of ``ID``
+   Reset X check, ``ID`` read        0x53514D02                           0x53514D03
+   ``HOLD`` cleared after both       ``HELD`` 0 and ``BUSY`` 1 until      ``HELD`` 1 and ``BUSY`` 0 with both
+   samples                           ``ENABLE`` is cleared                paths stopped (section 10.3)
+   ``HOLD`` cleared between the      One path stops and the other runs    Both paths stop, ``HELD`` rises
+   two samples                       on, ``HELD`` never rises
+   ================================  ===================================  ===================================
+
+After a ``HOLD`` write that follows the stop of a path, the bench reads
+``CTRL`` under a mask of ``ENABLE`` and ``CODE``, because whether such a write
+changes the ``HOLD`` bit that ``CTRL`` reads back is not specified.
+
+11.4 Results
+------------
+
+All twelve runs pass on the copy in the four-state simulator
+(``make 1p-eco-bench-sim``). The copy's model tests pass (41 tests), the
+copy's generator writes exactly the copy's cases (``make
+1p-eco-cases-check``), and the reset X check passes on the copy's RTL and
+synthesis (``make 1p-eco-reset-xcheck``). The bench was also parsed by
+Verilator in lint mode. Sign-off's function checks of the copy passed in
+run e17_signoff1: bench 17 of 17 items, coverage, mutants 26 of 30 and 19
+of 20 (the survivors of section 10.3), gatesim 24 of 24 items on both
+netlists, and the three faults of the configuration.
+
+Each new check was seen to fail on a bad input. ``review_cases`` was run
+with the release 1.6 RTL and with each of the three faults of the copy's
+sign-off configuration applied to a copy of the release 1.7 RTL. Each run
+ends with ``BENCH FAIL`` and 20 errors. The first error on a ``HOLD`` case
+is shown below.
+
+.. table:: review_cases on faulty RTL
+
+   =========================  ====  ==========================================================================
+   RTL                        Op    First error on a HOLD case
+   =========================  ====  ==========================================================================
+   Release 1.6                2685  ``STATUS`` reads 0xD5, not ``HELD`` within 30,000 clk cycles (cleared
+                                    after both samples)
+   ``e17_held_reads_hold``    2685  As release 1.6
+   ``e17_capture_alone``      3555  ``STATUS`` reads 0xD5, not ``HELD``, and ``SPEC_COUNT`` reads 3 against 2
+                                    (correlator first)
+   ``e17_corr_alone``         3430  ``STATUS`` reads 0xD5, not ``HELD``, and ``TAP_COUNT`` reads 3 against 1
+                                    (capture first)
+   =========================  ====  ==========================================================================
+
+11.5 Word register mutant of capture port 0
+-------------------------------------------
+
+The survivor of section 10.3 inverts bit 18 of u_cap0_port's word register.
+With the inversion placed at the register's load (bit 18 of the read word
+inverted before it is stored), every sample of capture bank 0 reaches the
+FFT with 4 added to its real part. Only bin 0 changes, because the
+difference branch of every butterfly cancels the offset, so bin 0 of a held
+spectrum from bank 0 is compared exactly. The first case of section 11.2
+holds snapshot 0. With that mutant on a copy of the release 1.7 RTL,
+``review_cases`` fails at its bin 0 read (op 2697, 0x000C6061 against
+0x000C73B1), and it passes without it.
+
+Sign-off's mutant inverts the register's output pin, whose value also feeds
+the register's own hold path, so bit 18 toggles at every clk edge at which
+the register does not load. In the order of the RTL the FFT takes the word
+before the shared edge and sees bit 18 inverted. In an order that gives the
+clk_div2 register the value from after the shared edge (section 3.5), as
+sign-off's simulation of the mutant did, the toggle at that edge undoes the
+inversion, so the FFT takes every word unchanged and no port shows the
+mutant. The mutant therefore stays listed as a survivor of sign-off's draw.
+
+11.6 Weaknesses
+---------------
+
+* The correlator's close one sample before the capture's last sample still
+  reaches the block after the capture's sample, so neither sweep clears
+  ``HOLD`` between a correlator sample and a capture sample one clk cycle
+  later. Only the case a tap interval apart covers the correlator-first
+  order, and that case alone catches ``e17_capture_alone``.
+* The sweeps rest on the slave's write latency. The clear lands between the
+  two samples only where their order inside the block leaves a gap, and
+  the bench cannot tell a write that lands between them from one that lands
+  after both, because the change makes both give the same outcome.
+* ``CTRL.HOLD`` after a write that follows the stop of a path is not
+  checked (section 11.3).
+* The HOLD cases use the clean masks at snapshot phases for which they were
+  not fitted, so their verdicts are taken from the model whatever they are,
+  and the alarm is judged only where the results are read.
+* Sign-off's mutant of u_cap0_port's word register is not caught in the
+  sampling order of sign-off's mutant simulation (section 11.5).
