@@ -558,9 +558,12 @@ The following limits and open items stand at this layout.
   compact and single-port layouts (section 9).
 * Clearing ``HOLD`` while ``ENABLE`` is set, once both the capture and the
   correlator have sampled it set, leaves ``BUSY`` at 1 and ``HELD`` at 0
-  until software clears ``ENABLE``, on every release of the 117.6 MHz
-  function (verification, section 10.3). Software that clears ``HOLD``
-  should clear ``ENABLE`` first, as section 10 does.
+  until software clears ``ENABLE``, and clearing it between the two samples
+  stops one path only, on every release before 1.7 (``ID`` versions 1 and
+  2, verification, section 10.3). Software for those releases must not
+  clear ``HOLD`` while enabled, and leaves a hold by clearing ``ENABLE``,
+  waiting for ``BUSY`` to read 0 and setting ``ENABLE`` again, as section
+  10 does. Release 1.7 commits the hold at its first sample (section 17).
 
 13 The 143.22 MHz grade
 =======================

@@ -514,3 +514,61 @@ The changes are listed below.
      - ``views/1p/``: LEF, Liberty of both modes at three corners and SDC of both modes, for the derivative.
    * - Documents
      - Specification section 13 (the derivative), integration notes section 16 (slot, pins, views, latencies and memory set) and the corrected endpoint figures (section 15), density of the derivative (section 9), verification section 10, review table M-1 to M-3, T-6 and T-7, run records "Release 1.6, the single-port derivative" and "Release 1.6".
+
+
+13 Release 1.7
+==============
+
+Release 1.7 is built from commit 55d609c. It commits ``HOLD`` at its first
+sample on the single-port derivative (level ``manakin_sqm_1p_eco``), made
+as an ECO on the routed layout of release 1.6, whose database release 1.6's
+commit fed3532 builds and which stays frozen (DEF sha256 cdc730118920).
+Releases 1.2 to 1.6 are kept as they were.
+
+Each path still samples ``HOLD`` at its own boundary, and it also stops
+there when the other path has already stopped, whatever ``HOLD`` then
+reads. ``HELD`` rises once both paths have stopped and both verdicts are
+formed, whatever ``HOLD`` then reads, and stays until ``ENABLE`` is
+cleared. A write of ``HOLD`` while enabled therefore takes effect at the
+next sample of either path, and once one path has stopped, writes of
+``HOLD`` change nothing until ``ENABLE`` is cleared (specification, section
+2.2). ``ID`` reads 0x53514D03 (version 3), so that software can tell
+whether a cleared ``HOLD`` is honoured. Every other register, window, port,
+average, latency and timing is that of release 1.6.
+
+13.1 Erratum of releases 1.0 to 1.6
+-----------------------------------
+
+Every release before 1.7 (``ID`` versions 1 and 2) stops each path only on
+its own sample of ``HOLD`` and forms ``HELD`` with ``HOLD``. ``HOLD``
+cleared while enabled after both paths have sampled it set leaves both
+paths stopped with ``HELD`` 0 and ``BUSY`` 1 until ``ENABLE`` is cleared, so
+software that waits for ``HELD`` waits for ever. ``HOLD`` cleared between
+the two samples, one clk cycle or a whole tap interval apart, stops one path
+and lets the other run on, so ``HELD`` never rises and the stopped path's
+results belong to an interval that the other has left. The workaround is
+not to clear ``HOLD`` while ``ENABLE`` is set. To leave a hold, software
+clears ``ENABLE``, waits for ``BUSY`` to read 0, and sets ``ENABLE`` again.
+
+13.2 Changes
+------------
+
+The changes are listed below.
+
+.. list-table:: Changes in release 1.7
+   :header-rows: 1
+
+   * - Area
+     - Change
+   * - Sources
+     - The release 1.7 copy (``eco/1p/series``) is the release 1.6 copy with the RTL change (each path's stop condition also takes the other path's stop flag, ``cfg_hold`` out of ``HELD``'s next state, ID version 3), the model of the committed hold, the case generator and its cases, the bench and the reset X check's bench. The frozen sources and release 1.6's patches are unchanged.
+   * - Layout
+     - ``eco/1p/change_list.tcl`` on the routed release 1.6 database: two OR gates into the stop terms, a three-input NAND for ``HELD``'s next state in place of the four-input one, a NAND into bit 0 of the read word, and a delay cell before each of three AXI registers that missed hold by 0.001 ns with the kit's cell library. Seven cells added and one removed, none moved, 16 nets routed again (``eco/1p/apply.tcl``).
+   * - Sign-off configuration
+     - ``signoff/manakin_sqm_1p_eco.toml`` includes the ECO's locked limits and freezes the release 1.6 layout (ports, placement, pins, pin order, outline and clock tree) with the removed gate excepted. Its goals are power (29.0 mW), placed cells (40,000) and no cell moved, and three faults each undo one part of the change. ``make signoff`` signs off six configurations, and ``make ci`` adds the copy's function checks.
+   * - Own checks
+     - Timing through every changed cell before and after, with both cell libraries (``make 1p-eco-timing``), every endpoint with both libraries (``make 1p-eco-endpoints``), the capture port tests and the mode changes with the group of a cleared ``HOLD`` on the copy (``make 1p-eco-port-order``, ``1p-eco-port-modes``), and the reset X check with the new ID. The derivatives' failing floorplan cases have files of their own (review V-1).
+   * - Hand-off views
+     - ``views/1p_eco/``: LEF, Liberty of both modes at three corners and SDC of both modes.
+   * - Documents
+     - Specification sections 2.2 and 14, interface description (register map and the ``HOLD`` and ``CODE`` rules), integration notes section 17, verification section 11, review table K-1 to K-5, V-1 and V-2, run records "Release 1.7, the ECO on the release 1.6 layout" and "Release 1.7".

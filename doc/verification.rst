@@ -1209,15 +1209,18 @@ cycles, because BUSY stays set through the whole transform after a snapshot.
   interface description both bars a change of HOLD while enabled and allows
   one that takes effect at the next interval boundary. The release 1.3 RTL
   behaves the same, so the derivative keeps release 1.3's function, and the
-  group stays outside ``make 1p-port-modes`` until the documents or the RTL
-  are decided.
+  group stays outside ``make 1p-port-modes`` as a listed miss of release
+  1.6. Release 1.7 commits the hold at its first sample, and the group
+  passes on its copy (``make 1p-eco-port-modes``, section 11).
 - Sign-off's mutant check draws 30 mutants over all modules and 20 in control
   logic from the derivative's RTL. The bench catches 26 of 30 and 19 of 20
   (bars 26 and 14). A new survivor inverts bit 18 of capture port 0's word
   register at its output: bit 2 of the real part of every sample of bank 0
   reaches the FFT inverted, and the bench, which judges the spectrum within a
   tolerance, does not see it. ``make 1p-port-word-fails`` shows that the
-  order test catches that effect. The other survivors are those of release
+  order test catches that effect, which a mutant at the register's load
+  gives. Section 11.5 explains why no port shows the mutant in the sampling
+  order of sign-off's simulation. The other survivors are those of release
   1.3 (section 4.1).
 - The capture port tests use the kit's behavioural SRAM model, whose read
   word changes in the same update as the registers on the macro's clock.
