@@ -75,3 +75,9 @@ release_1_6_143,fed3532,sign-off of the 143.22 MHz grade (clean checkout),0.638,
 release_1_6_compact,fed3532,sign-off of the compact derivative (clean checkout),1.003,0.000,0.045,0,0,1625950,26.91,39567,release_1_6.rst
 release_1_6,fed3532,sign-off of the single-port derivative (clean checkout),0.781,0.000,0.025,0,0,1481667,26.74,39423,release_1_6.rst
 e17_signoff1,0e4402f,sign-off of the release 1.7 ECO (working checkout),0.781,0.000,0.028,0,0,1481736,26.75,39429,release_1_7_eco.rst
+release_1_7_frozen,55d609c,sign-off of release 1.2 design (clean checkout),1.306,0.000,0.048,0,0,1629076,27.06,39687,release_1_7.rst
+release_1_7_eco,55d609c,sign-off of the release 1.3 ECO (clean checkout),1.308,0.000,0.048,0,0,1629684,27.09,39721,release_1_7.rst
+release_1_7_143,55d609c,sign-off of the 143.22 MHz grade (clean checkout),0.638,0.000,0.028,0,0,1627011,32.93,39695,release_1_7.rst
+release_1_7_compact,55d609c,sign-off of the compact derivative (clean checkout),1.003,0.000,0.045,0,0,1625950,26.91,39567,release_1_7.rst
+release_1_7_1p,55d609c,sign-off of the single-port derivative (clean checkout),0.781,0.000,0.025,0,0,1481667,26.74,39423,release_1_7.rst
+release_1_7,55d609c,sign-off of the release 1.7 ECO (clean checkout),0.781,0.000,0.028,0,0,1481736,26.75,39429,release_1_7.rst

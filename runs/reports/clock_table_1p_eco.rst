@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl (make clock-table) from the final layout (DEF sha256 c9148ba4e07c) of run e17_signoff1 at commit 0e4402f-dirty. Do not edit.
+.. Written by scripts/clock_table.tcl (make clock-table) from the final layout (DEF sha256 c9148ba4e07c) of run release_1_7 at commit 55d609c. Do not edit.
 
 Clock insertion delay and skew
 ==============================

@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl (make clock-table) from the layout of run release_1_6 at commit fed3532. Do not edit.
+.. Written by scripts/clock_table.tcl (make clock-table) from the layout of run release_1_7 at commit 55d609c. Do not edit.
 
 Clock insertion delay and skew
 ==============================
