@@ -959,7 +959,8 @@ views are committed in ``views/1p_eco/`` with the names, modes and corners
 of section 11.
 
 The views' clock tree paths are those of release 1.6 (section 16.2) to the
-last of the three decimals in the table below, from the committed views.
+last of the three decimals in the table below, from the committed views,
+which run release_1_7 rebuilt.
 
 .. table:: Clock tree paths of the release 1.7 views at zero input slew (ns)
 
@@ -976,12 +977,15 @@ last of the three decimals in the table below, from the committed views.
 
 The change adds no flop, so the eight scan chains keep the flops, order and
 lockup latches of release 1.6: seven chains of 896 flops and one of 895
-(``make scan-shift VARIANT=1p_eco`` shifts them on the final netlist).
+(``make scan-shift VARIANT=1p_eco`` shifted them on the final netlist
+without error in run release_1_7).
 
 17.3 Sign-off of release 1.7
 ----------------------------
 
-The figures of release 1.7 against release 1.6 are given below.
+The figures of release 1.7 against release 1.6 are given below, from the
+sign-off of runs release_1_7 (commit 55d609c) and release_1_6 (commit
+fed3532).
 
 .. table:: Release 1.7 against release 1.6
 
@@ -996,7 +1000,8 @@ The figures of release 1.7 against release 1.6 are given below.
    ==============================  ===========  ===========
 
 With the kit's cell library, which the flow reads, every endpoint now has
-hold slack of zero or more in both modes at both corners (section 15), since
+hold slack of zero or more in both modes at both corners (section 15, run
+release_1_7, worst +0.001 ns at ``u_axi.w_data[17]``), since
 the delay cells before ``u_axi.w_data[25]``, ``u_axi.w_data[22]`` and
 ``u_axi.s_axi_bvalid`` take their shift-mode hold at the fast corner from
 -0.001 ns to +0.117 ns or more.

@@ -523,7 +523,15 @@ Release 1.7 is built from commit 55d609c. It commits ``HOLD`` at its first
 sample on the single-port derivative (level ``manakin_sqm_1p_eco``), made
 as an ECO on the routed layout of release 1.6, whose database release 1.6's
 commit fed3532 builds and which stays frozen (DEF sha256 cdc730118920).
-Releases 1.2 to 1.6 are kept as they were.
+Releases 1.2 to 1.6 are kept as they were. Its release run, ``make
+signoff`` on a clean checkout with an empty build folder (run record
+"Release 1.7"), rebuilt the release 1.2 to 1.6 layouts byte for byte and
+signed them off again (SIGNOFF PASS with 31, 32, 31, 31 and 31 checks),
+then applied the change list to the release 1.6 layout (DEF sha256
+c9148ba4e07c) and signed it off (SIGNOFF PASS with 32 checks, every goal
+met: 26.75 mW, 39,429 cells, no cell moved), with every project check
+passing. ``signoff run --release`` on the ECO's configuration, on the same
+build with its own output folder, ends in SIGNOFF PASS with 33 checks.
 
 Each path still samples ``HOLD`` at its own boundary, and it also stops
 there when the other path has already stopped, whatever ``HOLD`` then

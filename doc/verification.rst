@@ -1353,7 +1353,7 @@ copy's generator writes exactly the copy's cases (``make
 1p-eco-cases-check``), and the reset X check passes on the copy's RTL and
 synthesis (``make 1p-eco-reset-xcheck``). The bench was also parsed by
 Verilator in lint mode. Sign-off's function checks of the copy passed in
-run e17_signoff1: bench 17 of 17 items, coverage, mutants 26 of 30 and 19
+runs e17_signoff1 and release_1_7: bench 17 of 17 items, coverage, mutants 26 of 30 and 19
 of 20 (the survivors of section 10.3), gatesim 24 of 24 items on both
 netlists, and the three faults of the configuration.
 

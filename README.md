@@ -11,9 +11,126 @@ grades for the same slot of the chip: 117.6 MHz (clk 8.500 ns, release 1.3)
 and 143.22 MHz (clk 6.982 ns, release 1.4), and as a compact derivative of
 the 117.6 MHz function for a smaller, square slot of a second chip
 (release 1.5), and as a derivative with single-port capture banks in a
-smaller 1.5:1 slot (release 1.6).
+smaller 1.5:1 slot (release 1.6), whose `HOLD` control release 1.7 fixes as
+an ECO on its routed layout.
 
 ![Routed layout of the 117.6 MHz grade (release 1.3)](doc/figures/routed_small.png)
+
+## Release 1.7
+
+Release 1.7 fixes the `HOLD` control of the single-port derivative (level
+`manakin_sqm_1p_eco`): the hold is committed by its first sample. Each path
+still samples `HOLD` at its own boundary, and also stops there when the
+other path has already stopped, whatever `HOLD` then reads; `HELD` rises
+once both paths have stopped and both verdicts are formed, and stays until
+`ENABLE` is cleared. `ID` reads 0x53514D03 (version 3). Every other
+register, window, port, average, latency and timing is release 1.6's
+(specification, sections 2.2 and 14; interface description; integration
+notes, section 17). Every earlier release (1.0 to 1.6, ID versions 1 and 2)
+keeps its function and carries the fault as an erratum, with its workaround
+(release notes, section 13.1).
+
+The change is made as a late change to a signed-off block: an ECO on the
+routed release 1.6 database, which stays frozen. `make` rebuilds the release
+1.6 layout from its unchanged patches and scripts, checks its DEF digest
+(cdc730118920), and applies the change list (`eco/1p/change_list.tcl`, by
+`eco/1p/apply.tcl`): two OR gates into the stop terms, a three-input NAND
+for `HELD`'s next state in place of the four-input one, a NAND into bit 0
+of the read word, and a delay cell before each of three AXI registers that
+missed hold by 0.001 ns with the kit's cell library. Every RTL and test
+change is a patch in `eco/1p/` that `make` applies to a copy in
+`build/1p_eco/src`, whose synthesis is sign-off's reference. The ECO has its
+own configuration (`signoff/manakin_sqm_1p_eco.toml`) with the same limits,
+a `[frozen]` table on the release 1.6 layout and its own goals.
+`make VARIANT=1p_eco final` builds it, and `SIGNOFF_VARIANTS=1p_eco` signs
+it off alone.
+
+All six configurations were signed off from one clean checkout of commit
+55d609c with an empty build folder by one `make signoff` (run record
+`runs/release_1_7.rst`, 200 minutes): release 1.2 rebuilt byte for byte (DEF
+sha256 9cf89d34486c), SIGNOFF PASS with 31 checks; the release 1.3 ECO
+rebuilt byte for byte (2dd2215f4676), SIGNOFF PASS with 32; the 143.22 MHz
+grade rebuilt byte for byte (224192ae15d6), SIGNOFF PASS with 31; the
+compact derivative rebuilt byte for byte (4b098c8538b2), SIGNOFF PASS with
+31; the single-port derivative rebuilt byte for byte (cdc730118920), SIGNOFF
+PASS with 31; release 1.7 (c9148ba4e07c), SIGNOFF PASS with 32, every goal
+met (26.75 mW, 39,429 cells, no cell moved). Every project check of the six
+configurations passed, all in one run of one commit. `signoff run
+signoff/manakin_sqm_1p_eco.toml --release` on the same build, with its own
+output folder, ends in SIGNOFF PASS with 33 checks (record 17 of 17
+compared). The change list, its failed first version and the timing before
+and after are in `runs/release_1_7_eco.rst`.
+
+![Placed cells round the release 1.7 change: new gates red, hold cells orange](doc/figures/eco_area_1p.png)
+
+Release 1.7 beside release 1.6; the figures are those of run release_1_7
+(commit 55d609c) for release 1.7 and of run release_1_6 (commit fed3532)
+for release 1.6 unless the row names another run.
+
+| Target | Release 1.6 | Release 1.7 (ECO) | Source |
+|---|---|---|---|
+| ID | 0x53514D02 | 0x53514D03 | reset X check, testbench |
+| HOLD cleared while enabled | HELD 0, BUSY 1, or one path runs on (erratum) | both paths stop, HELD rises | testbench `review_cases`, `make 1p-eco-port-modes` |
+| Change to the layout | -- | 7 cells added, 1 removed, 0 resized, 0 moved, 16 nets routed again | sign-off frozen, `change.txt` |
+| Layout (DEF sha256) | cdc730118920 | c9148ba4e07c | `make final` |
+| Setup slack, slow corner | +0.781 ns | +0.781 ns | sign-off slack |
+| Hold slack, every mode and corner | +0.025 ns | +0.028 ns | sign-off slack |
+| Hold with the kit's cell library, every endpoint | -0.001 ns (3 AXI registers, shift, fast) | +0.001 ns, no failing endpoint | `make 1p-eco-endpoints` |
+| Paths through changed cells, both libraries | -- | none negative | `make 1p-eco-timing` |
+| Sample tap input, 3.8 ns after clk | +3.374 ns | +3.374 ns | `make 1p-eco-endpoints` |
+| Alarm output, 4.3 ns before clk | +3.435 ns | +3.435 ns | `make 1p-eco-endpoints` |
+| AXI input / output, 8.0 / 8.5 ns, aclk | +6.201 / +6.710 ns | +6.146 / +6.710 ns | `make 1p-eco-endpoints` |
+| Insertion and skew of every clock | clk 2.580 ns, skew 0.440 ns, worst crossing 0.489 ns | unchanged | `make clock-table` |
+| Power on the workload run, goal 29.0 mW | 26.74 mW | 26.75 mW | sign-off power and goals |
+| Placed standard cells, goal 40,000 | 39,423 | 39,429 | sign-off placement and goals |
+| Cells moved, goal 0 | -- | 0 | sign-off goals |
+| Static IR drop per rail, limit 3% | 0.07% | 0.07% | sign-off ir |
+| Mutants caught, bars 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants |
+| Scan chains | 7 of 896 and 1 of 895 flops | unchanged | `make scan-shift` |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+
+Closed at release 1.7:
+
+* The ECO's locked limits (`signoff/manakin_sqm_1p_eco.limits.toml`) and
+  its configuration, which freezes the release 1.6 layout with only the
+  removed gate excepted (review K-3, K-4).
+* The function: the other path's stop flag in each stop condition, `HOLD`
+  out of `HELD`, ID version 3; the model, the case generator and the bench
+  with the `HOLD` cases of `review_cases`, each checked against the model
+  and each fault of the configuration seen to make the bench fail; the
+  reset X check with the new ID (K-2); `make 1p-eco-port-modes` with the
+  group of a cleared `HOLD`, which release 1.6 fails, passing.
+* The change list in the database's names, with the delay cells that bring
+  hold with the kit's library to zero or more at every endpoint (K-1);
+  timing through every changed cell before and after; endpoints with both
+  libraries; the views in `views/1p_eco/`.
+* The erratum of releases 1.0 to 1.6 in the release notes and the
+  integration notes (K-5); the specification and the interface description
+  describe release 1.7, with consistent `HOLD` and `CODE` rules.
+* One rule for every make target (V-1); the word register mutant of
+  release 1.6 given a case that catches it at its load (V-2, see below).
+
+Open: nothing on the pending lists. The figures of release 1.7 come from
+run release_1_7 on commit 55d609c; later commits change documents and
+reports only. Items noticed and left alone:
+
+* Sign-off's mutant of capture port 0's word register (bit 18 inverted at
+  the register's output) still survives, so 26 of 30 is again the bar
+  exactly. A case of the release 1.7 bench catches the inversion at the
+  register's load through bin 0 of a held spectrum, but sign-off's mutant
+  also inverts the register's own hold path, so the bit toggles at every
+  clk edge without a load, and in the sampling order of sign-off's
+  simulation the FFT takes every word unchanged; no port shows it there
+  (verification, section 11.5).
+* The bench's sweeps do not clear `HOLD` between a correlator sample and a
+  capture sample one clk cycle later, because the capture samples first in
+  both sweeps; only the case a tap interval apart catches a capture that
+  ignores the correlator's stop (verification, section 11.6).
+* The copy's synthesis has 304 more cells than release 1.6's (32,745); it is
+  sign-off's reference for the equivalence checks and places no cell.
+* With the kit's cell library the 143.22 MHz grade still misses hold by up
+  to 0.006 ns on 18 AXI inputs in shift mode at the fast corner, which is
+  outside this release (integration notes, section 15).
 
 ## Release 1.6
 
@@ -574,13 +691,15 @@ the same for the compact derivative with its floorplan check's failing
 case (`make compact-ci`), and last the derivative with single-port capture
 banks (`make 1p-ci`): its function checks with mutants drawn from its RTL
 and its capture port tests, beside its synthesis and layout through global
-placement with the same checks. It took 14 minutes on a clean
-checkout here (15 cores).
+placement with the same checks, and beside the release 1.7 copy's model
+tests, case check and `signoff run signoff/manakin_sqm_1p_eco.toml --only
+lock,design,bench,coverage,mutants` (`make 1p-eco-ci`). It took 14 minutes
+on a clean checkout here (15 cores), with the release run beside it.
 
-`make signoff` signs off all five configurations, release 1.2, the
-release 1.3 ECO, the 143.22 MHz grade, the compact derivative and the
-single-port derivative, in that order (`SIGNOFF_VARIANTS=1p` signs off one
-alone). It rebuilds the release 1.2
+`make signoff` signs off all six configurations, release 1.2, the
+release 1.3 ECO, the 143.22 MHz grade, the compact derivative, the
+single-port derivative and the release 1.7 ECO, in that order
+(`SIGNOFF_VARIANTS=1p` signs off one alone). It rebuilds the release 1.2
 design from a clean checkout to GDS, ECO rounds included, builds its
 hand-off views, runs its whole sign-off (`signoff/manakin_sqm.toml`) and
 then the project's own checks. It then builds the release 1.3 copy and its
@@ -596,8 +715,13 @@ and then the compact derivative in the same way (`make final
 VARIANT=compact` with `flow/config_compact.mk`, and
 `signoff/manakin_sqm_compact.toml`), and the single-port derivative (`make
 final VARIANT=1p` with its own copy and synthesis, `flow/config_1p.mk`, and
-`signoff/manakin_sqm_1p.toml`). It took 175 minutes on 15 cores
-here (run release_1_6), most of it the kit's DRC. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
+`signoff/manakin_sqm_1p.toml`). Last it builds the release 1.7 copy and its
+synthesis, applies the change list to the routed release 1.6 database
+(`make final VARIANT=1p_eco`, which stops unless that layout is byte for
+byte release 1.6's), and runs the whole sign-off of
+`signoff/manakin_sqm_1p_eco.toml` and the ECO's own checks, among them
+`make 1p-eco-timing` and `make 1p-eco-endpoints`. It took 200 minutes on 15 cores
+here (run release_1_7), most of it the kit's DRC. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`, which the sign-off's record check compares, and `RUN=name`
 names the run in the reports that it writes to `runs/reports`. `make
 handoff` writes and checks the views for chip integration in `build/handoff`,
@@ -606,9 +730,9 @@ sign-off compares with a fresh build. The views of release 1.3, which the
 chip takes, are the ECO's: `make handoff VARIANT=eco` writes them to
 `build/eco/handoff` and `make views VARIANT=eco` copies them to
 `views/eco/`; those of the 143.22 MHz grade and of the two derivatives
-come the same way with `VARIANT=143`, `VARIANT=compact` and `VARIANT=1p`.
-The views committed in `views/` (release 1.2), `views/eco/`, `views/143/`,
-`views/compact/` and `views/1p/` are the LEF, the Liberty views and the SDC files of both modes at the slow,
+come the same way with `VARIANT=143`, `VARIANT=compact`, `VARIANT=1p` and
+`VARIANT=1p_eco`. The views committed in `views/` (release 1.2), `views/eco/`,
+`views/143/`, `views/compact/`, `views/1p/` and `views/1p_eco/` are the LEF, the Liberty views and the SDC files of both modes at the slow,
 typical and fast corners. The GDS, the final netlist and the SPEF of each corner are
 built by `make handoff` and never committed. `doc/integration.rst` describes
 them.
@@ -635,7 +759,7 @@ OpenROAD-flow-scripts with the project's own hooks in `flow/`.
 | `constraints/` | SDC of the `func` and `shift` modes, and of the `func` mode at 143.22 MHz |
 | `flow/` | Floorplan, macros, pins, power grid, scan, clock tree, routing and ECO scripts; the compact derivative's settings and macro placement, the single-port derivative's settings and hooks (`flow/config_compact.mk`, `flow/compact/`) |
 | `scripts/` | Own checks and reports: floorplan, constraints, clock table, clock slew, tree levels, map of the global routes, TopMetal2, hand-off views, worst paths, cell counts, power groups |
-| `eco/` | Release 1.3 patches of the copy, change list and ECO scripts |
+| `eco/` | Release 1.3 patches of the copy, change list and ECO scripts; `eco/1p/`, the same for release 1.7 on the single-port derivative |
 | `grade/` | Release 1.4: the 143.22 MHz grade's make include, copy patches and endpoint timing scripts |
 | `compact/` | Release 1.5: the compact derivative's make include and copy patches |
 | `1p/` | Release 1.6: the single-port derivative's make include, copy patches and capture port test targets |
