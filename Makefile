@@ -10,17 +10,26 @@ PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
 TOP     = manakin_sqm
 
-# VARIANT=eco builds and judges the release 1.3 ECO on the release 1.2
-# layout (eco/eco.mk), in folders of its own. VARIANT=143 builds and judges
-# the 143.22 MHz grade of release 1.4 (grade/grade.mk) through the whole
-# flow, in folders of its own. VARIANT=compact builds and judges the compact
-# derivative of release 1.5 (compact/compact.mk) in its own square slot.
-# VARIANT=1p builds and judges the derivative of release 1.6 with
-# single-port capture banks (1p/1p.mk) in its own 1.5:1 slot. VARIANT=1p_eco
-# builds and judges the release 1.7 ECO on the routed release 1.6 layout
-# (eco/1p/eco.mk), in folders of its own.
+# VARIANT=frozen builds the release 1.2 design from the frozen sources, whose
+# slot every 117.6 MHz and 143.22 MHz layout keeps. VARIANT=eco builds and
+# judges the 117.6 MHz grade of release 1.8 (the release 1.3 copy with the
+# release 1.8 patches, eco/eco.mk) through the whole flow, in folders of its
+# own, and VARIANT=main judges the same layout as the block's own level.
+# VARIANT=143 builds and judges the 143.22 MHz grade (grade/grade.mk).
+# VARIANT=compact builds and judges the compact derivative
+# (compact/compact.mk) in its own square slot. VARIANT=1p builds and judges
+# the derivative with single-port capture banks (1p/1p.mk) in its own 1.5:1
+# slot, and VARIANT=1p_eco judges the same layout as the level of release 1.7
+# (eco/1p/eco.mk).
 VARIANT ?= frozen
-ifeq ($(VARIANT),eco)
+ifeq ($(VARIANT),main)
+CONFIG_NAME   = $(TOP)
+FINAL_DIR     = $(BUILD)/eco/final
+HANDOFF_DIR   = $(BUILD)/main/handoff
+VIEWS_DIR     = views
+REPORT_SUFFIX = _main
+XCHECK_ROOT   = $(BUILD)/eco/src/
+else ifeq ($(VARIANT),eco)
 CONFIG_NAME   = $(TOP)_eco
 FINAL_DIR     = $(BUILD)/eco/final
 HANDOFF_DIR   = $(BUILD)/eco/handoff
@@ -50,7 +59,7 @@ REPORT_SUFFIX = _1p
 XCHECK_ROOT   = $(BUILD)/1p/src/
 else ifeq ($(VARIANT),1p_eco)
 CONFIG_NAME   = $(TOP)_1p_eco
-FINAL_DIR     = $(BUILD)/1p_eco/final
+FINAL_DIR     = $(BUILD)/1p/final
 HANDOFF_DIR   = $(BUILD)/1p_eco/handoff
 VIEWS_DIR     = views/1p_eco
 REPORT_SUFFIX = _1p_eco
@@ -63,7 +72,7 @@ VIEWS_DIR     = views
 REPORT_SUFFIX =
 XCHECK_ROOT   =
 else
-$(error VARIANT is frozen, eco, 143, compact, 1p or 1p_eco, not $(VARIANT))
+$(error VARIANT is frozen, main, eco, 143, compact, 1p or 1p_eco, not $(VARIANT))
 endif
 CONFIG = signoff/$(CONFIG_NAME).toml
 FINAL_ODB = $(FINAL_DIR)/$(TOP).odb
@@ -89,6 +98,18 @@ RELEASE_SDC_FUNC = constraints/func.sdc
 SDC_SHIFT  = constraints/shift.sdc
 NETLIST    = $(SYNTH_DIR)/$(TOP).v
 FLOW_CONFIG = flow/config.mk
+
+# The 117.6 MHz grade runs the same stages from the release 1.3 copy's
+# synthesis and its own flow settings, in its own folders. The block's own
+# level reads the same folders.
+ifneq ($(filter main eco,$(VARIANT)),)
+STAMPS      = $(BUILD)/eco/flow_stamps
+SYNTH_DIR   = $(BUILD)/eco/synth
+FLOW_DIR    = $(BUILD)/eco/flow
+FLOW_CONFIG = flow/config_eco.mk
+RTL_FILES   = $(ECO_RTL_FILES)
+export FUNC_SDC = $(SDC_FUNC)
+endif
 
 # The grade runs the same stages from its own synthesis, constraints and flow
 # settings, in its own folders.
@@ -128,20 +149,20 @@ FLOORPLAN_TARGETS = $(SP_FLOORPLAN_TARGETS)
 export FUNC_SDC = $(SDC_FUNC)
 endif
 
-# The release 1.7 ECO streams its GDS and reads its scan chains through the
-# derivative's flow settings and folders; it runs no stage of its own there.
+# The level of release 1.7 reads the derivative's folders.
 ifeq ($(VARIANT),1p_eco)
-STAMPS      = $(BUILD)/1p_eco/stamps
+STAMPS      = $(BUILD)/1p/stamps
 SYNTH_DIR   = $(BUILD)/1p/synth
 FLOW_DIR    = $(BUILD)/1p/flow
 FLOW_CONFIG = flow/config_1p.mk
+RTL_FILES   = $(SP_RTL_FILES)
 FLOORPLAN_TARGETS = $(SP_FLOORPLAN_TARGETS)
 export FUNC_SDC = $(SDC_FUNC)
 endif
 
 # Hooks of the stages after placement have their own stamps, so that an edit
 # there restarts the flow from that stage.
-CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl $(if $(filter 1p,$(VARIANT)),flow/1p/clock_balance.tcl)
+CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl $(if $(filter 1p 1p_eco,$(VARIANT)),flow/1p/clock_balance.tcl)
 ROUTE_FILES = flow/global_route.tcl
 DETAIL_FILES = flow/decap.tcl
 FINAL_FILES = flow/eco.tcl
@@ -151,7 +172,7 @@ TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
 FLOW_FILES  = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk \
     $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(DETAIL_FILES) $(FINAL_FILES) $(TOOL_FILES),$(wildcard flow/*.tcl)) \
     $(if $(filter compact,$(VARIANT)),$(wildcard flow/compact/*.tcl)) \
-    $(if $(filter 1p,$(VARIANT)),$(filter-out $(CTS_FILES),$(wildcard flow/1p/*.tcl)))
+    $(if $(filter 1p 1p_eco,$(VARIANT)),$(filter-out $(CTS_FILES),$(wildcard flow/1p/*.tcl)))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
     SYNTH_NETLIST=$(CURDIR)/$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
@@ -175,11 +196,10 @@ $(STAMPS)/$(1).sha256: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# The release 1.2 design is built only as the frozen variant; the ECO
-# takes its routed database as a finished input. The grade runs every stage
-# after synthesis as the frozen variant does, and synthesizes its own copy
-# (grade/grade.mk).
-ifneq ($(filter frozen 143 compact 1p,$(VARIANT)),)
+# Every variant runs the same stages after synthesis. The frozen variant
+# synthesizes the frozen sources here, the others their own copies in their
+# make includes.
+ifneq ($(filter frozen main eco 143 compact 1p 1p_eco,$(VARIANT)),)
 
 ifeq ($(VARIANT),frozen)
 $(eval $(call content_stamp,synth,$(RTL_FILES) design.json $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk))
@@ -457,15 +477,15 @@ reset-xcheck-fails: $(NETLIST)
 # Sign-off checks of function
 # =============================================================================
 
-function-signoff:
+function-signoff: eco-src
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # =============================================================================
 # Continuous integration
 # =============================================================================
 
-ci: model-test cases-check bench-sim divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-fails function-signoff ci-layout \
-    eco-ci grade-ci compact-ci 1p-ci
+ci: model-test cases-check bench-sim divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-fails function-signoff \
+    eco-ci fixes-ci grade-ci compact-ci 1p-ci
 
 .PHONY: model-test divider-phase divider-phase-fails crossing-order crossing-order-fails reset-xcheck reset-xcheck-final reset-xcheck-fails function-signoff ci
 
@@ -474,7 +494,7 @@ ci: model-test cases-check bench-sim divider-phase divider-phase-fails crossing-
 # =============================================================================
 
 SCAN_DIR    = $(FINAL_DIR)/scan
-SCAN_CHAINS = $(if $(filter eco 1p_eco,$(VARIANT)),$(FINAL_DIR),$(RESULTS))/scan_chains.txt
+SCAN_CHAINS = $(RESULTS)/scan_chains.txt
 SCAN_SHIFT  = SIM_EXE="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" tests/scan_shift.sh
 
 # The shift runs on the final netlist, with the ECO's buffers in the chains.
@@ -612,14 +632,14 @@ bench-sim: $(BUILD)/bench/files.f
 # Whole sign-off from a clean checkout
 # =============================================================================
 
-# Five configurations are signed off: the frozen release 1.2 design, the
-# ECO, which starts from the frozen design's routed database, the 143.22 MHz
-# grade, whose frozen slot is the ECO's layout, the compact derivative and the
-# derivative with single-port capture banks. In each, the
-# command judges the final layout and the project's own scripts cover what it
-# does not measure. Every step runs, and the target fails if any did. The
-# hand-off views are built ahead of the run, which compares the committed
-# views with them.
+# Six configurations are signed off on four layouts: the 117.6 MHz grade as
+# the block's own level and as the level of release 1.3, the 143.22 MHz
+# grade, whose frozen slot is the 117.6 MHz layout's, the compact derivative,
+# and the derivative with single-port capture banks as its own level and as
+# the level of release 1.7. In each, the command judges the final layout and
+# the project's own scripts cover what it does not measure. Every step runs,
+# and the target fails if any did. The hand-off views are built ahead of the
+# run, which compares the committed views with them.
 SIGNOFF_OUT = $(BUILD)/signoff/$(CONFIG_NAME)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -629,10 +649,11 @@ SIGNOFF_CHECKS_frozen = clock-table clock-table-fails scan-shift scan-shift-fail
     reset-xcheck-final divider-phase crossing-order crossing-order-fails check-floorplan-final \
     check-topmetal2 check-topmetal2-fails bench-sim handoff-fails cell-breakdown power-groups worst-paths \
     release-endpoints
+SIGNOFF_CHECKS_main = handoff-fails
 SIGNOFF_CHECKS_eco = clock-table clock-table-fails scan-shift scan-shift-fails eco-reset-xcheck \
-    reset-xcheck-final divider-phase crossing-order check-floorplan-final check-topmetal2 \
-    eco-model-test eco-cases-check eco-bench-sim handoff-fails cell-breakdown power-groups worst-paths \
-    eco-timing release-endpoints
+    reset-xcheck-final divider-phase crossing-order eco-check-floorplan check-floorplan-final check-topmetal2 \
+    eco-model-test eco-cases-check eco-bench-sim fixes-tests handoff-fails cell-breakdown power-groups worst-paths \
+    release-endpoints
 SIGNOFF_CHECKS_143 = clock-table clock-table-fails clock-slew clock-slew-fails scan-shift scan-shift-fails grade-reset-xcheck \
     reset-xcheck-final divider-phase crossing-order grade-check-floorplan check-floorplan-final \
     check-topmetal2 handoff-fails cell-breakdown power-groups worst-paths grade-endpoints
@@ -647,13 +668,11 @@ SIGNOFF_CHECKS_1p = clock-table clock-table-fails clock-slew clock-slew-fails sc
     1p-check-floorplan check-floorplan-final check-topmetal2 handoff-fails cell-breakdown power-groups \
     worst-paths 1p-endpoints 1p-first-tree 1p-tree-levels 1p-tree-levels-fails
 
-SIGNOFF_CHECKS_1p_eco = clock-table clock-table-fails clock-slew clock-slew-fails scan-shift scan-shift-fails \
-    1p-eco-reset-xcheck reset-xcheck-final divider-phase crossing-order 1p-eco-port-order 1p-eco-port-modes \
-    1p-eco-model-test 1p-eco-cases-check 1p-eco-bench-sim check-floorplan-final check-topmetal2 handoff-fails \
-    cell-breakdown power-groups worst-paths 1p-eco-timing 1p-eco-endpoints
+SIGNOFF_CHECKS_1p_eco = 1p-eco-reset-xcheck 1p-eco-port-order 1p-eco-port-modes 1p-eco-model-test \
+    1p-eco-cases-check 1p-eco-bench-sim handoff-fails
 
 # SIGNOFF_VARIANTS=compact signs off one configuration alone.
-SIGNOFF_VARIANTS ?= frozen eco 143 compact 1p 1p_eco
+SIGNOFF_VARIANTS ?= main eco 143 compact 1p 1p_eco
 
 signoff:
 	status=0; \
@@ -707,7 +726,10 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_READS)
 	$(HANDOFF_CHECK) --dir $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/check.txt
 
 # Copies of the text views for the repository; make rebuilt compares them
+# The frozen release 1.2 layout is only the slot's reference, and views/
+# holds the block's own level.
 views: handoff
+	test "$(VARIANT)" != frozen || { echo "views: the frozen layout has no committed views"; exit 1; }
 	mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF_TEXT) $(VIEWS_DIR)/
 
@@ -914,3 +936,4 @@ include grade/grade.mk
 include compact/compact.mk
 include 1p/1p.mk
 include eco/1p/eco.mk
+include fixes/fixes.mk

@@ -90,7 +90,7 @@ $(SP_PORT_MUTANT): $(SP_STAMPS)/1p_src.sha256
 
 # The derivative's RTL and the kit's models, as the testbench runs take them
 SP_MODES_FILES  = $(SP_TEST_DIR)/modes.f
-SP_MODES_GROUPS = stop hold tapclose
+SP_MODES_GROUPS = stop hold tapclose holdclear
 
 $(SP_MODES_FILES): $(SP_BENCH_DIR)/files.f tests/cap_port_modes_tb.sv
 	mkdir -p $(@D)
@@ -123,12 +123,4 @@ $(SP_MODES_FILES): $(SP_BENCH_DIR)/files.f tests/cap_port_modes_tb.sv
 	fi; \
 	test -z "$$failed"
 
-# Clearing HOLD while enabled, after both paths have sampled it set, leaves
-# BUSY high and HELD low until ENABLE is cleared, against the specification
-# (section 2.2). The release 1.3 RTL behaves the same. The group stays out of
-# 1p-port-modes and is a listed miss (verification, section 10).
-1p-port-modes-holdclear: $(SP_MODES_FILES)
-	$(MAKE) --no-print-directory 1p-port-modes SP_MODES_GROUPS=holdclear
-
-.PHONY: 1p-port-order 1p-port-order-fails 1p-port-conflict-fails 1p-port-word-fails 1p-port-modes \
-    1p-port-modes-holdclear
+.PHONY: 1p-port-order 1p-port-order-fails 1p-port-conflict-fails 1p-port-word-fails 1p-port-modes

@@ -34,3 +34,13 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/1p/clock_balance.tcl
 # =============================================================================
 
 export DECAP_TARGET_PF = 1000
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# The derivative keeps its slot: before pin placement every pin is fixed at
+# its shape in the derivative's own abstract (release 1.6), so the pin placer
+# leaves them all.
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slot_pins.tcl
+export SLOT_LEF             = $(PROJECT_DIR)/views/1p/manakin_sqm.lef

@@ -22,3 +22,13 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/compact/macros.tcl
 # =============================================================================
 
 export DECAP_TARGET_PF = 500
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# The derivative keeps its slot: before pin placement every pin is fixed at
+# its shape in the derivative's own abstract (release 1.5), so the pin placer
+# leaves them all.
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slot_pins.tcl
+export SLOT_LEF             = $(PROJECT_DIR)/views/compact/manakin_sqm.lef

@@ -3,15 +3,26 @@
 # -----------------------------------------------------------------------------
 
 include = "signoff/manakin_sqm.limits.toml"
-design  = "design.json"
+design  = "build/eco/src/design.json"
 
 # aclk comes from the chip's divider of the same source as clk
 related_clocks = [["clk", "aclk"]]
 
+# The block's level signs off the layout of the 117.6 MHz grade: the release
+# 1.3 copy with the release 1.8 patches, its synthesis and its layout
 [files]
-synth = "build/synth/manakin_sqm.v"
-def   = "build/final/manakin_sqm.def"
-gds   = "build/final/manakin_sqm.gds"
+synth = "build/eco/synth/manakin_sqm.v"
+def   = "build/eco/final/manakin_sqm.def"
+gds   = "build/eco/final/manakin_sqm.gds"
+
+# =============================================================================
+# Slot of the chip
+# =============================================================================
+
+[frozen]
+start  = "build/final/manakin_sqm.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.8 is laid out afresh in the slot of releases 1.2 and 1.3, so its outline, pins and pin order are those of release 1.2"
 
 # =============================================================================
 # Modes
@@ -49,7 +60,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
-reason = "asynchronous resets, released through two-stage synchronizers"
+reason = "asynchronous resets, released through two-stage synchronizers; the request and answer flops between aclk and clk, and the aclk flops that feed the request, clear only from the reset registered on their own clock, so an assertion changes them at clock edges alone"
 
 # =============================================================================
 # Port budgets beyond the specification's locked ones
@@ -133,25 +144,24 @@ reason = "a snapshot request comes only while the FFT is idle (a snapshot takes 
 # Hand-off views
 # =============================================================================
 
-# make views copies the text views of make handoff into views/
+# make views VARIANT=main copies the text views into views/
 [[rebuilt]]
 committed = "views/manakin_sqm.lef"
-built     = "build/handoff/manakin_sqm.lef"
+built     = "build/main/handoff/manakin_sqm.lef"
 
 [[rebuilt]]
 committed = "views/manakin_sqm_*.lib"
-built     = "build/handoff/manakin_sqm_*.lib"
+built     = "build/main/handoff/manakin_sqm_*.lib"
 
 [[rebuilt]]
 committed = "views/manakin_sqm_*.sdc"
-built     = "build/handoff/manakin_sqm_*.sdc"
+built     = "build/main/handoff/manakin_sqm_*.sdc"
 
 # =============================================================================
-# Goals of release 1.2
+# Goals of release 1.8
 # =============================================================================
 
-# Power on the workload run at the typical corner, and placed standard cells
-# without decap and fill (release 1.1: 33.65 mW and 43,566 cells)
+# The power and cell goals of release 1.3 (27.09 mW, 39,721 cells)
 [[goal]]
 figure = "power_mw"
 max    = 29.0
@@ -164,12 +174,22 @@ max    = 40000
 # Faults
 # =============================================================================
 
-# A metric-engine clock gate that opens one cycle late leaves a new value
-# waiting behind it; the gate assertions of the RTL must fail the bench.
+# The gate faults of release 1.2, planted in the patched copy
 [[fault]]
-patch = "tests/cases/tap_gate_late.patch"
+patch = "tests/cases/eco_tap_gate_late.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/spec_gate_late.patch"
+patch = "tests/cases/eco_spec_gate_late.patch"
+fails = "bench"
+
+# The tap job's words one place late, with the gate assertion removed: the
+# release 1.3 bench must catch it from the tap results alone.
+[[fault]]
+patch = "tests/cases/eco_tap_word_late.patch"
+fails = "bench"
+
+# A clear of ALARM_LOG that wins over a set in the same cycle
+[[fault]]
+patch = "tests/cases/eco_log_clear_wins.patch"
 fails = "bench"

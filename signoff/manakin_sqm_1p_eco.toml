@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# manakin_sqm_1p_eco.toml  Sign-off configuration of the release 1.7 ECO
+# manakin_sqm_1p_eco.toml  Sign-off configuration of the release 1.7 level
 # -----------------------------------------------------------------------------
 
 include = "signoff/manakin_sqm_1p_eco.limits.toml"
@@ -8,29 +8,24 @@ design  = "build/1p_eco/src/design.json"
 # aclk comes from the chip's divider of the same source as clk
 related_clocks = [["clk", "aclk"]]
 
-# The patched copy's synthesis with the derivative's settings, and the layout
-# that the change list makes from the routed release 1.6 database
+# Release 1.8 carries the release 1.7 change in every level, so this level
+# signs off the single-port derivative's layout: its own copy of the
+# derivative's sources, the derivative's synthesis and layout
 [files]
-synth = "build/1p_eco/synth/manakin_sqm.v"
-def   = "build/1p_eco/final/manakin_sqm.def"
-gds   = "build/1p_eco/final/manakin_sqm.gds"
+synth = "build/1p/synth/manakin_sqm.v"
+def   = "build/1p/final/manakin_sqm.def"
+gds   = "build/1p/final/manakin_sqm.gds"
 
 # =============================================================================
-# Frozen layout
+# Slot of the chip
 # =============================================================================
 
+# The derivative's slot and memory set are new, so only its ports are
+# release 1.3's.
 [frozen]
-start  = "build/1p/final/manakin_sqm.def"
-keep   = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-# The check counts no fill or decap, so the fill and decap cells that gave
-# way to the new cells are named in the ECO's change record and not here.
-# The change needs no new flop, so no clock pin is named.
-except = [
-    # removed by the change list: HELD's next-state gate, which read HOLD and
-    # gives way to one that does not
-    "_49229_",
-]
-reason = "release 1.7 is an ECO on the routed release 1.6 layout of the single-port derivative"
+start  = "build/eco/final/manakin_sqm.def"
+keep   = ["ports"]
+reason = "the single-port derivative keeps the interface of release 1.3 port for port, in a new 1.5:1 slot with its own memory set, outline, pins and pin order"
 
 # =============================================================================
 # Modes
@@ -71,7 +66,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
-reason = "asynchronous resets, released through two-stage synchronizers"
+reason = "asynchronous resets, released through two-stage synchronizers; the request and answer flops between aclk and clk, and the aclk flops that feed the request, clear only from the reset registered on their own clock, so an assertion changes them at clock edges alone"
 
 # =============================================================================
 # Port budgets beyond the specification's locked ones
@@ -169,11 +164,10 @@ committed = "views/1p_eco/manakin_sqm_*.sdc"
 built     = "build/1p_eco/handoff/manakin_sqm_*.sdc"
 
 # =============================================================================
-# Goals of release 1.7
+# Goals of release 1.8
 # =============================================================================
 
-# The derivative's power and cell goals (release 1.6: 26.74 mW, 39,423
-# cells), and no cell of the release 1.6 layout moved
+# The derivative's power and cell goals (release 1.6: 26.74 mW, 39,423 cells)
 [[goal]]
 figure = "power_mw"
 max    = 29.0
@@ -182,15 +176,11 @@ max    = 29.0
 figure = "placed_cells"
 max    = 40000
 
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
 # =============================================================================
 # Faults
 # =============================================================================
 
-# Each undoes one part of the change in the patched copy; the release 1.7
+# Each undoes one part of the release 1.7 change in the level's copy; the
 # bench must fail on each.
 
 # HELD reads HOLD again, as in release 1.6

@@ -61,7 +61,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
-reason = "asynchronous resets, released through two-stage synchronizers"
+reason = "asynchronous resets, released through two-stage synchronizers; the request and answer flops between aclk and clk, and the aclk flops that feed the request, clear only from the reset registered on their own clock, so an assertion changes them at clock edges alone"
 
 # =============================================================================
 # Port budgets beyond the specification's locked ones

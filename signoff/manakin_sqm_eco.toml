@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# manakin_sqm_eco.toml  Sign-off configuration of the release 1.3 ECO
+# manakin_sqm_eco.toml  Sign-off configuration of the 117.6 MHz grade
 # -----------------------------------------------------------------------------
 
 include = "signoff/manakin_sqm_eco.limits.toml"
@@ -8,35 +8,21 @@ design  = "build/eco/src/design.json"
 # aclk comes from the chip's divider of the same source as clk
 related_clocks = [["clk", "aclk"]]
 
-# The patched copy's synthesis, and the layout that the change list makes
-# from the routed release 1.2 database
+# The release 1.3 copy with the release 1.8 patches, its synthesis and its
+# own layout
 [files]
 synth = "build/eco/synth/manakin_sqm.v"
 def   = "build/eco/final/manakin_sqm.def"
 gds   = "build/eco/final/manakin_sqm.gds"
 
 # =============================================================================
-# Frozen layout
+# Slot of the chip
 # =============================================================================
 
 [frozen]
 start  = "build/final/manakin_sqm.def"
-keep   = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-# The check counts no fill or decap, so the 70 fill and 3 decap cells that
-# gave way to the new cells are named in the ECO's change record and not
-# here (an exception that matches no change fails the check).
-except = [
-    # removed by the change list: the alarm's next-state gate, which the
-    # masked verdict terms replace
-    "_29002_",
-    # new sinks of clk: the ALARM_MASK and ALARM_LOG flops, each on a leaf
-    # with room for one more load
-    "u_regs.alarm_mask[0]$_DFFE_PP0P_",
-    "u_regs.alarm_mask[1]$_DFFE_PP0P_",
-    "u_regs.alarm_log[0]$_DFF_PP0_",
-    "u_regs.alarm_log[1]$_DFF_PP0_",
-]
-reason = "release 1.3 is an ECO on the routed release 1.2 layout"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.8 is laid out afresh in the slot of releases 1.2 and 1.3, so its outline, pins and pin order are those of release 1.2"
 
 # =============================================================================
 # Modes
@@ -74,7 +60,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
-reason = "asynchronous resets, released through two-stage synchronizers"
+reason = "asynchronous resets, released through two-stage synchronizers; the request and answer flops between aclk and clk, and the aclk flops that feed the request, clear only from the reset registered on their own clock, so an assertion changes them at clock edges alone"
 
 # =============================================================================
 # Port budgets beyond the specification's locked ones
@@ -172,11 +158,10 @@ committed = "views/eco/manakin_sqm_*.sdc"
 built     = "build/eco/handoff/manakin_sqm_*.sdc"
 
 # =============================================================================
-# Goals of release 1.3
+# Goals of release 1.8
 # =============================================================================
 
-# The same power and cell goals as release 1.2 (27.06 mW, 39,687 cells), and
-# no cell of the release 1.2 layout moved
+# The power and cell goals of release 1.3 (27.09 mW, 39,721 cells)
 [[goal]]
 figure = "power_mw"
 max    = 29.0
@@ -184,10 +169,6 @@ max    = 29.0
 [[goal]]
 figure = "placed_cells"
 max    = 40000
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
 
 # =============================================================================
 # Faults
@@ -211,4 +192,10 @@ fails = "bench"
 # A clear of ALARM_LOG that wins over a set in the same cycle
 [[fault]]
 patch = "tests/cases/eco_log_clear_wins.patch"
+fails = "bench"
+
+# The chip line of releases 1.0 to 1.7, which selects the component at its
+# entry: the CODE cases of the release 1.8 bench must fail.
+[[fault]]
+patch = "tests/cases/f18_code_at_entry.patch"
 fails = "bench"
