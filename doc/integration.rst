@@ -13,33 +13,27 @@ drives a registered ``alarm``. The block is 2,148.40 x 1,438.84 um, holds
 eight SRAM macros, and uses Metal1 to TopMetal1. TopMetal2 is left to the
 chip.
 
-Release 1.3 is an ECO on the routed layout of release 1.2. It adds the
-registers ``ALARM_MASK`` and ``ALARM_LOG`` (section 10) as four scan flops
-and 31 gates, removes one gate, and moves no cell. The figures below that
-come from the layout were taken from the release run release_1_3, which
-built commit 2f9a669 from a clean checkout (run record "Release
-1.3"). Its final DEF has the sha256 digest 2dd2215f4676, and the figures are
-marked "(release_1_3, layout 2dd2215f4676)". Every view names the digest of
-the layout it was built from in its header. The ECO starts from the release
-1.2 layout, with the digest 9cf89d34486c (run release_1_2, commit 2e6de80).
-Releases 1.0 and 1.1 (runs release_1_0 and release_1_1, commits e805021 and
-4e0e686) had one layout, with the digest f88999db260e, which release 1.2
-replaced. The sign-off result of release 1.3 is given in section 12.
+Release 1.8 delivers six levels on four layouts, each laid out afresh from
+its own synthesis: the 117.6 MHz grade (levels ``manakin_sqm`` and
+``manakin_sqm_eco``, one layout), the 143.22 MHz grade (``manakin_sqm_143``,
+clk 6.982 ns, section 13) in the same slot, the compact derivative
+(``manakin_sqm_compact``, section 14) in a square slot of its own, and the
+derivative with single-port capture banks (``manakin_sqm_1p`` and
+``manakin_sqm_1p_eco``, one layout, section 16) in a 1.5:1 slot of its own.
+Every level has the same function, register map and ``ID`` (0x53514D03).
+The 117.6 MHz grade keeps the outline, pins and pin order of releases 1.2
+and 1.3, so the top's routes to the block stay (Manakin-SQM signal quality
+monitor, section 15). Sections 2 to 12 describe the 117.6 MHz grade unless
+they say otherwise.
 
-Release 1.4 adds a second speed grade of the release 1.3 function, at
-143.22 MHz (clk, 6.982 ns), for the same slot: same outline, pins and pin
-order, with its own synthesis, layout and views (section 13). Release 1.3
-stays the 117.6 MHz grade. Sections 2 to 12 describe the 117.6 MHz grade
-unless they say otherwise.
-
-The release 1.3 layout holds 39,721 placed standard cells, decap and fill
-not counted, and draws 27.09 mW on the sign-off workload at the typical
-corner (release_1_3, layout 2dd2215f4676). It also holds 29,146 decap and
-73,811 fill cells. Release 1.2 held 39,687 cells and drew 27.06 mW, and
-releases 1.0 and 1.1 held 43,566 cells and drew 33.65 mW. Synthesis of the
-release 1.3 RTL gives 32,205 cells, against 32,274 for release 1.2, but the
-layout was not synthesized again. It keeps the release 1.2 netlist with the
-ECO's changes.
+Figures taken from a layout are marked with the run and the DEF digest of
+that layout, for example "(release_1_3, layout 2dd2215f4676)", and every
+view names in its header the digest of the layout it was built from. The
+goals of every layout are at most 40,000 placed standard cells, decap and
+fill not counted, and 29.0 mW on sign-off's workload at the typical corner,
+except the 143.22 MHz grade, whose goals are 42,000 cells and 35.3 mW. The
+figures of the release 1.8 layouts are given in the README and the run
+records, and the sign-off result in section 12.
 
 2 Ports
 =======
@@ -113,8 +107,7 @@ Each Liberty view carries the clock tree path of its clock pins as
 function of the input slew. The figures at zero input slew are shown below
 (release_1_3, layout 2dd2215f4676, ``make handoff VARIANT=eco``). They cover
 every register and SRAM clock pin of the clock, except the two divider flops
-(section 3.3). No clock tree path moved by more than 0.2 ps from release 1.2,
-so the table reads as it did there.
+(section 3.3).
 
 .. table:: Clock tree paths of the views at zero input slew (ns)
 
@@ -158,8 +151,6 @@ clock path about 1% apart on the release 1.0 layout (not measured again).
 
 In shift mode the sink nearest the mean arrival of scan_clk is the lockup
 latch of chain 0 at every corner, and its gate pin gives the reference.
-Against release 1.2 the ECO changed the reference register of clk and aclk
-at every corner, and moved no figure by more than 2 ps.
 
 The clock table of the routed database gives the insertion delay and skew at
 every sink, with the 5% derates, as shown below for the slow corner (``make
@@ -178,10 +169,7 @@ extraction). The divided clocks count from the clk pin.
    ========  ========  ======  =====  ================
 
 The worst crossing skew is 0.353 ns (clk to clk_div2), and 0.327 ns between
-clk and aclk (aclk to clk), against 0.6 ns. Against release 1.2, clk has four
-more sinks, the new flops of ``ALARM_MASK`` and ``ALARM_LOG``. Of the figures
-above only the arrivals of clk_div4 moved, by 1 ps, and every skew is that of
-release 1.2.
+clk and aclk (aclk to clk), against 0.6 ns.
 
 3.3 Balancing at the top
 ------------------------
@@ -208,7 +196,7 @@ beside the clk pin and drive only the clock muxes of clk_div2 and clk_div4.
 Their clock pins are reached long before every other sink, so the views leave
 them out of the clock tree paths and the top must not balance to them. Their
 latency from the clk pin is shown below (release_1_3, layout 2dd2215f4676,
-zero input slew, no derates), unchanged from release 1.2.
+zero input slew, no derates).
 
 .. table:: Latency of the divider flops from the clk pin (ns)
 
@@ -290,7 +278,8 @@ the block through two-stage synchronizers on their own clocks, as shown below
    =========  ================  =========================================  ======================================
    rst_n      16 clk cycles     Divider, clk, clk_div2 and clk_div4        Monitoring stops. The AXI slave stays
                                 logic, configuration, verdicts, alarm      alive, completes accepted transfers
-                                                                           with SLVERR and accepts none. The
+                                                                           with SLVERR unless they had completed
+                                                                           in the core, and accepts none. The
                                                                            SRAM contents become undefined.
    aresetn    4 aclk cycles     AXI slave only                             Configuration and monitoring continue
    =========  ================  =========================================  ======================================
@@ -304,13 +293,24 @@ soon as rst_n falls. The top may assert and release the two resets in any
 order and at any time. The minimum low times count cycles of running clocks,
 so clk must run while rst_n is low and aclk while aresetn is low.
 
+A reset may also meet a transfer at any point. With rst_n, a transfer that
+the slave accepted completes with SLVERR unless the core answered it before
+the last clk cycle ahead of the reset. With aresetn alone, a transfer in
+flight is dropped whole or completed whole in the core and gets no response
+(Manakin-SQM interface specification, section 2). The flops that carry a
+request or an answer between aclk and clk, and the slave's flops that feed
+the request, change only at clock edges, from the reset registered on their
+own clock, so a reset never makes the core execute a write with another
+address or other data, or one that the slave answered with SLVERR. Earlier
+releases can, and section 17 gives their workaround.
+
 6 Scan
 ======
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on scan_clk, with the
-lengths and lockup latches shown below (release_1_3, layout 2dd2215f4676,
-from the chain list of the ECO). Each ``scan_out`` is driven by the last flop
-of its chain through an AND gate with ``scan_mode``.
+lengths and lockup latches shown below (release_1_3, layout 2dd2215f4676).
+Each ``scan_out`` is driven by the last flop of its chain through an AND gate
+with ``scan_mode``.
 
 .. table:: Scan chains
 
@@ -330,20 +330,16 @@ of its chain through an AND gate with ``scan_mode``.
 Each lockup latch is an sg13g2_dllrq_1 and stands where the chain passes from
 one functional tree to the next, so flop 0 is the first behind ``scan_in``.
 
-A full load therefore takes 888 scan_clk cycles, against 887 at release 1.2.
-The two divider flops and the first stage of each reset synchronizer are in
-no chain. The chains are ordered by placement, so their order changes with
-the layout. The ECO kept the order of release 1.2 and put each of its four
-flops into one of chains 0 to 3, between the two clk flops that cost the
-least added wire. The lockup latches kept their places.
+A full load therefore takes 888 scan_clk cycles. The two divider flops and
+the first stage of each reset synchronizer are in no chain. The chains are
+ordered by placement, so their order changes with the layout.
 
 7 Power and layers
 ==================
 
 The block's supply pins are its vertical TopMetal1 straps of VDD and VSS,
 which the LEF gives as pins on TopMetal1, as shown below (release_1_3,
-layout 2dd2215f4676). They are the same as in the layouts of releases 1.0 to
-1.2.
+layout 2dd2215f4676).
 
 .. table:: Supply straps of the LEF
 
@@ -368,7 +364,7 @@ The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add. The block's own static drop, fed from every TopMetal1 strap,
 is 0.05% (0.59 mV) on VDD and 0.03% (0.41 mV) on VSS at 27.09 mW, the power
 of the sign-off workload at the typical corner (release_1_3, layout
-2dd2215f4676). Both drops are those of release 1.2.
+2dd2215f4676).
 
 The LEF blocks Metal1 to TopMetal1 over the whole block, so the top routes
 over it on TopMetal2 alone and reaches only the pins, which lie on Metal2
@@ -381,8 +377,7 @@ The LEF gives each pin the antenna figures of its net inside the block: the
 partial metal and cut areas on each layer, the gate and diffusion areas that
 the net reaches, and its cumulative ratios, which take no diode credit. The
 ranges over the bits of each port are shown below (release_1_3, layout
-2dd2215f4676). The ECO left every pin of the LEF as it was at release 1.2,
-antenna figures included.
+2dd2215f4676).
 
 .. table:: Antenna figures of the LEF
 
@@ -466,11 +461,12 @@ windows answer SLVERR while ``STATUS.BUSY`` is 1, and the SRAM contents are
 undefined after every rst_n, so twiddles and masks must be loaded again after
 each one. N_TAPS reads 24 from the ``N_TAPS`` register.
 
-Release 1.3 adds ``ALARM_MASK`` (0x0040, RW) and ``ALARM_LOG`` (0x0044,
-RW1C), and its ``ID`` reads 0x53514D02 (version 2). Release 1.2 read
-0x53514D01 and answered SLVERR at both new offsets, so software that serves
-both releases reads ``ID`` first. The full register map is given in the
-interface specification (Manakin-SQM interface specification, section 3).
+Every level of release 1.8 reads ``ID`` 0x53514D03 (version 3) and has the
+full register map, ``ALARM_MASK`` (0x0040, RW) and ``ALARM_LOG`` (0x0044,
+RW1C) included (Manakin-SQM interface specification, section 3). Earlier
+releases give other versions and carry errata, and releases 1.0 to 1.2 answer
+SLVERR at the offsets of both registers. Software that serves several
+releases reads ``ID`` first and follows section 17.
 
 A failing interval drives ``alarm`` only until the next verdict of its kind,
 so software that polls ``STATUS`` can miss it. ``ALARM_LOG`` keeps one bit for
@@ -485,16 +481,29 @@ quality monitor, section 2.9).
 11 Hand-off views
 =================
 
-The views of the 143.22 MHz grade are built by ``make handoff VARIANT=143``
-into ``build/143/handoff`` and committed in ``views/143/`` (section 13).
-The views of release 1.3 are those of the ECO. ``make handoff VARIANT=eco``
-builds them from the ECO's final layout in ``build/eco/final`` into
-``build/eco/handoff`` and checks them, and ``make views VARIANT=eco`` copies
-the text views into ``views/eco/`` of the repository, where the sign-off of
-the ECO compares them with a fresh build. The release 1.2 views stay in
-``views/`` for the frozen release 1.2 configuration, which ``make handoff``
-builds from ``build/final`` into ``build/handoff``. The views are shown
-below.
+The views of each level are built by ``make handoff VARIANT=NAME`` from its
+level's layout and checked, and ``make views VARIANT=NAME`` copies the text
+views into the level's folder of the repository, where the level's sign-off
+compares them with a fresh build. The two levels of one layout have views of
+their own built from the same layout. The variants, layouts and folders are
+shown below.
+
+.. table:: Views of each level
+
+   =======================  =======  ==========================  ===========================  ==================
+   Level                    NAME     Layout                      Views built in               Committed in
+   =======================  =======  ==========================  ===========================  ==================
+   ``manakin_sqm``          main     ``build/eco/final``         ``build/main/handoff``       ``views/``
+   ``manakin_sqm_eco``      eco      ``build/eco/final``         ``build/eco/handoff``        ``views/eco/``
+   ``manakin_sqm_143``      143      ``build/143/final``         ``build/143/handoff``        ``views/143/``
+   ``manakin_sqm_compact``  compact  ``build/compact/final``     ``build/compact/handoff``    ``views/compact/``
+   ``manakin_sqm_1p``       1p       ``build/1p/final``          ``build/1p/handoff``         ``views/1p/``
+   ``manakin_sqm_1p_eco``   1p_eco   ``build/1p/final``          ``build/1p_eco/handoff``     ``views/1p_eco/``
+   =======================  =======  ==========================  ===========================  ==================
+
+The frozen sources still build the release 1.2 layout into ``build/final``,
+which sign-off reads as the reference of the slot of the 117.6 MHz grade. It
+is not delivered. Every level's views hold the files below.
 
 .. table:: Hand-off views
 
@@ -536,13 +545,11 @@ the fast views take their -55 C one.
 12 Limits and open items
 ========================
 
-The following limits and open items stand at this layout.
+The following limits and open items stand in release 1.8.
 
-* The sign-off of release 1.3 runs the ECO's own configuration on this
-  layout: SIGNOFF PASS with 32 checks (release_1_3), and its whole result is
-  given in the README and in the run record "Release 1.3". Release 1.2 was signed off on the layout that the ECO
-  starts from, release 1.1 on the earlier layout, and the sign-off of
-  release_1_0 ended in SIGNOFF OPEN with the mutant score open.
+* Each level is signed off by its own configuration on its layout, the two
+  levels of the 117.6 MHz grade on one layout and the two of the single-port
+  derivative on another. The README and the run records give the results.
 * Only the functional and shift modes are timed. A capture cycle of a scan
   test, with ``scan_mode`` at 1 and ``scan_en`` at 0, is specified and
   tested at the ports (section 4) but not constrained.
@@ -556,14 +563,10 @@ The following limits and open items stand at this layout.
 * The block has no metal fill and is under the kit's density minimums on every
   metal layer, as measured on the release 1.2, release 1.3, 143.22 MHz,
   compact and single-port layouts (section 9).
-* Clearing ``HOLD`` while ``ENABLE`` is set, once both the capture and the
-  correlator have sampled it set, leaves ``BUSY`` at 1 and ``HELD`` at 0
-  until software clears ``ENABLE``, and clearing it between the two samples
-  stops one path only, on every release before 1.7 (``ID`` versions 1 and
-  2, verification, section 10.3). Software for those releases must not
-  clear ``HOLD`` while enabled, and leaves a hold by clearing ``ENABLE``,
-  waiting for ``BUSY`` to read 0 and setting ``ENABLE`` again, as section
-  10 does. Release 1.7 commits the hold at its first sample (section 17).
+* Releases 1.0 to 1.7 carry the errata of section 17, each with its
+  workaround where software has one. ``ID`` version 3 does not tell release
+  1.8 from release 1.7, whose level ``manakin_sqm_1p_eco`` carries four of
+  them.
 
 13 The 143.22 MHz grade
 =======================
@@ -571,24 +574,21 @@ The following limits and open items stand at this layout.
 13.1 Slot, views and figures
 ----------------------------
 
-The 143.22 MHz grade (level ``manakin_sqm_143``) is the release 1.3 function
-at clk = 6.982 ns (14 x 10.23 MHz, rounded down) for a payload whose chip
-clock is 143.22 MHz. It goes into the slot of release 1.3: the outline
-(2,148.40 x 1,438.84 um), the pins, their layers and their order are those
-of the release 1.3 LEF, which the grade's flow takes as its pin placement
-and sign-off holds as a frozen slot. The top's routes to the block stay. The
-RTL is that of release 1.3, and ``ID`` reads 0x53514D02 on both grades.
+The 143.22 MHz grade (level ``manakin_sqm_143``) is the function of the
+117.6 MHz grade at clk = 6.982 ns (14 x 10.23 MHz, rounded down) for a
+payload whose chip clock is 143.22 MHz. It goes into the same slot: the
+outline (2,148.40 x 1,438.84 um), the pins, their layers and their order are
+those of the release 1.3 LEF, which the grade's flow takes as its pin
+placement, and sign-off holds them to those of the 117.6 MHz layout. The
+top's routes to the block stay. The RTL is that of the 117.6 MHz grade, and
+``ID`` reads 0x53514D03 on both grades.
 
 ``make VARIANT=143 final`` builds the grade's layout into ``build/143/final``
 and ``make handoff VARIANT=143`` its views into ``build/143/handoff``; the text
 views are committed in ``views/143/`` with the same names, modes and corners
 as those of section 11. The figures below come from the layout with the
 digest 224192ae15d6, built by run grade_check and again, byte for byte, by
-the release run release_1_4 (commit 368936c). The grade's layout holds 39,695
-placed standard cells (29,105 decap and 74,159 fill cells besides), against
-the goal of 42,000, and draws 32.93 mW on sign-off's workload at the typical
-corner, against the goal of 35.3 mW, or the release 1.3 figure scaled by the
-clock ratio.
+the release run release_1_4 (commit 368936c).
 
 13.2 Clocks and port budgets
 ----------------------------
@@ -648,8 +648,8 @@ and the views leave them out as in section 3.3.
 The function is the same cycle for cycle, so every figure in cycles holds:
 a snapshot every 5,120 clk_div2 cycles (71.5 us at this grade, 87.0 us at
 117.6 MHz) and the alarm within 600 clk_div4 cycles of an interval's close
-(16.8 us, against 20.4 us). Both sign-offs read 4,657 and 271 cycles on the
-testbench.
+(16.8 us, against 20.4 us). Both grades read the same ``SNAP_CYCLES`` and
+``LATENCY`` on the testbench.
 
 The taps are one sample apart and a sample is one clk cycle, so the
 correlation shape and the spectrum bins scale with the sample rate: a clean
@@ -665,11 +665,10 @@ section 11.3). Every other step of section 10 is the same.
 
 ``signoff/manakin_sqm_143.toml`` includes the grade's locked limits, judges
 the grade's copy of the sources, its synthesis and its layout, and keeps the
-ports, pins, pin order and outline of the release 1.3 layout. ``make
-signoff`` signs it off after releases 1.2 and 1.3, with the project's own
-checks of section 12 and the clock slew check. In the release run
-release_1_4 it ended in SIGNOFF PASS with 31 checks and every goal met;
-the README and the run record "Release 1.4" give the figures.
+ports, pins, pin order and outline of the 117.6 MHz layout. ``make signoff``
+signs it off after the two levels of the 117.6 MHz grade, with the
+project's own checks and the clock slew check. The README and the run
+records give the result.
 
 
 14 The compact derivative
@@ -678,11 +677,11 @@ the README and the run record "Release 1.4" give the figures.
 14.1 Slot, pins and views
 -------------------------
 
-The compact derivative (level ``manakin_sqm_compact``, release 1.5) is the
-release 1.3 function at 117.6 MHz for a chip whose floorplan offers the
-monitor a square slot. Its ports, their directions and their edges are those
-of release 1.3, which sign-off holds as a frozen interface; its outline, pin
-positions and pin order are its own. ``ID`` reads 0x53514D02.
+The compact derivative (level ``manakin_sqm_compact``) is the function of
+the 117.6 MHz grade for a chip whose floorplan offers the monitor a square
+slot. Its ports, their directions and their edges are those of the
+117.6 MHz layout, which sign-off holds as a frozen interface; its outline,
+pin positions and pin order are its own. ``ID`` reads 0x53514D03.
 
 .. table:: Slot of the derivative
 
@@ -743,13 +742,11 @@ that it builds.
 ``signoff/manakin_sqm_compact.toml`` includes the derivative's locked limits
 (the 117.6 MHz limits with a die of at most 2,480,000 um2), judges the
 derivative's copy of the sources, its synthesis and its layout, and keeps
-the ports of the release 1.3 layout. ``make signoff`` signs it off after the
-other three configurations, with the project's own checks: clock table,
-clock slew, scan shift, reset X check, both floorplan checks, hand-off and
-TopMetal2 checks, every endpoint with both cell libraries and the tree
-levels. Its goals are those of releases 1.2 and 1.3: at most 29.0 mW on
-sign-off's workload at the typical corner and at most 40,000 placed standard
-cells.
+the ports of the 117.6 MHz layout. ``make signoff`` signs it off after the
+two grades, with the project's own checks: clock table, clock slew, scan
+shift, reset X check, both floorplan checks, hand-off and TopMetal2 checks,
+every endpoint with both cell libraries and the tree levels. Its goals are
+those of the 117.6 MHz grade (section 1).
 
 15 Cell library revisions
 =========================
@@ -836,12 +833,13 @@ are the same, and the port paths of the earlier reports are withdrawn.
 16.1 Slot, pins and views
 -------------------------
 
-The single-port derivative (level ``manakin_sqm_1p``, release 1.6) is the
-release 1.3 function at 117.6 MHz with single-port capture banks, in a
-1.5:1 slot 9.1% smaller than release 1.3's. Its ports, their directions and
-their edges are those of release 1.3, which sign-off holds as a frozen
-interface; its outline, pin positions and pin order are its own. ``ID``
-reads 0x53514D02, and software is that of the 117.6 MHz grade.
+The single-port derivative (levels ``manakin_sqm_1p`` and
+``manakin_sqm_1p_eco``, one layout) is the function of the 117.6 MHz grade
+with single-port capture banks, in a 1.5:1 slot 9.1% smaller than that
+grade's. Its ports, their directions and their edges are those of the
+117.6 MHz layout, which sign-off holds as a frozen interface; its outline,
+pin positions and pin order are its own. ``ID`` reads 0x53514D03, and
+software is that of the 117.6 MHz grade.
 
 .. table:: Slot of the single-port derivative
 
@@ -860,10 +858,9 @@ reads 0x53514D02, and software is that of the 117.6 MHz grade.
 
 Pins are drawn on Metal2 (north and south edges) and Metal3 (west edge), and
 their exact shapes are given in the derivative's LEF. ``make VARIANT=1p
-final`` builds the layout into ``build/1p/final`` and ``make handoff
-VARIANT=1p`` its views into ``build/1p/handoff``; the text views are
-committed in ``views/1p/`` with the same names, modes and corners as those
-of section 11.
+final`` builds the layout into ``build/1p/final``, and ``make handoff`` with
+``VARIANT=1p`` and ``VARIANT=1p_eco`` builds the views of the two levels
+from it (section 11), with the same names, modes and corners.
 
 The clocks and port budgets are those of section 3.1 and section 2. The
 budgets count from the clock's reference arrival at the block's registers,
@@ -919,89 +916,82 @@ Each macro name is the instance's path with ``.u_macro`` added (for example
 buffer (``u_cap0_clock_delay``, ``u_cap1_clock_delay``).
 
 
-17 Release 1.7
-==============
+17 Errata of earlier releases
+=============================
 
-17.1 Function and software
+17.1 Releases and versions
 --------------------------
 
-Release 1.7 (level ``manakin_sqm_1p_eco``) is the single-port derivative of
-section 16 with ``HOLD`` committed at its first sample. ``ID`` reads
-0x53514D03 (version 3). A write of ``HOLD`` while enabled takes effect at
-the next sample of either path, and the path that has not yet stopped stops
-at its own next boundary, whatever ``HOLD`` then reads. ``HELD`` rises once
-both paths have stopped and both verdicts are formed, and stays until
-``ENABLE`` is cleared (specification, section 2.2). ``CODE`` must still not
-change while enabled. Every other register, window, port, average and
-latency is that of release 1.6.
+Every release before 1.8 carries some of the five faults below, which
+release 1.8 mends in every level. The levels, ``ID`` and faults of each
+release are shown below.
 
-Every earlier release (1.0 to 1.6, ``ID`` versions 1 and 2) carries an
-erratum. Each path stops only on its own sample of ``HOLD``, and ``HELD``
-is formed with ``HOLD``. ``HOLD`` cleared after both samples leaves both
-paths stopped with ``HELD`` 0 and ``BUSY`` 1 until ``ENABLE`` is cleared,
-and ``HOLD`` cleared between the two samples stops one path and lets the
-other run on, so ``HELD`` never rises. Software that reads version 1 or 2
-must not clear ``HOLD`` while ``ENABLE`` is set. To leave a hold it clears
-``ENABLE``, waits for ``BUSY`` to read 0, and sets ``ENABLE`` again.
-Software may tell the releases apart by the version in ``ID``.
+.. table:: Faults of each release
 
-17.2 Slot, pins and views
--------------------------
+   =======  ==========================================  ==========  ===============
+   Release  Levels first delivered                      ``ID``      Faults
+   =======  ==========================================  ==========  ===============
+   1.0-1.2  ``manakin_sqm``                             0x53514D01  1 to 5
+   1.3      ``manakin_sqm_eco``                         0x53514D02  1 to 5
+   1.4      ``manakin_sqm_143``                         0x53514D02  1 to 5
+   1.5      ``manakin_sqm_compact``                     0x53514D02  1 to 5
+   1.6      ``manakin_sqm_1p``                          0x53514D02  1 to 5
+   1.7      ``manakin_sqm_1p_eco``                      0x53514D03  1 to 4
+   1.8      Every level                                 0x53514D03  none
+   =======  ==========================================  ==========  ===============
 
-The layout is the routed release 1.6 database with the change list applied
-(specification, section 14.2), so the slot, outline, pins, pin order, macro
-positions and clock trees of section 16.1 stand, and sign-off holds them as
-frozen. ``make VARIANT=1p_eco final`` builds the layout into
-``build/1p_eco/final`` from the release 1.6 layout, which it checks by its
-DEF sha256 (cdc730118920) before it starts, and ``make handoff
-VARIANT=1p_eco`` builds the views into ``build/1p_eco/handoff``. The text
-views are committed in ``views/1p_eco/`` with the names, modes and corners
-of section 11.
+Releases 1.7 and 1.8 give the same version, so ``ID`` does not tell them
+apart. Software that can meet the release 1.7 level applies the workarounds
+of faults 1 to 3 wherever ``ID`` gives version 3, or takes the release from
+the payload's configuration.
 
-The views' clock tree paths are those of release 1.6 (section 16.2) to the
-last of the three decimals in the table below, from the committed views,
-which run release_1_7 rebuilt.
+17.2 Faults 1 and 2, a reset that meets a transfer
+--------------------------------------------------
 
-.. table:: Clock tree paths of the release 1.7 views at zero input slew (ns)
+In fault 1, an aresetn that lands in the capture window of the aclk edge
+that loads a request into the slave's request flops can leave the request
+partly cleared, for example a write of 5 to ``SNAPS`` (0x000C) executed as a
+write of 5 to ``CTRL`` (0x0004). A read that the core answers as rst_n falls
+can return OKAY with a mix of old and cleared bits.
 
-   ========  =========  ==========  ==========  ==========  ==========
-   Clock     Corner     Min rise    Max rise    Min fall    Max fall
-   ========  =========  ==========  ==========  ==========  ==========
-   clk       slow       2.193       2.449       2.293       2.484
-   clk       typical    1.366       1.538       1.440       1.565
-   clk       fast       0.915       1.030       0.953       1.043
-   aclk      slow       2.416       2.461       2.571       2.608
-   aclk      typical    1.515       1.546       1.618       1.644
-   aclk      fast       1.027       1.051       1.077       1.098
-   ========  =========  ==========  ==========  ==========  ==========
+In fault 2, an rst_n that falls near an aclk edge while the slave starts a
+transfer can leave the request standing. The core then executes the write
+after the reset, although the slave refused it (a write of ``CTRL`` sets
+``ENABLE``), and the slave answers no later transfer until aresetn.
 
-The change adds no flop, so the eight scan chains keep the flops, order and
-lockup latches of release 1.6: seven chains of 896 flops and one of 895
-(``make scan-shift VARIANT=1p_eco`` shifted them on the final netlist
-without error in run release_1_7).
+Software has no workaround beyond asserting neither reset while a transfer
+is in flight. After fault 2, aresetn makes the slave answer again.
 
-17.3 Sign-off of release 1.7
-----------------------------
+17.3 Fault 3, CODE changed in the enabling write
+------------------------------------------------
 
-The figures of release 1.7 against release 1.6 are given below, from the
-sign-off of runs release_1_7 (commit 55d609c) and release_1_6 (commit
-fed3532).
+A write that sets ``ENABLE`` and changes ``CODE`` leaves the chips that
+entered the replica line before the write of the old component, and the
+late taps (``k > C``) of the first tap interval use them. Software writes
+``CODE`` in a write with ``ENABLE`` at 0 before the enabling write, which
+carries the same ``CODE``, as the sequence of section 10 does.
 
-.. table:: Release 1.7 against release 1.6
+17.4 Fault 4, alarm latency above 32 taps
+-----------------------------------------
 
-   ==============================  ===========  ===========
-   Figure                          Release 1.6  Release 1.7
-   ==============================  ===========  ===========
-   Placed standard cells           39,423       39,429
-   Power, workload run (typical)   26.74 mW     26.75 mW
-   Setup slack, func slow          +0.781 ns    +0.781 ns
-   Hold slack, worst of both modes +0.025 ns    +0.028 ns
-   Die area                        2,810,798    2,810,798
-   ==============================  ===========  ===========
+A spectrum job that starts while a tap close's add passes still run keeps
+the tap job waiting for all of it, so the worst ``LATENCY`` is
+``8 x N_TAPS + 289`` clk_div4 cycles. Above 32 taps the alarm can then come
+more than 600 clk_div4 cycles after a close, and an interval of more than
+2,400 samples can be refused and close at a later strobe. At 48 taps the
+simulation saw the alarm 667 cycles after a close and ``LATENCY`` at 665. Every
+delivered release has 24 taps, whose worst case of 481 + 3 cycles meets the
+bound, and a build of those releases must keep ``N_TAPS`` at 32 or less.
+Software has nothing to do.
 
-With the kit's cell library, which the flow reads, every endpoint now has
-hold slack of zero or more in both modes at both corners (section 15, run
-release_1_7, worst +0.001 ns at ``u_axi.w_data[17]``), since
-the delay cells before ``u_axi.w_data[25]``, ``u_axi.w_data[22]`` and
-``u_axi.s_axi_bvalid`` take their shift-mode hold at the fast corner from
--0.001 ns to +0.117 ns or more.
+17.5 Fault 5, HOLD cleared while enabled
+----------------------------------------
+
+Releases 1.0 to 1.6 (``ID`` versions 1 and 2) stop each path only on its
+own sample of ``HOLD`` and form ``HELD`` with ``HOLD``. ``HOLD`` cleared after
+both samples leaves both paths stopped with ``HELD`` 0 and ``BUSY`` 1 until
+``ENABLE`` is cleared, and ``HOLD`` cleared between the two samples stops one
+path and lets the other run on, so ``HELD`` never rises. Software that reads
+version 1 or 2 must not clear ``HOLD`` while ``ENABLE`` is set. To leave a
+hold it clears ``ENABLE``, waits for ``BUSY`` to read 0, and sets ``ENABLE``
+again, as the sequence of section 10 does.

@@ -72,10 +72,12 @@ functional mode, and ``clk`` and ``aclk`` low in shift and capture modes.
 =================
 
 The slave handles one transfer at a time and answers in the order it accepts
-them. A write needs both its address and its data. When a complete write and a
-read are both waiting, the one that was complete first is taken, and a write
-goes first when both became complete in the same cycle. A read that follows a
-write returns the value that the write left.
+them. A transfer is complete once the slave has taken its address and, for a
+write, also its data. While it serves a transfer, the slave takes one more
+write address, write data and read address, each on its own channel. When a
+complete write and a read are both waiting, the one that was complete first is
+taken, and a write goes first when both became complete in the same cycle. A
+read that follows a write returns the value that the write left.
 
 The slave answers SLVERR, and changes nothing, for the cases below. Read data
 is 0 with SLVERR.
@@ -88,7 +90,8 @@ is 0 with SLVERR.
   ``STATUS.BUSY`` is 1,
 * any access to a memory window while ``STATUS.BUSY`` is 1,
 * a transfer that was accepted before the core entered reset and had not
-  completed there.
+  completed there, or that the core answered in the last clk cycle before
+  rst_n fell.
 
 The three response fields are loaded together, in the cycle in which a
 response is presented, and hold their values until the next response, also
@@ -106,7 +109,14 @@ aclk after release, at most 40 clk cycles), ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` stay low and no transfer is accepted.
 The readies fall as soon as rst_n falls, because the slave's ready flag is
 cleared straight from the rst_n pin. A transfer accepted before rst_n fell
-completes with SLVERR unless it had completed in the core.
+completes with SLVERR unless it had completed in the core. A transfer that
+the core answered in the last clk cycle before rst_n fell completes either
+with that answer or with SLVERR, because the answer can already be partly
+cleared. Read data is never a mix of two values. A handshake whose edge
+meets the fall of the readies can be seen by the master and not by the
+slave, or the reverse, because the readies fall at once. Where the system
+cannot tolerate that, rst_n is asserted with aresetn or while no channel has
+a valid transfer.
 A transfer presented in the first cycle after the reset ends waits, and is
 accepted and completed normally once the core is ready.
 
@@ -121,12 +131,10 @@ at most four aclk cycles later.
 
 The registers are 32 bits wide. Unlisted bits read as 0 and are ignored on
 writes. Reset values apply after rst_n. A bit of type RW1C is cleared by
-writing 1 to it and kept by writing 0. The map below is that of release 1.7,
-whose ``ID`` gives version 3. ``ALARM_MASK`` and ``ALARM_LOG`` were added in
-release 1.3 (version 2), and the rule by which ``HOLD`` is committed changed
-in release 1.7 (version 3). Releases 1.0 to 1.6 give versions 1 and 2 and
-carry the erratum of ``HOLD`` that the release notes describe. Offsets 0x0048
-to 0x0FFC are not mapped, and every access to them gets SLVERR (section 2).
+writing 1 to it and kept by writing 0. The map below holds for every level
+of release 1.8, whose ``ID`` gives version 3. The release notes list the
+versions of earlier releases and their errata. Offsets 0x0048 to 0x0FFC are
+not mapped, and every access to them gets SLVERR (section 2).
 
 .. table:: Register map
 
@@ -152,10 +160,9 @@ to 0x0FFC are not mapped, and every access to them gets SLVERR (section 2).
    0x0038  ``LATENCY``      RO    0           [15:0] largest clk_div4 cycles from a close notice to the
                                               verdict since enable (specification, section 6)
    0x003C  ``N_TAPS``       RO    N_TAPS      [7:0] number of complex taps
-   0x0040  ``ALARM_MASK``   RW    0           [0] SPEC, [1] TAP: a 1 keeps that verdict off the alarm,
-                                              added in release 1.3
+   0x0040  ``ALARM_MASK``   RW    0           [0] SPEC, [1] TAP: a 1 keeps that verdict off the alarm
    0x0044  ``ALARM_LOG``    RW1C  0           [0] SPEC, [1] TAP: that verdict has driven the alarm to 1
-                                              since the bit was last cleared, added in release 1.3
+                                              since the bit was last cleared
    ======  ===============  ====  ==========  ===============================================================
 
 ``STATUS`` fields are defined as follows.
@@ -170,7 +177,8 @@ to 0x0FFC are not mapped, and every access to them gets SLVERR (section 2).
    SPEC_FAIL   Latest spectrum verdict, whatever ``ALARM_MASK`` holds
    TAP_FAIL    Latest tap verdict, whatever ``ALARM_MASK`` holds
    ALARM       Value of the ``alarm`` port
-   TAP_SET     Set (0 or 1) that holds the last closed tap interval
+   TAP_SET     Set (0 or 1) that holds the last closed tap interval, 0 until the first tap close
+               since enable
    TAP_VALID   1 once a tap interval has closed since enable
    SPEC_VALID  1 once a spectrum interval has closed since enable
    ==========  ======================================================================================
@@ -187,9 +195,6 @@ specification). The first path that samples ``HOLD`` set stops, and the other
 stops at its own next boundary, whatever ``HOLD`` then reads. Once one path
 has stopped, writes of ``HOLD`` change nothing until ``ENABLE`` is cleared,
 and ``HELD`` rises once both paths have stopped and both verdicts are formed.
-These rules are those of release 1.7. In releases 1.0 to 1.6, ``HOLD``
-cleared while enabled can leave one or both paths stopped with ``HELD`` at 0,
-so software for those releases must not clear ``HOLD`` while enabled.
 
 ``ALARM_MASK`` and ``ALARM_LOG`` act on the alarm as the specification
 describes in section 2.9. Their fields are shown below.
@@ -269,14 +274,18 @@ shown below.
    ===============================================  ==================================================================
    AXI window access and any unit, on any memory    Cannot meet: the access gets SLVERR while BUSY is 1
    Two AXI writes to one register                   Taken in order of acceptance; the later value stays
-   AXI write and read waiting together              The one complete first goes first, the write on a tie
+   Complete AXI write and read waiting together     The one complete first goes first, the write on a tie
    Write to CTRL during a close                     The close completes; a cleared ENABLE stops the next step
    Write setting ENABLE while the last work runs    Cannot meet: the write gets SLVERR while ENABLE is 0 and BUSY is 1
    Count dump and closing dump in one cycle         One dump: the closing dump, into the closing set
    Add pass and metric read on u_avg                Add pass first; the metric read waits
-   Spectrum job and tap job on u_mask               One job at a time, spectrum job first when both wait
+   Spectrum job and tap job on u_mask               One job at a time. A tap job whose add passes have finished goes
+                                                    first. While the passes run, a waiting spectrum job goes first
+                                                    only if the tap job has waited less than 2 x N_TAPS + 3
+                                                    clk_div4 cycles (specification, section 2.8)
    Averager and spectrum job on u_spec port A       Cannot meet: stage 9 is at least 4,608 clk_div2 cycles away
-   AXI access during rst_n                          Not accepted; an accepted one completes with SLVERR
+   AXI access during rst_n                          Not accepted. An accepted one completes with SLVERR unless the
+                                                    core had answered it before the last clk cycle ahead of rst_n
    AXI access during aresetn alone                  Dropped whole or completed whole in the core, no response
    Clear and set of one ALARM_LOG bit in one cycle  The set wins and the bit stays 1
    ALARM_MASK write and a new verdict in one cycle  The alarm's next load takes the new mask and the new verdict
@@ -322,9 +331,9 @@ and data handshakes) to the edge of its response handshake, with
    ========================================  ==============  ===============
    Transfer                                  Memory clock    scan_clk cycles
    ========================================  ==============  ===============
-   Register access, or any refused transfer  none            4
-   A 32-bit word of u_twid, u_spec, u_avg    clk_div2        8
-   A 32-bit word of u_mask                   clk_div4        8
+   Register access, or any refused transfer  none            5
+   A 32-bit word of u_twid, u_spec, u_avg    clk_div2        9
+   A 32-bit word of u_mask                   clk_div4        9
    ========================================  ==============  ===============
 
 The clock gates follow their enables in capture mode as in functional mode

@@ -23,7 +23,11 @@ tests and documents only, keeps the same layout and every figure of
 sections 2 and 3, and is signed off. Release 1.2 (section 8) lowers the
 power and the cell count on a new layout and is signed off. Release 1.3
 (section 9) adds the alarm mask and log as an ECO on the release 1.2
-layout; its figures are given there and in the README.
+layout; its figures are given there and in the README. Releases 1.4 to 1.6
+(sections 10 to 12) add the 143.22 MHz grade and two derivatives, release
+1.7 (section 13) fixes ``HOLD`` on the single-port derivative as an ECO, and
+release 1.8 (section 14) mends five faults in every level and lays every
+level out afresh.
 
 2 Deliverables
 ==============
@@ -580,3 +584,194 @@ The changes are listed below.
      - ``views/1p_eco/``: LEF, Liberty of both modes at three corners and SDC of both modes.
    * - Documents
      - Specification sections 2.2 and 14, interface description (register map and the ``HOLD`` and ``CODE`` rules), integration notes section 17, verification section 11, review table K-1 to K-5, V-1 and V-2, run records "Release 1.7, the ECO on the release 1.6 layout" and "Release 1.7".
+
+
+14 Release 1.8
+==============
+
+Release 1.8 mends five faults in every level. Faults 1 to 4 are present in
+releases 1.0 to 1.7, and fault 5, the ``HOLD`` erratum that release 1.7
+fixed on the single-port derivative alone, in releases 1.0 to 1.6. The six
+levels keep their names and locked limits, and every level now has the same
+function, register map and ``ID`` (0x53514D03, version 3). The levels are
+built on four new layouts, each laid out afresh from the synthesis of its
+own copy of the sources. The ECOs of releases 1.3 and 1.7 on routed
+databases build no level any more. Their change lists and scripts stay in
+the tree and run at commit 099678b.
+
+14.1 Levels and layouts
+-----------------------
+
+The layout of each level in release 1.7 and in release 1.8 is shown below.
+
+.. table:: Levels and layouts
+
+   =======================  ==========================================  ===========================================
+   Level                    Release 1.7                                 Release 1.8
+   =======================  ==========================================  ===========================================
+   ``manakin_sqm``          Release 1.2 layout of the frozen sources    117.6 MHz layout, slot of releases 1.2
+                                                                        and 1.3
+   ``manakin_sqm_eco``      Release 1.3 ECO on the release 1.2 layout   117.6 MHz layout
+   ``manakin_sqm_143``      Release 1.4 layout                          143.22 MHz layout, same slot
+   ``manakin_sqm_compact``  Release 1.5 layout                          Compact layout, its own square slot
+   ``manakin_sqm_1p``       Release 1.6 layout                          Single-port layout, its own 1.5:1 slot
+   ``manakin_sqm_1p_eco``   Release 1.7 ECO on the release 1.6 layout   Single-port layout
+   =======================  ==========================================  ===========================================
+
+The 117.6 MHz layout has the outline, pins and pin order of releases 1.2 and
+1.3. Its pins are fixed, before pin placement, where release 1.3's abstract
+has them, and sign-off compares its ports, pins, pin order and outline with
+the release 1.2 layout. The frozen sources of release 1.2 are unchanged and
+still build that layout, which serves as the reference of the slot. The
+143.22 MHz grade takes its pins from the same abstract and is held to the
+117.6 MHz layout, and the two derivatives keep its ports in outlines of their
+own (specification, section 15.1).
+
+The RTL of every level is the release 1.3 copy with one patch series of
+release 1.8 (``fixes/series``), and each grade or derivative adds its own
+patches as before. The level ``manakin_sqm``, which was the release 1.2
+function with ``ID`` 0x53514D01, therefore gains ``ALARM_MASK`` and
+``ALARM_LOG``.
+
+14.2 Faults mended
+------------------
+
+**Fault 1, a partly cleared request or answer.** The AXI slave's request
+flops (``axi_req``, ``axi_write``, ``request_addr``, ``axi_wdata``,
+``axi_strobe_ok``) cleared synchronously but loaded from holding flops
+(``aw_addr``, ``ar_addr``, ``w_data``, ``w_strobe_ok``, ``aw_full``,
+``w_full``, ``ar_full``, ``read_older``) and from the transfer state, which
+aresetn cleared asynchronously. A clear that landed in the capture window of
+the edge that loads the request could turn a write of 5 to ``SNAPS``
+(0x000C) into a write of 5 to ``CTRL`` (0x0004). On the clk side the answer
+flops (``regs_ack``, ``regs_error``, ``regs_rdata``) loaded from
+configuration registers and state that rst_n clears at once, so a read
+answered as rst_n fell could return OKAY with a mix of old and cleared bits.
+The holding flops and the transfer state now clear synchronously from the
+reset registered on aclk, like the request flops, so all of them change only
+at aclk edges however the reset meets the clock. Only the response channels
+(``bvalid``, ``rvalid``, ``bresp``, ``rresp``, ``rdata``) and the ready flag
+fall at once. The register file forms its answer in a first stage of flops
+and presents it one clk cycle later in the crossing flops. If the core's
+ready flag is low at that second edge, the answer goes out as SLVERR, and
+only ``regs_error`` reads the flag. Every transfer therefore takes one more
+clk cycle, and a transfer that the core answered in the last clk cycle
+before rst_n fell completes with SLVERR (specification, section 4.2).
+
+**Fault 2, a refused write run after rst_n.** The ready flag, which falls at
+once with rst_n, fed both the slave's state flop and ``axi_req`` through
+different logic, and an rst_n near an aclk edge could resolve the two
+differently. ``axi_req`` then stayed high, the register file executed the
+stale write after the reset (a write of ``CTRL`` set ``ENABLE``), and later
+transfers were not answered until aresetn. Now only ``axi_req`` reads the
+ready flag. The state goes from idle to request at every start, ``axi_req``
+is set only while the ready flag is high and is withdrawn when it falls, and
+the state answers with the core's answer, or with SLVERR once ``axi_req`` is
+low without an answer. The slave and the register file therefore always
+agree whether a request was sent. A transfer refused because the core is
+not ready takes one more aclk cycle.
+
+**Fault 3, CODE changed in the enabling write.** The replica chip line chose
+the component at its entry, so chips that entered before the enabling write
+stayed of the old component, and the late taps (``k > C``) of the first
+interval used them. Both components now run down chip lines of their own,
+and the line that the taps read is reloaded from the one that ``CODE``
+selects in every clk cycle (23 more flops for each component at 24 taps).
+Every addend of an interval therefore uses the chip of the selected
+component (specification, section 2.3).
+
+**Fault 4, alarm latency above 32 taps.** A spectrum close that arrived
+while the two add passes of a tap close still ran started the spectrum job,
+and the tap job then waited for all of it. The worst ``LATENCY`` was
+``8 x N_TAPS + 289`` clk_div4 cycles, already over 600 at 40 taps. At 48 taps
+the simulation saw the alarm 667 cycles after a close (bound 600) and
+``LATENCY`` at 665, and an interval of more than 2,400 samples could be
+refused. In ``sqm_metric`` a tap job whose add passes are done now goes
+ahead of a waiting spectrum job. While the passes still run, a waiting
+spectrum job starts only while the tap close is younger than
+``SPEC_WINDOW = 2 x N_TAPS + 3`` clk_div4 cycles, read from the existing
+``tap_wait`` counter that drives ``LATENCY``, and otherwise waits for the tap
+job. The worst latency of both verdicts is now ``6 x N_TAPS + 288`` cycles,
+576 at 48 taps, and an interval of 2,400 samples is never refused
+(specification, sections 2.8 and 6).
+
+**Fault 5, HOLD.** Release 1.7's change, in which each path also stops at
+its boundary once the other has stopped and ``HELD`` no longer reads
+``HOLD`` (section 13), is now in every level (specification, section 14).
+
+14.3 Erratum of releases 1.0 to 1.7
+-----------------------------------
+
+Faults 1 to 4 are present in every release before 1.8, and fault 5 in
+releases 1.0 to 1.6 (section 13.1). Their workarounds are given below.
+Releases 1.7 and 1.8 both give ``ID`` version 3, so ``ID`` does not tell the
+release 1.7 level ``manakin_sqm_1p_eco`` from release 1.8.
+
+.. table:: Workarounds of releases 1.0 to 1.7
+
+   =====  ============  ========================================================================
+   Fault  Releases      Workaround
+   =====  ============  ========================================================================
+   1, 2   1.0 to 1.7    None in software beyond asserting neither reset while a transfer is in
+                        flight. After fault 2, aresetn makes the slave answer again.
+   3      1.0 to 1.7    Write ``CODE`` in a write with ``ENABLE`` at 0 before the enabling write.
+   4      1.0 to 1.7    Keep ``N_TAPS`` at 32 or less. Only 24 taps were delivered, whose worst
+                        case of 481 + 3 cycles meets the bound of 600.
+   5      1.0 to 1.6    Do not clear ``HOLD`` while ``ENABLE`` is set, and leave a hold by
+                        clearing ``ENABLE``, waiting for ``BUSY`` to read 0 and setting it again.
+   =====  ============  ========================================================================
+
+The integration notes give the errata with their effects at the ports
+(Manakin-SQM integration notes, section 17).
+
+14.4 Moved expectations
+-----------------------
+
+The expectations that release 1.8 moves are shown below.
+
+.. table:: Moved expectations
+
+   ==================================================  ============  ============
+   Where                                               Release 1.7   Release 1.8
+   ==================================================  ============  ============
+   Capture mode, register access or refused transfer   4 scan_clk    5 scan_clk
+   Capture mode, a 32-bit word of a memory window      8 scan_clk    9 scan_clk
+   ``ID`` of the levels of releases 1.3 to 1.6         0x53514D02    0x53514D03
+   ==================================================  ============  ============
+
+The capture-mode latencies move by the clk cycle that every transfer now
+takes in the register file (interface specification, section 6). The alarm
+latency budget of the specification (section 6) now gives the worst case for
+each ``N_TAPS`` in place of one budget of 486 cycles at 48 taps, and the
+meeting of the spectrum job and the tap job on u_mask has the new order
+(interface specification, section 5).
+
+14.5 Changes
+------------
+
+The changes are listed below.
+
+.. list-table:: Changes in release 1.8
+   :header-rows: 1
+
+   * - Area
+     - Change
+   * - Sources
+     - ``fixes/series`` on the release 1.3 copy (``eco/series``), from which every level's copy starts: the release 1.7 change and its model, case generator, cases, bench and reset X check (``hold_*.patch``), the reset mend of the AXI slave and the register file (``reset_rtl.patch``), the two chip lines (``code_rtl.patch``), the job order (``latency_rtl.patch``), and the cases of the reset (``reset_make_cases.patch``, ``reset_cases.patch``). The frozen sources are unchanged, and ``eco/1p/series`` keeps only the level's design settings.
+   * - Layout
+     - Four layouts laid out afresh. ``flow/config_eco.mk`` lays out the 117.6 MHz grade with every setting of the release layout, its pins fixed at release 1.3's abstract before pin placement (``flow/slot_pins.tcl``). The 143.22 MHz grade and the derivatives run their own flow settings. The change lists and scripts of the ECOs of releases 1.3 and 1.7 (``eco/``, ``eco/1p/``) build no level.
+   * - Sign-off configurations
+     - Six configurations on four layouts. ``signoff/manakin_sqm.toml`` and ``signoff/manakin_sqm_eco.toml`` judge the 117.6 MHz layout with a ``[frozen]`` table that keeps the ports, pins, pin order and outline of the release 1.2 layout, and ``signoff/manakin_sqm_1p_eco.toml`` judges the single-port layout. The goals are 29.0 mW and 40,000 placed cells (35.3 mW and 42,000 for the 143.22 MHz grade). ``make signoff`` signs off the six configurations, and builds the release 1.2 layout only as the reference of the slot.
+   * - Own checks
+     - Reset races at the AXI crossing on the current copy and on the release 1.3 copy without the release 1.8 patches, where they must fail (``make fixes-tests``), the alarm latency at 48 taps on both copies (``tests/latency.mk``), and the floorplan check of the 117.6 MHz grade's placement (``make eco-check-floorplan``). The group of a cleared ``HOLD`` joins the capture port's mode tests (``make 1p-port-modes``). ``make ci`` adds the 117.6 MHz grade's flow through global placement and the reset races.
+   * - Hand-off views
+     - Rebuilt from the new layouts for every level: ``views/`` (``manakin_sqm``), ``views/eco/``, ``views/143/``, ``views/compact/``, ``views/1p/`` and ``views/1p_eco/``.
+   * - Documents
+     - Specification sections 1, 2, 4.2, 6, 9 to 13, 14 (the stop of both paths under ``HOLD``) and 15 (release 1.8), interface specification sections 2, 3, 5 and 6, integration notes sections 1, 3, 5 to 8, 10 to 14, 16 and 17 (errata of earlier releases).
+
+14.6 Figures
+------------
+
+The figures of the release 1.8 layouts (size, power, slacks, clock trees and
+sign-off results) are given in the README and in the run records of the
+release.

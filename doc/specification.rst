@@ -12,16 +12,20 @@ snapshots into an averaged power spectrum, and raises a registered alarm when
 the correlation shape or the spectrum leaves the masks that software loads.
 There is one monitor per payload chip.
 
-The block is one flat implementation level, ``manakin_sqm``, in IHP SG13G2. It
-runs at 117.6 MHz (clk, 8.500 ns), which is 11.5 times the payload's 10.23 MHz
-reference, and holds about 31,000 placed instances and eight SRAM macros. The
-port, register and memory-window definitions are in the interface
-specification (Manakin-SQM interface specification). This document is the
-plan: function, arithmetic, clocks, resets, budgets, floorplan and clocking.
-It describes release 1.3, which adds an alarm mask and an alarm log to the
-function of release 1.2 (section 2.9) and leaves the rest of it unchanged,
-and release 1.4, which adds a second speed grade of the release 1.3 function
-at 143.22 MHz (clk, 6.982 ns) for the same slot of the chip (section 11).
+The block is hardened as one flat level in IHP SG13G2. It runs at 117.6 MHz
+(clk, 8.500 ns), which is 11.5 times the payload's 10.23 MHz reference, and
+holds about 31,000 placed instances and eight SRAM macros. The port, register
+and memory-window definitions are in the interface specification
+(Manakin-SQM interface specification). This document is the plan: function,
+arithmetic, clocks, resets, budgets, floorplan and clocking. It describes
+release 1.8, whose six levels have one function, one register map and one
+``ID`` and are built on four layouts (section 15): the 117.6 MHz grade
+(levels ``manakin_sqm`` and ``manakin_sqm_eco``), the 143.22 MHz grade
+(``manakin_sqm_143``, clk 6.982 ns) for the same slot of the chip
+(section 11), the compact derivative (``manakin_sqm_compact``, section 12)
+and the derivative with single-port capture banks (``manakin_sqm_1p`` and
+``manakin_sqm_1p_eco``, section 13). Sections 2 to 10 describe the
+117.6 MHz grade.
 
 The units below are one SystemVerilog module each (or a small group).
 
@@ -68,41 +72,50 @@ below always count at the ports.
 Monitoring runs while ``CTRL.ENABLE`` is 1. It begins at the first
 ``tap_epoch`` sample after the enabling write. That sample, index ``m0``, is
 the first sample of tap interval 0 and of snapshot 0. An epoch strobe that
-arrives between the enabling write's address phase and its write response may
-or may not start monitoring. The first strobe after the write response always
-starts it, if no earlier one did.
+arrives from the cycle in which the slave takes the enabling write's address
+to the cycle in which its write response is presented may or may not start
+monitoring. The first strobe after that cycle always starts it, if no earlier
+one did.
 
-Clearing ``ENABLE`` stops new snapshots and new dumps at once. Processing that
-has already started (an FFT, an add pass, a verdict) completes, and
-``STATUS.BUSY`` falls when it has. A spectrum interval whose last snapshot was
-captured before ``ENABLE`` was cleared therefore still closes and gets its
-verdict, which can change ``alarm`` after monitoring has stopped. The open tap
-interval, and a spectrum interval whose last snapshot was not captured, are
-abandoned. Results of closed intervals, verdicts and ``alarm`` then keep their
+Clearing ``ENABLE`` stops new snapshots and new dumps at once, and drops a
+snapshot that is still being captured. Processing that has already started
+(an FFT, an add pass, a verdict) completes, and ``STATUS.BUSY`` falls when it
+has. A spectrum interval whose last snapshot was captured before ``ENABLE``
+was cleared therefore still closes and gets its verdict, which can change
+``alarm`` after monitoring has stopped. The open tap interval, and a spectrum
+interval whose last snapshot was not captured, are abandoned. The result
+registers of closed intervals, the verdicts and ``alarm`` then keep their
 values until the next enable, except that ``alarm`` still follows writes to
-``ALARM_MASK`` (section 2.9).
+``ALARM_MASK`` (section 2.9). In the windows, the average set of the last
+closed tap interval (set ``TAP_SET`` once ``TAP_VALID`` is 1) is kept, and the
+abandoned interval's set holds the sums of that interval's dumps once it has
+made one. The spectrum bank holds the sums of the snapshots transformed since
+the last spectrum close, and still holds the closed spectrum if none was. Only
+``HOLD`` keeps a closed spectrum together with both average sets.
 
 Setting ``ENABLE`` (0 to 1) clears the verdicts, the alarm, the interval
-counters and the figures of ``SNAP_CYCLES`` and ``LATENCY``, and starts new
-intervals with tap set 0 and a fresh spectrum. It leaves ``ALARM_MASK`` and
-``ALARM_LOG`` as they are.
+counters, ``TAP_SET``, ``TAP_VALID`` and ``SPEC_VALID`` in ``STATUS``, and the
+figures of ``SNAP_CYCLES`` and ``LATENCY``, and starts new intervals with tap
+set 0 and a fresh spectrum. It leaves ``ALARM_MASK`` and ``ALARM_LOG`` as they
+are.
 
 With ``CTRL.HOLD`` set, the capture takes no snapshot after the last snapshot
 of the current spectrum interval, and the correlator opens no new tap interval
-after the next tap close. The capture samples ``HOLD`` when it writes the last
-sample of an interval's last snapshot, and the correlator samples it at the
-closing strobe. A ``HOLD`` written after the capture's sample, while the last
-snapshot is still being transformed, holds the next spectrum interval instead.
-The hold is committed by its first sample (changed in release 1.7). A path
-also stops at its boundary when the other path has already stopped, whatever
-``HOLD`` then reads, so a write of ``HOLD`` while enabled takes effect at the
-next sample of either path, and once one path has stopped, writes of ``HOLD``
-change nothing until ``ENABLE`` is cleared. Once both paths have stopped and
-both verdicts are formed, ``STATUS.HELD`` rises, whatever ``HOLD`` then reads,
-and every result stays unchanged until software clears ``ENABLE``. Releases
-1.0 to 1.6 stop each path only on its own sample of ``HOLD`` and form
-``HELD`` with ``HOLD``, which the release notes list as an erratum. The alarm still
-follows writes to ``ALARM_MASK``. This gives software unlimited time to read
+after the next tap close. The capture samples ``HOLD`` ``C + 2`` clk cycles
+after the last sample of an interval's last snapshot is at the ports, and the
+correlator samples ``HOLD`` and whether the previous tap verdict is formed
+``C + 2`` cycles after each strobe that can close a tap interval (section
+2.4). Both read ``ENABLE`` one cycle earlier. A write to ``CTRL`` acts after
+the slave has taken it and before its response. A ``HOLD`` written after the
+capture's sample, while the last snapshot is still being transformed, holds
+the next spectrum interval instead. The hold is committed by its first
+sample. A path also stops at its boundary when the other path has already
+stopped, whatever ``HOLD`` then reads, so a write of ``HOLD`` while enabled
+takes effect at the next sample of either path, and once one path has
+stopped, writes of ``HOLD`` change nothing until ``ENABLE`` is cleared (section
+14). Once both paths have stopped and both verdicts are formed,
+``STATUS.HELD`` rises, whatever ``HOLD`` then reads, and every result stays
+unchanged until software clears ``ENABLE``. The alarm still follows writes to ``ALARM_MASK``. This gives software unlimited time to read
 the spectrum and the averages of one interval pair. To restart, software
 writes ``ENABLE`` = 0, waits for ``STATUS.BUSY`` to read 0, and writes
 ``ENABLE`` = 1. A write that sets ``ENABLE`` while the work of the last enable
@@ -131,17 +144,23 @@ stream delayed by ``C`` cycles.
 
 Each tap holds two 24-bit accumulators, I and Q. The sample passes one
 register that all taps share, and the replica chip line runs one flop longer,
-so that tap ``k`` takes its chip one stage further down the line: the chip
-arrives together with the sample that it belonged to one cycle earlier, and
-each tap inverts exactly the sample that it inverted before the stage was
-shared. Restart and dumps are registered in each tap and arrive with them;
-the restart register stays in the tap, because the accumulate loop starts
-there. In the loop's clk cycle a tap inverts the sample with its chip and adds
-it, with the chip as carry in, to the accumulator: one 24-bit add with carry
-in after the conditional inversion. Samples, chips, restarts and dumps keep
-their alignment, so every accumulator, holding bank and average is as it was
-with a register of addends in each tap. A 24-bit accumulator holds 4,095
-full-scale addends (4,096 x 2,048 is one more than its largest value).
+so that tap ``k`` takes its chip one stage further down the line and the
+chip arrives together with the sample that it belonged to one cycle earlier.
+Restart and dumps are registered in each tap and arrive with them. The
+restart register stays in the tap, because the accumulate loop starts there.
+In the loop's clk cycle a tap inverts the sample with its chip and adds it,
+with the chip as carry in, to the accumulator: one 24-bit add with carry in
+after the conditional inversion. Samples, chips, restarts and dumps keep
+their alignment, so every accumulator takes exactly the addends above. A
+24-bit accumulator holds 4,095 full-scale addends (4,096 x 2,048 is one more
+than its largest value).
+
+The two code components run down chip lines of their own in ``sqm_tap``,
+``N_TAPS - 1`` flops each, and the replica chip line is reloaded from the line
+that ``CODE`` selects in every clk cycle. Every addend of an interval
+therefore uses the chip of the selected component. This holds when the
+enabling write changes ``CODE`` too, although the late taps (``k > C``) of the
+first interval then take chips that reached the ports before that write.
 
 A dump copies all accumulators into a holding bank in one cycle and restarts
 them with the current addend, so no sample is lost. There are two holding
@@ -236,7 +255,8 @@ The twiddle table in u_twid is loaded over AXI. For the transform to be a DFT,
 word ``t`` must hold ``round(32767 * cos(2 pi t / 512))`` in its upper half and
 ``round(-32767 * sin(2 pi t / 512))`` in its lower half. With samples of 12
 bits scaled by 8, no magnitude exceeds 16,384 x sqrt(2) at any stage, so every
-result fits in 16 bits without saturation.
+result fits in 16 bits without saturation. Every stage result keeps its 16 low
+bits, so another table can wrap.
 
 Stage 9 output index ``p`` is frequency bin ``bitreverse9(p)``.
 
@@ -250,7 +270,8 @@ spectrum bank in the same clk_div2 cycle, one bin a cycle. The first snapshot
 of a spectrum interval writes its bins instead of adding them.
 
 A spectrum interval is ``SNAPS`` snapshots (1 to 255; 0 acts as 1). It closes
-when the averager writes the last bin of its last snapshot. The next
+when the averager writes the last bin of its last snapshot, within 10,240 clk
+cycles of the last sample of that snapshot at the ports. The next
 snapshot's stage 9 is at least 4,608 clk_div2 cycles away, so the closed
 spectrum stays still while the metric engine scans it. Without ``HOLD`` the
 next interval overwrites it then.
@@ -260,8 +281,7 @@ next interval overwrites it then.
 
 The metric engine runs on clk_div4. It has two jobs, the spectrum job after
 each spectrum close and the tap job after each tap close. They share the mask
-bank, so one job runs at a time, and when both are waiting the spectrum job
-goes first.
+bank, so one job runs at a time.
 
 **Spectrum job.** The engine reads two bins a clk_div4 cycle from u_spec (read
 at clk_div2 by its own clk_div2 reader) and one mask word for them. For each
@@ -327,6 +347,21 @@ With ``mag[k]`` and ``ph[k]`` the results and ``P = mag[C]`` the peak, tap
 A tap fails when any of its checks fails. ``TAP_FAIL`` holds one bit a tap and
 the tap verdict is set when any tap fails. ``TAP_SCALE``, ``PEAK_MAG`` and
 ``PEAK_PHASE`` give ``s``, ``mag[C]`` and ``ph[C]``.
+
+**Job order.** A job starts in the clk_div4 cycle after the engine goes
+idle, and the tap job only once every add pass into its set has finished.
+When both closes have been noticed, the order is as follows:
+
+* A tap job whose add passes have finished goes first.
+* While the add passes still run, the spectrum job starts if the tap job's
+  wait, counted as ``LATENCY`` counts it (section 6), is below the window
+  ``SPEC_WINDOW = 2 * N_TAPS + 3`` clk_div4 cycles. Once the wait has reached
+  the window, the spectrum job waits for the tap job, and the engine stays
+  idle until the add passes have finished.
+
+The spectrum job thus uses the first part of the add passes, and the window
+bounds how long it can hold back the tap job. It is set so that the worst
+latencies of the two verdicts are level (section 6).
 
 **Clock gates.** The engine works for about a quarter of each interval, so
 three clock gates (sg13g2_slgcp_1 behind the ``sqm_clkgate`` wrapper, test
@@ -394,7 +429,7 @@ load. Setting a mask bit therefore lowers an alarm that stands on that
 verdict alone, and clearing it raises the alarm again if the latest verdict
 of that kind still fails.
 
-Both registers were added in release 1.3. They are on clk beside ``CTRL``
+Both registers are on clk beside ``CTRL``
 (interface specification, section 3) and are cleared by rst_n alone. The
 enabling write, ``HOLD`` and aresetn leave them as they are, so the log
 survives a restart. Capture mode is entered and left through rst_n
@@ -493,17 +528,25 @@ own two-stage synchronizers once their clocks run.
    Reset      Synchronized on  Clears                                   Effect alone
    =========  ===============  =======================================  =======================================================
    rst_n      clk              Divider, clk, clk_div2, clk_div4 logic,  Monitoring stops. The AXI slave stays alive, completes
-                               configuration, verdicts, alarm, alarm    accepted transfers with SLVERR and accepts none while
-                               mask and log                             the core is in reset. SRAM contents become undefined.
+                               configuration, verdicts, alarm, alarm    accepted transfers with SLVERR unless they had completed
+                               mask and log                             in the core, and accepts none while the core is in
+                                                                        reset. SRAM contents become undefined.
    aresetn    aclk             AXI slave only                           Configuration and monitoring continue. A transfer in
                                                                         flight is dropped whole or completed whole in the core
    =========  ===============  =======================================  =======================================================
 
-The flops that carry a request, its address and data, or a response across
+The flops that carry a request, its address and data, or an answer across
 the aclk to clk boundary are cleared synchronously, from the reset registered
-on their own clock. They then change only at timed clock edges, so an
-asynchronous reset can never present a request with a partly cleared payload
-to the other side.
+on their own clock, and so are the AXI slave's holding flops and transfer
+state, which feed the request. All of them change only at timed clock edges,
+however a reset meets the clock, so neither side is ever shown a request or
+an answer with a partly cleared payload. Of the slave, only the response
+channels fall at once with aresetn. The ready flag falls at once with either
+reset, and the request flag alone reads it, so the slave and the register
+file always agree whether a request was sent. The register file forms an
+answer from flops that rst_n clears at once, so the answer waits one clk
+cycle before it crosses, and an answer whose ready flag falls in that cycle
+goes out as SLVERR.
 
 The core is ready, and the AXI slave accepts transfers again, when the clk
 domain has counted 16 cycles after the release of its synchronized reset and
@@ -524,8 +567,9 @@ clear.
                                    open request at the next aclk edge (2 clk), well before the core takes
                                    requests again 16 clk cycles after release. Margin covers the divided
                                    domains' synchronizers, which need two edges of their own clocks.
-   aresetn    4 aclk cycles        The synchronizer asserts at once. The synchronously cleared request flops
-                                   need one aclk edge, and two more give margin for the synchronizer.
+   aresetn    4 aclk cycles        The synchronizer asserts at once. The synchronously cleared holding, state
+                                   and request flops take the reset registered through two stages at the
+                                   third aclk edge, and one more edge gives margin.
    =========  ===================  ==========================================================================
 
 A reset shorter than its minimum is outside the specification.
@@ -637,31 +681,60 @@ below.
    ===================================================  =================
 
 The alarm is asserted at most 600 clk_div4 cycles after an interval closes,
-when the interval's verdict fails and ``ALARM_MASK`` lets it through. The
-budget at 48 taps, in clk_div4 cycles from the close, is shown below.
+when the interval's verdict fails and ``ALARM_MASK`` lets it through.
 
-.. table:: Alarm latency budget
-
-   ================================================================  ===============
-   Step                                                              clk_div4 cycles
-   ================================================================  ===============
-   Spectrum job: two bins a cycle and one mask word                  256
-   Tap job waiting behind it, or its add passes (2 x 400 clk)        256
-   Tap job: two read passes (4 x N_TAPS), CORDIC and checks (30)     222
-   Verdict to the alarm register on clk                              8
-   Total, against 600                                                486 (19% margin)
-   ================================================================  ===============
-
-The add passes run while the spectrum job runs, so the wait is the longer of
-the two. ``SNAP_CYCLES`` records the largest number of clk_div2 cycles from a
+``SNAP_CYCLES`` records the largest number of clk_div2 cycles from a
 snapshot's first capture-bank read to its last spectrum write. ``LATENCY``
 records the largest number of clk_div4 cycles from a close notice reaching the
-metric engine to the verdict leaving it. The notice arrives at most 2 cycles
-after the close, and the alarm register takes the verdict at most 1 cycle
-after it leaves, so the alarm follows a close by at most ``LATENCY + 3``
-cycles. The testbench prints ``FIGURE snapshot_cycles N`` and
-``FIGURE alarm_latency_cycles N`` from these registers and from its own
-measurements at the ports.
+metric engine to the verdict leaving it, one cycle after its job ends. The
+notice arrives at most 2 cycles after the close, and the alarm register takes
+the verdict at most 1 cycle after it leaves, so the alarm follows a close by
+at most ``LATENCY + 3`` cycles. Counted in clk cycles, the bound is
+``LATENCY + 1.75`` (``4 x LATENCY + 7`` clk cycles). The tap path delays
+the epoch strobe by ``C + 2`` clk cycles before the correlator closes, so
+the alarm follows the closing strobe at the ports by at most
+``LATENCY + 1.75 + (C + 2) / 4`` cycles. The testbench prints
+``FIGURE snapshot_cycles N`` and ``FIGURE alarm_latency_cycles N`` from these
+registers and from its own measurements at the ports.
+
+The jobs of the metric engine take the clk_div4 cycles shown below, with
+``N = N_TAPS``. A job starts one cycle after the engine goes idle
+(section 2.8).
+
+.. table:: Jobs of the metric engine
+
+   ===================================================================  ===============
+   Step                                                                 clk_div4 cycles
+   ===================================================================  ===============
+   Add passes of a tap close, from its notice (a count dump one sample  P = 4N + 3
+   before the close)
+   Tap job: two read passes, CORDIC and checks                          T = 4N + 21
+   Spectrum job: two bins a cycle and one mask word                     S = 263
+   ===================================================================  ===============
+
+A tap close alone gives ``LATENCY = P + 1 + T + 1 = 8N + 26`` and a spectrum
+close alone ``1 + S + 1 = 265``. A tap job is held back longest by a spectrum
+job that starts at the last wait count inside the window, ``2N + 2``, and
+then reads ``LATENCY = (2N + 2) + S + 1 + T + 1 = 6N + 288``. A spectrum
+close noticed just as the window shuts waits for the rest of the add passes
+and the whole tap job, and comes to the same bound. No other order waits
+longer. The worst latency of both verdicts is therefore ``6N + 288``, as
+shown below for each ``N_TAPS``.
+
+.. table:: Alarm latency budget (clk_div4 cycles)
+
+   ======  =============  ===============  ===================  ===============
+   N_TAPS  Worst          ``LATENCY + 3``  From the closing     Margin of
+           ``LATENCY``                     strobe at the ports  ``LATENCY + 3``
+   ======  =============  ===============  ===================  ===============
+   24      432            435              437.25               165
+   32      480            483              486.25               117
+   40      528            531              535.25               69
+   48      576            579              584.25               21
+   ======  =============  ===============  ===================  ===============
+
+At 48 taps a tap interval of 2,310 samples still closes after exactly
+``EPOCHS`` epochs, 90 samples inside the 2,400 of section 2.4.
 
 7 Floorplan
 ===========
@@ -838,7 +911,7 @@ verdict of every job. It does not time refused closes, HOLD, the counters or
 the figures, so the testbench keeps every tap interval at 2,400 samples or
 more and checks those itself. The generator in ``tests/`` uses the model to
 write the testbench's stimulus and expected values into ``tests/cases/``.
-For release 1.3 the model also steps the alarm flop, ``ALARM_MASK`` and
+The model also steps the alarm flop, ``ALARM_MASK`` and
 ``ALARM_LOG`` one clk cycle at a time, from the verdicts, the enabling writes
 and the writes to the two registers.
 
@@ -851,11 +924,11 @@ alone gives a shift of 1. A phase difference of -32,768 counts as 32,768.
 
 The size is set by ``N_TAPS`` at the first synthesis and reported against
 31,000 instances. The limit of 62,000 cells is a ceiling only, because
-synthesis settings alone move the count by half. Release 1.2 holds the placed
-standard cells, decap and fill not counted, to at most 40,000, and the power
-on sign-off's workload run at the typical corner to at most 29.0 mW. Release
-1.3 is made on the routed release 1.2 layout in place. It keeps both limits,
-and no cell of that layout may move.
+synthesis settings alone move the count by half. Every level of the
+117.6 MHz grade and of the derivatives holds the placed standard cells, decap
+and fill not counted, to at most 40,000, and the power on sign-off's workload
+run at the typical corner to at most 29.0 mW. The goals of the 143.22 MHz
+grade are given in section 11.1.
 
 11 Speed grades
 ===============
@@ -863,28 +936,28 @@ and no cell of that layout may move.
 11.1 Grades
 -----------
 
-Release 1.4 builds the release 1.3 function at two clock rates. Both grades
-fit the same slot of the chip: the outline, the pins and their order are
-those of release 1.3, and every port budget is in nanoseconds, because the
+The function is built at two clock rates. Both grades fit the same slot of
+the chip: the outline, the pins and their order are those of releases 1.2
+and 1.3 (section 15), and every port budget is in nanoseconds, because the
 sample generator, the top's AXI interconnect and the alarm's receiver are the
 same cells and wires at both rates.
 
 .. table:: Speed grades
 
-   =================  ==========================  ==========================================
-   Item               117.6 MHz grade             143.22 MHz grade
-   =================  ==========================  ==========================================
-   Level              ``manakin_sqm_eco``         ``manakin_sqm_143``
-   clk                8.500 ns (11.5 x 10.23)     6.982 ns (14 x 10.23 MHz, rounded down)
-   clk_div2, aclk     17.000 ns                   13.964 ns
-   clk_div4           34.000 ns                   27.928 ns
-   scan_clk           40 ns                       40 ns
-   Setup uncertainty  3% of each period           3% of each period (0.20946 ns on clk)
-   Hold uncertainty   50 ps                       50 ps
-   Layout             release 1.3 ECO             its own, from the grade's synthesis
-   RTL                release 1.3                 release 1.3 (no change for the grade)
-   ID                 0x53514D02                  0x53514D02
-   =================  ==========================  ==========================================
+   =================  ======================================  ==========================================
+   Item               117.6 MHz grade                         143.22 MHz grade
+   =================  ======================================  ==========================================
+   Levels             ``manakin_sqm``, ``manakin_sqm_eco``    ``manakin_sqm_143``
+   clk                8.500 ns (11.5 x 10.23)                 6.982 ns (14 x 10.23 MHz, rounded down)
+   clk_div2, aclk     17.000 ns                               13.964 ns
+   clk_div4           34.000 ns                               27.928 ns
+   scan_clk           40 ns                                   40 ns
+   Setup uncertainty  3% of each period                       3% of each period (0.20946 ns on clk)
+   Hold uncertainty   50 ps                                   50 ps
+   Layout             its own, from the grade's synthesis     its own, from the grade's synthesis
+   RTL                release 1.8 (section 15)                release 1.8 (no change for the grade)
+   ID                 0x53514D03                              0x53514D03
+   =================  ======================================  ==========================================
 
 Every other target stands at both grades: the port budgets of section 7.3
 and the interface specification (``tap_*`` input 3.8 ns after clk, alarm
@@ -894,7 +967,7 @@ clk_div2 and clk_div4), skew at most 0.6 ns within each domain and on every
 crossing, the outline, layers, grid, IR drop, scan chains, the throughput and
 latency budgets in cycles (section 6), the divider phase and the mutant bars.
 The grade's own goals are at most 35.3 mW on sign-off's workload run at the
-typical corner (the 29.0 mW goal of release 1.2 scaled by the clock ratio
+typical corner (the 29.0 mW goal of the 117.6 MHz grade scaled by the clock ratio
 14/11.5) and at most 42,000 placed standard cells, decap and fill not
 counted. Its starting utilization stays at 52.0 +- 0.5% of the unchanged
 core, which leaves about 18,000 um2 of synthesized and scan area over
@@ -924,7 +997,8 @@ The port budgets count from the mean arrival of each clock at its registers
 port. The time left to the paths inside the block is therefore the period,
 less the budget and the setup uncertainty, shifted by the difference between
 the reference and the arrival at the port register. With clk's reference at
-2.211 ns (slow corner) and its sinks from 2.063 to 2.589 ns in release 1.3,
+2.211 ns (slow corner) and its sinks from 2.063 to 2.589 ns on the release
+1.3 layout,
 that leaves about 2.1 ns from the alarm register's clock pin to the port and
 about 2.2 ns from the ``tap_*`` ports to their registers, less their setup
 time, at the grade, and not the 2.47 ns and 2.97 ns that period less budget
@@ -958,11 +1032,11 @@ block.
 12.1 Slot and outline
 ---------------------
 
-Release 1.5 is the release 1.3 function at the 117.6 MHz grade (level
-``manakin_sqm_compact``) for a second payload chip, whose floorplan offers
-the monitor a smaller, square slot. The interface is release 1.3's port for
-port, on the same edges (section 7.3), and the pin positions and their order
-are the derivative's own. Every target of the 117.6 MHz grade stands, with
+The compact derivative (level ``manakin_sqm_compact``) is the function of
+the 117.6 MHz grade for a second payload chip, whose floorplan offers the
+monitor a smaller, square slot. Its interface and ``ID`` are those of the
+117.6 MHz grade port for port, on the same edges (section 7.3), and the pin
+positions and their order are the derivative's own. Every target of the 117.6 MHz grade stands, with
 the clocks, uncertainties and port budgets of section 11.1, except the
 outline.
 
@@ -1111,14 +1185,15 @@ final layout, are compared by ``make tree-levels`` (review T-3).
 13.1 Memories
 -------------
 
-Release 1.6 is the release 1.3 function at the 117.6 MHz grade (level
-``manakin_sqm_1p``) with another memory set. The two capture banks are
-single-port 512x32 SRAMs (``RM_IHPSG13_1P_512x32_c2_bm_bist``,
-416.64 x 191.34 um) in place of the two-port ones (685.49 x 219.77 um). The
-spectrum bank stays two-port, because the fused last stage of the FFT reads
-and writes it in every clk_div2 cycle, and the other macros are release
-1.3's. The register map, the ID (0x53514D02) and the interface are release
-1.3's port for port, on the same edges (section 7.3). Every target of the
+The single-port derivative (levels ``manakin_sqm_1p`` and
+``manakin_sqm_1p_eco``, one layout) is the function of the 117.6 MHz grade
+with another memory set. The two capture banks are single-port 512x32 SRAMs
+(``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um) in place of the
+two-port ones (685.49 x 219.77 um). The spectrum bank stays two-port,
+because the fused last stage of the FFT reads and writes it in every
+clk_div2 cycle, and the other macros are those of section 3. The register
+map, the ``ID`` (0x53514D03) and the interface are those of the 117.6 MHz
+grade port for port, on the same edges (section 7.3). Every target of the
 117.6 MHz grade stands, with the clocks, uncertainties and port budgets of
 section 11.1, except the outline.
 
@@ -1203,8 +1278,7 @@ only at mid edges, rd_word is the same on both sides of a shared edge, and
 the macro reads its request at an edge where the clk_div2 registers do not
 change. The latency of the read is four clk cycles from the request, as
 with the two-port banks, so the FFT's latency in clk_div2 cycles,
-SNAP_CYCLES (4,657 on the workload run) and LATENCY (271) are release
-1.3's.
+SNAP_CYCLES and LATENCY are those of the two-port levels.
 
 The request (clk_div2 to clk) and the word (clk to clk_div2) are timed as
 synchronous paths at one clk period, 8.5 ns. The macro's access time at the
@@ -1233,7 +1307,7 @@ of the derivative's outline are given below.
    Core                  4,230 sites of 0.48 um by 357 rows of 3.78 um,
                          2,030.40 x 1,349.46 um (1.505:1)
    Core lower left       10.08, 11.34 um
-   Die                   2,050.48 x 1,370.80 um, 2,810,798 um2, 9.1% less than release 1.3's
+   Die                   2,050.48 x 1,370.80 um, 2,810,798 um2, 9.1% less than section 7.1's
    Starting utilization  52.03%, allowed 52.0 +- 0.5
    Rows                  1,874,264 um2 left by the macros and their halos, 39.1% filled at
                          the start and 42.2% on the final layout, before decoupling
@@ -1328,38 +1402,86 @@ extracted by sign-off on the final layout, are compared by
 ``make 1p-tree-levels``.
 
 
-14 Release 1.7
-==============
+14 Stop of both paths under HOLD
+================================
 
-14.1 Function
--------------
-
-Release 1.7 (level ``manakin_sqm_1p_eco``) is the single-port derivative of
-section 13 with ``HOLD`` committed at its first sample (section 2.2). ``ID``
-reads 0x53514D03 (version 3). Every other register, window, port, average,
-latency and timing of the function is that of release 1.6, so the targets,
-the outline of 2,050.48 x 1,370.80 um, the pins and the trees of section 13
-stand unchanged.
-
-In the RTL each path's stop condition also takes the other path's stop flag
+Every level commits ``HOLD`` at its first sample (section 2.2). In the RTL
+each path's stop condition also takes the other path's stop flag
 (``interval_last && (cfg_hold || corr_stopped)`` in the capture,
 ``close && (cfg_hold || capture_stopped)`` in the correlator), and
-``cfg_hold`` is taken out of ``HELD``'s next state. The stop flags,
-``cfg_hold`` and both units are on clk, so the change adds no flop and no
-crossing.
+``cfg_hold`` is not part of ``HELD``'s next state. ``ID`` reads 0x53514D03
+(version 3). The stop flags, ``cfg_hold`` and both units are on clk, so the
+rule adds no flop and no crossing.
 
-14.2 Layout
------------
 
-The change is made as an ECO on the routed release 1.6 database, which
-stays frozen. The change list edits the database in its own names: two OR
-gates feed the stop conditions, a three-input NAND without ``HOLD`` replaces
-the four-input one of ``HELD``'s next state, and a NAND with one inverted
-input adds the ID term to bit 0 of the read word. It also places a delay
-cell before the D input of three AXI registers behind input ports
-(``u_axi.w_data[25]``, ``u_axi.w_data[22]``, ``u_axi.s_axi_bvalid``), which
-release 1.6 leaves 0.001 ns short of hold with the kit's cell library in
-shift mode at the fast corner (integration notes, section 15). The seven new
-cells go into free sites next to their pins, where fill gives way, and no
-other cell moves. Only the changed nets are routed again, and decap and
-fill are put back into the sites left free.
+15 Release 1.8
+==============
+
+15.1 Levels and layouts
+-----------------------
+
+Release 1.8 builds its six levels on four layouts, each laid out afresh from
+the synthesis of its own copy of the sources. The levels keep their names and
+locked limits, and are shown below.
+
+.. table:: Levels and layouts
+
+   =======================  ===========================  ==================================  ===============================
+   Level                    Function                     Layout                              Slot
+   =======================  ===========================  ==================================  ===============================
+   ``manakin_sqm``          117.6 MHz grade              117.6 MHz layout                    Releases 1.2 and 1.3
+   ``manakin_sqm_eco``      117.6 MHz grade              117.6 MHz layout                    Releases 1.2 and 1.3
+   ``manakin_sqm_143``      143.22 MHz grade             Its own (section 11)                Releases 1.2 and 1.3
+   ``manakin_sqm_compact``  117.6 MHz grade              Its own (section 12)                Its own, square
+   ``manakin_sqm_1p``       117.6 MHz grade with         Single-port layout (section 13)     Its own, 1.5:1
+                            single-port capture banks
+   ``manakin_sqm_1p_eco``   As ``manakin_sqm_1p``        Single-port layout (section 13)     Its own, 1.5:1
+   =======================  ===========================  ==================================  ===============================
+
+The slot of releases 1.2 and 1.3 is the outline of section 7.1 with the pins
+and pin order of those releases. The 117.6 MHz layout and the 143.22 MHz
+grade fix every pin, before pin placement, where release 1.3's abstract has
+it. Sign-off holds the ports, pins, pin order and outline of the 117.6 MHz
+layout to those of the release 1.2 layout, and those of the 143.22 MHz
+grade to those of the 117.6 MHz layout. The two derivatives keep the ports of
+the 117.6 MHz layout, with their directions and edges, and have outlines, pin
+positions and pin orders of their own.
+
+The RTL of every level is the release 1.3 copy of the frozen sources with
+the release 1.8 patch series applied after it, and each grade or derivative
+adds its own patches (its design settings, and the capture port of section
+13). The frozen sources are unchanged and still build the release 1.2
+layout, which serves sign-off as the reference of the slot and is not
+delivered. The ECOs of releases 1.3 and 1.7 on routed databases build no
+level. Their change lists and scripts stay in the tree and run at commit
+099678b.
+
+15.2 Function
+-------------
+
+Every level has the function of sections 2 to 6, and the register map and
+``ID`` (0x53514D03) of the interface specification (section 3). The parts of
+that function that release 1.8 brings to every level are shown below, with
+the sections that specify them.
+
+.. table:: Function of release 1.8
+
+   ========  =================================================================================
+   Sections  Part
+   ========  =================================================================================
+   4.2       The AXI slave's holding flops and transfer state clear synchronously, from the
+             reset registered on aclk, like the request flops. Only the response channels and
+             the ready flag fall at once.
+   4.2       Only the request flag reads the ready flag. The slave's state goes from idle to
+             request at every start, and answers SLVERR once the request is withdrawn without
+             an answer, so a transfer refused because the core is not ready takes one more
+             aclk cycle.
+   4.2       The register file presents its answer one clk cycle after forming it, as SLVERR
+             if the core's ready flag is low at that edge, so every transfer takes one more
+             clk cycle (interface specification, section 6).
+   2.3       Both code components run down chip lines of their own.
+   2.8, 6    A tap job whose add passes have finished goes ahead of a waiting spectrum job,
+             which starts during the add passes only inside a window.
+   2.2, 14   Each path also stops when the other has stopped, and ``HELD`` does not read
+             ``HOLD``.
+   ========  =================================================================================
