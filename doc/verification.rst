@@ -1418,3 +1418,155 @@ mutant. The mutant therefore stays listed as a survivor of sign-off's draw.
   and the alarm is judged only where the results are read.
 * Sign-off's mutant of u_cap0_port's word register is not caught in the
   sampling order of sign-off's mutant simulation (section 11.5).
+
+12 Release 1.8
+==============
+
+Release 1.8 mends five faults in the RTL that every level shares (release
+notes, section 14). Every level's copy is the release 1.3 copy with the
+patches of ``fixes/series``, so the function checks of sections 7 and 11
+run on every copy with the changes below. Each fault has a test that passes
+on the release 1.8 copy and fails on the release 1.3 copy without the
+patches (``build/prior13/src``), as shown below.
+
+.. table:: Tests of the release 1.8 changes
+
+   ======  ==============================  ====================================  ==========================
+   Fault   Test                            Release 1.8 copy                      Release 1.3 copy
+   ======  ==============================  ====================================  ==========================
+   1, 2    ``make reset-race``             Every variant of every case passes    Every case fails
+           (``reset-race-prior``)
+   3       Six CODE cases in               Pass                                  Fail, set 0 wrong at taps
+           ``review_cases``                                                      18 to 23 (section 12.2)
+   4       ``make latency-48``             Worst 585 clk_div4 cycles, every      670 cycles, a 2,400-sample
+           (``latency-48-prior``)          interval closes at its strobe         interval refused
+   5       ``HOLD`` cases of release 1.7   Pass                                  ``HELD`` not set within
+           in ``review_cases``                                                   30,000 clk cycles (op 2685)
+   ======  ==============================  ====================================  ==========================
+
+12.1 Reset races
+----------------
+
+No zero-delay simulation can place a reset inside the capture window of a
+clock edge, because every flop then sees the clear at once. The testbench
+``tests/reset_race_tb.sv`` therefore runs two copies of the block on the
+same inputs. The reset of the first falls 100 ps before the chosen edge and
+that of the second just after it, so at that edge every flop of the first
+takes its D input after the clear and every flop of the second before it.
+Just after the edge, chosen flops of the first copy are given the second
+copy's values, and from then on only the first copy counts. A flop that an
+active asynchronous clear holds is never given a value. The flops of the
+AXI slave, the register file and the clock and reset unit are listed from
+the copy's own RTL by ``tests/reset_race_flops.py`` at every run.
+
+Each case measures its transfer's edges in a setup transfer and races every
+one of them, from the handshake to the response. At each edge it runs the
+variant in which every flop sees the reset at once, the variant that the
+case names, and random mixes with fixed seeds (12 at the edge of the
+request or answer, 4 or 12 at the others). The cases are below.
+
+.. table:: Reset race cases
+
+   ====  ===========================  =================================================  ==========================================
+   Case  Reset and transfer           Named variant                                      Must hold afterwards
+   ====  ===========================  =================================================  ==========================================
+   1     aresetn during a write of    The request flops take the clear at bit 3 of the   ``SNAPS`` reads 5 or 1, ``CTRL`` reads 0,
+         ``SNAPS`` = 5, low 8 aclk    held address and not at bit 2                      later transfers complete
+         cycles
+   2     rst_n during the answer of   Half the answer bits take each copy's value        SLVERR, or the core's whole answer where
+         a read of ``SNAPS`` = 0xA5                                                      it came in the last clk cycle before
+                                                                                         rst_n fell, never a mix
+   3     rst_n during a write of      The state flop sees the ready flag low, the        SLVERR and nothing written, ``CTRL`` 0,
+         ``CTRL`` = 1, low 20 clk     request flops see it high                          every later transfer answered
+         cycles
+   ====  ===========================  =================================================  ==========================================
+
+Every response is counted against the transfers taken, so a response
+without a transfer, a missing response, a stale write after the reset or a
+later transfer not answered within 1,000 aclk cycles fails the case, and
+every output of the slave must be low while aresetn is low. On the release
+1.3 copy case 1 writes ``CTRL`` = 5 with the named variant, case 2 answers
+OKAY with mixed data (0x0F from 0x5A and 0xA5), and case 3 leaves the
+request up so that the read after the reset is never answered. At the
+handshake edge the master sees a channel's handshake exactly when the slave
+took it, as the interface specification's rule on the readies' fall allows
+(section 2). ``make reset-race-handshake`` runs the other model, in which
+the master sees the readies fall and the slave takes what the race gives
+it, and is a listed miss (section 12.5).
+
+12.2 CODE in the enabling write
+-------------------------------
+
+Six cases at the end of ``review_cases`` write ``CTRL`` = 0x7 (``CODE`` 0
+to 1) and 0x3 (1 to 0) in the enabling write, with the first strobe 2, 3
+and 6 clk cycles after the write response, on random samples and random
+chips whose components differ from m0 - 43 to m0 + 56. The bench times the
+write so that its response falls on a given sample (``OP_WRITE_AT``). Each
+case holds after a 3,000-sample interval and compares all 48 words of set 0
+and every result register with the model, which already takes the chip of
+the selected component for every addend, from before m0 too. With the chip
+line of releases 1.0 to 1.7 (fault ``f18_code_at_entry`` of the 117.6 MHz
+grade's configuration) set 0 is wrong at taps 18 to 23, 19 to 23 and 22 to
+23 for the three offsets, in both directions.
+
+12.3 Alarm latency at 48 taps
+-----------------------------
+
+Sign-off's bench runs at ``N_TAPS = 24``, where no case puts a spectrum
+close inside a tap close's add passes, so ``make latency-48`` runs the same
+bench with the block at 48 taps (``tests/sqm_tb_48.sv``) on cases that the
+generator writes at run time (``--run latency``). A tap close is swept
+against the following spectrum close, with ``ALARM_MASK`` keeping only the
+tap verdict, and a spectrum close against a tap close with only the
+spectrum verdict, each followed by a 2,400-sample interval. Every close is
+watched by the bench, which fails a close whose alarm comes more than 600
+clk_div4 cycles after its strobe or before the previous close has moved
+the alarm. The worst points are shown below.
+
+.. table:: Alarm latency at 48 taps, clk_div4 cycles from the close
+
+   ========================================  ===============  ===============
+   Sweep point                               Release 1.3      Release 1.8
+   ========================================  ===============  ===============
+   Tap close 413 clk before the spectrum's   584              585 (worst)
+   Tap close 755 clk before the spectrum's   670 (worst)      406
+   Spectrum close 414 clk after the tap's    267              578 (worst)
+   Spectrum close 805 clk after the tap's    480              480
+   ========================================  ===============  ===============
+
+The tap sweep takes 41 points from 0 to 900 clk cycles, in single steps
+where either release's job order turns, and the spectrum sweep 49 points
+from -200 to 1,800. ``SNAP_CYCLES`` is checked, because the spectrum close
+is placed from the FFT's 4,657 clk_div2 cycles.
+
+12.4 Moved expectations
+-----------------------
+
+The answer's extra clk cycle moves the capture-mode latencies of the
+interface specification (section 6) from 4 to 5 scan_clk cycles for a
+register access and from 8 to 9 for a window word, in ``alarm_tap`` and
+``divider_phase``. The release 1.7 patches move the ``ID`` reads of the
+two-port copy's cases from 0x53514D02 to 0x53514D03 and the ``HOLD``
+expectations of section 11.3. No other expectation of the release 1.3
+copy changed.
+
+12.5 Listed misses and weaknesses
+---------------------------------
+
+* ``make reset-race-handshake`` (listed miss): where rst_n's fall of the
+  readies meets a handshake edge, the master can see the handshake and the
+  slave not, or the reverse, and the transfers after the reset then pair
+  the wrong address and data. The interface specification asks for the
+  readies to fall at once and states the rule (section 2), and the target
+  passes only while every variant with differing views still fails.
+* The reset races cover one edge per run, the assertion of a reset only,
+  and one read and two writes. A read's handshake edge under rst_n, both
+  resets together, and releases are not raced. Each flop takes its old or
+  its new value, so a glitch or metastability is not modelled, and the
+  bench reads flops by name, so it runs on RTL only.
+* The 48-tap sweeps use one interval length, one EPOCHS and one SNAPS, and
+  single steps only where one of the two releases turns, so another job
+  order could hide a worse point between grid points 50 clk apart. The
+  spectrum close is placed from the FFT's timing, not seen at the ports.
+* The CODE cases test three strobe offsets and one m0, not strobes
+  between the address phase and the response.

@@ -1,0 +1,87 @@
+..
+   ----------------------------------------------------------------------------
+   release_1_8_layout.rst  Layouts and tests of release 1.8
+   ----------------------------------------------------------------------------
+
+=================================
+Run record: Layouts of release 1.8
+=================================
+
+1. Runs
+=======
+
+Release 1.8 lays every level out afresh from its copy: the release 1.3 copy
+with the patches of ``fixes/series``, and for the derivatives their own
+patches on top. Each layout was run with ``make VARIANT=<v> final
+THREADS=4`` to ``THREADS=8`` in the working checkout, about three minutes
+from synthesis to GDS each. The runs below decided something.
+
+.. table:: Runs of release 1.8 before sign-off
+
+   ================  =====================================================  ====================================================
+   Run               What                                                   Decided
+   ================  =====================================================  ====================================================
+   r18_layout_1      All four layouts with the HOLD, reset and chip line    The compact and single-port flows moved 150 and 144
+                     changes (no latency change yet)                        of 173 pins: their pins are now fixed at their
+                                                                            own release 1.5 and 1.6 abstracts
+   r18_pre_signoff   Whole sign-off of the first 117.6 MHz layout in a      Every check passed but ``rebuilt`` (views not yet
+                     copy of the working tree (DEF 6b5bf60a4738)            written) and ``record`` (figures moved), DRC in
+                                                                            2,297 s: the layout class is sound
+   r18_race_1        First reset race bench on the first RTL                Scenario 2 failed: the answer's SLVERR gate was read
+                                                                            by 33 flops at one edge
+   r18_race_2        Races at every edge of a transfer                      An answer could load into some of its flops only,
+                                                                            and a full flag could come without its payload
+   r18_layout_2      All four layouts of the final RTL                      Digests below, pins equal to each slot's abstract
+   ================  =====================================================  ====================================================
+
+2. Reset races
+==============
+
+The reset race bench (verification, section 12.1) found three faults in the
+first versions of the mend, each fixed before the final layouts.
+
+* The first answer stage gated both ``regs_error`` and the 32 bits of
+  ``regs_rdata`` on the ready flag. A fall of the flag inside the capture
+  window of that edge resolved differently in the 33 flops, so a read came
+  back OKAY with part of its data zeroed (random mixes of case 2). Only
+  ``regs_error`` now reads the flag, and the slave drops the data of every
+  SLVERR.
+* The gate first took the answer's read flag from the first stage, which
+  loads in the same race as the data. A flag that had not loaded left a mixed
+  answer OKAY. The gate now cuts every answer whose second edge sees the
+  flag low.
+* At the handshake edge, a channel's full flag and its payload flops loaded
+  on the same take term, which reads the readies that rst_n drops at once, so
+  a full flag could come with the previous transfer's payload. An empty
+  channel's flops now follow the bus at every edge.
+
+A fourth finding is not mended and is listed (verification, section 12.5):
+a master and the slave can disagree on a handshake that the readies' fall
+meets, because the interface specification asks for the readies to fall at
+once with rst_n and the testbench of the customer checks that no ready is
+high while rst_n is low. A version with the readies one aclk edge late was
+tried: four runs of that testbench failed on that check (``reset_core``,
+``reset_min``, ``divider_phase``, ``busy_reset``), and two on the
+capture-mode timing of the readies.
+
+3. Final layouts
+================
+
+.. table:: Layouts of the final RTL (run r18_layout_2)
+
+   ======================  ============  =====================  ==========================  ================
+   Layout                  DEF sha256    Flow setup / hold, ns  Pins against the slot       Levels
+   ======================  ============  =====================  ==========================  ================
+   117.6 MHz grade         8d6f3f2875b0  +0.955 / +0.014        173 of 173 at release 1.3's  manakin_sqm,
+                                                                                            manakin_sqm_eco
+   143.22 MHz grade        dffe52ea3684  +0.430 / +0.012        173 of 173 at release 1.3's  manakin_sqm_143
+   Compact derivative      f37a944206a7  +1.180 / +0.004        173 of 173 at release 1.5's  manakin_sqm_compact
+   Single-port derivative  dbf9ff4f9e27  +0.836 / +0.016        173 of 173 at release 1.6's  manakin_sqm_1p,
+                                                                                            manakin_sqm_1p_eco
+   ======================  ============  =====================  ==========================  ================
+
+The flow's figures come from its own timer after the last repair round, in
+the functional mode at the slow corner; sign-off's are in the release run's
+record. The release 1.2 layout, rebuilt as the slot's reference, kept its
+digest 9cf89d34486c. The pins were compared as the centre of each DEF pin
+against its rectangle in the committed abstract, within 1 um.
