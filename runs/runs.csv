@@ -81,3 +81,8 @@ release_1_7_143,55d609c,sign-off of the 143.22 MHz grade (clean checkout),0.638,
 release_1_7_compact,55d609c,sign-off of the compact derivative (clean checkout),1.003,0.000,0.045,0,0,1625950,26.91,39567,release_1_7.rst
 release_1_7_1p,55d609c,sign-off of the single-port derivative (clean checkout),0.781,0.000,0.025,0,0,1481667,26.74,39423,release_1_7.rst
 release_1_7,55d609c,sign-off of the release 1.7 ECO (clean checkout),0.781,0.000,0.028,0,0,1481736,26.75,39429,release_1_7.rst
+r18_layout_1,uncommitted,four layouts with the HOLD reset and chip line changes; derivative pins moved,0.726,0.000,0.010,,,,,,release_1_8_layout.rst
+r18_pre_signoff,uncommitted,whole sign-off of the first 117.6 MHz layout (6b5bf60a4738): all but rebuilt and record passed,1.080,0.000,,,0,,27.33,,release_1_8_layout.rst
+r18_race_1,uncommitted,reset race bench on the first RTL: answer gate read by 33 flops,,,,,,,,,release_1_8_layout.rst
+r18_race_2,uncommitted,reset races at every edge: partial answer load and full flag without payload,,,,,,,,,release_1_8_layout.rst
+r18_layout_2,1766bf7,final layouts 8d6f3f2875b0 dffe52ea3684 f37a944206a7 dbf9ff4f9e27 (flow slacks of the 117.6 MHz layout),0.955,0.000,0.014,,,,,,release_1_8_layout.rst
