@@ -44,12 +44,25 @@ proc hold_in_row {chain row x registers} {
 # Rows along the west and north edges
 # =============================================================================
 
+# The clk root and the divider stand in the rows next to the clk pin from
+# clock tree synthesis on, and a register held there was pushed 50 um into its
+# row. A layout that sets PORT_CLOCK_ROWS keeps that many rows on either side
+# of the clk pin's row free of chains.
+set clock_rows 0
+if {[info exists ::env(PORT_CLOCK_ROWS)]} {
+    set clock_rows $::env(PORT_CLOCK_ROWS)
+}
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clk_y [expr {([$clk_box yMin] + [$clk_box yMax]) / 2}]
+
 set west_rows  {}
 set north_rows {}
 set used [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] == [$core xMin]} { lappend west_rows $row }
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set near_clk [expr {abs(([$box yMin] + [$box yMax]) / 2 - $clk_y) < ($clock_rows + 0.5) * $height}]
+    if {[$box xMin] == [$core xMin] && !($clock_rows > 0 && $near_clk)} { lappend west_rows $row }
     if {[$box yMax] == [$core yMax]} { lappend north_rows $row }
     dict set used $row {}
 }
