@@ -31,7 +31,11 @@ from synthesis to GDS each. The runs below decided something.
                                                                             by 33 flops at one edge
    r18_race_2        Races at every edge of a transfer                      An answer could load into some of its flops only,
                                                                             and a full flag could come without its payload
-   r18_layout_2      All four layouts of the final RTL                      Digests below, pins equal to each slot's abstract
+   r18_layout_2      All four layouts of the final RTL                      Pins equal to each slot's abstract
+   release_1_8_eco   Whole sign-off of the 117.6 MHz layout 8d6f3f2875b0    SIGNOFF PASS with 32 checks, but the final floorplan
+                     and its project checks (commit ff80421)                check failed on tap_i[1] (60.5 um, bound 60)
+   r18_layout_3      117.6 MHz layout with the clk pin's rows kept free     tap_i[1] at 27.9 um, digests below
+                     of port chains
    ================  =====================================================  ====================================================
 
 2. Reset races
@@ -64,15 +68,38 @@ tried: four runs of that testbench failed on that check (``reset_core``,
 ``reset_min``, ``divider_phase``, ``busy_reset``), and two on the
 capture-mode timing of the readies.
 
-3. Final layouts
+3. Port register of tap_i[1]
+============================
+
+In run release_1_8_eco every check of sign-off passed, and the project's
+final floorplan check failed on one port wire, shown below.
+
+.. code-block:: text
+
+   FAIL port_wire/tap_i[1]: 60.5 um to u_tap.port_i\[1\]$_DFF_PP0_ through 3 buffers (routed), at most 60
+
+The pin of tap_i[1] lies 0.8 um above the clk pin. After global placement
+the register stood 12.0 um from the core edge in the clk pin's row, where
+``flow/port_registers.tcl`` held it. Clock tree synthesis then put the clk
+root and the divider in the same row and the ones on either side, and the
+register ended FIXED at 61.9 um, with two delay cells of hold repair left at
+the edge (release 1.2 passed with the same pins at 43.8 um). A wider search
+(six rows in place of three) changed nothing, because the row was empty
+when the chains were placed. The script now keeps ``PORT_CLOCK_ROWS`` rows
+on either side of the clk pin's row free of chains where a layout sets it,
+and ``flow/config_eco.mk`` sets 2. The register of tap_i[1] then lies
+27.9 um of routed wire from its pin. Without the variable the script places
+as before, and the other four layouts were run again with the same digests.
+
+4. Final layouts
 ================
 
-.. table:: Layouts of the final RTL (run r18_layout_2)
+.. table:: Layouts of the final RTL (runs r18_layout_2 and r18_layout_3)
 
    ======================  ============  =====================  ==========================  ================
    Layout                  DEF sha256    Flow setup / hold, ns  Pins against the slot       Levels
    ======================  ============  =====================  ==========================  ================
-   117.6 MHz grade         8d6f3f2875b0  +0.955 / +0.014        173 of 173 at release 1.3's  manakin_sqm,
+   117.6 MHz grade         f9f48549333a  +0.959 / +0.013        173 of 173 at release 1.3's  manakin_sqm,
                                                                                             manakin_sqm_eco
    143.22 MHz grade        dffe52ea3684  +0.430 / +0.012        173 of 173 at release 1.3's  manakin_sqm_143
    Compact derivative      f37a944206a7  +1.180 / +0.004        173 of 173 at release 1.5's  manakin_sqm_compact

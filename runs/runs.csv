@@ -86,3 +86,4 @@ r18_pre_signoff,uncommitted,whole sign-off of the first 117.6 MHz layout (6b5bf6
 r18_race_1,uncommitted,reset race bench on the first RTL: answer gate read by 33 flops,,,,,,,,,release_1_8_layout.rst
 r18_race_2,uncommitted,reset races at every edge: partial answer load and full flag without payload,,,,,,,,,release_1_8_layout.rst
 r18_layout_2,1766bf7,final layouts 8d6f3f2875b0 dffe52ea3684 f37a944206a7 dbf9ff4f9e27 (flow slacks of the 117.6 MHz layout),0.955,0.000,0.014,,,,,,release_1_8_layout.rst
+r18_layout_3,5b7ee8b,117.6 MHz layout with the clk pin rows free of port chains (f9f48549333a),0.959,0.000,0.013,,,,,,release_1_8_layout.rst
