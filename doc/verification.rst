@@ -1202,16 +1202,10 @@ cycles, because BUSY stays set through the whole transform after a snapshot.
 ---------------------------------
 
 - Clearing HOLD while ENABLE is set, after both the capture and the
-  correlator have sampled it set, leaves the block with BUSY 1 and HELD 0
-  until ENABLE is cleared: both paths have stopped, but HELD never rises
-  (``make 1p-port-modes-holdclear``, which fails). Section 2.2 of the
-  specification says that HELD rises once both paths have stopped, and the
-  interface description both bars a change of HOLD while enabled and allows
-  one that takes effect at the next interval boundary. The release 1.3 RTL
-  behaves the same, so the derivative keeps release 1.3's function, and the
-  group stays outside ``make 1p-port-modes`` as a listed miss of release
-  1.6. Release 1.7 commits the hold at its first sample, and the group
-  passes on its copy (``make 1p-eco-port-modes``, section 11).
+  correlator had sampled it set, left releases 1.0 to 1.6 with BUSY 1 and
+  HELD 0 until ENABLE was cleared. Release 1.8 takes the change of release
+  1.7 into every level, and ``make 1p-port-modes`` runs the group of a
+  cleared ``HOLD`` with the others and passes.
 - Sign-off's mutant check draws 30 mutants over all modules and 20 in control
   logic from the derivative's RTL. The bench catches 26 of 30 and 19 of 20
   (bars 26 and 14). A new survivor inverts bit 18 of capture port 0's word
