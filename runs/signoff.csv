@@ -76,16 +76,16 @@ manakin_sqm_compact,timed_endpoints,35844
 manakin_sqm_compact,wire_length_um,2.2971e+06
 manakin_sqm_eco,bench_alarm_latency_cycles,268
 manakin_sqm_eco,bench_snapshot_cycles,4657
-manakin_sqm_eco,cell_area_um2,800776
+manakin_sqm_eco,cell_area_um2,800145
 manakin_sqm_eco,core_area_um2,3.01689e+06
 manakin_sqm_eco,die_area_um2,3.0912e+06
 manakin_sqm_eco,excepted_endpoints,46
 manakin_sqm_eco,exceptions,12
-manakin_sqm_eco,hold_slack_ns,0.040682
+manakin_sqm_eco,hold_slack_ns,0.011393
 manakin_sqm_eco,max_delays_ns,8.5
 manakin_sqm_eco,period_ns,8.5
-manakin_sqm_eco,power_mw,27.9122
-manakin_sqm_eco,setup_slack_ns,1.30412
+manakin_sqm_eco,power_mw,27.4757
+manakin_sqm_eco,setup_slack_ns,1.32983
 manakin_sqm_eco,synth_cells,32499
 manakin_sqm_eco,timed_endpoints,36137
-manakin_sqm_eco,wire_length_um,2.18403e+06
+manakin_sqm_eco,wire_length_um,2.17933e+06
