@@ -301,8 +301,9 @@ flight is dropped whole or completed whole in the core and gets no response
 request or an answer between aclk and clk, and the slave's flops that feed
 the request, change only at clock edges, from the reset registered on their
 own clock, so a reset never makes the core execute a write with another
-address or other data, or one that the slave answered with SLVERR. Earlier
-releases can, and section 17 gives their workaround.
+address or other data, and never leaves a write that the slave answered with
+SLVERR in effect after the reset. Earlier releases can, and section 17 gives
+their workaround.
 
 6 Scan
 ======

@@ -656,7 +656,10 @@ and presents it one clk cycle later in the crossing flops. If the core's
 ready flag is low at that second edge, the answer goes out as SLVERR, and
 only ``regs_error`` reads the flag. Every transfer therefore takes one more
 clk cycle, and a transfer that the core answered in the last clk cycle
-before rst_n fell completes with SLVERR (specification, section 4.2).
+before rst_n fell completes with that answer or with SLVERR, never with
+mixed data (specification, section 4.2). An empty channel's holding flops
+follow the bus at every aclk edge, so a full flag that the readies' fall
+meets at its edge never comes without its payload.
 
 **Fault 2, a refused write run after rst_n.** The ready flag, which falls at
 once with rst_n, fed both the slave's state flop and ``axi_req`` through
