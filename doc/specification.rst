@@ -831,9 +831,13 @@ stands 10 um outside the core, and a chain standing in line adds about 1 um
 of wire for each cell, so a chain in a row up to three rows (11.3 um) from
 its pin needs about 25 um. A chain that shares its row with another starts
 behind it, about 19 um further in, and routing adds its detours, which gives
-the limit of 60 um. In the first
-routed layout, where placement chose the registers' places, 22 of the 28
-wires were longer, up to 1,270 um (``tap_epoch``).
+the limit of 60 um. The clk pin is among the sample tap's pins, and clock
+tree synthesis puts the clk root and the divider in its row and the rows on
+either side, so a register held there can be pushed along its row. The
+117.6 MHz layout therefore keeps the two rows on either side of the clk
+pin's row free of port registers (``PORT_CLOCK_ROWS`` in its flow settings).
+In the first routed layout, where placement chose the registers' places, 22
+of the 28 wires were longer, up to 1,270 um (``tap_epoch``).
 
 7.4 Power grid and decoupling
 -----------------------------
@@ -1445,7 +1449,11 @@ it. Sign-off holds the ports, pins, pin order and outline of the 117.6 MHz
 layout to those of the release 1.2 layout, and those of the 143.22 MHz
 grade to those of the 117.6 MHz layout. The two derivatives keep the ports of
 the 117.6 MHz layout, with their directions and edges, and have outlines, pin
-positions and pin orders of their own.
+positions and pin orders of their own, which they keep from releases 1.5 and
+1.6: each fixes every pin, before pin placement, where its own abstract of
+that release has it. In the 117.6 MHz layout the two rows on either side of
+the clk pin's row hold no port register, because the clk root and the
+divider stand there from clock tree synthesis on (section 7.3).
 
 The RTL of every level is the release 1.3 copy of the frozen sources with
 the release 1.8 patch series applied after it, and each grade or derivative
