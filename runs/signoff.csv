@@ -16,19 +16,19 @@ manakin_sqm,timed_endpoints,35824
 manakin_sqm,wire_length_um,2.1915e+06
 manakin_sqm_143,bench_alarm_latency_cycles,268
 manakin_sqm_143,bench_snapshot_cycles,4657
-manakin_sqm_143,cell_area_um2,793232
+manakin_sqm_143,cell_area_um2,801223
 manakin_sqm_143,core_area_um2,3.01689e+06
 manakin_sqm_143,die_area_um2,3.0912e+06
 manakin_sqm_143,excepted_endpoints,46
 manakin_sqm_143,exceptions,12
-manakin_sqm_143,hold_slack_ns,0.027673
+manakin_sqm_143,hold_slack_ns,0.056091
 manakin_sqm_143,max_delays_ns,15.482
 manakin_sqm_143,period_ns,6.982
-manakin_sqm_143,power_mw,32.9297
-manakin_sqm_143,setup_slack_ns,0.63798
-manakin_sqm_143,synth_cells,32370
-manakin_sqm_143,timed_endpoints,35844
-manakin_sqm_143,wire_length_um,2.1712e+06
+manakin_sqm_143,power_mw,33.7685
+manakin_sqm_143,setup_slack_ns,0.696931
+manakin_sqm_143,synth_cells,32579
+manakin_sqm_143,timed_endpoints,36137
+manakin_sqm_143,wire_length_um,2.17556e+06
 manakin_sqm_1p,bench_alarm_latency_cycles,268
 manakin_sqm_1p,bench_snapshot_cycles,4657
 manakin_sqm_1p,cell_area_um2,789748
