@@ -61,19 +61,19 @@ manakin_sqm_1p_eco,timed_endpoints,36075
 manakin_sqm_1p_eco,wire_length_um,2.12845e+06
 manakin_sqm_compact,bench_alarm_latency_cycles,268
 manakin_sqm_compact,bench_snapshot_cycles,4657
-manakin_sqm_compact,cell_area_um2,792171
+manakin_sqm_compact,cell_area_um2,796908
 manakin_sqm_compact,core_area_um2,2.40504e+06
 manakin_sqm_compact,die_area_um2,2.46971e+06
 manakin_sqm_compact,excepted_endpoints,46
 manakin_sqm_compact,exceptions,12
-manakin_sqm_compact,hold_slack_ns,0.04473
+manakin_sqm_compact,hold_slack_ns,0.039258
 manakin_sqm_compact,max_delays_ns,8.5
 manakin_sqm_compact,period_ns,8.5
-manakin_sqm_compact,power_mw,26.9089
-manakin_sqm_compact,setup_slack_ns,1.0034
-manakin_sqm_compact,synth_cells,32205
-manakin_sqm_compact,timed_endpoints,35844
-manakin_sqm_compact,wire_length_um,2.2971e+06
+manakin_sqm_compact,power_mw,26.9968
+manakin_sqm_compact,setup_slack_ns,1.54354
+manakin_sqm_compact,synth_cells,32499
+manakin_sqm_compact,timed_endpoints,36137
+manakin_sqm_compact,wire_length_um,2.30881e+06
 manakin_sqm_eco,bench_alarm_latency_cycles,268
 manakin_sqm_eco,bench_snapshot_cycles,4657
 manakin_sqm_eco,cell_area_um2,800145
