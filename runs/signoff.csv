@@ -31,19 +31,19 @@ manakin_sqm_143,timed_endpoints,36137
 manakin_sqm_143,wire_length_um,2.17556e+06
 manakin_sqm_1p,bench_alarm_latency_cycles,268
 manakin_sqm_1p,bench_snapshot_cycles,4657
-manakin_sqm_1p,cell_area_um2,789748
+manakin_sqm_1p,cell_area_um2,802852
 manakin_sqm_1p,core_area_um2,2.73994e+06
 manakin_sqm_1p,die_area_um2,2.8108e+06
 manakin_sqm_1p,excepted_endpoints,46
 manakin_sqm_1p,exceptions,12
-manakin_sqm_1p,hold_slack_ns,0.025418
+manakin_sqm_1p,hold_slack_ns,0.034246
 manakin_sqm_1p,max_delays_ns,8.5
 manakin_sqm_1p,period_ns,8.5
-manakin_sqm_1p,power_mw,26.7447
-manakin_sqm_1p,setup_slack_ns,0.780706
-manakin_sqm_1p,synth_cells,32441
-manakin_sqm_1p,timed_endpoints,36075
-manakin_sqm_1p,wire_length_um,2.1281e+06
+manakin_sqm_1p,power_mw,27.6937
+manakin_sqm_1p,setup_slack_ns,0.920981
+manakin_sqm_1p,synth_cells,32784
+manakin_sqm_1p,timed_endpoints,36368
+manakin_sqm_1p,wire_length_um,2.17432e+06
 manakin_sqm_1p_eco,bench_alarm_latency_cycles,268
 manakin_sqm_1p_eco,bench_snapshot_cycles,4657
 manakin_sqm_1p_eco,cell_area_um2,789817
