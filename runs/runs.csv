@@ -87,3 +87,7 @@ r18_race_1,uncommitted,reset race bench on the first RTL: answer gate read by 33
 r18_race_2,uncommitted,reset races at every edge: partial answer load and full flag without payload,,,,,,,,,release_1_8_layout.rst
 r18_layout_2,1766bf7,final layouts 8d6f3f2875b0 dffe52ea3684 f37a944206a7 dbf9ff4f9e27 (flow slacks of the 117.6 MHz layout),0.955,0.000,0.014,,,,,,release_1_8_layout.rst
 r18_layout_3,5b7ee8b,117.6 MHz layout with the clk pin rows free of port chains (f9f48549333a),0.959,0.000,0.013,,,,,,release_1_8_layout.rst
+release_1_8_eco,bf86537,sign-off of the 117.6 MHz layout as level manakin_sqm_eco,1.330,0.000,0.011,0,0,1633924,27.48,39817,release_1_8.rst
+release_1_8_143,bf86537,sign-off of the 143.22 MHz layout,0.697,0.000,0.056,0,0,1635002,33.77,39930,release_1_8.rst
+release_1_8_compact,bf86537,sign-off of the compact layout,1.544,0.000,0.039,0,0,1630687,27.00,39875,release_1_8.rst
+release_1_8_1p,bf86537,sign-off of the single-port layout as level manakin_sqm_1p,0.921,0.000,0.034,0,0,1494771,27.69,39629,release_1_8.rst
