@@ -1,19 +1,19 @@
 name,figure,value
 manakin_sqm,bench_alarm_latency_cycles,268
 manakin_sqm,bench_snapshot_cycles,4657
-manakin_sqm,cell_area_um2,795297
+manakin_sqm,cell_area_um2,800145
 manakin_sqm,core_area_um2,3.01689e+06
 manakin_sqm,die_area_um2,3.0912e+06
 manakin_sqm,excepted_endpoints,46
 manakin_sqm,exceptions,12
-manakin_sqm,hold_slack_ns,0.047656
+manakin_sqm,hold_slack_ns,0.011393
 manakin_sqm,max_delays_ns,8.5
 manakin_sqm,period_ns,8.5
-manakin_sqm,power_mw,27.0639
-manakin_sqm,setup_slack_ns,1.30608
-manakin_sqm,synth_cells,32274
-manakin_sqm,timed_endpoints,35824
-manakin_sqm,wire_length_um,2.1915e+06
+manakin_sqm,power_mw,27.4757
+manakin_sqm,setup_slack_ns,1.32983
+manakin_sqm,synth_cells,32499
+manakin_sqm,timed_endpoints,36137
+manakin_sqm,wire_length_um,2.17933e+06
 manakin_sqm_143,bench_alarm_latency_cycles,268
 manakin_sqm_143,bench_snapshot_cycles,4657
 manakin_sqm_143,cell_area_um2,801223
