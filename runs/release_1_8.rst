@@ -76,12 +76,13 @@ layout has no failing endpoint with either library. The compact layout has no fa
 single-port layout one with the kit's library (``u_tap.port_epoch``,
 -0.001 ns, shift, fast).
 
-4. Not run at this commit
-=========================
+4. The two levels on shared layouts
+==================================
 
 The configurations of levels ``manakin_sqm`` and ``manakin_sqm_1p_eco``
 take the layouts that ``manakin_sqm_eco`` and ``manakin_sqm_1p`` signed off,
-with their own limits, views and goals. The run signs them off last. When
-this record was committed, the sign-off of ``manakin_sqm`` was running and
-that of ``manakin_sqm_1p_eco`` had not started, so neither level is signed
-off at this commit.
+with their own limits, views and goals. The run signs them off last.
+``manakin_sqm`` ended in SIGNOFF PASS with 32 checks and the figures of
+``manakin_sqm_eco``. When this record was committed, the sign-off of
+``manakin_sqm_1p_eco`` was running, so that level is not signed off at this
+commit.

@@ -57,7 +57,8 @@ The release was signed off in run release_1_8 on commit bf86537, one
 configuration after another from the same build folder with `make signoff
 RUN=release_1_8 SIGNOFF_FLAGS=--record` (run record `runs/release_1_8.rst`).
 Its figures are shown below for each layout, from each configuration's
-whole sign-off.
+whole sign-off. Level `manakin_sqm` signed off the 117.6 MHz layout with
+the same figures as `manakin_sqm_eco` (SIGNOFF PASS, 32 checks).
 
 | Figure | 117.6 MHz grade | 143.22 MHz grade | Compact | Single-port |
 |---|---|---|---|---|
@@ -106,12 +107,11 @@ Closed at release 1.8:
 
 Open:
 
-* Levels `manakin_sqm` and `manakin_sqm_1p_eco` sign off the same layouts as
-  `manakin_sqm_eco` and `manakin_sqm_1p`, with their own configurations and
-  views. Run release_1_8 signs them off last, and at this commit their whole
-  sign-offs had not ended, so neither level is signed off here yet; the run
-  record gives their state (`runs/release_1_8.rst`). Their views were built
-  and committed from the signed-off layouts.
+* Level `manakin_sqm_1p_eco` signs off the same layout as `manakin_sqm_1p`,
+  with its own configuration and views. Run release_1_8 signs it off last,
+  and at this commit its whole sign-off had not ended, so the level is not
+  signed off here yet; the run record gives its state
+  (`runs/release_1_8.rst`).
 
 Noticed and left alone:
 
