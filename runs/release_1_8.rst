@@ -28,7 +28,7 @@ and records only. CI ran beside it on clean clones.
    ``manakin_sqm_143``       dffe52ea3684         SIGNOFF PASS, 31       all passed            about 40
    ``manakin_sqm_compact``   f37a944206a7         SIGNOFF PASS, 31       all passed            about 40
    ``manakin_sqm_1p``        dbf9ff4f9e27         SIGNOFF PASS, 31       all passed           about 40
-   ``manakin_sqm``           f9f48549333a         running               -                     -
+   ``manakin_sqm``           f9f48549333a         SIGNOFF PASS, 32       all passed            about 40
    ``manakin_sqm_1p_eco``    dbf9ff4f9e27         not started           -                     -
    ========================  ===================  =====================  ====================  ================
 
@@ -77,7 +77,7 @@ single-port layout one with the kit's library (``u_tap.port_epoch``,
 -0.001 ns, shift, fast).
 
 4. The two levels on shared layouts
-==================================
+===================================
 
 The configurations of levels ``manakin_sqm`` and ``manakin_sqm_1p_eco``
 take the layouts that ``manakin_sqm_eco`` and ``manakin_sqm_1p`` signed off,
