@@ -27,9 +27,9 @@ and records only. CI ran beside it on clean clones.
    ``manakin_sqm_eco``       f9f48549333a         SIGNOFF PASS, 32       all passed            about 45
    ``manakin_sqm_143``       dffe52ea3684         SIGNOFF PASS, 31       all passed            about 40
    ``manakin_sqm_compact``   f37a944206a7         SIGNOFF PASS, 31       all passed            about 40
-   ``manakin_sqm_1p``        dbf9ff4f9e27         SIGNOFF PASS, 31       all passed           about 40
+   ``manakin_sqm_1p``        dbf9ff4f9e27         SIGNOFF PASS, 31       all passed            about 40
    ``manakin_sqm``           f9f48549333a         SIGNOFF PASS, 32       all passed            about 40
-   ``manakin_sqm_1p_eco``    dbf9ff4f9e27         not started           -                     -
+   ``manakin_sqm_1p_eco``    dbf9ff4f9e27         running                -                     -
    ========================  ===================  =====================  ====================  ================
 
 Every sign-off has empty pending lists; the record check is not compared in
