@@ -3,9 +3,9 @@
    release_1_8_layout.rst  Layouts and tests of release 1.8
    ----------------------------------------------------------------------------
 
-=================================
+==================================
 Run record: Layouts of release 1.8
-=================================
+==================================
 
 1. Runs
 =======
