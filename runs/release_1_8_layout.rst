@@ -96,16 +96,16 @@ as before, and the other four layouts were run again with the same digests.
 
 .. table:: Layouts of the final RTL (runs r18_layout_2 and r18_layout_3)
 
-   ======================  ============  =====================  ==========================  ================
-   Layout                  DEF sha256    Flow setup / hold, ns  Pins against the slot       Levels
-   ======================  ============  =====================  ==========================  ================
+   ======================  ============  =====================  ===========================  ===================
+   Layout                  DEF sha256    Flow setup / hold, ns  Pins against the slot        Levels
+   ======================  ============  =====================  ===========================  ===================
    117.6 MHz grade         f9f48549333a  +0.959 / +0.013        173 of 173 at release 1.3's  manakin_sqm,
-                                                                                            manakin_sqm_eco
+                                                                                             manakin_sqm_eco
    143.22 MHz grade        dffe52ea3684  +0.430 / +0.012        173 of 173 at release 1.3's  manakin_sqm_143
    Compact derivative      f37a944206a7  +1.180 / +0.004        173 of 173 at release 1.5's  manakin_sqm_compact
    Single-port derivative  dbf9ff4f9e27  +0.836 / +0.016        173 of 173 at release 1.6's  manakin_sqm_1p,
-                                                                                            manakin_sqm_1p_eco
-   ======================  ============  =====================  ==========================  ================
+                                                                                             manakin_sqm_1p_eco
+   ======================  ============  =====================  ===========================  ===================
 
 The flow's figures come from its own timer after the last repair round, in
 the functional mode at the slow corner; sign-off's are in the release run's
