@@ -29,7 +29,7 @@ and records only. CI ran beside it on clean clones.
    ``manakin_sqm_compact``   f37a944206a7         SIGNOFF PASS, 31       all passed            about 40
    ``manakin_sqm_1p``        dbf9ff4f9e27         SIGNOFF PASS, 31       all passed            about 40
    ``manakin_sqm``           f9f48549333a         SIGNOFF PASS, 32       all passed            about 40
-   ``manakin_sqm_1p_eco``    dbf9ff4f9e27         running                -                     -
+   ``manakin_sqm_1p_eco``    dbf9ff4f9e27         SIGNOFF PASS, 32       all passed            about 50
    ========================  ===================  =====================  ====================  ================
 
 Every sign-off has empty pending lists; the record check is not compared in
@@ -83,6 +83,8 @@ The configurations of levels ``manakin_sqm`` and ``manakin_sqm_1p_eco``
 take the layouts that ``manakin_sqm_eco`` and ``manakin_sqm_1p`` signed off,
 with their own limits, views and goals. The run signs them off last.
 ``manakin_sqm`` ended in SIGNOFF PASS with 32 checks and the figures of
-``manakin_sqm_eco``. When this record was committed, the sign-off of
-``manakin_sqm_1p_eco`` was running, so that level is not signed off at this
-commit.
+``manakin_sqm_eco``, and ``manakin_sqm_1p_eco`` in SIGNOFF PASS with 32
+checks (its three faults of release 1.7 caught) and the figures of
+``manakin_sqm_1p``. The whole run took about 4.5 hours and ended with every
+configuration signed off and every project check passed (``make signoff``
+exited 0).

@@ -46,19 +46,19 @@ manakin_sqm_1p,timed_endpoints,36368
 manakin_sqm_1p,wire_length_um,2.17432e+06
 manakin_sqm_1p_eco,bench_alarm_latency_cycles,268
 manakin_sqm_1p_eco,bench_snapshot_cycles,4657
-manakin_sqm_1p_eco,cell_area_um2,789817
+manakin_sqm_1p_eco,cell_area_um2,802852
 manakin_sqm_1p_eco,core_area_um2,2.73994e+06
 manakin_sqm_1p_eco,die_area_um2,2.8108e+06
 manakin_sqm_1p_eco,excepted_endpoints,46
 manakin_sqm_1p_eco,exceptions,12
-manakin_sqm_1p_eco,hold_slack_ns,0.02811
+manakin_sqm_1p_eco,hold_slack_ns,0.034246
 manakin_sqm_1p_eco,max_delays_ns,8.5
 manakin_sqm_1p_eco,period_ns,8.5
-manakin_sqm_1p_eco,power_mw,26.745
-manakin_sqm_1p_eco,setup_slack_ns,0.780706
-manakin_sqm_1p_eco,synth_cells,32745
-manakin_sqm_1p_eco,timed_endpoints,36075
-manakin_sqm_1p_eco,wire_length_um,2.12845e+06
+manakin_sqm_1p_eco,power_mw,27.6937
+manakin_sqm_1p_eco,setup_slack_ns,0.920981
+manakin_sqm_1p_eco,synth_cells,32784
+manakin_sqm_1p_eco,timed_endpoints,36368
+manakin_sqm_1p_eco,wire_length_um,2.17432e+06
 manakin_sqm_compact,bench_alarm_latency_cycles,268
 manakin_sqm_compact,bench_snapshot_cycles,4657
 manakin_sqm_compact,cell_area_um2,796908

@@ -57,8 +57,10 @@ The release was signed off in run release_1_8 on commit bf86537, one
 configuration after another from the same build folder with `make signoff
 RUN=release_1_8 SIGNOFF_FLAGS=--record` (run record `runs/release_1_8.rst`).
 Its figures are shown below for each layout, from each configuration's
-whole sign-off. Level `manakin_sqm` signed off the 117.6 MHz layout with
-the same figures as `manakin_sqm_eco` (SIGNOFF PASS, 32 checks).
+whole sign-off. Level `manakin_sqm` signed off the 117.6 MHz layout and
+level `manakin_sqm_1p_eco` the single-port layout with the same figures as
+`manakin_sqm_eco` and `manakin_sqm_1p` (SIGNOFF PASS with 32 checks each).
+The whole run took about 4.5 hours on 15 cores, most of it the kit's DRC.
 
 | Figure | 117.6 MHz grade | 143.22 MHz grade | Compact | Single-port |
 |---|---|---|---|---|
@@ -105,13 +107,8 @@ Closed at release 1.8:
   close of a spectrum interval seen from the ports, and twiddle tables other
   than a DFT's).
 
-Open:
-
-* Level `manakin_sqm_1p_eco` signs off the same layout as `manakin_sqm_1p`,
-  with its own configuration and views. Run release_1_8 signs it off last,
-  and at this commit its whole sign-off had not ended, so the level is not
-  signed off here yet; the run record gives its state
-  (`runs/release_1_8.rst`).
+Open: nothing on the pending lists. All six configurations ended in
+SIGNOFF PASS in run release_1_8, and every project check passed.
 
 Noticed and left alone:
 
