@@ -68,18 +68,35 @@ reset-race-prior: $(BUILD)/prior13/stamps/prior_src.sha256
 	done; \
 	test -z "$$passed" || { echo "reset-race-prior: scenarios$$passed did not fail on $(RACE_PRIOR_SRC)"; exit 1; }
 
-# Listed miss: master and slave can see a handshake at the fall of the readies differently (interface specification, section 2).
-RACE_HANDSHAKE_DIR   = $(call race_work,$(RACE_SRC))_handshake
+# The handshake edge with the master's view at the ports: master and slave
+# must see the same handshake in every variant. It must pass on the current
+# copy and fail on the release 1.8 copy (PRIOR18_SRC, fixes/fixes.mk), whose
+# readies fall at the instant rst_n falls.
 RACE_HANDSHAKE_FLAGS = $(SIM_FLAGS) +scenario=3 +view=ports
 
-reset-race-handshake: $(RACE_SRC_READY)
-	$(call race_prepare,$(RACE_SRC),$(RACE_HANDSHAKE_DIR))
-	timeout $(RACE_TIME_LIMIT) $(call sim_list,reset_race_tb,$(RACE_HANDSHAKE_DIR)/files.f,$(RACE_HANDSHAKE_FLAGS)) \
-	    > $(RACE_HANDSHAKE_DIR)/scenario_3.log 2>&1; \
-	echo $$? > $(RACE_HANDSHAKE_DIR)/scenario_3.rc; \
-	grep -h -E '^(NOTE|FAIL|RESET RACE)' $(RACE_HANDSHAKE_DIR)/scenario_3.log || true
-	log=$(RACE_HANDSHAKE_DIR)/scenario_3; \
-	grep -q "^RESET RACE HANDSHAKE MISS scenario 3 " $$log.log && test "$$(cat $$log.rc)" != 124 \
-	    || { echo "reset-race-handshake: the listed miss no longer fails as listed on $(RACE_SRC)"; exit 1; }
+# $(call race_handshake_run,SOURCE,WORK): log and exit code of the ports' view
+define race_handshake_run
+	$(call race_prepare,$(1),$(2))
+	timeout $(RACE_TIME_LIMIT) $(call sim_list,reset_race_tb,$(2)/files.f,$(RACE_HANDSHAKE_FLAGS)) \
+	    > $(2)/scenario_3.log 2>&1; \
+	echo $$? > $(2)/scenario_3.rc; \
+	grep -h -E '^(NOTE|FAIL|RESET RACE)' $(2)/scenario_3.log | tail -n 20 || true
+endef
 
-.PHONY: reset-race reset-race-prior reset-race-handshake
+RACE_HANDSHAKE_DIR       = $(call race_work,$(RACE_SRC))_handshake
+RACE_HANDSHAKE_PRIOR_DIR = $(RACE_DIR)/prior18_handshake
+
+reset-race-handshake: $(RACE_SRC_READY)
+	$(call race_handshake_run,$(RACE_SRC),$(RACE_HANDSHAKE_DIR))
+	log=$(RACE_HANDSHAKE_DIR)/scenario_3; \
+	grep -q "^RESET RACE HANDSHAKE PASS scenario 3 " $$log.log && test "$$(cat $$log.rc)" = 0 \
+	    || { echo "reset-race-handshake: failed on $(RACE_SRC)"; exit 1; }
+
+reset-race-handshake-prior: $(PRIOR18_STAMP)
+	$(call race_handshake_run,$(PRIOR18_SRC),$(RACE_HANDSHAKE_PRIOR_DIR))
+	log=$(RACE_HANDSHAKE_PRIOR_DIR)/scenario_3; \
+	grep -q "^RESET RACE HANDSHAKE FAIL scenario 3 " $$log.log && ! grep -q "^RESET RACE HANDSHAKE PASS" $$log.log \
+	    && test "$$(cat $$log.rc)" != 124 \
+	    || { echo "reset-race-handshake-prior: did not fail as required on $(PRIOR18_SRC)"; exit 1; }
+
+.PHONY: reset-race reset-race-prior reset-race-handshake reset-race-handshake-prior

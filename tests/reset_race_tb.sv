@@ -210,7 +210,6 @@ module reset_race_tb;
     int       handshake_view   = VIEW_SLAVE;
     realtime  race_time        = -1.0;
     bit       race_core        = 1'b0;
-    bit       taken_at_race    = 1'b0;
     bit       views_differ     = 1'b0;
     bit [3:0] splits_seen      = '0;
     int       differing        = 0;
@@ -732,10 +731,11 @@ module reset_race_tb;
     // Handshake at the race edge
     // =========================================================================
 
-    // At the race edge of rst_n the readies fall at once, so the ports can
-    // show no handshake on a channel whose holding flops took the transfer.
-    // With the slave's view the master follows the channel's full flag after
-    // the copy, and counts a handshake that the ports did not show.
+    // At the race edge of rst_n the ports show the handshakes that the
+    // master sees, and the full flags after the copy show what the slave
+    // took; the two must agree. With the slave's view the master follows the
+    // channel's full flag, and counts a handshake that the ports did not
+    // show.
     task automatic race_handshake(input bit aw_valid, input bit w_valid, inout bit aw_seen, inout bit w_seen);
         int aw_index = flop_index("u_axi.aw_full");
         int w_index  = flop_index("u_axi.w_full");
@@ -753,7 +753,6 @@ module reset_race_tb;
         if (handshake_view == VIEW_SLAVE) begin
             addresses_taken += aw_slave && !aw_seen;
             data_taken      += w_slave && !w_seen;
-            taken_at_race   |= aw_slave || w_slave;
             aw_seen          = aw_slave;
             w_seen           = w_slave;
         end
@@ -1049,11 +1048,11 @@ module reset_race_tb;
         if (!answered)
             return;
 
-        // At the handshake edge the readies are already low at the ports. A
-        // write that neither side took waits through the reset and is then
-        // completed normally. One that the slave took on either channel at
-        // that edge ends whole: OKAY with CTRL written, or SLVERR with
-        // nothing written. Its response can come while rst_n is still low.
+        // The readies change only just after aclk edges and fall at the
+        // first or second aclk edge after rst_n falls, so at the handshake
+        // edge, just after rst_n fell, both sides take the write on both
+        // channels. The slave refuses it: SLVERR, and CTRL is not written.
+        // The response can come while rst_n is still low.
         if (offset == 0) begin
             edge_time = aclk_rise + edge_offer * ACLK_PERIOD;
             fork
@@ -1069,15 +1068,13 @@ module reset_race_tb;
             join
             if (!accepted || !answered)
                 return;
-            if (port_handshake_time >= 0.0 && port_handshake_time < edge_time + 1.0) begin
-                fail("the write of CTRL is taken at the edge after rst_n fell");
+            if (port_handshake_time < edge_time - 1.0 || port_handshake_time > edge_time + 1.0) begin
+                fail("the write of CTRL is not taken at the edge after rst_n fell");
                 return;
             end
             $display("  response %0d", resp);
-            if (!taken_at_race && resp !== OKAY)
-                fail($sformatf("write of CTRL after rst_n: response %0d, expected OKAY", resp));
-            else if (taken_at_race && resp !== OKAY && resp !== SLVERR)
-                fail($sformatf("write of CTRL taken at rst_n: response %0d, expected OKAY or SLVERR", resp));
+            if (resp !== SLVERR)
+                fail($sformatf("write of CTRL taken after rst_n fell: response %0d, expected SLVERR", resp));
 
             read_check(CTRL, resp === OKAY ? 32'd1 : 32'd0, 32'hFFFF_FFFF, answered);
             if (!answered)
@@ -1178,7 +1175,6 @@ module reset_race_tb;
             variant_failed = 0;
             race_time      = -1.0;
             race_core      = 1'b0;
-            taken_at_race  = 1'b0;
             views_differ   = 1'b0;
             reset_both();
             if (variant_failed == 0)
@@ -1271,11 +1267,11 @@ module reset_race_tb;
                         run_edge(offset, scenario == 3 && offset == 0 ? RANDOM_MIXES : EDGE_MIXES);
         end
 
-        // The handshake edge of the write must have left the slave with
-        // neither channel, each one alone and both.
-        if (scenario == 3 && splits_seen != 4'b1111) begin
+        // The handshake edge of the write must have left the slave with both
+        // channels in every variant, as the ports show.
+        if (scenario == 3 && splits_seen != 4'b1000) begin
             failed_variants++;
-            $display("FAIL scenario 3: the handshake edge left the slave with only some splits of AW and W (%b)",
+            $display("FAIL scenario 3: the handshake edge left the slave with splits of AW and W other than both (%b)",
                      splits_seen);
             $error("reset race check failed");
         end
@@ -1287,11 +1283,10 @@ module reset_race_tb;
             $display("RESET RACE FAIL scenario %0d (%0d of %0d variants failed at %0d edges)", scenario,
                      failed_variants, variant, edges_raced);
 
-        // The miss stands while every variant whose views differ fails and
-        // every other passes.
+        // Master and slave must see the same handshake in every variant, and
+        // every variant must pass.
         if (handshake_view == VIEW_PORTS) begin
-            verdict = splits_seen == 4'b1111 && differing_failed == differing && agreeing_failed == 0 ? "MISS"
-                                                                                                    : "CHANGED";
+            verdict = differing == 0 && failed_variants == 0 ? "PASS" : "FAIL";
             $display("RESET RACE HANDSHAKE %s scenario %0d (failed: %0d of %0d with differing views, %0d of %0d others)",
                      verdict, scenario, differing_failed, differing, agreeing_failed, variant - differing);
         end
