@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Written by flow/handoff_sdc.tcl (make handoff) from constraints/func.sdc
-# and the final layout, DEF sha256 f9f48549333a. Do not edit.
+# and the final layout, DEF sha256 f2386da56e51. Do not edit.
 # The port budgets count from the clock arrival at a reference register,
 # given below for this corner with the derates applied.
 
@@ -89,9 +89,9 @@ set_load 0.020 $axi_outputs
 # =============================================================================
 
 # Rising arrival of clk at the register nearest the mean of its registers,
-# u_corr.tap_count[7]$_DFFE_PP0P_/CLK
-set clk_reference_early 1.3883
-set clk_reference_late  1.5884
+# u_corr.g_tap[1].u_tap.hold0_i[17]$_DFF_PP0_/CLK
+set clk_reference_early 1.3931
+set clk_reference_late  1.5988
 set_input_delay -clock clk -max [expr {3.800 + $clk_reference_late}] $tap_inputs
 set_input_delay -clock clk -min [expr {0.000 + $clk_reference_early}] $tap_inputs
 
@@ -107,9 +107,9 @@ set_output_delay -clock clk -min [expr {0.000 - $clk_reference_early}] [get_port
 # =============================================================================
 
 # Rising arrival of aclk at the register nearest the mean of its registers,
-# u_axi.w_data[10]$_DFFE_PP_/CLK
-set aclk_reference_early 1.4112
-set aclk_reference_late  1.5956
+# u_axi.s_axi_rdata[5]$_DFFE_PP0P_/CLK
+set aclk_reference_early 1.4606
+set aclk_reference_late  1.6608
 set_input_delay -clock aclk -max [expr {8.000 + $aclk_reference_late}] $axi_inputs
 set_input_delay -clock aclk -min [expr {0.000 + $aclk_reference_early}] $axi_inputs
 set_output_delay -clock aclk -max [expr {8.500 - $aclk_reference_late}] $axi_outputs

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Written by flow/handoff_sdc.tcl (make handoff) from constraints/func_143.sdc
-# and the final layout, DEF sha256 dffe52ea3684. Do not edit.
+# and the final layout, DEF sha256 adf63837f917. Do not edit.
 # The port budgets count from the clock arrival at a reference register,
 # given below for this corner with the derates applied.
 
@@ -90,9 +90,9 @@ set_load 0.020 $axi_outputs
 # =============================================================================
 
 # Rising arrival of clk at the register nearest the mean of its registers,
-# u_tap.chips_b[20]$_DFF_PP0_/CLK
-set clk_reference_early 2.2917
-set clk_reference_late  2.5930
+# u_corr.g_tap[17].u_tap.hold0_q[5]$_DFF_PP0_/CLK
+set clk_reference_early 2.2405
+set clk_reference_late  2.5616
 set_input_delay -clock clk -max [expr {3.800 + $clk_reference_late}] $tap_inputs
 set_input_delay -clock clk -min [expr {0.000 + $clk_reference_early}] $tap_inputs
 
@@ -108,9 +108,9 @@ set_output_delay -clock clk -min [expr {0.000 - $clk_reference_early}] [get_port
 # =============================================================================
 
 # Rising arrival of aclk at the register nearest the mean of its registers,
-# u_axi.s_axi_rdata[26]$_DFFE_PP0P_/CLK
-set aclk_reference_early 2.3020
-set aclk_reference_late  2.5924
+# u_axi.w_data[10]$_DFFE_PP_/CLK
+set aclk_reference_early 2.3560
+set aclk_reference_late  2.6500
 set_input_delay -clock aclk -max [expr {8.000 + $aclk_reference_late}] $axi_inputs
 set_input_delay -clock aclk -min [expr {0.000 + $aclk_reference_early}] $axi_inputs
 set_output_delay -clock aclk -max [expr {8.500 - $aclk_reference_late}] $axi_outputs

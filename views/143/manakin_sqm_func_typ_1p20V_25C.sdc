@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Written by flow/handoff_sdc.tcl (make handoff) from constraints/func_143.sdc
-# and the final layout, DEF sha256 dffe52ea3684. Do not edit.
+# and the final layout, DEF sha256 adf63837f917. Do not edit.
 # The port budgets count from the clock arrival at a reference register,
 # given below for this corner with the derates applied.
 
@@ -90,9 +90,9 @@ set_load 0.020 $axi_outputs
 # =============================================================================
 
 # Rising arrival of clk at the register nearest the mean of its registers,
-# u_corr.g_tap[21].u_tap.hold1_q[17]$_DFF_PP0_/CLK
-set clk_reference_early 1.4190
-set clk_reference_late  1.6220
+# u_corr.g_tap[17].u_tap.hold1_q[2]$_DFF_PP0_/CLK
+set clk_reference_early 1.3939
+set clk_reference_late  1.6081
 set_input_delay -clock clk -max [expr {3.800 + $clk_reference_late}] $tap_inputs
 set_input_delay -clock clk -min [expr {0.000 + $clk_reference_early}] $tap_inputs
 
@@ -108,9 +108,9 @@ set_output_delay -clock clk -min [expr {0.000 - $clk_reference_early}] [get_port
 # =============================================================================
 
 # Rising arrival of aclk at the register nearest the mean of its registers,
-# u_axi.s_axi_rdata[7]$_DFFE_PP0P_/CLK
-set aclk_reference_early 1.4430
-set aclk_reference_late  1.6309
+# u_axi.ar_addr[4]$_DFFE_PP_/CLK
+set aclk_reference_early 1.4804
+set aclk_reference_late  1.6706
 set_input_delay -clock aclk -max [expr {8.000 + $aclk_reference_late}] $axi_inputs
 set_input_delay -clock aclk -min [expr {0.000 + $aclk_reference_early}] $axi_inputs
 set_output_delay -clock aclk -max [expr {8.500 - $aclk_reference_late}] $axi_outputs

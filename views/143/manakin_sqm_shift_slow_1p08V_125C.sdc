@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Written by flow/handoff_sdc.tcl (make handoff) from constraints/shift.sdc
-# and the final layout, DEF sha256 dffe52ea3684. Do not edit.
+# and the final layout, DEF sha256 adf63837f917. Do not edit.
 # The port budgets count from the clock arrival at a reference register,
 # given below for this corner with the derates applied.
 
@@ -70,9 +70,9 @@ set_load 0.020 $axi_outputs
 # =============================================================================
 
 # Rising arrival of scan_clk at the register nearest the mean of its registers,
-# u_regs.regs_rdata[0]$_DFFE_PP_/CLK
-set scan_reference_early 2.9689
-set scan_reference_late  3.3397
+# scan_chain4_lockup0/GATE_N
+set scan_reference_early 2.8777
+set scan_reference_late  3.2563
 set_input_delay -clock scan_clk -max [expr {10.000 + $scan_reference_late}] $scan_inputs
 set_input_delay -clock scan_clk -min [expr {0.000 + $scan_reference_early}] $scan_inputs
 set_output_delay -clock scan_clk -max [expr {10.000 - $scan_reference_late}] $scan_outputs

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Written by flow/handoff_sdc.tcl (make handoff) from constraints/func.sdc
-# and the final layout, DEF sha256 dbf9ff4f9e27. Do not edit.
+# and the final layout, DEF sha256 949b5826a010. Do not edit.
 # The port budgets count from the clock arrival at a reference register,
 # given below for this corner with the derates applied.
 
@@ -89,9 +89,9 @@ set_load 0.020 $axi_outputs
 # =============================================================================
 
 # Rising arrival of clk at the register nearest the mean of its registers,
-# u_corr.g_tap[23].u_tap.hold0_q[6]$_DFF_PP0_/CLK
-set clk_reference_early 1.3879
-set clk_reference_late  1.5872
+# u_corr.g_tap[21].u_tap.hold0_q[4]$_DFF_PP0_/CLK
+set clk_reference_early 1.3857
+set clk_reference_late  1.5930
 set_input_delay -clock clk -max [expr {3.800 + $clk_reference_late}] $tap_inputs
 set_input_delay -clock clk -min [expr {0.000 + $clk_reference_early}] $tap_inputs
 
@@ -107,9 +107,9 @@ set_output_delay -clock clk -min [expr {0.000 - $clk_reference_early}] [get_port
 # =============================================================================
 
 # Rising arrival of aclk at the register nearest the mean of its registers,
-# u_axi.request_addr[7]$_DFFE_PP_/CLK
-set aclk_reference_early 1.4754
-set aclk_reference_late  1.6680
+# u_axi.axi_wdata[0]$_DFFE_PP_/CLK
+set aclk_reference_early 1.4091
+set aclk_reference_late  1.6039
 set_input_delay -clock aclk -max [expr {8.000 + $aclk_reference_late}] $axi_inputs
 set_input_delay -clock aclk -min [expr {0.000 + $aclk_reference_early}] $axi_inputs
 set_output_delay -clock aclk -max [expr {8.500 - $aclk_reference_late}] $axi_outputs

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Written by flow/handoff_sdc.tcl (make handoff) from constraints/func.sdc
-# and the final layout, DEF sha256 dbf9ff4f9e27. Do not edit.
+# and the final layout, DEF sha256 949b5826a010. Do not edit.
 # The port budgets count from the clock arrival at a reference register,
 # given below for this corner with the derates applied.
 
@@ -89,9 +89,9 @@ set_load 0.020 $axi_outputs
 # =============================================================================
 
 # Rising arrival of clk at the register nearest the mean of its registers,
-# u_corr.g_tap[4].u_tap.hold0_q[3]$_DFF_PP0_/CLK
-set clk_reference_early 2.2233
-set clk_reference_late  2.5336
+# u_corr.g_tap[19].u_tap.hold0_q[7]$_DFF_PP0_/CLK
+set clk_reference_early 2.2295
+set clk_reference_late  2.5445
 set_input_delay -clock clk -max [expr {3.800 + $clk_reference_late}] $tap_inputs
 set_input_delay -clock clk -min [expr {0.000 + $clk_reference_early}] $tap_inputs
 
@@ -107,9 +107,9 @@ set_output_delay -clock clk -min [expr {0.000 - $clk_reference_early}] [get_port
 # =============================================================================
 
 # Rising arrival of aclk at the register nearest the mean of its registers,
-# u_axi.s_axi_rdata[3]$_DFFE_PP0P_/CLK
-set aclk_reference_early 2.3570
-set aclk_reference_late  2.6551
+# u_axi.aw_addr[10]$_DFFE_PP_/CLK
+set aclk_reference_early 2.2452
+set aclk_reference_late  2.5462
 set_input_delay -clock aclk -max [expr {8.000 + $aclk_reference_late}] $axi_inputs
 set_input_delay -clock aclk -min [expr {0.000 + $aclk_reference_early}] $axi_inputs
 set_output_delay -clock aclk -max [expr {8.500 - $aclk_reference_late}] $axi_outputs

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Written by flow/handoff_sdc.tcl (make handoff) from constraints/shift.sdc
-# and the final layout, DEF sha256 dbf9ff4f9e27. Do not edit.
+# and the final layout, DEF sha256 949b5826a010. Do not edit.
 # The port budgets count from the clock arrival at a reference register,
 # given below for this corner with the derates applied.
 
@@ -70,9 +70,9 @@ set_load 0.020 $axi_outputs
 # =============================================================================
 
 # Rising arrival of scan_clk at the register nearest the mean of its registers,
-# u_corr.g_tap[4].u_tap.acc_q[1]$_DFF_PP0_/CLK
-set scan_reference_early 2.9197
-set scan_reference_late  3.2889
+# u_corr.g_tap[3].u_tap.hold1_q[19]$_DFF_PP0_/CLK
+set scan_reference_early 2.8626
+set scan_reference_late  3.2510
 set_input_delay -clock scan_clk -max [expr {10.000 + $scan_reference_late}] $scan_inputs
 set_input_delay -clock scan_clk -min [expr {0.000 + $scan_reference_early}] $scan_inputs
 set_output_delay -clock scan_clk -max [expr {10.000 - $scan_reference_late}] $scan_outputs

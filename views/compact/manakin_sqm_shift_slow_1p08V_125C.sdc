@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Written by flow/handoff_sdc.tcl (make handoff) from constraints/shift.sdc
-# and the final layout, DEF sha256 f37a944206a7. Do not edit.
+# and the final layout, DEF sha256 fd0f30a19997. Do not edit.
 # The port budgets count from the clock arrival at a reference register,
 # given below for this corner with the derates applied.
 
@@ -70,9 +70,9 @@ set_load 0.020 $axi_outputs
 # =============================================================================
 
 # Rising arrival of scan_clk at the register nearest the mean of its registers,
-# scan_chain0_lockup0/GATE_N
-set scan_reference_early 2.8702
-set scan_reference_late  3.2286
+# scan_chain4_lockup0/GATE_N
+set scan_reference_early 2.9177
+set scan_reference_late  3.2833
 set_input_delay -clock scan_clk -max [expr {10.000 + $scan_reference_late}] $scan_inputs
 set_input_delay -clock scan_clk -min [expr {0.000 + $scan_reference_early}] $scan_inputs
 set_output_delay -clock scan_clk -max [expr {10.000 - $scan_reference_late}] $scan_outputs
