@@ -13,7 +13,7 @@ drives a registered ``alarm``. The block is 2,148.40 x 1,438.84 um, holds
 eight SRAM macros, and uses Metal1 to TopMetal1. TopMetal2 is left to the
 chip.
 
-Release 1.8 delivers six levels on four layouts, each laid out afresh from
+Release 1.9 delivers six levels on four layouts, each laid out afresh from
 its own synthesis: the 117.6 MHz grade (levels ``manakin_sqm`` and
 ``manakin_sqm_eco``, one layout), the 143.22 MHz grade (``manakin_sqm_143``,
 clk 6.982 ns, section 13) in the same slot, the compact derivative
@@ -32,7 +32,7 @@ view names in its header the digest of the layout it was built from. The
 goals of every layout are at most 40,000 placed standard cells, decap and
 fill not counted, and 29.0 mW on sign-off's workload at the typical corner,
 except the 143.22 MHz grade, whose goals are 42,000 cells and 35.3 mW. The
-figures of the release 1.8 layouts are given in the README and the run
+figures of the release 1.9 layouts are given in the README and the run
 records, and the sign-off result in section 12.
 
 2 Ports
@@ -277,10 +277,12 @@ the block through two-stage synchronizers on their own clocks, as shown below
    Reset      Minimum low time  Clears                                     Effect alone
    =========  ================  =========================================  ======================================
    rst_n      16 clk cycles     Divider, clk, clk_div2 and clk_div4        Monitoring stops. The AXI slave stays
-                                logic, configuration, verdicts, alarm      alive, completes accepted transfers
-                                                                           with SLVERR unless they had completed
-                                                                           in the core, and accepts none. The
-                                                                           SRAM contents become undefined.
+                                logic, configuration, verdicts, alarm      alive, answers SLVERR to transfers
+                                                                           that it takes before its readies fall
+                                                                           and to accepted ones that had not
+                                                                           completed in the core, and accepts
+                                                                           none after that. The SRAM contents
+                                                                           become undefined.
    aresetn    4 aclk cycles     AXI slave only                             Configuration and monitoring continue
    =========  ================  =========================================  ======================================
 
@@ -288,14 +290,19 @@ The release order inside the block is fixed. The synchronized rst_n releases
 the divider and the clk domain, and the clk_div2 and clk_div4 domains then
 leave reset on two edges of their own clocks. The core is ready 16 clk cycles
 after its release, and the AXI slave accepts transfers once that flag has
-crossed to aclk, at most 40 clk cycles after rst_n rises. The readies fall as
-soon as rst_n falls. The top may assert and release the two resets in any
-order and at any time. The minimum low times count cycles of running clocks,
+crossed to aclk, at most 40 clk cycles after rst_n rises. The readies change
+only just after aclk edges: after rst_n falls they fall at the second aclk
+edge, or the third where rst_n falls inside the capture window of the first.
+The top may assert and release the two resets in any order and at any time,
+in any phase of aclk and with any transfer on the channels. The minimum low times count cycles of running clocks,
 so clk must run while rst_n is low and aclk while aresetn is low.
 
 A reset may also meet a transfer at any point. With rst_n, a transfer that
-the slave accepted completes with SLVERR unless the core answered it before
-the last clk cycle ahead of the reset. With aresetn alone, a transfer in
+the slave takes before its readies fall completes with SLVERR, and one that
+it had accepted before completes with SLVERR unless the core had completed
+it; one that the core answered in the last clk cycle before rst_n fell gets
+that answer or SLVERR. The master and the slave always see the same
+handshake. With aresetn alone, a transfer in
 flight is dropped whole or completed whole in the core and gets no response
 (Manakin-SQM interface specification, section 2). The flops that carry a
 request or an answer between aclk and clk, and the slave's flops that feed
@@ -462,7 +469,7 @@ windows answer SLVERR while ``STATUS.BUSY`` is 1, and the SRAM contents are
 undefined after every rst_n, so twiddles and masks must be loaded again after
 each one. N_TAPS reads 24 from the ``N_TAPS`` register.
 
-Every level of release 1.8 reads ``ID`` 0x53514D03 (version 3) and has the
+Every level of release 1.9 reads ``ID`` 0x53514D03 (version 3) and has the
 full register map, ``ALARM_MASK`` (0x0040, RW) and ``ALARM_LOG`` (0x0044,
 RW1C) included (Manakin-SQM interface specification, section 3). Earlier
 releases give other versions and carry errata, and releases 1.0 to 1.2 answer
@@ -546,7 +553,7 @@ the fast views take their -55 C one.
 12 Limits and open items
 ========================
 
-The following limits and open items stand in release 1.8.
+The following limits and open items stand in release 1.9.
 
 * Each level is signed off by its own configuration on its layout, the two
   levels of the 117.6 MHz grade on one layout and the two of the single-port
@@ -564,10 +571,10 @@ The following limits and open items stand in release 1.8.
 * The block has no metal fill and is under the kit's density minimums on every
   metal layer, as measured on the release 1.2, release 1.3, 143.22 MHz,
   compact and single-port layouts (section 9).
-* Releases 1.0 to 1.7 carry the errata of section 17, each with its
-  workaround where software has one. ``ID`` version 3 does not tell release
-  1.8 from release 1.7, whose level ``manakin_sqm_1p_eco`` carries four of
-  them.
+* Releases 1.0 to 1.8 carry the errata of section 17, each with its
+  workaround where software or the system has one. ``ID`` version 3 does not
+  tell release 1.9 from releases 1.7 and 1.8, whose levels carry five and one
+  of them.
 
 13 The 143.22 MHz grade
 =======================
@@ -923,28 +930,29 @@ buffer (``u_cap0_clock_delay``, ``u_cap1_clock_delay``).
 17.1 Releases and versions
 --------------------------
 
-Every release before 1.8 carries some of the five faults below, which
-release 1.8 mends in every level. The levels, ``ID`` and faults of each
-release are shown below.
+Every release before 1.9 carries some of the six faults below. Release 1.8
+mends faults 1 to 5 in every level, and release 1.9 fault 6. The levels,
+``ID`` and faults of each release are shown below.
 
 .. table:: Faults of each release
 
    =======  ==========================================  ==========  ===============
    Release  Levels first delivered                      ``ID``      Faults
    =======  ==========================================  ==========  ===============
-   1.0-1.2  ``manakin_sqm``                             0x53514D01  1 to 5
-   1.3      ``manakin_sqm_eco``                         0x53514D02  1 to 5
-   1.4      ``manakin_sqm_143``                         0x53514D02  1 to 5
-   1.5      ``manakin_sqm_compact``                     0x53514D02  1 to 5
-   1.6      ``manakin_sqm_1p``                          0x53514D02  1 to 5
-   1.7      ``manakin_sqm_1p_eco``                      0x53514D03  1 to 4
-   1.8      Every level                                 0x53514D03  none
+   1.0-1.2  ``manakin_sqm``                             0x53514D01  1 to 6
+   1.3      ``manakin_sqm_eco``                         0x53514D02  1 to 6
+   1.4      ``manakin_sqm_143``                         0x53514D02  1 to 6
+   1.5      ``manakin_sqm_compact``                     0x53514D02  1 to 6
+   1.6      ``manakin_sqm_1p``                          0x53514D02  1 to 6
+   1.7      ``manakin_sqm_1p_eco``                      0x53514D03  1 to 4, 6
+   1.8      Every level                                 0x53514D03  6
+   1.9      Every level                                 0x53514D03  none
    =======  ==========================================  ==========  ===============
 
-Releases 1.7 and 1.8 give the same version, so ``ID`` does not tell them
-apart. Software that can meet the release 1.7 level applies the workarounds
-of faults 1 to 3 wherever ``ID`` gives version 3, or takes the release from
-the payload's configuration.
+Releases 1.7, 1.8 and 1.9 give the same version, so ``ID`` does not tell
+them apart. Software that can meet a release 1.7 or 1.8 level applies the
+workarounds of faults 1 to 3 and 6 wherever ``ID`` gives version 3, or takes
+the release from the payload's configuration.
 
 17.2 Faults 1 and 2, a reset that meets a transfer
 --------------------------------------------------
@@ -996,3 +1004,17 @@ path and lets the other run on, so ``HELD`` never rises. Software that reads
 version 1 or 2 must not clear ``HOLD`` while ``ENABLE`` is set. To leave a
 hold it clears ``ENABLE``, waits for ``BUSY`` to read 0, and sets ``ENABLE``
 again, as the sequence of section 10 does.
+
+17.6 Fault 6, readies that fall between aclk edges
+--------------------------------------------------
+
+Releases 1.0 to 1.8 clear the slave's ready flag straight from the rst_n
+pin, so ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at
+the instant rst_n falls, at any point of the aclk period. A fall inside the
+capture window of an aclk edge at which a transfer is presented can let the
+master see the handshake and the slave miss it, or the reverse: the master
+then waits for a response that never comes, or the slave answers a transfer
+that the master has not finished presenting and takes it again after the
+reset, which gives one response too many. The system workaround is to
+assert rst_n together with aresetn, or only while no channel has a valid
+transfer.

@@ -89,36 +89,44 @@ is 0 with SLVERR.
 * a write to ``CTRL`` that sets ``ENABLE`` while ``ENABLE`` is 0 and
   ``STATUS.BUSY`` is 1,
 * any access to a memory window while ``STATUS.BUSY`` is 1,
-* a transfer that was accepted before the core entered reset and had not
-  completed there, or that the core answered in the last clk cycle before
-  rst_n fell.
+* a transfer that the slave takes after rst_n fell, before its readies
+  fall,
+* a transfer that was accepted before rst_n fell and had not completed in the
+  core. One that the core answered in the last clk cycle before rst_n fell
+  completes with that answer or with SLVERR (below).
 
 The three response fields are loaded together, in the cycle in which a
 response is presented, and hold their values until the next response, also
 while ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. ``s_axi_bresp`` and
 ``s_axi_rresp`` both take the response of the transfer that completes, read
 or write. ``s_axi_rdata`` takes the read data of an OKAY read, and 0 for a
-write and for every SLVERR, including a read that was accepted just before
-the core entered reset. In functional mode aresetn sets all three to 0
+write and for every SLVERR, including a read that is refused because the
+core entered reset. In functional mode aresetn sets all three to 0
 (OKAY and data 0), as it sets every other output of the slave.
 
 Address bits 1 and 0 are ignored. The protection bits are ignored.
 
-While the core is in reset (rst_n low, and until the ready flag has crossed to
-aclk after release, at most 40 clk cycles), ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` stay low and no transfer is accepted.
-The readies fall as soon as rst_n falls, because the slave's ready flag is
-cleared straight from the rst_n pin. A transfer accepted before rst_n fell
-completes with SLVERR unless it had completed in the core. A transfer that
-the core answered in the last clk cycle before rst_n fell completes either
-with that answer or with SLVERR, because the answer can already be partly
-cleared. Read data is never a mix of two values. A handshake whose edge
-meets the fall of the readies can be seen by the master and not by the
-slave, or the reverse, because the readies fall at once. Where the system
-cannot tolerate that, rst_n is asserted with aresetn or while no channel has
-a valid transfer.
-A transfer presented in the first cycle after the reset ends waits, and is
-accepted and completed normally once the core is ready.
+rst_n may fall and rise at any time, in any phase of aclk and with any
+transfer on the channels. ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` change only just after a rising edge of aclk, so the
+master and the slave always see the same handshake. After rst_n falls they
+fall at the second rising edge of aclk, or at the third where rst_n falls
+inside the capture window of the first, once the slave's ready flag has
+taken the core reset through its two-stage synchronizer. They stay low while
+the core is in reset and until the ready flag has crossed to aclk after
+release, at most 40 clk cycles after rst_n rises. No transfer reaches the
+core while it is in reset:
+
+* A transfer that the slave takes at an edge after rst_n fell, before the
+  readies fall, never reaches the core and completes with SLVERR (read data
+  0).
+* A transfer accepted before rst_n fell completes with SLVERR unless it had
+  completed in the core. One that the core answered in the last clk cycle
+  before rst_n fell completes either with that answer or with SLVERR,
+  because the answer can already be partly cleared. Read data is never a
+  mix of two values.
+* A transfer presented while the readies are low waits, and is accepted and
+  completed normally once the core is ready.
 
 While aresetn is low in functional mode, every output of the slave is low.
 In capture mode aresetn has no effect (section 6). A transfer in flight
@@ -284,8 +292,11 @@ shown below.
                                                     only if the tap job has waited less than 2 x N_TAPS + 3
                                                     clk_div4 cycles (specification, section 2.8)
    Averager and spectrum job on u_spec port A       Cannot meet: stage 9 is at least 4,608 clk_div2 cycles away
-   AXI access during rst_n                          Not accepted. An accepted one completes with SLVERR unless the
-                                                    core had answered it before the last clk cycle ahead of rst_n
+   AXI access during rst_n                          Taken only until the readies fall, at the second aclk edge after
+                                                    rst_n falls (the third in a capture-window race), and answered
+                                                    SLVERR. One accepted before rst_n gets SLVERR unless the core had
+                                                    completed it; one that the core answered in the last clk cycle
+                                                    before rst_n gets that answer or SLVERR
    AXI access during aresetn alone                  Dropped whole or completed whole in the core, no response
    Clear and set of one ALARM_LOG bit in one cycle  The set wins and the bit stays 1
    ALARM_MASK write and a new verdict in one cycle  The alarm's next load takes the new mask and the new verdict

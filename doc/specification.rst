@@ -18,7 +18,7 @@ holds about 31,000 placed instances and eight SRAM macros. The port, register
 and memory-window definitions are in the interface specification
 (Manakin-SQM interface specification). This document is the plan: function,
 arithmetic, clocks, resets, budgets, floorplan and clocking. It describes
-release 1.8, whose six levels have one function, one register map and one
+release 1.9, whose six levels have one function, one register map and one
 ``ID`` and are built on four layouts (section 15): the 117.6 MHz grade
 (levels ``manakin_sqm`` and ``manakin_sqm_eco``), the 143.22 MHz grade
 (``manakin_sqm_143``, clk 6.982 ns) for the same slot of the chip
@@ -527,10 +527,11 @@ own two-stage synchronizers once their clocks run.
    =========  ===============  =======================================  =======================================================
    Reset      Synchronized on  Clears                                   Effect alone
    =========  ===============  =======================================  =======================================================
-   rst_n      clk              Divider, clk, clk_div2, clk_div4 logic,  Monitoring stops. The AXI slave stays alive, completes
-                               configuration, verdicts, alarm, alarm    accepted transfers with SLVERR unless they had completed
-                               mask and log                             in the core, and accepts none while the core is in
-                                                                        reset. SRAM contents become undefined.
+   rst_n      clk              Divider, clk, clk_div2, clk_div4 logic,  Monitoring stops. The AXI slave stays alive, answers
+                               configuration, verdicts, alarm, alarm    SLVERR to transfers that it takes before its readies
+                               mask and log                             fall and to accepted ones that had not completed in
+                                                                        the core, and accepts none after that while the core
+                                                                        is in reset. SRAM contents become undefined.
    aresetn    aclk             AXI slave only                           Configuration and monitoring continue. A transfer in
                                                                         flight is dropped whole or completed whole in the core
    =========  ===============  =======================================  =======================================================
@@ -541,18 +542,24 @@ on their own clock, and so are the AXI slave's holding flops and transfer
 state, which feed the request. All of them change only at timed clock edges,
 however a reset meets the clock, so neither side is ever shown a request or
 an answer with a partly cleared payload. Of the slave, only the response
-channels fall at once with aresetn. The ready flag falls at once with either
-reset, and the request flag alone reads it, so the slave and the register
-file always agree whether a request was sent. The register file forms an
-answer from flops that rst_n clears at once, so the answer waits one clk
-cycle before it crosses, and an answer whose ready flag falls in that cycle
-goes out as SLVERR.
+channels and the ready flag fall at once with aresetn. The ready flag is the
+core's ready flag taken into aclk through a two-stage synchronizer that
+aresetn alone clears, so after rst_n falls it falls at the second aclk edge
+(the third where rst_n falls inside the capture window of the first), always
+just after an edge, and the master and the slave see every handshake alike.
+The request flag alone reads it, so the slave and the register file always
+agree whether a request was sent. A transfer that the slave takes after
+rst_n fell goes out as a request that the core, in reset, does not take; the
+slave withdraws it once the flag is low and answers SLVERR. The register
+file forms an answer from flops that rst_n clears at once, so the answer
+waits one clk cycle before it crosses, and an answer whose ready flag falls
+in that cycle goes out as SLVERR.
 
 The core is ready, and the AXI slave accepts transfers again, when the clk
 domain has counted 16 cycles after the release of its synchronized reset and
-the ready flag has passed a two-stage synchronizer on aclk. In functional
-mode the rst_n pin also clears that synchronizer directly, so the slave
-stops accepting transfers as soon as rst_n falls. In scan modes it does not
+the ready flag has passed a two-stage synchronizer on aclk. Only the aclk
+reset clears that synchronizer, so the slave stops accepting transfers at
+most three aclk edges after rst_n falls, in every mode in which rst_n acts
 (section 4.4). The minimum
 lengths below cover every clock, pipeline and handshake that each reset must
 clear.
@@ -563,9 +570,10 @@ clear.
    Reset      Minimum low time     Derivation
    =========  ===================  ==========================================================================
    rst_n      16 clk cycles        The fully synchronous reset that clears the crossing flops on clk takes
-                                   two clk edges to assert and must hold for one more. The slave drops an
-                                   open request at the next aclk edge (2 clk), well before the core takes
-                                   requests again 16 clk cycles after release. Margin covers the divided
+                                   two clk edges to assert and must hold for one more. The slave's readies
+                                   fall within three aclk edges (6 clk) and it withdraws an open request at
+                                   the edge after (8 clk), well before the core takes requests again 16 clk
+                                   cycles after release. Margin covers the divided
                                    domains' synchronizers, which need two edges of their own clocks.
    aresetn    4 aclk cycles        The synchronizer asserts at once. The synchronously cleared holding, state
                                    and request flops take the reset registered through two stages at the
@@ -959,7 +967,7 @@ same cells and wires at both rates.
    Setup uncertainty  3% of each period                       3% of each period (0.20946 ns on clk)
    Hold uncertainty   50 ps                                   50 ps
    Layout             its own, from the grade's synthesis     its own, from the grade's synthesis
-   RTL                release 1.8 (section 15)                release 1.8 (no change for the grade)
+   RTL                release 1.9 (section 15)                release 1.9 (no change for the grade)
    ID                 0x53514D03                              0x53514D03
    =================  ======================================  ==========================================
 
@@ -1418,13 +1426,13 @@ each path's stop condition also takes the other path's stop flag
 rule adds no flop and no crossing.
 
 
-15 Release 1.8
+15 Release 1.9
 ==============
 
 15.1 Levels and layouts
 -----------------------
 
-Release 1.8 builds its six levels on four layouts, each laid out afresh from
+Release 1.9 builds its six levels on four layouts, each laid out afresh from
 the synthesis of its own copy of the sources. The levels keep their names and
 locked limits, and are shown below.
 
@@ -1456,9 +1464,9 @@ the clk pin's row hold no port register, because the clk root and the
 divider stand there from clock tree synthesis on (section 7.3).
 
 The RTL of every level is the release 1.3 copy of the frozen sources with
-the release 1.8 patch series applied after it, and each grade or derivative
-adds its own patches (its design settings, and the capture port of section
-13). The frozen sources are unchanged and still build the release 1.2
+the patch series of releases 1.8 and 1.9 applied after it, and each grade or
+derivative adds its own patches (its design settings, and the capture port
+of section 13). The frozen sources are unchanged and still build the release 1.2
 layout, which serves sign-off as the reference of the slot and is not
 delivered. The ECOs of releases 1.3 and 1.7 on routed databases build no
 level. Their change lists and scripts stay in the tree and run at commit
@@ -1469,17 +1477,21 @@ level. Their change lists and scripts stay in the tree and run at commit
 
 Every level has the function of sections 2 to 6, and the register map and
 ``ID`` (0x53514D03) of the interface specification (section 3). The parts of
-that function that release 1.8 brings to every level are shown below, with
-the sections that specify them.
+that function that releases 1.8 and 1.9 bring to every level are shown
+below, with the sections that specify them.
 
-.. table:: Function of release 1.8
+.. table:: Function of releases 1.8 and 1.9
 
    ========  =================================================================================
    Sections  Part
    ========  =================================================================================
    4.2       The AXI slave's holding flops and transfer state clear synchronously, from the
              reset registered on aclk, like the request flops. Only the response channels and
-             the ready flag fall at once.
+             the ready flag fall at once with aresetn.
+   4.2       The ready flag takes rst_n only from the core's ready flag, through its two-stage
+             synchronizer, so the readies change only just after aclk edges and fall at the
+             second aclk edge after rst_n falls; a transfer taken before that is answered
+             SLVERR (release 1.9).
    4.2       Only the request flag reads the ready flag. The slave's state goes from idle to
              request at every start, and answers SLVERR once the request is withdrawn without
              an answer, so a transfer refused because the core is not ready takes one more

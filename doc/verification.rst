@@ -60,7 +60,8 @@ The checks below run in every run, besides those that the script lists.
    Check                                            Rule
    ===============================================  ======================================================
    Slave outputs while ``aresetn`` is low           Every output of the slave is low
-   Readies while ``rst_n`` is low                   Low before every aclk rising edge while rst_n is low
+   Readies while ``rst_n`` is low                   Low at every aclk sampling point from the third after
+                                                    rst_n fell while rst_n is low
    Responses                                        ``bvalid`` and ``rvalid`` only for an open transfer
    Response fields                                  See below, in every aclk cycle and in every scan_clk
                                                     cycle of capture mode
@@ -1482,11 +1483,10 @@ every output of the slave must be low while aresetn is low. On the release
 1.3 copy case 1 writes ``CTRL`` = 5 with the named variant, case 2 answers
 OKAY with mixed data (0x0F from 0x5A and 0xA5), and case 3 leaves the
 request up so that the read after the reset is never answered. At the
-handshake edge the master sees a channel's handshake exactly when the slave
-took it, as the interface specification's rule on the readies' fall allows
-(section 2). ``make reset-race-handshake`` runs the other model, in which
-the master sees the readies fall and the slave takes what the race gives
-it, and is a listed miss (section 12.5).
+handshake edge the master counts a channel's handshake when the slave took
+it. ``make reset-race-handshake`` runs the other model, in which the master
+counts only the handshakes that the ports show, and requires the two views
+to agree (section 13).
 
 12.2 CODE in the enabling write
 -------------------------------
@@ -1547,12 +1547,6 @@ copy changed.
 12.5 Listed misses and weaknesses
 ---------------------------------
 
-* ``make reset-race-handshake`` (listed miss): where rst_n's fall of the
-  readies meets a handshake edge, the master can see the handshake and the
-  slave not, or the reverse, and the transfers after the reset then pair
-  the wrong address and data. The interface specification asks for the
-  readies to fall at once and states the rule (section 2), and the target
-  passes only while every variant with differing views still fails.
 * The reset races cover one edge per run, the assertion of a reset only,
   and one read and two writes. A read's handshake edge under rst_n, both
   resets together, and releases are not raced. Each flop takes its old or
@@ -1564,3 +1558,85 @@ copy changed.
   spectrum close is placed from the FFT's timing, not seen at the ports.
 * The CODE cases test three strobe offsets and one m0, not strobes
   between the address phase and the response.
+
+13 Release 1.9
+==============
+
+Release 1.9 mends fault 6 (integration notes, section 17.6): the slave's
+ready flag no longer falls straight from the rst_n pin, but takes the core's
+ready flag through its two-stage synchronizer, which only the aclk reset
+clears. The readies therefore change only just after aclk edges, and fall
+at the second aclk edge after rst_n falls (interface specification,
+section 2). Every level's copy takes the change as the last patch of
+``fixes/series``. The tests below run on the release 1.9 copy and on the
+release 1.8 copy (``build/prior18/src``, every patch but the ready flag's).
+
+.. table:: Tests of the release 1.9 change
+
+   ==================================  ====================================  ====================================
+   Test                                Release 1.9 copy                      Release 1.8 copy
+   ==================================  ====================================  ====================================
+   ``make ready-edge``                 108 of 108 cases pass (also the       108 of 108 cases fail: a ready
+   (``ready-edge-1p``,                 single-port copy)                     changes between aclk edges
+   ``ready-edge-prior``)
+   ``make reset-race-handshake``       14 of 14 variants pass, master and    14 of 14 variants fail, 10 with
+   (``reset-race-handshake-prior``)    slave agree in every one              differing views
+   ``make reset-race``                 Every variant of every case passes    Not run (release 1.3 copy: every
+                                                                             case fails)
+   Sign-off's bench, 12 runs           Pass on the two-port and single-      Pass
+                                       port copies
+   ==================================  ====================================  ====================================
+
+13.1 Readies at aclk edges
+--------------------------
+
+``tests/ready_edge_tb.sv`` was written from the interface specification's
+rule (section 2) and drives one copy of the block at its ports, with the
+clocks of the bench (aclk toggled at clk rising edges). Each case resets
+the block, writes ``ALARM_MASK`` = 2, presents a write of ``CTRL`` = 1, a
+read of ``ALARM_MASK`` or no transfer 0.2 ns after an aclk rising edge, and
+lets rst_n fall at one of 36 offsets into that aclk period: 0.25 to 16.75 ns
+in steps of 0.5 ns, then 0.1 ns and 10 ps before the next edge. rst_n stays
+low for 20 clk cycles and rises at a clk falling edge. Each case checks:
+
+* every change of a ready falls in the time step of an aclk rising edge,
+  while aresetn is high,
+* every ready is low 0.2 ns after the second aclk edge after rst_n fell,
+* a transfer taken at an edge while rst_n is low is answered SLVERR, read
+  data 0,
+* each response follows a transfer taken, and every transfer taken is
+  answered,
+* after the reset ``ALARM_MASK`` reads 0 and ``CTRL`` reads 0, or 1 where
+  the write of ``CTRL`` was taken after the reset and answered OKAY.
+
+On the release 1.9 copy every presented transfer is taken at the edge after
+rst_n fell and answered SLVERR. On the release 1.8 copy every case fails on
+the first check, and every transfer waits through the reset and is taken
+after it.
+
+13.2 Handshake race
+-------------------
+
+``make reset-race-handshake`` runs case 3 of the reset race (section 12.1)
+at its handshake edge only, with the master counting the handshakes that
+the ports show. The case now requires the write to be taken on both
+channels at that edge, by master and slave alike, in every variant, and to
+be answered SLVERR with ``CTRL`` left at 0. The slave's view
+(``make reset-race``) requires the same, and the edge must leave the slave
+with both channels taken in every variant. The release 1.8 copy fails every
+variant: the ports show no handshake at the edge after rst_n fell, while the
+slave took neither channel, one of them or both (10 of 14 variants with
+views that differ), and three variants give a write response without a
+write taken.
+
+13.3 Weaknesses
+---------------
+
+* The ready-edge bench runs at zero delay: it shows when the readies change
+  in the RTL, not the capture-window race at a flop, which only the reset
+  race bench models, and that one flop by flop without metastability.
+* The ready-edge sweep uses one aclk phase against clk, one write, one read
+  and steps of 0.5 ns; aresetn is not swept, and both resets together are
+  not raced.
+* The 143.22 MHz grade and the compact derivative have the RTL of the
+  117.6 MHz grade byte for byte and are not run separately.
