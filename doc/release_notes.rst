@@ -778,3 +778,99 @@ The changes are listed below.
 The figures of the release 1.8 layouts (size, power, slacks, clock trees and
 sign-off results) are given in the README and in the run records of the
 release.
+
+15 Release 1.9
+==============
+
+Release 1.9 mends fault 6 in every level: the AXI readies fell at the
+instant rst_n fell, between two aclk edges, so the master and the slave
+could see a handshake differently. The six levels keep their names and
+locked limits and are built on four layouts, each laid out afresh from the
+synthesis of its own copy with the change. Function, register map and
+``ID`` (0x53514D03) are otherwise those of release 1.8.
+
+15.1 Fault mended
+-----------------
+
+**Fault 6, readies that fall between aclk edges.** In releases 1.0 to 1.8
+the slave's ready flag, two flops on aclk that take the core's ready flag,
+was also cleared straight from the rst_n pin. The readies
+(``core_ready_aclk & ~full`` on each channel) therefore fell at the instant
+rst_n fell, at any point of the aclk period, against AMBA AXI, section
+A3.1.1, which has every output of the slave change only after a rising edge
+of aclk. A fall inside the capture window of the edge at which a transfer
+was presented let the master take the handshake and the slave's full flag
+miss it, or the reverse: the master then waited for a response that never
+came, or the slave answered a write that the master still presented and
+took it again after the reset. Now only the aclk reset clears the ready
+flag's synchronizer, and the flag falls through it from the core's ready
+flag, which rst_n clears in the clk domain. The readies change only just
+after aclk edges and fall at the second aclk edge after rst_n falls (the
+third where rst_n falls inside the capture window of the first). A transfer
+that the slave takes in between goes out as a request that the core, in
+reset, does not take; the slave withdraws it once the flag is low and
+answers SLVERR, read data 0 (interface specification, section 2;
+specification, section 4.2). The clear of the flag's two flops no longer
+reads the rst_n pin.
+
+15.2 Levels and layouts
+-----------------------
+
+The layout of each level in release 1.8 and in release 1.9 is shown below
+(DEF digests).
+
+.. table:: Levels and layouts
+
+   =======================  ==============  ==============  ===========================================
+   Level                    Release 1.8     Release 1.9     Layout
+   =======================  ==============  ==============  ===========================================
+   ``manakin_sqm``          f9f48549333a    f2386da56e51    117.6 MHz, slot of releases 1.2 and 1.3
+   ``manakin_sqm_eco``      f9f48549333a    f2386da56e51    117.6 MHz
+   ``manakin_sqm_143``      dffe52ea3684    adf63837f917    143.22 MHz, same slot
+   ``manakin_sqm_compact``  f37a944206a7    fd0f30a19997    Compact, its own square slot
+   ``manakin_sqm_1p``       dbf9ff4f9e27    949b5826a010    Single-port, its own 1.5:1 slot
+   ``manakin_sqm_1p_eco``   dbf9ff4f9e27    949b5826a010    Single-port
+   =======================  ==============  ==============  ===========================================
+
+Every layout keeps its outline, pins and pin order: the flows fix every pin
+where the slot's committed abstract has it, as in release 1.8, and the
+abstracts of release 1.9 differ from those of release 1.8 only in the
+layout digest and in the antenna areas of the pins.
+
+15.3 Erratum of releases 1.0 to 1.8
+-----------------------------------
+
+Fault 6 is present in every release before 1.9. Where the system cannot
+avoid it, rst_n is asserted together with aresetn, or only while no channel
+has a valid transfer. Releases 1.7, 1.8 and 1.9 all give ``ID`` version 3
+(Manakin-SQM integration notes, section 17).
+
+15.4 Moved expectations
+-----------------------
+
+The bench's port monitor lets the readies stand until the slave has taken
+the core reset: it fails a ready that is high at the third or a later aclk
+sampling point after rst_n fell, where it failed one at the first. Its
+sweep of transfers around rst_n already required SLVERR for a transfer
+taken within three aclk periods of the assertion. The handshake race of the
+reset race bench, a listed miss in release 1.8, is now a test that must
+pass. No capture-mode latency and no other expectation moves.
+
+15.5 Changes
+------------
+
+.. list-table:: Changes in release 1.9
+   :header-rows: 1
+
+   * - Area
+     - Change
+   * - Sources
+     - ``fixes/ready_rtl.patch``, the last patch of ``fixes/series``: the ready flag's synchronizer is cleared by the aclk reset alone, and the comments of the slave, the capture, the correlator and the register file state what the code does. The bench takes the port monitor of the readies described in section 15.4.
+   * - Layout
+     - Four layouts laid out afresh with the settings of release 1.8.
+   * - Own checks
+     - ``make ready-edge`` (current and single-port copies) and ``make ready-edge-prior`` (release 1.8 copy, ``make prior18-src``), and the handshake race as a test with its prior run (``make reset-race-handshake``, ``reset-race-handshake-prior``), all in ``make fixes-tests`` and ``make ci``.
+   * - Hand-off views
+     - Rebuilt from the new layouts for every level.
+   * - Documents
+     - Interface specification sections 2 and 5, specification sections 1, 4.2, 11 and 15, integration notes sections 1, 5, 11, 12 and 17, verification sections 1, 12 and 13.
