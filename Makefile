@@ -147,6 +147,7 @@ FLOW_CONFIG = flow/config_1p.mk
 RTL_FILES   = $(SP_RTL_FILES)
 FLOORPLAN_TARGETS = $(SP_FLOORPLAN_TARGETS)
 export FUNC_SDC = $(SDC_FUNC)
+FINAL_HOLD_TCL = flow/hold/pads_1p.tcl
 endif
 
 # The level of release 1.7 reads the derivative's folders.
@@ -158,6 +159,7 @@ FLOW_CONFIG = flow/config_1p.mk
 RTL_FILES   = $(SP_RTL_FILES)
 FLOORPLAN_TARGETS = $(SP_FLOORPLAN_TARGETS)
 export FUNC_SDC = $(SDC_FUNC)
+FINAL_HOLD_TCL = flow/hold/pads_1p.tcl
 endif
 
 # Hooks of the stages after placement have their own stamps, so that an edit
@@ -165,7 +167,7 @@ endif
 CTS_FILES   = flow/clock_roots.tcl flow/clock_balance.tcl $(if $(filter 1p 1p_eco,$(VARIANT)),flow/1p/clock_balance.tcl)
 ROUTE_FILES = flow/global_route.tcl
 DETAIL_FILES = flow/decap.tcl
-FINAL_FILES = flow/eco.tcl
+FINAL_FILES = flow/eco.tcl $(FINAL_HOLD_TCL)
 TOOL_FILES  = flow/write_def.tcl flow/write_netlist.tcl flow/write_final.tcl \
     flow/report_timing.tcl flow/layout_image.tcl flow/handoff_lef.tcl flow/handoff_lib.tcl \
     flow/handoff_sdc.tcl flow/handoff_spef.tcl
@@ -311,10 +313,23 @@ $(FINAL_DIR)/eco_func.odb: $(RESULTS)/6_final.odb $(STAMPS)/final.sha256
 	MODE=func ODB_IN=$< ODB_OUT=$@ REPORT_DIR=$(FINAL_DIR) $(call pnr_run,flow/eco.tcl) \
 	    2>&1 | tee $(FINAL_DIR)/eco_func.log
 
+ifeq ($(FINAL_HOLD_TCL),)
 $(FINAL_ODB): $(FINAL_DIR)/eco_func.odb
 	MODE=shift ODB_IN=$< ODB_OUT=$@ REPORT_DIR=$(FINAL_DIR) $(call pnr_run,flow/eco.tcl) \
 	    2>&1 | tee $(FINAL_DIR)/eco_shift.log
 	cat $(FINAL_DIR)/eco_func.txt $(FINAL_DIR)/eco_shift.txt
+else
+# A layout that sets FINAL_HOLD_TCL adds a third stage on the routed
+# database, the hold pads that sign-off asked for (flow/hold/pads_1p.tcl).
+$(FINAL_DIR)/eco_shift.odb: $(FINAL_DIR)/eco_func.odb
+	MODE=shift ODB_IN=$< ODB_OUT=$@ REPORT_DIR=$(FINAL_DIR) $(call pnr_run,flow/eco.tcl) \
+	    2>&1 | tee $(FINAL_DIR)/eco_shift.log
+
+$(FINAL_ODB): $(FINAL_DIR)/eco_shift.odb
+	ODB_IN=$< ODB_OUT=$@ REPORT_DIR=$(FINAL_DIR) $(call pnr_run,$(FINAL_HOLD_TCL)) \
+	    2>&1 | tee $(FINAL_DIR)/eco_hold.log
+	cat $(FINAL_DIR)/eco_func.txt $(FINAL_DIR)/eco_shift.txt
+endif
 
 # The GDS is streamed from the final DEF in the flow's own results folder,
 # because the layer file finds its LEFs relative to the DEF. The kit draws pin
