@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Written by flow/handoff_sdc.tcl (make handoff) from constraints/func.sdc
-# and the final layout, DEF sha256 949b5826a010. Do not edit.
+# and the final layout, DEF sha256 c290298f7f52. Do not edit.
 # The port budgets count from the clock arrival at a reference register,
 # given below for this corner with the derates applied.
 
