@@ -828,14 +828,23 @@ The layout of each level in release 1.8 and in release 1.9 is shown below
    ``manakin_sqm_eco``      f9f48549333a    f2386da56e51    117.6 MHz
    ``manakin_sqm_143``      dffe52ea3684    adf63837f917    143.22 MHz, same slot
    ``manakin_sqm_compact``  f37a944206a7    fd0f30a19997    Compact, its own square slot
-   ``manakin_sqm_1p``       dbf9ff4f9e27    949b5826a010    Single-port, its own 1.5:1 slot
-   ``manakin_sqm_1p_eco``   dbf9ff4f9e27    949b5826a010    Single-port
+   ``manakin_sqm_1p``       dbf9ff4f9e27    c290298f7f52    Single-port, its own 1.5:1 slot
+   ``manakin_sqm_1p_eco``   dbf9ff4f9e27    c290298f7f52    Single-port
    =======================  ==============  ==============  ===========================================
 
 Every layout keeps its outline, pins and pin order: the flows fix every pin
 where the slot's committed abstract has it, as in release 1.8, and the
 abstracts of release 1.9 differ from those of release 1.8 only in the
 layout digest and in the antenna areas of the pins.
+
+The single-port layout has one more stage on the routed database. Its first
+sign-off (layout 949b5826a010) missed hold by 2.7 ps from ``scan_in[4]`` to
+the scan input of ``u_corr.g_tap[8].u_tap.hold0_q[2]`` in shift mode at the
+fast corner, a path that the layout tool's timer gave +70 ps, because it
+puts that flop's gated clock 45 ps earlier than sign-off does. The stage
+(``flow/hold/pads_1p.tcl``) puts one delay cell in front of that pin and
+reroutes its two nets; sign-off's worst hold slack is then +0.015 ns
+(layout c290298f7f52). The path is timed in shift mode only.
 
 15.3 Erratum of releases 1.0 to 1.8
 -----------------------------------
@@ -867,7 +876,7 @@ pass. No capture-mode latency and no other expectation moves.
    * - Sources
      - ``fixes/ready_rtl.patch``, the last patch of ``fixes/series``: the ready flag's synchronizer is cleared by the aclk reset alone, and the comments of the slave, the capture, the correlator and the register file state what the code does. The bench takes the port monitor of the readies described in section 15.4.
    * - Layout
-     - Four layouts laid out afresh with the settings of release 1.8.
+     - Four layouts laid out afresh with the settings of release 1.8; the single-port layout adds the hold pad stage of section 15.2 (``FINAL_HOLD_TCL``).
    * - Own checks
      - ``make ready-edge`` (current and single-port copies) and ``make ready-edge-prior`` (release 1.8 copy, ``make prior18-src``), and the handshake race as a test with its prior run (``make reset-race-handshake``, ``reset-race-handshake-prior``), all in ``make fixes-tests`` and ``make ci``.
    * - Hand-off views

@@ -1461,7 +1461,10 @@ positions and pin orders of their own, which they keep from releases 1.5 and
 1.6: each fixes every pin, before pin placement, where its own abstract of
 that release has it. In the 117.6 MHz layout the two rows on either side of
 the clk pin's row hold no port register, because the clk root and the
-divider stand there from clock tree synthesis on (section 7.3).
+divider stand there from clock tree synthesis on (section 7.3). The
+single-port layout ends with one hold pad on the routed database, a delay
+cell in front of one scan input that sign-off's timer found short of hold
+in shift mode (release notes, section 15.2).
 
 The RTL of every level is the release 1.3 copy of the frozen sources with
 the patch series of releases 1.8 and 1.9 applied after it, and each grade or
