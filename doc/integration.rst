@@ -817,6 +817,30 @@ flow's hold margin of -0.001 ns ends the repair. Sign-off's figures of
 layouts with the kit's library must give those inputs 0.006 ns (grade) or
 0.001 ns (derivative) more hold at the pins.
 
+The release 1.9 layouts were timed the same way with sign-off's
+parasitics of run release_1_9, as shown below.
+
+.. table:: Worst slack of each release 1.9 layout with each cell library (ns)
+
+   ======================  ==============  ==========  ==========  ==========  ==========
+   Layout                  DEF sha256      Setup,      Setup,      Hold,       Hold,
+                                           0.1.3       0.1.4       0.1.3       0.1.4
+   ======================  ==============  ==========  ==========  ==========  ==========
+   117.6 MHz grade         f2386da56e51    +0.942      +0.577      +0.041      +0.012
+   143.22 MHz grade        adf63837f917    +0.690      +0.371      +0.039      +0.009
+   Compact derivative      fd0f30a19997    +0.955      +0.571      +0.042      +0.003
+   Single-port derivative  c290298f7f52    +0.849      +0.552      +0.015      -0.025
+   ======================  ==============  ==========  ==========  ==========  ==========
+
+With the kit's library the single-port layout of release 1.9 misses hold at
+18 endpoints in shift mode at the fast corner: 17 registers of the sample
+tap unit, worst ``tap_q[11]`` into ``u_tap.port_q[11]`` by
+0.025 ns, and ``s_axi_wdata[20]`` into ``u_axi.w_data[20]`` by 0.004 ns.
+Sign-off's library meets them (worst hold +0.015 ns on the layout), and a
+top that times this layout with the kit's library must give the sample tap
+inputs 0.025 ns more hold at the pins in shift mode. The other three
+layouts meet hold with both libraries.
+
 The endpoint reports are timed in OpenROAD's own timer, the timer that
 sign-off runs, on the layout's DEF, with the parasitics read ahead of the
 constraints as sign-off reads them. Every endpoint then has sign-off's slack

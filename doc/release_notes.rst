@@ -883,3 +883,10 @@ pass. No capture-mode latency and no other expectation moves.
      - Rebuilt from the new layouts for every level.
    * - Documents
      - Interface specification sections 2 and 5, specification sections 1, 4.2, 11 and 15, integration notes sections 1, 5, 11, 12 and 17, verification sections 1, 12 and 13.
+
+15.6 Figures
+------------
+
+The figures of the release 1.9 layouts (size, power, slacks and sign-off
+results) are given in the README and in the run record of the release
+(run release_1_9).
