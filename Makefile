@@ -952,3 +952,9 @@ include compact/compact.mk
 include 1p/1p.mk
 include eco/1p/eco.mk
 include fixes/fixes.mk
+
+# Level manakin_sqm_1p_eco signs off the derivative's layout with its own
+# copy of the sources, which no stage of that layout builds.
+ifeq ($(VARIANT),1p_eco)
+signoff-one: $(E17_STAMPS)/1p_eco_src.sha256
+endif
