@@ -91,3 +91,18 @@ release_1_8_eco,bf86537,sign-off of the 117.6 MHz layout as level manakin_sqm_ec
 release_1_8_143,bf86537,sign-off of the 143.22 MHz layout,0.697,0.000,0.056,0,0,1635002,33.77,39930,release_1_8.rst
 release_1_8_compact,bf86537,sign-off of the compact layout,1.544,0.000,0.039,0,0,1630687,27.00,39875,release_1_8.rst
 release_1_8_1p,bf86537,sign-off of the single-port layout as level manakin_sqm_1p,0.921,0.000,0.034,0,0,1494771,27.69,39629,release_1_8.rst
+r19_bench,uncommitted,sign-off bench with the port monitor of release 1.9 on the mended two-port and single-port copies: 17 of 17 items each,,,,,,,,,release_1_9.rst
+r19_race,uncommitted,reset races on the mended copy with the release 1.8 expectations: handshake edge 14 of 14 failed; expectations now follow the interface rule,,,,,,,,,release_1_9.rst
+r19_ready_edge,uncommitted,ready-edge bench: 108 of 108 cases pass on the mended and single-port copies and fail on the release 1.8 copy,,,,,,,,,release_1_9.rst
+r19_layout,5760c03,four layouts f2386da56e51 adf63837f917 fd0f30a19997 949b5826a010 with the ready flag change,,,,,,,,,release_1_9.rst
+release_1_9_eco,870a9d9,sign-off of the 117.6 MHz layout as level manakin_sqm_eco,0.942,0.000,0.041,0,0,1632618,27.59,39803,release_1_9.rst
+release_1_9_143,870a9d9,sign-off of the 143.22 MHz layout,0.690,0.000,0.039,0,0,1639168,33.96,39948,release_1_9.rst
+release_1_9_compact,870a9d9,sign-off of the compact layout,0.955,0.000,0.042,0,0,1630504,27.37,39555,release_1_9.rst
+r19_1p_first,870a9d9,sign-off of the single-port layout 949b5826a010: FAIL on hold from scan_in[4] (shift fast),0.849,0.000,-0.003,0,0,1493067,27.66,39829,release_1_9.rst
+r19_hold_round,uncommitted,hold round in the layout tool with sign-off's library: 412 to 478 buffers on AXI outputs and not the failing path; dropped,,,,,,,,,release_1_9.rst
+r19_hold_pad,7e4933f,single-port layout c290298f7f52 with one hold pad: sign-off slack passes (--only parasitics slack antenna),0.849,0.000,0.015,,,,,,release_1_9.rst
+release_1_9_main,858fd1c,sign-off of the 117.6 MHz layout as level manakin_sqm,0.942,0.000,0.041,0,0,1632618,27.59,39803,release_1_9.rst
+release_1_9_1p,47f6ef6,sign-off of the single-port layout c290298f7f52 as level manakin_sqm_1p,0.849,0.000,0.015,0,0,1493081,27.66,39830,release_1_9.rst
+r19_1p_eco_first,47f6ef6,sign-off of level manakin_sqm_1p_eco on c290298f7f52 read a stale release 1.8 copy of its sources: FAIL gatesim and rtl; the sign-off now builds the copy,0.849,0.000,0.015,0,0,,,,release_1_9.rst
+r19_1p_eco_second,c2f45ed,sign-off of level manakin_sqm_1p_eco with its copy rebuilt: FAIL on faults alone (the three fault patches took the old comments as context),0.849,0.000,0.015,0,0,1493081,27.66,39830,release_1_9.rst
+release_1_9_1p_eco,251fcd8,sign-off of the single-port layout c290298f7f52 as level manakin_sqm_1p_eco (three release 1.7 faults caught),0.849,0.000,0.015,0,0,1493081,27.66,39830,release_1_9.rst

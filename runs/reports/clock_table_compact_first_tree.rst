@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl (make clock-table) from the layout of run release_1_8 at commit bf86537. Do not edit.
+.. Written by scripts/clock_table.tcl (make clock-table) from the layout of run release_1_9 at commit 870a9d9. Do not edit.
 
 Clock insertion delay and skew
 ==============================
@@ -12,32 +12,32 @@ Insertion delay runs from the block pin of each clock (``clk`` for the divided c
    ========  ======  =====  ========  ======  ===============  =====  ==========  ======
    Clock     Corner  Sinks  Earliest  Latest  Insertion limit  Skew   Skew limit  Result
    ========  ======  =====  ========  ======  ===============  =====  ==========  ======
-   clk       slow    4318   2.191     2.636   2.700            0.445  0.600       pass
-   clk       fast    4318   0.947     1.132   2.700            0.184  0.600       info
-   clk_div2  slow    1130   2.215     2.631   3.200            0.416  0.600       pass
-   clk_div2  fast    1130   0.958     1.174   3.200            0.217  0.600       info
-   clk_div4  slow    1587   2.134     2.509   3.200            0.376  0.600       pass
-   clk_div4  fast    1587   0.925     1.112   3.200            0.187  0.600       info
-   aclk      slow    161    2.244     2.521   none             0.277  0.600       pass
-   aclk      fast    161    0.976     1.102   none             0.125  0.600       info
+   clk       slow    4318   2.124     2.541   2.700            0.417  0.600       pass
+   clk       fast    4318   0.919     1.130   2.700            0.211  0.600       info
+   clk_div2  slow    1130   2.168     2.571   3.200            0.404  0.600       pass
+   clk_div2  fast    1130   0.936     1.155   3.200            0.219  0.600       info
+   clk_div4  slow    1587   2.130     2.526   3.200            0.397  0.600       pass
+   clk_div4  fast    1587   0.941     1.106   3.200            0.164  0.600       info
+   aclk      slow    161    2.245     2.488   none             0.243  0.600       pass
+   aclk      fast    161    0.968     1.074   none             0.106  0.600       info
    ========  ======  =====  ========  ======  ===============  =====  ==========  ======
 
 The following sinks give the latest and earliest arrival of each clock.
 
 .. table:: Latest and earliest sinks
 
-   ========  ======  ====================================================  ===============================
-   Clock     Corner  Latest sink                                           Earliest sink
-   ========  ======  ====================================================  ===============================
-   clk       slow    ``u_corr.g_tap[23].u_tap.hold0_q[22]$_DFF_PP0_/CLK``  ``u_cap0.u_macro/A_CLK``
-   clk       fast    ``u_corr.g_tap[23].u_tap.hold0_q[22]$_DFF_PP0_/CLK``  ``u_cap0.u_macro/A_CLK``
-   clk_div2  slow    ``u_corr.avg_wdata[60]$_DFF_PP0_/CLK``                ``u_twid.u_macro/A_CLK``
-   clk_div2  fast    ``u_corr.avg_wdata[6]$_DFF_PP0_/CLK``                 ``u_work0.u_macro/A_CLK``
-   clk_div4  slow    ``u_metric.word_q[26]$_DFF_PP0_/CLK``                 ``u_mask.u_macro/A_CLK``
-   clk_div4  fast    ``u_metric.u_cordic.x_stage[15][2]$_DFF_PP0_/CLK``    ``u_mask.u_macro/A_CLK``
-   aclk      slow    ``u_clkrst.u_ready_sync.stage2$_DFF_PN0_/CLK``        ``u_axi.axi_req$_DFFE_PP_/CLK``
-   aclk      fast    ``u_clkrst.u_ready_sync.stage2$_DFF_PN0_/CLK``        ``u_axi.axi_req$_DFFE_PP_/CLK``
-   ========  ======  ====================================================  ===============================
+   ========  ======  =======================================================  =======================================
+   Clock     Corner  Latest sink                                              Earliest sink
+   ========  ======  =======================================================  =======================================
+   clk       slow    ``u_corr.g_tap[22].u_tap.hold1_q[3]$_DFF_PP0_/CLK``      ``u_cap0.u_macro/A_CLK``
+   clk       fast    ``u_regs.alarm$_DFF_PP0_/CLK``                           ``u_cap0.u_macro/A_CLK``
+   clk_div2  slow    ``u_corr.avg_wdata[11]$_DFF_PP0_/CLK``                   ``u_avg.u_macro/A_CLK``
+   clk_div2  fast    ``u_metric.u_avg_reader.word_data[48]$_DFFE_PP0P_/CLK``  ``u_avg.u_macro/A_CLK``
+   clk_div4  slow    ``u_metric.word_q[48]$_DFF_PP0_/CLK``                    ``u_mask.u_macro/A_CLK``
+   clk_div4  fast    ``u_metric.u_cordic.z_stage[0][13]$_DFF_PP0_/CLK``       ``u_mask.u_macro/A_CLK``
+   aclk      slow    ``u_axi.s_axi_rdata[24]$_DFFE_PP0P_/CLK``                ``u_axi.ar_addr[15]$_DFFE_PP_/CLK``
+   aclk      fast    ``u_axi.s_axi_rdata[24]$_DFFE_PP0P_/CLK``                ``u_axi.request_addr[5]$_DFFE_PP_/CLK``
+   ========  ======  =======================================================  =======================================
 
 Crossing skew is the launch arrival less the capture arrival over every timed register pair between two clocks, with late against early in the direction of the larger magnitude. A positive value loses setup margin and a negative one hold margin. Pairs counts the register pairs examined.
 
@@ -46,25 +46,25 @@ Crossing skew is the launch arrival less the capture arrival over every timed re
    ========  ========  ======  =====  ======  =====  =======
    Launch    Capture   Corner  Pairs  Skew    Limit  Result
    ========  ========  ======  =====  ======  =====  =======
-   clk       clk_div2  slow    2449   -0.349  0.600  pass
-   clk       clk_div2  fast    2449   -0.191  0.600  info
-   clk       clk_div4  slow    91     +0.294  0.600  pass
-   clk       clk_div4  fast    91     +0.133  0.600  info
-   clk       aclk      slow    161    +0.336  0.600  pass
-   clk       aclk      fast    161    +0.132  0.600  info
-   clk_div2  clk       slow    709    +0.349  0.600  pass
-   clk_div2  clk       fast    709    +0.169  0.600  info
-   clk_div2  clk_div4  slow    132    +0.378  0.600  pass
-   clk_div2  clk_div4  fast    132    +0.191  0.600  info
+   clk       clk_div2  slow    2449   -0.361  0.600  pass
+   clk       clk_div2  fast    2449   -0.179  0.600  info
+   clk       clk_div4  slow    91     -0.287  0.600  pass
+   clk       clk_div4  fast    91     -0.130  0.600  info
+   clk       aclk      slow    161    +0.268  0.600  pass
+   clk       aclk      fast    161    +0.154  0.600  info
+   clk_div2  clk       slow    709    +0.363  0.600  pass
+   clk_div2  clk       fast    709    +0.153  0.600  info
+   clk_div2  clk_div4  slow    132    +0.311  0.600  pass
+   clk_div2  clk_div4  fast    132    +0.167  0.600  info
    clk_div2  aclk      slow    0      none    0.600  no path
    clk_div2  aclk      fast    0      none    0.600  no path
-   clk_div4  clk       slow    535    -0.338  0.600  pass
-   clk_div4  clk       fast    535    -0.149  0.600  info
-   clk_div4  clk_div2  slow    5      -0.366  0.600  pass
-   clk_div4  clk_div2  fast    5      -0.176  0.600  info
+   clk_div4  clk       slow    535    +0.293  0.600  pass
+   clk_div4  clk       fast    535    -0.142  0.600  info
+   clk_div4  clk_div2  slow    5      -0.307  0.600  pass
+   clk_div4  clk_div2  fast    5      -0.135  0.600  info
    clk_div4  aclk      slow    0      none    0.600  no path
    clk_div4  aclk      fast    0      none    0.600  no path
-   aclk      clk       slow    1936   -0.340  0.600  pass
+   aclk      clk       slow    1936   +0.268  0.600  pass
    aclk      clk       fast    1936   -0.145  0.600  info
    aclk      clk_div2  slow    0      none    0.600  no path
    aclk      clk_div2  fast    0      none    0.600  no path
@@ -76,24 +76,24 @@ The following register pairs give the skew of each crossing.
 
 .. table:: Worst register pair of each crossing
 
-   ========  ========  ======  ========================================================  ================================================
+   ========  ========  ======  ========================================================  =================================================
    Launch    Capture   Corner  Launch register                                           Capture register
-   ========  ========  ======  ========================================================  ================================================
-   clk       clk_div2  slow    ``u_capture.snap_req$_DFFE_PP0P_/CLK``                    ``u_fft.snap_ack$_DFFE_PP0P_/CLK``
-   clk       clk_div2  fast    ``u_corr.g_tap[19].u_tap.hold0_i[18]$_DFF_PP0_/CLK``      ``u_corr.hold_word_q[18]$_DFFE_PP0P_/CLK``
-   clk       clk_div4  slow    ``u_regs.div4_req_wdata[17]$_DFFE_PP0P_/CLK``             ``u_agent_div4.mem_wdata[17]$_DFFE_PP0P_/CLK``
-   clk       clk_div4  fast    ``u_corr.tap_close$_DFFE_PP0P_/CLK``                      ``u_metric.tap_close_q$_DFF_PP0_/CLK``
-   clk       aclk      slow    ``u_regs.regs_rdata[9]$_DFFE_PP_/CLK``                    ``u_axi.s_axi_rdata[9]$_DFFE_PP0P_/CLK``
-   clk       aclk      fast    ``u_regs.regs_rdata[9]$_DFFE_PP_/CLK``                    ``u_axi.s_axi_rdata[9]$_DFFE_PP0P_/CLK``
-   clk_div2  clk       slow    ``u_fft.snap_ack$_DFFE_PP0P_/CLK``                        ``u_capture.snap_req$_DFFE_PP0P_/CLK``
-   clk_div2  clk       fast    ``u_specavg.specavg_busy$_DFF_PP0_/CLK``                  ``u_regs.div2_req_addr[7]$_DFFE_PP0P_/CLK``
-   clk_div2  clk_div4  slow    ``u_metric.u_spec_reader.pair_data[60]$_DFFE_PP0P_/CLK``  ``u_metric.pair_q[60]$_DFF_PP0_/CLK``
-   clk_div2  clk_div4  fast    ``u_metric.u_avg_reader.word_data[11]$_DFFE_PP0P_/CLK``   ``u_metric.word_q[11]$_DFF_PP0_/CLK``
-   clk_div4  clk       slow    ``u_metric.spec_fail$_DFFE_PP0P_/CLK``                    ``u_regs.alarm$_DFF_PP0_/CLK``
-   clk_div4  clk       fast    ``u_metric.peak_phase[13]$_DFFE_PP0P_/CLK``               ``u_regs.answer_rdata[13]$_DFFE_PP_/CLK``
-   clk_div4  clk_div2  slow    ``u_metric.spec_toggle$_DFFE_PP0P_/CLK``                  ``u_metric.u_spec_reader.start_q$_DFF_PP0_/CLK``
-   clk_div4  clk_div2  fast    ``u_metric.tap_job_busy$_DFFE_PP0P_/CLK``                 ``u_corr.tap_passes_done$_DFFE_PP0P_/CLK``
-   aclk      clk       slow    ``u_axi.axi_req$_DFFE_PP_/CLK``                           ``u_regs.answer_rdata[20]$_DFFE_PP_/CLK``
-   aclk      clk       fast    ``u_axi.axi_req$_DFFE_PP_/CLK``                           ``u_regs.answer_rdata[20]$_DFFE_PP_/CLK``
-   ========  ========  ======  ========================================================  ================================================
+   ========  ========  ======  ========================================================  =================================================
+   clk       clk_div2  slow    ``u_corr.g_tap[9].u_tap.hold0_i[17]$_DFF_PP0_/CLK``       ``u_corr.hold_word_q[17]$_DFFE_PP0P_/CLK``
+   clk       clk_div2  fast    ``u_corr.g_tap[9].u_tap.hold0_i[22]$_DFF_PP0_/CLK``       ``u_corr.hold_word_q[22]$_DFFE_PP0P_/CLK``
+   clk       clk_div4  slow    ``u_regs.cfg_enable$_DFFE_PP0P_/CLK``                     ``u_metric.enable_q$_DFF_PP0_/CLK``
+   clk       clk_div4  fast    ``u_corr.tap_close_set$_DFFE_PP0P_/CLK``                  ``u_metric.tap_set_q$_DFF_PP0_/CLK``
+   clk       aclk      slow    ``u_regs.regs_rdata[16]$_DFFE_PP_/CLK``                   ``u_axi.s_axi_rdata[16]$_DFFE_PP0P_/CLK``
+   clk       aclk      fast    ``u_regs.regs_rdata[16]$_DFFE_PP_/CLK``                   ``u_axi.s_axi_rdata[16]$_DFFE_PP0P_/CLK``
+   clk_div2  clk       slow    ``u_corr.pass_ack[1]$_DFFE_PP0P_/CLK``                    ``u_corr.g_tap[4].u_tap.restart_q$_DFF_PP0_/CLK``
+   clk_div2  clk       fast    ``u_corr.pass_ack[1]$_DFFE_PP0P_/CLK``                    ``u_corr.g_tap[4].u_tap.restart_q$_DFF_PP0_/CLK``
+   clk_div2  clk_div4  slow    ``u_metric.u_spec_reader.pair_data[56]$_DFFE_PP0P_/CLK``  ``u_metric.pair_q[56]$_DFF_PP0_/CLK``
+   clk_div2  clk_div4  fast    ``u_metric.u_avg_reader.word_data[59]$_DFFE_PP0P_/CLK``   ``u_metric.word_q[59]$_DFF_PP0_/CLK``
+   clk_div4  clk       slow    ``u_metric.metric_busy$_DFF_PP0_/CLK``                    ``u_regs.div4_req_wdata[20]$_DFFE_PP0P_/CLK``
+   clk_div4  clk       fast    ``u_metric.tap_fail$_DFFE_PP0P_/CLK``                     ``u_regs.alarm$_DFF_PP0_/CLK``
+   clk_div4  clk_div2  slow    ``u_metric.tap_toggle$_DFFE_PP0P_/CLK``                   ``u_metric.u_avg_reader.start_q$_DFF_PP0_/CLK``
+   clk_div4  clk_div2  fast    ``u_metric.spec_toggle$_DFFE_PP0P_/CLK``                  ``u_metric.u_spec_reader.start_q$_DFF_PP0_/CLK``
+   aclk      clk       slow    ``u_axi.request_addr[13]$_DFFE_PP_/CLK``                  ``u_regs.div4_req_wdata[20]$_DFFE_PP0P_/CLK``
+   aclk      clk       fast    ``u_axi.request_addr[5]$_DFFE_PP_/CLK``                   ``u_regs.answer_rdata[6]$_DFFE_PP_/CLK``
+   ========  ========  ======  ========================================================  =================================================
 
